@@ -1,0 +1,212 @@
+Interface
+=========
+
+This page gives what can be seen at the ports and registers of ``mvc_top``
+and of its partition ``mvc_column``. The behaviour behind them, with the
+numbers that verification needs, is in the specification (see
+:doc:`specification`).
+
+Top-level ports
+---------------
+
+All ports are active high unless the name ends in ``_n``. The column "clock"
+names the clock that times the port in functional mode.
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+============== ===== ====== ===========================================================
+port           dir   width  description
+============== ===== ====== ===========================================================
+clk_core       in    1      core clock, 115 MHz, south edge
+clk_video      in    1      video clock, 74.25 MHz, east edge
+clk_apb        in    1      APB clock, 50 MHz, west edge
+rst_core_n     in    1      asynchronous core reset, south edge
+rst_video_n    in    1      asynchronous video reset, east edge
+rst_apb_n      in    1      asynchronous APB reset, west edge
+test_mode      in    1      1 in every test mode: bypasses the reset synchronizers
+scan_en        in    1      1 during scan shift; also the clock gates' test enable
+scan_in        in    7      chain inputs (0 to 3 through partitions 0 to 3, 4 core, 5 video, 6 APB)
+scan_out       out   7      chain outputs, same order
+============== ===== ====== ===========================================================
+
+Video inputs (16 ports, ``n`` from 0 to 15), north edge, clock ``clk_core``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============== ===== ====== ==========================================================
+port            dir   width  description
+=============== ===== ====== ==========================================================
+vinN_tdata      in    16     one 4:2:2 pixel: luma in 7:0, chroma in 15:8
+vinN_tvalid     in    1      pixel valid
+vinN_tready     out   1      pixel accepted when tvalid and tready are both 1
+vinN_tlast      in    1      last pixel of a line
+vinN_tuser      in    1      first pixel of a frame
+=============== ===== ====== ==========================================================
+
+Pins of input ``n`` are placed above column ``n / 4``.
+
+AXI4 master, south edge, clock ``clk_core``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================ ===== ====== ===========================================================
+port             dir   width  description
+================ ===== ====== ===========================================================
+m_axi_awid       out   5      write ID: the input number (0 to 15)
+m_axi_awaddr     out   32     burst start address
+m_axi_awlen      out   8      15, or 7 for the last burst of a line
+m_axi_awsize     out   3      always 4 (16 bytes)
+m_axi_awburst    out   2      always 1 (INCR)
+m_axi_awvalid    out   1
+m_axi_awready    in    1
+m_axi_wdata      out   128
+m_axi_wstrb      out   16     always all ones
+m_axi_wlast      out   1
+m_axi_wvalid     out   1
+m_axi_wready     in    1
+m_axi_bid        in    5
+m_axi_bresp      in    2      any value but 0 sets the sticky ``AXI_ERROR`` bit
+m_axi_bvalid     in    1
+m_axi_bready     out   1
+m_axi_arid       out   5      read ID: the read tracker entry (0 to ``OUTSTANDING_READS`` - 1)
+m_axi_araddr     out   32
+m_axi_arlen      out   8      15, or 7 for the last burst of a line
+m_axi_arsize     out   3      always 4
+m_axi_arburst    out   2      always 1
+m_axi_arvalid    out   1
+m_axi_arready    in    1
+m_axi_rid        in    5
+m_axi_rdata      in    128
+m_axi_rresp      in    2      any value but 0 sets the sticky ``AXI_ERROR`` bit; the data is still written
+m_axi_rlast      in    1
+m_axi_rvalid     in    1
+m_axi_rready     out   1
+================ ===== ====== ===========================================================
+
+Every AXI4 output comes straight from a register, and every input goes to a
+register through at most a buffer, because only 2.78 ns of the cycle remain
+inside the block.
+
+Video output, reference and APB
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================ ===== ====== ======== ====================================================
+port             dir   width  clock    description
+================ ===== ====== ======== ====================================================
+vout_tdata       out   128    video    eight pixels, pixel ``i`` in bits ``16i+15:16i``
+vout_tvalid      out   1      video    1 on each of the 480 active beats of an active line
+vout_tlast       out   1      video    last beat of an active line
+vout_tuser       out   1      video    first beat of a frame
+ref_line         in    1      video    genlock reference, a pulse of one or more cycles
+apb_paddr        in    12     apb      byte address; bits 1:0 are ignored
+apb_psel         in    1      apb
+apb_penable      in    1      apb
+apb_pwrite       in    1      apb
+apb_pwdata       in    32     apb
+apb_prdata       out   32     apb
+apb_pready       out   1      apb
+apb_pslverr      out   1      apb      always 0
+================ ===== ====== ======== ====================================================
+
+The output stream has no backpressure. ``vout_tvalid`` is 0 in blanking and
+while the video domain is in reset.
+
+Partition ports (``mvc_column``)
+--------------------------------
+
+Every partition input is registered on entry and every output comes from a
+register, so each bus that crosses the partition edge goes flop to flop in
+one cycle. The four instances are identical.
+
+============== ===== ====== =============================================================
+port           dir   width  description
+============== ===== ====== =============================================================
+clk_core       in    1      core clock
+rst_core_n     in    1      core reset, synchronized in the top
+test_mode      in    1
+scan_en        in    1
+scan_in        in    1
+scan_out       out   1
+vinR_*         --    --     its four video inputs (``R`` 0 to 3), as at the top, north edge
+cfg_frame_lines in   10     lines per input frame (core copy of ``FRAME_LINES``)
+wb_wr_slot     in    1      the write buffer port is free for a packer in this cycle
+wb_wr_input    in    2      the packer that gets the slot
+wb_rd_en       in    1      read one write-buffer word
+wb_rd_addr     in    9      ``{input, burst, word}``: input 2 bits, burst 3 bits, word 4 bits
+wb_rd_data     out   128    read word, three cycles after the request; zero otherwise
+wb_queue_high  out   4      packer ``R`` holds two or more words: give it a slot within eight cycles
+wb_burst_done  out   4      a burst of input ``R`` is complete in the write buffer (one-cycle pulse)
+wb_frame_first out   4      with ``wb_burst_done``: the burst is burst 0 of line 0 of a new frame
+vin_error      out   4      pulse: input ``R`` gave a short or long line or frame
+lc_wr_en       in    1      write ``lc_wr_data`` at ``lc_addr``
+lc_rd_en       in    1      read the word at ``lc_addr``
+lc_addr        in    9      ``{slot, word}``: slot 2 bits, word 7 bits
+lc_wr_data     in    128    read data from DRAM; one bus to all four partitions
+lc_rd_data     out   128    read word, three cycles after the request; zero otherwise
+============== ===== ====== =============================================================
+
+The top never asserts ``wb_wr_slot`` and ``wb_rd_en`` in one cycle, nor
+``lc_wr_en`` and ``lc_rd_en``. A partition that sees both gives the read the
+port.
+
+Registers
+---------
+
+Registers are 32 bits wide. Addresses not listed read 0, and writes to them
+are ignored. ``apb_pslverr`` is always 0.
+
+Registers marked "held" are holding registers. A write changes what APB reads
+back at once, but the logic uses its own copies (the core copy and the video
+copy), which take the holding registers when ``UPDATE`` is set, at the next
+start of vertical blanking in each domain.
+
+========= ============== ====== ========== =================================================
+address   name           access reset      description
+========= ============== ====== ========== =================================================
+0x000     ID             RO     0x4D564301 block identifier
+0x004     CTRL           RW     0x00000002 bit 0 ``UPDATE``, bit 1 ``GENLOCK_EN`` (held)
+0x008     BACKGROUND     RW     0x00108080 held: Y in 23:16, Cb in 15:8, Cr in 7:0
+0x00C     FRAME_LINES    RW     0x0000021C held: lines per input frame (540), bits 9:0
+0x010     VBLANK_LINES   RW     0x0000005A held: blank lines per output frame (90), bits 7:0
+0x014     DRAM_BASE      RW     0x00000000 held: bits 31:27 of every DRAM address, bits 4:0
+0x018     STATUS         RO     0          bit 0 ``LOCKED``, bit 1 ``AXI_ERROR``, bits 31:16 ``INPUT_VALID``
+0x01C     INPUT_ERRORS   RO     0          bit ``n``: input ``n`` gave a short or long line or frame
+0x020     UNDERRUNS      RO     0          bits 15:0 output lines sent as background, bits 31:16 column underruns
+0x100+4n  WINDOW n       RW     0x80EB8080 held, ``n`` 0 to 15: bit 31 enable, 27:24 border width, 23:0 border colour
+========= ============== ====== ========== =================================================
+
+``UPDATE`` is set by writing 1 and reads 1 until both copies have taken the
+holding registers. Writing 0 has no effect. The other fields of ``CTRL`` are
+written as usual in the same access.
+
+``FRAME_LINES`` must lie between 4 and 540 and ``VBLANK_LINES`` between 4
+and 255. The output frame has ``4 * FRAME_LINES`` active lines and
+``4 * FRAME_LINES + VBLANK_LINES`` lines in all (2160 and 2250 at reset).
+
+``LOCKED`` follows the video domain, ``AXI_ERROR``, ``INPUT_VALID`` and
+``INPUT_ERRORS`` the core domain. The sticky bits and ``INPUT_VALID`` clear
+only on a core reset. The two counters of ``UNDERRUNS`` wrap at 65,536 and
+clear with the reset of the domain that counts them (video for bits 15:0,
+core for bits 31:16). Each status bit is synchronized on its own and each
+counter crosses as a Gray code, so a read can see a bit one APB cycle before
+another, but never a torn count.
+
+Where requests meet
+-------------------
+
+=============================================== =========================================================
+case                                            outcome
+=============================================== =========================================================
+APB write to a held register during a copy      ``apb_pready`` is 0 until the copy ends (at most 8 APB
+                                                cycles); the write then lands and is not part of that copy
+APB write during a copy to a domain in reset    no wait: a domain in reset takes no copy
+``UPDATE`` written while already 1              no effect; one copy takes the holding registers as they
+                                                stand when it happens
+R beat and compositor read for one line cache   the compositor wins; the R beat waits with ``m_axi_rready`` 0
+Packer slot and write-burst read-out            the top never grants both in one cycle (see ``wb_wr_slot``)
+Two inputs with complete bursts                 bursts go round-robin in partition order: inputs 0, 4, 8,
+                                                12, 1, 5, 9, 13 and so on
+Reads and writes on AXI4                        the two channels are independent; the order between a read
+                                                and a write to one address is free, because a frame buffer is
+                                                read only after its last write response
+Four partitions on a merged read bus            at most one drives a nonzero word in a cycle
+=============================================== =========================================================

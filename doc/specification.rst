@@ -1,0 +1,518 @@
+Dartmouthine-MVC specification
+==============================
+
+Dartmouthine-MVC is the line-locked multiviewer compositor of a 16-input UHD
+broadcast monitoring processor. It takes sixteen downscaled pictures of
+960x540p60 and shows them as a 4x4 mosaic in one 3840x2160p60 raster. Every
+input is written to external DRAM as it arrives, and every output line is
+read back from four frame buffers just before it is shown. The block is built
+on IHP SG13G2 at 115 MHz in two levels: the partition ``mvc_column``, hardened
+once and placed four times, and the top ``mvc_top``.
+
+Ports and registers are in :doc:`interface`. The floorplan and clocking are
+below, the sign-off constraints in :doc:`constraints`, and the design review
+of this plan in :doc:`design_review`.
+
+Formats and rates
+-----------------
+
+Input ``n`` (0 to 15) is shown in mosaic column ``c = n / 4`` and row
+``r = n % 4``, so partition ``c`` serves inputs ``4c`` to ``4c+3``. An input
+beat is one 4:2:2 pixel of 16 bits, luma in bits 7:0 and chroma in bits
+15:8. Chroma alternates Cb on even pixels and Cr on odd pixels, and passes
+through unchanged. ``tuser`` marks the first pixel of a frame and ``tlast``
+the last pixel of a line.
+
+A line of 960 pixels packs into 120 words of 128 bits, eight pixels a word,
+pixel ``i`` of a word in bits ``16i+15:16i``. The output stream uses the same
+packing, eight pixels a beat.
+
+The output raster follows the usual 3840x2160p60 timing, 4400 x 2250 pixels
+in all at 594 MHz. At eight pixels a beat a line is 550 video cycles at
+74.25 MHz (7.407 us, or 851.9 core cycles), of which 480 are active. Beat 0
+of a line is the start of horizontal sync:
+
+============ ========== =============
+beats        pixels     part of line
+============ ========== =============
+0 to 10      88         sync
+11 to 47     296        back porch
+48 to 527    3840       active
+528 to 549   176        front porch
+============ ========== =============
+
+The number of lines follows two registers. ``FRAME_LINES`` (540 at reset) is
+the height of an input frame and of a window, so an output frame has
+``4 * FRAME_LINES`` active lines followed by ``VBLANK_LINES`` (90) blank
+lines. Smaller values serve bring-up and the testbench. The width of the
+raster is fixed.
+
+Output line ``Y`` of column ``c`` shows line ``l = Y % FRAME_LINES`` of input
+``n = 4c + Y / FRAME_LINES``, in beats ``120c`` to ``120c + 119`` of the
+active part.
+
+DRAM layout
+~~~~~~~~~~~
+
+Each input owns three frame buffers. Word ``k`` (0 to 119) of line ``l`` of
+buffer ``f`` (0 to 2) of input ``n`` lies at byte address::
+
+    DRAM_BASE[4:0] << 27 | n << 23 | f << 21 | l << 11 | k << 4
+
+so the line pitch is 2048 bytes and a frame buffer takes 2 MiB. A line goes
+out as eight bursts: bursts 0 to 6 of 16 beats (words ``16b`` to
+``16b + 15``) and burst 7 of 8 beats (words 112 to 119). No burst crosses a
+4 KB boundary. All bursts are INCR with 16-byte beats, and writes have every
+strobe set.
+
+Bandwidth
+~~~~~~~~~
+
+Sixteen inputs write 16 x 1920 bytes x 540 lines x 60 frames, 995 MB/s, and
+the raster reads the same amount. A 128-bit channel at 115 MHz carries
+1840 MB/s, so each AXI4 channel is about 54% busy on average. Reads are
+needed at the rate of active lines, not the frame average: 32 bursts (480
+beats) per 7.407 us line, which is 4.32 bursts per microsecond or 1037 MB/s.
+
+Outstanding reads and the latency they ride out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Reads are tracked by ``OUTSTANDING_READS`` entries, one per outstanding burst.
+The line cache holds three lines of lead, so the reads must keep pace with
+active lines. An entry is held for the DRAM read latency plus about 0.2 us
+while its beats stream in, so ``N`` entries ride out a latency of
+``N / 4.32 - 0.2`` us:
+
+============================ ========== =========================
+``OUTSTANDING_READS``        latency    remark
+============================ ========== =========================
+8                            1.65 us
+16                           3.50 us    planned size
+19                           4.20 us    smallest count for 4.1 us
+32                           7.20 us
+============================ ========== =========================
+
+The requirements quote 4.1 us at 16 entries. That figure takes 256-byte
+bursts at the frame-average rate. With the active-line rate and the 8-beat
+last burst of each line, 16 entries ride out 3.5 us, and 19 are needed for
+4.1 us. The count is fixed at the first synthesis (see the runs record) and
+the chosen value is stated in the README.
+
+Clocks, modes and resets
+------------------------
+
+=========== =========== ================== ============ ==================================================
+clock       port        period             setup margin domain
+=========== =========== ================== ============ ==================================================
+clk_core    clk_core    8.695 ns (115 MHz) 0.261 ns     partitions, scheduler, AXI4, compositor, FIFO write
+clk_video   clk_video   13.468 ns (74.25)  0.404 ns     FIFO read, timing generator, output stream
+clk_apb     clk_apb     20.0 ns (50 MHz)   0.600 ns     APB registers, window table holding registers
+=========== =========== ================== ============ ==================================================
+
+The three clocks are mutually asynchronous, and hold uncertainty is 50 ps
+everywhere. There are two modes, ``func`` and ``shift``. In ``shift`` every
+clock port carries 25 MHz, ``scan_en`` and ``test_mode`` are 1, and each
+chain stays inside one clock domain, so no lockup latches are needed. Every
+flop is on a chain. Clock gates are ``mvc_clock_gate`` (the kit's
+``sg13g2_slgcp_1``), with the test enable on ``scan_en``.
+
+Each domain has its own asynchronous reset, released through a reset
+synchronizer in the top (``mvc_reset_sync``). In ``test_mode`` the
+synchronizer is bypassed, so the reset pin drives the flops directly. A
+partition takes the synchronized core reset on its ``rst_core_n``.
+
+While a domain is in reset, none of its ports accepts a transfer:
+``vinN_tready``, ``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axi_arvalid``,
+``m_axi_rready``, ``m_axi_bready``, ``apb_pready`` and ``vout_tvalid`` are 0.
+
+Core reset alone
+  Clears the partitions, the scheduler, the AXI4 master, the compositor and
+  the FIFO write side, with the triple-buffer state and every ``INPUT_VALID``
+  bit. The DRAM controller's port must be reset with it, because AXI4 can't
+  abandon bursts in flight. The reset is carried into the video domain by a
+  reset synchronizer and clears the FIFO read side too. The raster timing
+  keeps running and active lines carry the background colour until the
+  compositor restarts at the next frame. Each window shows background until
+  its input has delivered a whole frame again. The core copy of the
+  registers returns to its reset values and takes the holding registers
+  again at the next start of vertical blanking.
+
+Video reset alone
+  Clears the timing generator and the FIFO read side, and ``vout_tvalid``
+  stays 0. A reset synchronizer carries it into the core domain, where it
+  flushes the read side: the FIFO write side, the compositor and the
+  scheduler's line-cache slots. The read tracker keeps running, because AXI4
+  can't cancel reads. A slot with bursts still outstanding drains: it takes
+  its remaining beats and is then freed, and no ``m_axi_arid`` is reused
+  while it is outstanding. The receiver of the line-start message is reset
+  too, so the sender's reset makes no false message. After the reset the
+  generator starts at the first blank line, and prefetch and the compositor
+  restart for the first line of the next frame. DRAM writes go on. The video
+  copy of the registers returns to its reset values and takes the holding
+  registers again at the next start of vertical blanking.
+
+APB reset alone
+  Returns the registers to their reset values. The core and video copies
+  keep their last values until the next update.
+
+Units
+-----
+
+Partition ``mvc_column`` (planned at 14,000 cells, four SRAMs):
+
+============= ===============================================================================
+unit          job
+============= ===============================================================================
+mvc_packer    one per input: takes a pixel a cycle, packs eight into a word, queues four words,
+              follows ``tuser`` and ``tlast`` and repairs short and long lines and frames
+mvc_wbuf      write buffer, two SRAMs side by side as 512 x 128; each input owns 128 words
+mvc_lcache    line cache, two SRAMs as 512 x 128, four line slots of 128 words (120 used)
+============= ===============================================================================
+
+Top ``mvc_top`` (planned at 16,000 cells of its own):
+
+============= ===============================================================================
+unit          job
+============= ===============================================================================
+mvc_sched     per-line request scheduler: prefetch in deadline order, write bursts round-robin,
+              triple buffers, line-cache slots, both SRAM ports of every partition
+mvc_axi       AXI4 master: pin slices, read tracker, W FIFO, B counters
+mvc_comp      compositor: reads the line caches, draws borders and background, fills the FIFO
+mvc_ofifo     12-entry dual-clock FIFO, core to video, with the line-start alignment
+mvc_timing    raster timing generator locked to ``ref_line``, output stream registers
+mvc_regs      APB registers, window table holding registers, copies to core and video
+============= ===============================================================================
+
+Wrappers: ``mvc_sram`` (the kit's 512x64 SRAM, ``A_DLY`` tied to 1, bit
+mask all ones), ``mvc_clock_gate``, ``mvc_sync`` (two stages) and
+``mvc_reset_sync``.
+
+Packer
+~~~~~~
+
+A packer takes a pixel whenever ``tvalid`` and ``tready`` are 1. It assembles
+words of eight pixels and counts words (0 to 119) and lines (0 to
+``FRAME_LINES`` - 1). Every input line becomes exactly 120 words in the
+write buffer, so one bad line damages only itself:
+
+- Pixels before the first ``tuser`` after reset are taken and dropped.
+- ``tuser`` starts a new frame at line 0. If the previous frame had fewer
+  than ``FRAME_LINES`` lines, its current line is closed as a short line
+  first, and the scheduler drops that frame.
+- ``tlast`` before the 960th pixel (a short line) closes the line. The open
+  word is completed with black pixels (``0x8010``), and the rest of the
+  line's words are not written: they keep older data of that input. The
+  line still reports its eight bursts complete.
+- Pixels after the 960th of a line (a long line) are taken and dropped until
+  ``tlast``. A line without any ``tlast`` ends after 960 pixels, and the
+  following pixels up to the next ``tlast`` or ``tuser`` are dropped.
+- Lines after line ``FRAME_LINES`` - 1 are taken and dropped until the next
+  ``tuser`` (a long frame, which is shown with its first ``FRAME_LINES``
+  lines).
+
+Each of these cases pulses ``vin_error`` once and sets the input's sticky bit
+in ``INPUT_ERRORS``. ``cfg_frame_lines`` is sampled at each ``tuser``.
+
+A packer queues up to four words for the write buffer. ``tready`` is 0 when
+the queue is full, when the write-buffer burst slot that the next word needs
+still holds a burst that has not been read out, or during reset.
+``wb_queue_high`` is a registered flag, set while the queue holds two or more
+words. The top then gives that input a write slot (``wb_wr_slot`` with
+``wb_wr_input``) within eight cycles. The partition never takes the write
+buffer port on its own.
+
+Write buffer
+~~~~~~~~~~~~
+
+Word ``k`` of input ``R``'s current line lies at address ``{R, k}`` (burst
+``k / 16``, word ``k % 16``), so each input owns one line of 128 words as
+eight burst slots. A burst slot is complete when its last word (word 15, or
+word 7 of burst 7) is written, or when a short line skips it. The partition
+then pulses ``wb_burst_done`` for that input, with ``wb_frame_first`` on the
+first burst of a frame. A burst slot is free again when the top reads its
+last word. The top knows each input's line and burst by counting these
+pulses, and restarts the count at ``wb_frame_first``.
+
+Both SRAM ports are scheduled by the top, one access a cycle, and every read
+returns after exactly three cycles: request register at the partition edge,
+SRAM access, output register at the SRAM pins. The output register is zero
+in every cycle that returns nothing, so the top merges the four partitions'
+buses with OR gates.
+
+Line cache
+~~~~~~~~~~
+
+Slot ``s`` (0 to 3) of a partition holds output line ``Y`` with
+``Y % 4 = s`` for its column. Word ``k`` lies at address ``{s, k}``. Writes
+come from DRAM read data on ``lc_wr_data``, one bus to all four partitions,
+and reads go to the compositor. The top schedules every access, and a read
+returns after three cycles, zero otherwise, as in the write buffer.
+
+Scheduler
+~~~~~~~~~
+
+The scheduler owns the triple-buffer state of every input and the slot
+states of every line cache, and it drives both SRAM ports of every
+partition.
+
+Write side. Each input has buffers 0, 1 and 2 and the roles W (being
+written), L (latest complete, with the ``INPUT_VALID`` bit) and R (being
+shown). W differs from L and from R at all times.
+
+- A complete write burst is issued with ``m_axi_awid`` equal to the input
+  number, so the B responses of one input return in order.
+- Inputs with complete bursts are served round-robin in partition order
+  (inputs 0, 4, 8, 12, 1, 5 and so on), so one partition seldom serves two
+  bursts in a row.
+- Writes are held back only while the prefetch lead is short and tracker
+  entries are free, and never for an input that already holds six complete
+  bursts.
+- The first burst of a frame is issued only once every B response of the
+  previous frame has arrived.
+- When the last B response of a complete frame arrives, L becomes W,
+  ``INPUT_VALID`` is set, and W becomes the buffer that is neither L nor R.
+- A frame that ends short is dropped: W stays, and L does not change.
+
+Write data is credit-based. The scheduler reads a burst's words from the
+write buffer only while the W FIFO at the pins (8 entries) has room for
+every word in flight. The round trip is request register, partition input
+register, SRAM, partition output register, W FIFO.
+
+Read side. The video domain sends a line-start message at beat 0 of every
+line, active or blank, with the line number. After the message for line
+``Y`` the next three active lines after ``Y`` may be prefetched, in deadline
+order (line, then column 0 to 3), 32 bursts a line. A slot goes through
+these states:
+
+======== ======================================================================
+state    meaning
+======== ======================================================================
+FREE     holds no line
+FILL     assigned to line ``Y``; counts issued and returned bursts
+READY    all eight bursts returned, or a blank slot that needs no read
+READ     the compositor reads it on time
+LATE     the compositor reads it past its deadline; no more bursts are issued
+DRAIN    left with bursts outstanding; takes no new line until they return
+======== ======================================================================
+
+A FREE slot is assigned its line as soon as it is free. An input's read
+buffer R is chosen as L when the first prefetch of its window in an output
+frame is issued, three lines before the window's first line. If the input
+has no complete frame yet (``INPUT_VALID`` 0), or its window is disabled,
+its slots in that frame are blank: no read is issued and the compositor
+draws background, with no underrun counted.
+
+The read pipeline runs in three steps. At issue, one cycle reads the slot
+table and the free tracker entries and writes both, and loads the AR pin
+slice. A beat at the head of the R pin slice is taken in a cycle in which
+the compositor makes no request to that column's line cache. That cycle reads
+the tracker entry of ``m_axi_rid``, loads the line-cache request with address
+``{slot, 16 * burst + beat}``, and counts the beat. On ``rlast`` the entry is
+freed at the end of that cycle and the slot's returned count rises one cycle
+later. A compositor decision and a returned count that meet on one slot in
+one cycle both take effect, and a DRAIN slot is checked every cycle.
+
+Compositor
+~~~~~~~~~~
+
+The compositor takes output lines in order, and each line column by column,
+120 words a column. At a column's start, a READY slot becomes READ. A slot
+that is not READY is waited for until the line-start message of its line has
+arrived (its deadline), then read as it stands (LATE), and one underrun is
+counted. At a column's end the slot becomes FREE, or DRAIN if bursts are
+still outstanding.
+
+Every word passes through one register that replaces pixels by the border
+colour or the background colour, then into the FIFO. Pixel ``x`` (0 to 959)
+of window line ``l`` is border if ``x < B``, ``x > 959 - B``, ``l < B`` or
+``l > FRAME_LINES - 1 - B``, where ``B`` is the window's border width (0 to
+15 pixels). A colour ``{Y, Cb, Cr}`` gives ``{Cb, Y}`` on even pixels and
+``{Cr, Y}`` on odd ones. A disabled window or a blank slot shows background.
+
+The round trip from request to FIFO is six core cycles: request register in
+the top, partition input register, SRAM, partition output register, top
+input register, border and background register, FIFO write. The FIFO has 12
+entries, which caps the round trip at 10 cycles. The compositor reserves a
+FIFO entry when it issues a read, and issues only while an entry is free.
+
+After any reset or flush, the compositor and the prefetcher restart at a
+line-start message of a blank line at least three lines before the next
+frame's line 0, and the compositor starts with that frame's line 0.
+
+Output FIFO
+~~~~~~~~~~~
+
+The FIFO carries 128 data bits, a line-start flag on the first word of each
+line and the four low bits of the line number with it. It has 12 entries
+and Gray-coded pointers. At beat 48 of each active line ``Y``, the read side
+looks at the head:
+
+- If the head is the line-start word of line ``Y``, the line is sent from the
+  FIFO. Should the FIFO run empty inside the line, the rest of the line is
+  background, one underrun is counted, and the remaining words of line ``Y``
+  are dropped.
+- Otherwise the whole line is background, one underrun is counted, and the
+  read side drops entries during the line, up to but not including the
+  line-start word of line ``Y + 1``.
+
+A late line therefore costs exactly one line, and a slip never carries into
+the next line. During a core reset the read side is held empty, so active
+lines carry background, counted as underruns.
+
+Timing generator
+~~~~~~~~~~~~~~~~
+
+The generator counts beats (0 to 549) and lines (0 to
+``4 * FRAME_LINES + VBLANK_LINES - 1``). After a video reset it starts at
+beat 0 of the first blank line. ``vout_tvalid`` is 1 on active beats only,
+``vout_tuser`` on beat 48 of line 0, and ``vout_tlast`` on beat 527 of an
+active line. Active beats carry the FIFO's word or the background colour.
+
+With ``GENLOCK_EN`` set, the generator follows ``ref_line``, whose rising
+edge marks beat 0 of a line:
+
+- A rising edge within four beats of beat 0 (beats 546 to 549 or 1 to 4)
+  moves beat 0 to that edge. An early edge starts the next line, a late one
+  restarts the current line from beat 0. Only blanking is shortened or
+  lengthened.
+- An edge further away is ignored for the phase. After three edges in a
+  row, each 550 beats after the one before, at a phase outside that window,
+  the generator re-locks: the third edge starts a new line at beat 0. A line
+  cut short by a re-lock is not completed, and the FIFO realigns at the next
+  active line.
+- A missing edge leaves the generator running on its own count.
+- ``LOCKED`` is set by an edge on time or a re-lock, and cleared after eight
+  lines in a row without an edge within the window.
+
+With ``GENLOCK_EN`` clear the generator runs free and ``LOCKED`` is 0.
+
+Registers and their copies
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+APB writes go to holding registers in the APB domain. The core keeps a copy
+of the window table, ``BACKGROUND``, ``FRAME_LINES`` and ``DRAM_BASE``, and
+the video domain a copy of ``BACKGROUND``, ``FRAME_LINES``,
+``VBLANK_LINES`` and ``GENLOCK_EN``. Setting ``UPDATE`` marks a copy pending
+for both domains. A domain takes a pending copy at its next start of
+vertical blanking by a four-phase handshake:
+
+1. The domain raises its request.
+2. The APB side, seeing the request while the copy is pending, raises the
+   grant and holds writes to the holding registers (``apb_pready`` 0).
+3. The domain, seeing the grant through a synchronizer, loads its copy from
+   the holding registers in one cycle, lowers the request and raises its
+   acknowledge.
+4. The APB side, seeing the acknowledge, clears the pending copy and lowers
+   the grant, which frees writes. The domain lowers its acknowledge once the
+   grant is gone.
+
+``UPDATE`` reads 1 while either copy is pending. A write held by a copy
+waits at most eight APB cycles. While a domain is in reset, the APB side
+keeps its copy pending and gives it no grant, so a write never waits for a
+domain in reset, and the copy is repeated at that domain's next start of
+vertical blanking after the reset. The holding registers reset
+synchronously, two APB cycles after ``rst_apb_n`` falls, while the grant
+resets at once, so a domain that is sampling under a grant stops before the
+data changes. A domain ignores a grant while it sees no pending copy.
+
+Data paths and their cycles
+---------------------------
+
+R data goes from the pin slice straight to all four partitions on one
+128-bit bus, with a write enable to one of them. The top schedules every
+line-cache access, so a collision between an R beat and a compositor read is
+settled there: the compositor wins and the R beat waits in the pin slice
+with ``m_axi_rready`` 0.
+
+A partition drives zero on ``wb_rd_data`` and ``lc_rd_data`` in every cycle
+in which it returns nothing, and the top merges the four partitions' buses
+with OR gates along the band.
+
+Every 128-bit bus that crosses a partition edge goes flop to flop in one
+cycle, over up to 3.4 mm of top wiring.
+
+Floorplan
+---------
+
+The partition is a tall rectangle of about 950 x 1805 um (1:1.9) at 52%
+utilization, where utilization counts cells and macros over the core. Each
+SRAM is 784.48 x 191.34 um with every pin on one long edge. The SRAMs stay in
+R0 or MX, never rotated, so their Metal4 supply pins run upright under Metal5
+straps, and each pair faces a shared logic channel. From north to south:
+
+================ ================== =========================================
+band             height (um)        holds
+================ ================== =========================================
+input            350                ``vin`` pins on the north edge, packers
+write buffer     191 + 100 + 191    SRAM in R0 (pins down), channel, SRAM in MX
+middle           340                write-buffer and line-cache control
+line cache       191 + 100 + 191    the same arrangement
+south            150                boundary registers, every other pin
+================ ================== =========================================
+
+The band heights are first estimates, and the runs record derives the final
+outline from the first synthesis's area. Side gaps of about 80 um carry the
+vertical buses, and Metal5 and TopMetal1 pass over the SRAMs. Signals route
+on Metal1 to TopMetal1, and the partition's supply pins are its TopMetal1
+straps.
+
+The top places the four partitions in a row, west to east by column, with
+30 um channels that hold only repeaters and straps. A 30 um strip on the
+north holds the stream port buffers, and a band of about 230 um on the south
+holds the top's logic. The die is about 3970 x 2085 um. The band's horizontal
+tracks on Metal3 and Metal5 (about 1,090) carry the three 128-bit buses and
+their control, about 430 wires, so the core copy of the window table sits in
+the compositor at the east end.
+
+======= ============================================================ ============================================
+edge    ports                                                        units nearby
+======= ============================================================ ============================================
+north   ``vin<n>_*`` above column ``n / 4``                           port buffers only
+south   ``m_axi_*`` at the middle, ``clk_core``, ``rst_core_n``      AXI4 slices and tracker, scheduler beside
+east    ``vout_*``, ``ref_line``, ``clk_video``, ``rst_video_n``     compositor, output FIFO, timing generator
+west    ``apb_*``, ``clk_apb``, ``rst_apb_n``, ``scan_*``,           APB registers
+        ``test_mode``
+======= ============================================================ ============================================
+
+The top routes to TopMetal2. TopMetal2 straps run east to west and are fed
+where the chip grid meets them at the west and east edges. They join the
+partitions' TopMetal1 pins by vias. Static IR drop is shared out as 2.0% for
+the top and 1.0% for the partition, because the drops add.
+
+Clock tree
+~~~~~~~~~~
+
+The core clock enters at the south middle. In the partition the SRAMs' clock
+pins take an early branch, about 1.0 ns ahead of their flops at the slow
+corner. That eases the SRAM read (6.50 ns clock-to-output at slow with a
+real load and slew) and the SRAM input hold (``A_DIN`` and ``A_BM`` need up
+to 1.07 ns at slow and 0.41 ns at fast, ``A_ADDR`` 0.85 and 0.34). The setup
+of ``A_MEN`` and ``A_WEN`` (up to 0.85 ns at slow) still leaves about 6.5 ns
+for the paths into the SRAM. The top's tree allows for the insertion delay
+that the partition's views give. Port budgets count from the mean clock
+arrival at the registers, so insertion delay is not part of them, and the
+port registers stay within 300 ps of that mean.
+
+Timing budgets
+--------------
+
+================== =============================================================================
+path               budget at the slow corner
+================== =============================================================================
+AXI4 ports         8.695 - 5.65 - 0.261 = 2.78 ns inside: pin flops within about 100 um of their
+                   pins, nothing but a buffer between
+SRAM read          8.434 - 6.83 (6.50 ns with 5% derate) + 1.0 (early SRAM clock) = 2.6 ns
+stream inputs      8.695 - 3.5 - 0.261 = 4.93 ns to the packer's input register
+output stream      13.468 - 6.0 - 0.404 = 7.06 ns from the output register
+``ref_line``       13.468 - 5.4 - 0.404 = 7.66 ns
+APB                20 - 10 - 0.6 = 9.4 ns
+partition edge     one cycle flop to flop, including up to 3.4 mm of top wiring (about 2.5 ns)
+================== =============================================================================
+
+Verification
+------------
+
+The reference model (``tb/mvc_model.sv``) follows this specification and
+gives the scoreboard the expected DRAM contents and output pixels. The
+self-checking testbench and its runs are described in
+:doc:`verification`.
