@@ -133,7 +133,7 @@ wb_wr_input    in    2      the packer that gets the slot
 wb_rd_en       in    1      read one write-buffer word
 wb_rd_addr     in    9      ``{input, burst, word}``: input 2 bits, burst 3 bits, word 4 bits
 wb_rd_data     out   128    read word, three cycles after the request; zero otherwise
-wb_queue_high  out   4      packer ``R`` holds two or more words: give it a slot within eight cycles
+wb_queue_high  out   4      packer ``R`` holds two or more words, or a line's last word: give it a slot within eight cycles
 wb_burst_done  out   4      a burst of input ``R`` is complete in the write buffer (one-cycle pulse)
 wb_frame_first out   4      with ``wb_burst_done``: the burst is burst 0 of line 0 of a new frame
 vin_error      out   4      pulse: input ``R`` gave a short or long line or frame

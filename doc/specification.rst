@@ -196,9 +196,10 @@ words of eight pixels and counts words (0 to 119) and lines (0 to
 write buffer, so one bad line damages only itself:
 
 - Pixels before the first ``tuser`` after reset are taken and dropped.
-- ``tuser`` starts a new frame at line 0. If the previous frame had fewer
-  than ``FRAME_LINES`` lines, its current line is closed as a short line
-  first, and the scheduler drops that frame.
+- ``tuser`` starts a new frame at line 0. If the previous frame is inside a
+  line, that line is closed as a short line first and still counts. A frame
+  that then has fewer than ``FRAME_LINES`` lines is short, and the scheduler
+  drops it.
 - ``tlast`` before the 960th pixel (a short line) closes the line. The open
   word is completed with black pixels (``0x8010``), and the rest of the
   line's words are not written: they keep older data of that input. The
@@ -217,9 +218,16 @@ A packer queues up to four words for the write buffer. ``tready`` is 0 when
 the queue is full, when the write-buffer burst slot that the next word needs
 still holds a burst that has not been read out, or during reset.
 ``wb_queue_high`` is a registered flag, set while the queue holds two or more
-words. The top then gives that input a write slot (``wb_wr_slot`` with
-``wb_wr_input``) within eight cycles. The partition never takes the write
-buffer port on its own.
+words, or holds the last word of a line. Without the second condition a
+line's last word would wait for the next line's pixels, and a short line
+ending in burst 0 would stall its input for good. The top then gives that
+input a write slot (``wb_wr_slot`` with ``wb_wr_input``) within eight
+cycles. The partition never takes the write buffer port on its own. A slot
+given to an input whose queue head holds no data to write (the marker of a
+line cut at a word boundary) makes no SRAM access.
+
+``tready`` comes from a register and is 0 in the first cycle after a reset
+ends. A burst slot counts as occupied from the first pixel accepted for it.
 
 Write buffer
 ~~~~~~~~~~~~
