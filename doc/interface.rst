@@ -185,8 +185,9 @@ and 255. The output frame has ``4 * FRAME_LINES`` active lines and
 ``LOCKED`` follows the video domain, ``AXI_ERROR``, ``INPUT_VALID`` and
 ``INPUT_ERRORS`` the core domain. The sticky bits and ``INPUT_VALID`` clear
 only on a core reset. The two counters of ``UNDERRUNS`` wrap at 65,536 and
-clear with the reset of the domain that counts them (video for bits 15:0,
-core for bits 31:16). Each status bit is synchronized on its own and each
+clear with the reset of the domain that counts them: bits 31:16 on a core
+reset, bits 15:0 on a video or a core reset, since both clear the FIFO read
+side that counts them. Each status bit is synchronized on its own and each
 counter crosses as a Gray code, so a read can see a bit one APB cycle before
 another, but never a torn count.
 

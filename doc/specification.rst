@@ -359,26 +359,39 @@ looks at the head:
   FIFO. Should the FIFO run empty inside the line, the rest of the line is
   background, one underrun is counted, and the remaining words of line ``Y``
   are dropped.
-- Otherwise the whole line is background, one underrun is counted, and the
-  read side drops entries during the line, up to but not including the
-  line-start word of line ``Y + 1``.
+- Otherwise the whole line is background and one underrun is counted. A
+  head whose tag is one to seven lines ahead of ``Y`` (modulo 16) belongs to
+  a later line and stays. Any other head is dropped, and the read side goes
+  on dropping, one entry a video cycle, also in blanking, until the head is
+  a line-start word of a later line or of tag 0.
 
-A late line therefore costs exactly one line, and a slip never carries into
-the next line. During a core reset the read side is held empty, so active
-lines carry background, counted as underruns.
+Tag 0 stops the dropping as well, because at the frame wrap the line after
+the last active line is line 0, whose tag need not follow on. The rule
+assumes that the compositor stays within seven lines of the display, which
+the four-slot line cache ensures. A late line therefore costs exactly one
+line, and a slip never carries into the next line. At most one underrun is
+counted per line.
+
+The read side is cleared by a video reset and by a core reset, so during a
+core reset active lines carry background, are not counted, and the count
+in ``UNDERRUNS`` bits 15:0 restarts from 0.
 
 Timing generator
 ~~~~~~~~~~~~~~~~
 
 The generator counts beats (0 to 549) and lines (0 to
 ``4 * FRAME_LINES + VBLANK_LINES - 1``). After a video reset it starts at
-beat 0 of the first blank line. ``vout_tvalid`` is 1 on active beats only,
+beat 0 of the first blank line, whose line-start message and start of
+vertical blanking come at once. ``vout_tvalid`` is 1 on active beats only,
 ``vout_tuser`` on beat 48 of line 0, and ``vout_tlast`` on beat 527 of an
 active line. Active beats carry the FIFO's word or the background colour.
 
 With ``GENLOCK_EN`` set, the generator follows ``ref_line``, whose rising
 edge marks beat 0 of a line:
 
+- The reference is in step when the clock edge that first samples
+  ``ref_line`` high lies 48 edges before the edge at which ``vout_tvalid``
+  rises for that line's first active beat. That edge is beat 0.
 - A rising edge within four beats of beat 0 (beats 546 to 549 or 1 to 4)
   moves beat 0 to that edge. An early edge starts the next line, a late one
   restarts the current line from beat 0. Only blanking is shortened or
@@ -398,7 +411,8 @@ Registers and their copies
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 APB writes go to holding registers in the APB domain. The core keeps a copy
-of the window table, ``BACKGROUND``, ``FRAME_LINES`` and ``DRAM_BASE``, and
+of the window table, ``BACKGROUND``, ``FRAME_LINES``, ``VBLANK_LINES`` and
+``DRAM_BASE``, and
 the video domain a copy of ``BACKGROUND``, ``FRAME_LINES``,
 ``VBLANK_LINES`` and ``GENLOCK_EN``. Setting ``UPDATE`` marks a copy pending
 for both domains. A domain takes a pending copy at its next start of
@@ -415,10 +429,12 @@ vertical blanking by a four-phase handshake:
    grant is gone.
 
 ``UPDATE`` reads 1 while either copy is pending. A write held by a copy
-waits at most eight APB cycles. While a domain is in reset, the APB side
-keeps its copy pending and gives it no grant, so a write never waits for a
-domain in reset, and the copy is repeated at that domain's next start of
-vertical blanking after the reset. The holding registers reset
+waits at most eight APB cycles. A domain that leaves reset asks for a copy
+at its next start of vertical blanking on its own, without ``UPDATE``, so its
+copy takes the holding registers as they stand then. If a domain's request
+falls for two APB cycles with no acknowledge, the domain was reset: the
+grant falls and the copy stays pending. A write therefore never waits for a
+domain in reset. The holding registers reset
 synchronously, two APB cycles after ``rst_apb_n`` falls, while the grant
 resets at once, so a domain that is sampling under a grant stops before the
 data changes. A domain ignores a grant while it sees no pending copy.
