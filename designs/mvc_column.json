@@ -1,0 +1,48 @@
+{
+  "top": "mvc_column",
+  "files": [
+    "rtl/mvc_sram.sv",
+    "rtl/mvc_clock_gate.sv",
+    "rtl/mvc_packer.sv",
+    "rtl/mvc_wbuf.sv",
+    "rtl/mvc_lcache.sv",
+    "rtl/mvc_column.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 8.695, "target_ns": 8.695}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "mvc_tb",
+    "files": [
+      "rtl/mvc_sync.sv",
+      "rtl/mvc_reset_sync.sv",
+      "rtl/mvc_copy_port.sv",
+      "rtl/mvc_sched.sv",
+      "rtl/mvc_axi.sv",
+      "rtl/mvc_comp.sv",
+      "rtl/mvc_ofifo.sv",
+      "rtl/mvc_timing.sv",
+      "rtl/mvc_regs.sv",
+      "rtl/mvc_top.sv",
+      "tb/mvc_model.sv",
+      "tb/mvc_axi_slave.sv",
+      "tb/mvc_video_source.sv",
+      "tb/mvc_apb_driver.sv",
+      "tb/mvc_output_checker.sv",
+      "tb/mvc_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_column0",
+    "plusargs": ["+test=workload"],
+    "seconds": null
+  },
+  "spec": "doc/specification.rst",
+  "model": null,
+  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/mvc_column/func.sdc"]},
+  "goal": {"figure": "setup_slack_ns", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

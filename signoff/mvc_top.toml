@@ -1,0 +1,119 @@
+include = "signoff/mvc_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/mvc_top/synth.v"
+def = "build/mvc_top/final.def"
+gds = "build/mvc_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mvc_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mvc_top/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "mvc_column"
+lef = "build/mvc_column/mvc_column.lef"
+gds = "build/mvc_column/final.gds"
+lib = { slow = "build/mvc_column/mvc_column_slow.lib", typical = "build/mvc_column/mvc_column_typ.lib", fast = "build/mvc_column/mvc_column_fast.lib" }
+
+# Scan outputs in functional mode, where nothing samples them
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_ns = [0.0, 2.0]
+
+# Scan shift: the tester drives 10 ns after the edge and strobes 10 ns before
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# Drivers and loads
+[[timing.port]]
+name = ["clk_core", "clk_video", "clk_apb"]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 40
+
+# Ports that the interface fixes
+[[allow]]
+what = "constant_output"
+names = ["m_axi_awsize", "m_axi_awburst", "m_axi_wstrb", "m_axi_arsize", "m_axi_arburst", "apb_pslverr"]
+reason = "every burst is INCR with 16-byte beats and all strobes set, and APB never signals an error"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "m_axi_bid[4]"]
+reason = "address bits 1:0 are ignored, no register keeps write data bits 30:28, and write IDs are input numbers 0 to 15"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "flops are swapped for scan flops and stitched into chains during layout"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_video_n", "rst_apb_n"]
+modes = ["func"]
+reason = "asynchronous pins, each released through its own domain's mvc_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_video_n"]
+modes = ["shift"]
+reason = "test_mode bypasses every reset synchronizer, so the core and video reset pins reach the flops of the other domain that they clear, and the tester holds both steady while shifting"
+
+# Synchronized bits, one mvc_sync each
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ofifo.write_gray", "u_ofifo.read_gray"]
+reason = "write and read pointers of the output FIFO, Gray-coded over its 24 states"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_*_copy.request", "u_regs.u_*_copy.acknowledge", "u_regs.u_*_copy.pending", "u_regs.u_*_copy.grant"]
+reason = "four-phase copy handshake between the APB domain and each of the core and video domains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_timing.line_toggle"]
+reason = "line-start message from the video domain, one toggle per line"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sched.input_valid", "u_sched.input_errors", "u_axi.axi_error", "u_timing.locked"]
+reason = "status bits read over APB, each synchronized on its own"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_comp.underrun_gray", "u_ofifo.rd_underrun_gray"]
+reason = "underrun counts of the core and video domains, kept in Gray code so that a read never sees a torn count"
+
+# Held data read under a synchronized select
+[[crossing]]
+scheme = "qualified"
+from = ["u_ofifo.g_entry*"]
+reason = "FIFO words with their line-start flags and tags, read only once the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.g_window*", "u_regs.hold_*"]
+reason = "holding registers, loaded into the core and video copies under the synchronized grant while APB writes wait"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_timing.line_number"]
+reason = "line number, held while its toggle crosses and taken by the core on the synchronized edge"
