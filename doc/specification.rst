@@ -303,12 +303,26 @@ LATE     the compositor reads it past its deadline; no more bursts are issued
 DRAIN    left with bursts outstanding; takes no new line until they return
 ======== ======================================================================
 
-A FREE slot is assigned its line as soon as it is free. An input's read
-buffer R is chosen as L when the first prefetch of its window in an output
-frame is issued, three lines before the window's first line. If the input
+A FREE slot is assigned its line as soon as it is free. READY is not
+stored: it is FILL with all eight bursts returned, and a blank slot is
+assigned as FILL with eight bursts issued and returned. An input's read
+buffer R is chosen as L when the window's first line is assigned its slots,
+three lines before the window's first line, and the choice between showing
+the input and a blank window holds for the whole output frame. If that
+meets the last B response of a frame in the same cycle, R takes the old L
+and W moves to the third buffer. If the input
 has no complete frame yet (``INPUT_VALID`` 0), or its window is disabled,
 its slots in that frame are blank: no read is issued and the compositor
 draws background, with no underrun counted.
+
+The prefetch lead is short when the next read to issue belongs to the line
+being shown or the next one. A frame is published only if its line count
+equals the core copy's ``FRAME_LINES``. Each input counts at most 31 write
+bursts awaiting their B response and issues no more beyond that. R beats
+with an ID that has no busy tracker entry are dropped (an assertion reports
+them). W beats can reach the pins before their AW is accepted, as AXI4
+allows. A packer that was given a slot gets no other for three cycles,
+because its flag takes four cycles to come back.
 
 The read pipeline runs in three steps. At issue, one cycle reads the slot
 table and the free tracker entries and writes both, and loads the AR pin
@@ -324,7 +338,10 @@ Compositor
 ~~~~~~~~~~
 
 The compositor takes output lines in order, and each line column by column,
-120 words a column. At a column's start, a READY slot becomes READ. A slot
+120 words a column. It takes a column of line ``Y`` only once the latest
+line-start message is for line ``Y - 1``, ``Y`` or ``Y + 1``, and the
+120th read of a column waits for the message of line ``Y``, so a slot is
+never freed while its line is still in the prefetch window. At a column's start, a READY slot becomes READ. A slot
 that is not READY is waited for until the line-start message of its line has
 arrived (its deadline), then read as it stands (LATE), and one underrun is
 counted. At a column's end the slot becomes FREE, or DRAIN if bursts are
@@ -342,6 +359,11 @@ the top, partition input register, SRAM, partition output register, top
 input register, border and background register, FIFO write. The FIFO has 12
 entries, which caps the round trip at 10 cycles. The compositor reserves a
 FIFO entry when it issues a read, and issues only while an entry is free.
+
+In the core, the start of vertical blanking is the line-start message of
+line ``4 * FRAME_LINES``. After a core reset with a raster smaller than the
+reset value that line may not come before line 0, so a line-0 message with
+no start of blanking since the last one also counts as one.
 
 After any reset or flush, the compositor and the prefetcher restart at a
 line-start message of a blank line at least three lines before the next
