@@ -95,8 +95,8 @@ while its beats stream in, so ``N`` entries ride out a latency of
 The requirements quote 4.1 us at 16 entries. That figure takes 256-byte
 bursts at the frame-average rate. With the active-line rate and the 8-beat
 last burst of each line, 16 entries ride out 3.5 us, and 19 are needed for
-4.1 us. The count is fixed at the first synthesis (see the runs record) and
-the chosen value is stated in the README.
+4.1 us. The count is fixed at 32 after the first synthesis (see the runs record),
+so the design rides out 7.2 us of DRAM read latency.
 
 Clocks, modes and resets
 ------------------------
@@ -158,7 +158,7 @@ APB reset alone
 Units
 -----
 
-Partition ``mvc_column`` (planned at 14,000 cells, four SRAMs):
+Partition ``mvc_column`` (10,500 cells at the first synthesis against 14,000 planned, four SRAMs):
 
 ============= ===============================================================================
 unit          job
@@ -169,7 +169,7 @@ mvc_wbuf      write buffer, two SRAMs side by side as 512 x 128; each input owns
 mvc_lcache    line cache, two SRAMs as 512 x 128, four line slots of 128 words (120 used)
 ============= ===============================================================================
 
-Top ``mvc_top`` (planned at 16,000 cells of its own):
+Top ``mvc_top`` (22,900 cells of its own at the first synthesis against 16,000 planned):
 
 ============= ===============================================================================
 unit          job

@@ -1,6 +1,6 @@
 // Multiviewer compositor: four column partitions and the core, video and APB units
 module mvc_top #(
-  parameter int OUTSTANDING_READS = 16
+  parameter int OUTSTANDING_READS = 32
 ) (
   input  logic         clk_core,
   input  logic         clk_video,
