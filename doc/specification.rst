@@ -354,10 +354,14 @@ of window line ``l`` is border if ``x < B``, ``x > 959 - B``, ``l < B`` or
 15 pixels). A colour ``{Y, Cb, Cr}`` gives ``{Cb, Y}`` on even pixels and
 ``{Cr, Y}`` on odd ones. A disabled window or a blank slot shows background.
 
-The round trip from request to FIFO is six core cycles: request register in
-the top, partition input register, SRAM, partition output register, top
-input register, border and background register, FIFO write. The FIFO has 12
-entries, which caps the round trip at 10 cycles. The compositor reserves a
+The round trip from decision to FIFO is seven core cycles: the
+compositor's request register, the line-cache request register in the
+scheduler, partition input register, SRAM, partition output register, top
+merge register, border and background register, FIFO write. The
+compositor's own request register was added after the first placement,
+where the decision fed the scheduler's R-beat step across the band in the
+same cycle and missed the clock by 0.83 ns. The FIFO has 12 entries, which
+caps the round trip at 10 cycles. The compositor reserves a
 FIFO entry when it issues a read, and issues only while an entry is free.
 
 In the core, the start of vertical blanking is the line-start message of

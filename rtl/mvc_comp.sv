@@ -114,9 +114,21 @@ module mvc_comp (
   assign last_word    = (word == 7'd119);
   assign issue        = running && reading && (reserved < wr_free) && (!last_word || due);
   assign release_slot = issue && last_word;
-  assign read_valid   = issue && !column_blank;
-  assign read_column  = column;
-  assign read_address = {line[1:0], word};
+
+  // Request register. The compositor sits at the east end of the band, so
+  // its decision is registered here before it crosses to the scheduler's
+  // line-cache port; this adds one cycle to the round trip.
+  always_ff @(posedge clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      read_valid   <= 1'b0;
+      read_column  <= 2'd0;
+      read_address <= 9'd0;
+    end else begin
+      read_valid   <= issue && !column_blank;
+      read_column  <= column;
+      read_address <= {line[1:0], word};
+    end
+  end
 
   // Border of the window in this column
   logic [3:0]  window;
@@ -204,31 +216,31 @@ module mvc_comp (
   end
 
   // Word tags, aligned with the line-cache data at the merge register
-  logic [4:0] tag_valid;
-  logic [4:0] tag_first;
-  logic [3:0] tag_line [5];
-  logic [3:0] tag_window [5];
-  logic [7:0] tag_mask [5];
-  logic [4:0] tag_blank;
+  logic [5:0] tag_valid;
+  logic [5:0] tag_first;
+  logic [3:0] tag_line [6];
+  logic [3:0] tag_window [6];
+  logic [7:0] tag_mask [6];
+  logic [5:0] tag_blank;
 
   always_ff @(posedge clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
-      tag_valid <= 5'd0;
-      tag_first <= 5'd0;
-      tag_blank <= 5'd0;
-      for (int t = 0; t < 5; t++) begin
+      tag_valid <= 6'd0;
+      tag_first <= 6'd0;
+      tag_blank <= 6'd0;
+      for (int t = 0; t < 6; t++) begin
         tag_line[t]   <= 4'd0;
         tag_window[t] <= 4'd0;
         tag_mask[t]   <= 8'd0;
       end
     end else begin
-      tag_valid     <= {tag_valid[3:0], issue};
-      tag_first     <= {tag_first[3:0], issue && (column == 2'd0) && (word == 7'd0)};
-      tag_blank     <= {tag_blank[3:0], column_blank};
+      tag_valid     <= {tag_valid[4:0], issue};
+      tag_first     <= {tag_first[4:0], issue && (column == 2'd0) && (word == 7'd0)};
+      tag_blank     <= {tag_blank[4:0], column_blank};
       tag_line[0]   <= line[3:0];
       tag_window[0] <= column_window;
       tag_mask[0]   <= word_mask;
-      for (int t = 1; t < 5; t++) begin
+      for (int t = 1; t < 6; t++) begin
         tag_line[t]   <= tag_line[t - 1];
         tag_window[t] <= tag_window[t - 1];
         tag_mask[t]   <= tag_mask[t - 1];
@@ -240,13 +252,13 @@ module mvc_comp (
   logic [23:0]  border_colour;
   logic [127:0] composed;
 
-  assign border_colour = window_colour[tag_window[4]];
+  assign border_colour = window_colour[tag_window[5]];
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      if (tag_blank[4]) begin
+      if (tag_blank[5]) begin
         composed[16 * i +: 16] = {(i % 2 == 0) ? background[15:8] : background[7:0], background[23:16]};
-      end else if (tag_mask[4][i]) begin
+      end else if (tag_mask[5][i]) begin
         composed[16 * i +: 16] = {(i % 2 == 0) ? border_colour[15:8] : border_colour[7:0], border_colour[23:16]};
       end else begin
         composed[16 * i +: 16] = lc_data[16 * i +: 16];
@@ -262,10 +274,10 @@ module mvc_comp (
       wr_line_tag   <= 4'd0;
       reserved      <= 4'd0;
     end else begin
-      wr_en         <= tag_valid[4];
+      wr_en         <= tag_valid[5];
       wr_data       <= composed;
-      wr_line_start <= tag_first[4];
-      wr_line_tag   <= tag_line[4];
+      wr_line_start <= tag_first[5];
+      wr_line_tag   <= tag_line[5];
       reserved      <= reserved + 4'(issue) - 4'(wr_en);
     end
   end
