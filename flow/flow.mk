@@ -1,0 +1,164 @@
+# Flow targets: synthesis, floorplan, placement, abstract, checks and pictures.
+# A stage reruns when the content of its inputs changes: each stage depends
+# on a hash file that is rewritten only when the hash of its inputs moves.
+
+include tools/tools.mk
+
+BUILD ?= build
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
+RTL := $(sort $(wildcard rtl/*.sv))
+FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
+
+KIT_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(PLATFORM)/lef/$(SRAM).lef
+SLOW_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(PLATFORM)/lib/$(SRAM)_slow_1p08V_125C.lib
+
+# Cells that synthesis must not use: clock gates and scan flops come by
+# instance and by the scan step, and the rest are fillers, delays, latches,
+# three-state drivers and the kit's own exclusions.
+SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 \
+  sg13g2_sdf* sg13g2_dl* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp \
+  sg13g2_fill* sg13g2_decap*
+
+COLUMN := $(BUILD)/mvc_column
+TOP := $(BUILD)/mvc_top
+COLUMN_SDC := constraints/mvc_column/func.sdc
+TOP_SDC := constraints/mvc_top/func.sdc
+TOP_UNITS := mvc_sched mvc_axi mvc_comp mvc_ofifo mvc_timing mvc_regs
+COLUMN_VIEWS := $(COLUMN)/mvc_column.lef $(COLUMN)/mvc_column_slow.lib \
+  $(COLUMN)/mvc_column_typ.lib $(COLUMN)/mvc_column_fast.lib
+
+# $(call hash,FILES,WORDS) rewrites $@ only when the hash moves
+hash = @mkdir -p $(@D); { sha256sum $(1) | cut -d' ' -f1; echo '$(2)'; } | sha256sum \
+  > $@.new; if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+# $(call stage,LOG,COMMAND) runs a stage, keeps its log and its time
+define stage
+	@echo "flow: $(1)"
+	@start=$$(date +%s); $(2) > $(1) 2>&1 || { tail -40 $(1); echo "flow: $(1) failed"; exit 1; }; \
+	  echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/times.txt
+endef
+
+.PHONY: FORCE synth-column floorplan-column place-column abstract-column \
+  synth-top floorplan-top place-top groute-column groute-top equivalence-column check-column check-top \
+  test-check-floorplan ci-place images flow-clean
+FORCE:
+
+# Synthesis
+SYNTH_ENV = SYNTH_THREADS=$(SYNTH_THREADS) PLATFORM_DIR=$(PLATFORM) \
+  TECH_LEF=$(PLATFORM)/lef/sg13g2_tech.lef SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+  SYNTH_RTL='$(RTL)'
+
+$(COLUMN)/synth.hash: $(RTL) $(COLUMN_SDC) tools/synth.tcl $(SLOW_LIBS) $(KIT_LEFS) FORCE
+	$(call hash,$(filter-out FORCE,$^),$(SYNTH_DONT_USE) $(TOOL_VERSIONS))
+
+$(COLUMN)/synth.v: $(COLUMN)/synth.hash
+	$(call stage,$(COLUMN)/synth.log,$(SYNTH_ENV) SYNTH_TOP=mvc_column SYNTH_OUT=$(COLUMN) \
+	  SYNTH_SDC=$(COLUMN_SDC) SYNTH_LIBS='$(SLOW_LIBS)' \
+	  SYNTH_LEFS='$(filter-out %tech.lef,$(KIT_LEFS))' SYNTH_BLACKBOXES= SYNTH_KEEP= $(SYNTH))
+
+$(TOP)/synth.hash: $(RTL) $(TOP_SDC) tools/synth.tcl $(SLOW_LIBS) $(KIT_LEFS) \
+  $(COLUMN)/mvc_column_slow.lib $(COLUMN)/mvc_column.lef FORCE
+	$(call hash,$(filter-out FORCE,$^),$(SYNTH_DONT_USE) $(TOP_UNITS) $(TOOL_VERSIONS))
+
+$(TOP)/synth.v: $(TOP)/synth.hash
+	$(call stage,$(TOP)/synth.log,$(SYNTH_ENV) SYNTH_TOP=mvc_top SYNTH_OUT=$(TOP) \
+	  SYNTH_SDC=$(TOP_SDC) SYNTH_LIBS='$(SLOW_LIBS) $(COLUMN)/mvc_column_slow.lib' \
+	  SYNTH_LEFS='$(filter-out %tech.lef,$(KIT_LEFS)) $(COLUMN)/mvc_column.lef' \
+	  SYNTH_BLACKBOXES=mvc_column SYNTH_KEEP='$(TOP_UNITS)' $(SYNTH))
+
+synth-column: $(COLUMN)/synth.v
+synth-top: $(TOP)/synth.v
+
+# Layout stages of one level: $(call layout_stages,BUILD,BLOCK,SDC,EXTRA INPUTS)
+define layout_stages
+$(1)/floorplan.hash: $(1)/synth.v $(3) $(FLOW_LIB) flow/$(2)/setup.tcl \
+  flow/$(2)/floorplan.tcl flow/$(2)/pdn.tcl $(4) FORCE
+	$$(call hash,$$(filter-out FORCE,$$^),$$(TOOL_VERSIONS))
+
+$(1)/floorplan.odb: $(1)/floorplan.hash
+	$$(call stage,$(1)/floorplan.log,FLOW_BUILD=$(1) FLOW_SDC=$(3) $$(LAYOUT) flow/$(2)/floorplan.tcl)
+
+$(1)/place.hash: $(1)/floorplan.odb $(3) $(FLOW_LIB) flow/$(2)/setup.tcl flow/$(2)/place.tcl FORCE
+	$$(call hash,$$(filter-out FORCE,$$^),$$(TOOL_VERSIONS))
+
+$(1)/place.odb: $(1)/place.hash
+	$$(call stage,$(1)/place.log,FLOW_BUILD=$(1) FLOW_SDC=$(3) $$(LAYOUT) flow/$(2)/place.tcl)
+
+$(1)/groute.ok: $(1)/place.odb flow/lib/groute.tcl
+	$$(call stage,$(1)/groute.log,FLOW_BUILD=$(1) FLOW_SDC=$(3) FLOW_SETUP=flow/$(2)/setup.tcl \
+	  $$(LAYOUT) flow/lib/groute.tcl)
+	@touch $$@
+
+$(1)/check.ok: $(1)/place.odb flow/check_floorplan.tcl flow/$(2)/setup.tcl
+	$$(call stage,$(1)/check.log,FLOW_BUILD=$(1) FLOW_SDC=$(3) FLOW_STAGE=place \
+	  FLOW_SETUP=flow/$(2)/setup.tcl $$(LAYOUT) flow/check_floorplan.tcl)
+	@touch $$@
+endef
+
+$(eval $(call layout_stages,$(COLUMN),mvc_column,$(COLUMN_SDC),))
+$(eval $(call layout_stages,$(TOP),mvc_top,$(TOP_SDC),$(COLUMN_VIEWS)))
+
+floorplan-column: $(COLUMN)/floorplan.odb
+place-column: $(COLUMN)/place.odb
+floorplan-top: $(TOP)/floorplan.odb
+place-top: $(TOP)/place.odb
+groute-column: $(COLUMN)/groute.ok
+groute-top: $(TOP)/groute.ok
+check-column: $(COLUMN)/check.ok
+check-top: $(TOP)/check.ok
+
+# Abstract of the placed partition for the top: LEF, and a timing view per
+# corner, each written in a session of its own
+$(COLUMN)/abstract.hash: $(COLUMN)/place.odb $(COLUMN_SDC) flow/mvc_column/abstract.tcl FORCE
+	$(call hash,$(filter-out FORCE,$^),$(TOOL_VERSIONS))
+
+$(COLUMN)/mvc_column.lef: $(COLUMN)/abstract.hash
+	$(call stage,$(COLUMN)/abstract_lef.log,FLOW_BUILD=$(COLUMN) FLOW_SDC=$(COLUMN_SDC) \
+	  FLOW_VIEW=lef $(LAYOUT) flow/mvc_column/abstract.tcl)
+
+$(COLUMN)/mvc_column_%.lib: $(COLUMN)/abstract.hash
+	$(call stage,$(COLUMN)/abstract_$*.log,FLOW_BUILD=$(COLUMN) FLOW_SDC=$(COLUMN_SDC) \
+	  FLOW_VIEW=$* $(LAYOUT) flow/mvc_column/abstract.tcl)
+
+abstract-column: $(COLUMN_VIEWS)
+
+# Equivalence of the placed partition with the RTL
+$(COLUMN)/equivalence.ok: $(COLUMN)/place.odb tools/equivalence.sh
+	$(call stage,$(COLUMN)/equivalence.log,EQUIV_RTL='$(RTL)' EQUIV_LIBS='$(SLOW_LIBS)' \
+	  EQUIV_CLOCKS=clk_core EQUIV_HINTS=$(COLUMN)/stages EQUIV_CONSTANTS=scan_en=0 \
+	  EQUIV_REMOVE=scan_out $(EQUIV) mvc_column $(COLUMN)/place.v $(COLUMN)/equivalence)
+	@touch $@
+
+equivalence-column: $(COLUMN)/equivalence.ok
+
+# The floorplan check must reject a rotated SRAM
+test-check-floorplan: $(COLUMN)/place.odb
+	$(call stage,$(COLUMN)/test_check.log,FLOW_BUILD=$(COLUMN) FLOW_SDC=$(COLUMN_SDC) \
+	  $(LAYOUT) tests/cases/rotated_sram/make_bad.tcl)
+	@if FLOW_BUILD=$(COLUMN) FLOW_SDC=$(COLUMN_SDC) FLOW_STAGE=rotated_sram FLOW_SETUP=flow/mvc_column/setup.tcl \
+	  $(LAYOUT) flow/check_floorplan.tcl > $(COLUMN)/test_check_bad.log 2>&1; \
+	  then echo "flow: the check passed a rotated SRAM"; exit 1; \
+	  else grep "CHECK FAIL" $(COLUMN)/test_check_bad.log; echo "flow: the check rejects a rotated SRAM"; fi
+
+# Partition through global placement, its floorplan check and equivalence
+ci-place: $(COLUMN)/place.odb $(COLUMN)/check.ok $(COLUMN)/equivalence.ok
+
+# Pictures of both placed levels
+doc/img/mvc_column_place.png: $(COLUMN)/place.odb flow/lib/image.tcl
+	@mkdir -p $(@D)
+	$(call stage,$(COLUMN)/image.log,IMAGE_LEFS='$(KIT_LEFS)' IMAGE_DEF=$(COLUMN)/place.def \
+	  IMAGE_PNG=$@ IMAGE_WIDTH=500 IMAGE_HIDE='Metal1 Metal2 Metal3 Metal4' $(PICTURE) flow/lib/image.tcl)
+
+doc/img/mvc_top_place.png: $(TOP)/place.odb flow/lib/image.tcl
+	@mkdir -p $(@D)
+	$(call stage,$(TOP)/image.log,IMAGE_LEFS='$(KIT_LEFS) $(COLUMN)/mvc_column.lef' \
+	  IMAGE_DEF=$(TOP)/place.def IMAGE_PNG=$@ IMAGE_WIDTH=1400 \
+	  IMAGE_HIDE='Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1' $(PICTURE) flow/lib/image.tcl)
+
+images: doc/img/mvc_column_place.png doc/img/mvc_top_place.png
+
+flow-clean:
+	rm -rf $(COLUMN) $(TOP)

@@ -1,0 +1,192 @@
+# Procedures shared by the stages of both levels
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram RM_IHPSG13_1P_512x64_c2_bm_bist
+
+proc read_views {corner} {
+  foreach lef $::lefs {
+    read_lef $lef
+  }
+  foreach lib $::libs($corner) {
+    read_liberty $lib
+  }
+}
+
+# Every query of the SDC must find something, so a renamed register or port
+# stops the stage instead of leaving a path untimed.
+proc read_constraints {file} {
+  set ::sdc_misses {}
+  set queries {get_ports get_pins get_cells get_nets get_clocks}
+  foreach query $queries {
+    rename ::$query ::sdc_plain_$query
+    proc ::$query {args} [string map [list QUERY $query] {
+      set found [::sdc_plain_QUERY {*}$args]
+      if {[llength $found] == 0 && "-quiet" ni $args} {
+        lappend ::sdc_misses "QUERY $args"
+      }
+      return $found
+    }]
+  }
+  try {
+    read_sdc $file
+  } finally {
+    foreach query $queries {
+      rename ::$query {}
+      rename ::sdc_plain_$query ::$query
+    }
+  }
+  foreach miss $::sdc_misses {
+    puts "FLOW: constraint matches nothing: $miss"
+  }
+  if {[llength $::sdc_misses] > 0} {
+    error "[llength $::sdc_misses] constraints in $file match nothing"
+  }
+}
+
+proc set_parasitics {} {
+  source $::platform/setRC.tcl
+  set_timing_derate -early 0.95 -cell_delay
+  set_timing_derate -late 1.05 -cell_delay
+  set_timing_derate -early 0.95 -net_delay
+  set_timing_derate -late 1.05 -net_delay
+}
+
+proc load_stage {stage} {
+  read_views slow
+  read_db $::build/$stage.odb
+  read_constraints $::sdc
+  set_parasitics
+  set_dont_use $::dont_use
+}
+
+proc save_stage {stage} {
+  write_db $::build/$stage.odb
+  write_def $::build/$stage.def
+  write_verilog $::build/$stage.v
+}
+
+proc check_supplies {} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND}} continue
+      if {[$iterm getNet] eq "NULL"} {
+        puts "FLOW: supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+        incr open
+      }
+    }
+  }
+  if {$open > 0} {
+    error "$open supply pins are not connected"
+  }
+  foreach net {VDD VSS} {
+    check_power_grid -net $net
+  }
+}
+
+# Macros must lie inside the core, on the placement grid, apart from each
+# other and in one of the orientations that keep their supply pins upright.
+proc check_macros {orientations} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set site_width [[lindex [[lindex [$block getRows] 0] getSite] 0] getWidth]
+  set bad 0
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set box [$inst getBBox]
+    set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      puts "FLOW: macro $name is not fixed"
+      incr bad
+    }
+    if {[$inst getOrient] ni $orientations} {
+      puts "FLOW: macro $name has orientation [$inst getOrient]"
+      incr bad
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      puts "FLOW: macro $name lies outside the core"
+      incr bad
+    }
+    if {([$box xMin] - [$core xMin]) % $site_width != 0} {
+      puts "FLOW: macro $name is off the site grid"
+      incr bad
+    }
+    foreach {other other_corners} $boxes {
+      lassign $other_corners x0 y0 x1 y1
+      if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+        puts "FLOW: macros $name and $other overlap"
+        incr bad
+      }
+    }
+    lappend boxes $name $corners
+  }
+  if {$bad > 0} {
+    error "$bad macro placement faults"
+  }
+}
+
+# check_setup answers 1 when it finds nothing to warn of
+proc check_unconstrained {} {
+  if {![check_setup -verbose -unconstrained_endpoints -no_clock]} {
+    error "unconstrained or unclocked endpoints"
+  }
+}
+
+proc report_clock_slack {file} {
+  set out [open $file w]
+  puts $out [format "%-12s %10s %10s %8s" clock wns_ns tns_ns failing]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set ends [find_timing_paths -path_group $name -path_delay max \
+      -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+    set worst ""
+    set total 0.0
+    set failing 0
+    foreach end $ends {
+      set slack [sta::time_sta_ui [$end slack]]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+      if {$slack < 0} {
+        set total [expr {$total + $slack}]
+        incr failing
+      }
+    }
+    if {$worst eq ""} {
+      set worst none
+    } else {
+      set worst [format %.3f $worst]
+    }
+    puts $out [format "%-12s %10s %10.3f %8d" $name $worst $total $failing]
+  }
+  close $out
+}
+
+# Pin sides by rule: each rule is a region of set_io_pin_constraint and the
+# port patterns that go there. The first rule that matches a port wins.
+proc constrain_pins {rules} {
+  set groups {}
+  foreach port [[ord::get_db_block] getBTerms] {
+    set name [$port getName]
+    if {[$port getSigType] ni {SIGNAL CLOCK}} continue
+    set region ""
+    foreach rule $rules {
+      lassign $rule where patterns
+      foreach pattern $patterns {
+        if {$region eq "" && [string match $pattern $name]} {
+          set region $where
+        }
+      }
+    }
+    if {$region eq ""} {
+      error "no side for port $name"
+    }
+    dict lappend groups $region $name
+  }
+  dict for {region names} $groups {
+    set_io_pin_constraint -pin_names $names -region $region
+  }
+}

@@ -1,0 +1,1 @@
+# ECO stage of mvc_column for the kit update: banned cells and the higher wire capacitance, on the frozen database

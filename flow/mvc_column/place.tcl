@@ -1,0 +1,4 @@
+# Global placement of mvc_column
+
+source flow/mvc_column/setup.tcl
+source flow/lib/place.tcl

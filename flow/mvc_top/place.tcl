@@ -1,0 +1,4 @@
+# Global placement of mvc_top
+
+source flow/mvc_top/setup.tcl
+source flow/lib/place.tcl
