@@ -406,7 +406,11 @@ Timing generator
 ~~~~~~~~~~~~~~~~
 
 The generator counts beats (0 to 549) and lines (0 to
-``4 * FRAME_LINES + VBLANK_LINES - 1``). After a video reset it starts at
+``4 * FRAME_LINES + VBLANK_LINES - 1``). A blank line is numbered
+``4 * FRAME_LINES`` plus its place in the blanking, from the video copy in
+force. A copy taken at the start of blanking therefore renumbers the rest of
+that blanking, so the core, which takes its own copy at the same message,
+finds the next frame's line 0 three lines ahead as usual. After a video reset it starts at
 beat 0 of the first blank line, whose line-start message and start of
 vertical blanking come at once. ``vout_tvalid`` is 1 on active beats only,
 ``vout_tuser`` on beat 48 of line 0, and ``vout_tlast`` on beat 527 of an

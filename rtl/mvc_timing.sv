@@ -148,6 +148,11 @@ module mvc_timing (
       end else if (!active_line && last_blank_line) begin
         line_number <= 12'd0;
         active_line <= 1'b1;
+      end else if (!active_line) begin
+        // Blank lines are numbered from the copy in force, so a copy taken
+        // at the start of blanking renumbers the rest of it and the core
+        // finds the next frame's line 0 where it expects it
+        line_number <= {frame_lines, 2'b00} + 12'(blank_count) + 12'd1;
       end else begin
         line_number <= line_number + 12'd1;
       end

@@ -127,7 +127,9 @@ module mvc_timing_tb;
       errors++;
     end
     if (rst_n && line_toggle != previous_toggle) begin
-      if (line_number != previous_line + 12'd1 && !(line_number == 12'd0 && previous_line >= 12'd19)) begin
+      // A copy at the start of blanking renumbers the rest of the blanking
+      if (line_number != previous_line + 12'd1 && !(line_number == 12'd0 && previous_line >= 12'd19)
+          && !(previous_line == 12'd2160 && line_number == 12'd17)) begin
         $error("line %0d follows line %0d", line_number, previous_line);
         errors++;
       end
