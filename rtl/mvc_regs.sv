@@ -96,7 +96,7 @@ module mvc_regs (
   always_ff @(posedge clk_apb or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       apb_prdata <= 32'd0;
-    end else if (apb_psel && !apb_penable) begin
+    end else if (apb_psel && !apb_pready) begin
       apb_prdata <= read_data;
     end
   end
