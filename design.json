@@ -20,14 +20,36 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 8.695, "target_ns": 8.695},
-    {"port": "clk_video", "period_ns": 13.468, "target_ns": 13.468},
-    {"port": "clk_apb", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk_core",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    },
+    {
+      "port": "clk_video",
+      "period_ns": 13.468,
+      "target_ns": 13.468
+    },
+    {
+      "port": "clk_apb",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_video_n", "active": "low"},
-    {"port": "rst_apb_n", "active": "low"}
+    {
+      "port": "rst_video_n",
+      "active": "low"
+    },
+    {
+      "port": "rst_apb_n",
+      "active": "low"
+    }
   ],
   "bench": {
     "top": "mvc_tb",
@@ -40,14 +62,39 @@
       "tb/mvc_tb.sv"
     ],
     "inc": [],
-    "plusargs": ["+test=workload"],
+    "plusargs": [
+      "+test=workload",
+      "+test=genlock",
+      "+test=reset_core",
+      "+test=reset_video",
+      "+test=reset_apb",
+      "+test=refpulse",
+      "+test=window",
+      "+test=input_faults",
+      "+test=late_burst",
+      "+test=late_line"
+    ],
     "seconds": null
   },
   "spec": "doc/specification.rst",
   "model": "tb/mvc_model.sv",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "mvc_column"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "mvc_column"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/mvc_top/func.sdc"]},
-  "goal": {"figure": "bench_output_lines", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/mvc_top/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_output_lines",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

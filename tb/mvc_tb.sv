@@ -1,0 +1,1009 @@
+// Self-checking testbench of mvc_top
+module mvc_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import mvc_model::*;
+
+  // Clocks, resets and scan
+  logic clk_core = 0;
+  logic clk_video = 0;
+  logic clk_apb = 0;
+  logic rst_core_n = 0;
+  logic rst_video_n = 0;
+  logic rst_apb_n = 0;
+  logic test_mode = 0;
+  logic scan_en = 0;
+  logic [6:0] scan_in = '0;
+  logic [6:0] scan_out;
+
+  // Video inputs
+  logic [15:0] vin_tdata [INPUTS];
+  logic vin_tvalid [INPUTS];
+  logic vin_tready [INPUTS];
+  logic vin_tlast [INPUTS];
+  logic vin_tuser [INPUTS];
+
+  // AXI4
+  logic [4:0] m_axi_awid;
+  logic [31:0] m_axi_awaddr;
+  logic [7:0] m_axi_awlen;
+  logic [2:0] m_axi_awsize;
+  logic [1:0] m_axi_awburst;
+  logic m_axi_awvalid;
+  logic m_axi_awready;
+  logic [127:0] m_axi_wdata;
+  logic [15:0] m_axi_wstrb;
+  logic m_axi_wlast;
+  logic m_axi_wvalid;
+  logic m_axi_wready;
+  logic [4:0] m_axi_bid;
+  logic [1:0] m_axi_bresp;
+  logic m_axi_bvalid;
+  logic m_axi_bready;
+  logic [4:0] m_axi_arid;
+  logic [31:0] m_axi_araddr;
+  logic [7:0] m_axi_arlen;
+  logic [2:0] m_axi_arsize;
+  logic [1:0] m_axi_arburst;
+  logic m_axi_arvalid;
+  logic m_axi_arready;
+  logic [4:0] m_axi_rid;
+  logic [127:0] m_axi_rdata;
+  logic [1:0] m_axi_rresp;
+  logic m_axi_rlast;
+  logic m_axi_rvalid;
+  logic m_axi_rready;
+
+  // Output, reference and APB
+  logic [127:0] vout_tdata;
+  logic vout_tvalid;
+  logic vout_tlast;
+  logic vout_tuser;
+  logic ref_line = 0;
+  logic [11:0] apb_paddr;
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+
+  mvc_top dut (
+    .clk_core(clk_core),
+    .clk_video(clk_video),
+    .clk_apb(clk_apb),
+    .rst_core_n(rst_core_n),
+    .rst_video_n(rst_video_n),
+    .rst_apb_n(rst_apb_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .vin0_tdata(vin_tdata[0]),
+    .vin0_tvalid(vin_tvalid[0]),
+    .vin0_tready(vin_tready[0]),
+    .vin0_tlast(vin_tlast[0]),
+    .vin0_tuser(vin_tuser[0]),
+    .vin1_tdata(vin_tdata[1]),
+    .vin1_tvalid(vin_tvalid[1]),
+    .vin1_tready(vin_tready[1]),
+    .vin1_tlast(vin_tlast[1]),
+    .vin1_tuser(vin_tuser[1]),
+    .vin2_tdata(vin_tdata[2]),
+    .vin2_tvalid(vin_tvalid[2]),
+    .vin2_tready(vin_tready[2]),
+    .vin2_tlast(vin_tlast[2]),
+    .vin2_tuser(vin_tuser[2]),
+    .vin3_tdata(vin_tdata[3]),
+    .vin3_tvalid(vin_tvalid[3]),
+    .vin3_tready(vin_tready[3]),
+    .vin3_tlast(vin_tlast[3]),
+    .vin3_tuser(vin_tuser[3]),
+    .vin4_tdata(vin_tdata[4]),
+    .vin4_tvalid(vin_tvalid[4]),
+    .vin4_tready(vin_tready[4]),
+    .vin4_tlast(vin_tlast[4]),
+    .vin4_tuser(vin_tuser[4]),
+    .vin5_tdata(vin_tdata[5]),
+    .vin5_tvalid(vin_tvalid[5]),
+    .vin5_tready(vin_tready[5]),
+    .vin5_tlast(vin_tlast[5]),
+    .vin5_tuser(vin_tuser[5]),
+    .vin6_tdata(vin_tdata[6]),
+    .vin6_tvalid(vin_tvalid[6]),
+    .vin6_tready(vin_tready[6]),
+    .vin6_tlast(vin_tlast[6]),
+    .vin6_tuser(vin_tuser[6]),
+    .vin7_tdata(vin_tdata[7]),
+    .vin7_tvalid(vin_tvalid[7]),
+    .vin7_tready(vin_tready[7]),
+    .vin7_tlast(vin_tlast[7]),
+    .vin7_tuser(vin_tuser[7]),
+    .vin8_tdata(vin_tdata[8]),
+    .vin8_tvalid(vin_tvalid[8]),
+    .vin8_tready(vin_tready[8]),
+    .vin8_tlast(vin_tlast[8]),
+    .vin8_tuser(vin_tuser[8]),
+    .vin9_tdata(vin_tdata[9]),
+    .vin9_tvalid(vin_tvalid[9]),
+    .vin9_tready(vin_tready[9]),
+    .vin9_tlast(vin_tlast[9]),
+    .vin9_tuser(vin_tuser[9]),
+    .vin10_tdata(vin_tdata[10]),
+    .vin10_tvalid(vin_tvalid[10]),
+    .vin10_tready(vin_tready[10]),
+    .vin10_tlast(vin_tlast[10]),
+    .vin10_tuser(vin_tuser[10]),
+    .vin11_tdata(vin_tdata[11]),
+    .vin11_tvalid(vin_tvalid[11]),
+    .vin11_tready(vin_tready[11]),
+    .vin11_tlast(vin_tlast[11]),
+    .vin11_tuser(vin_tuser[11]),
+    .vin12_tdata(vin_tdata[12]),
+    .vin12_tvalid(vin_tvalid[12]),
+    .vin12_tready(vin_tready[12]),
+    .vin12_tlast(vin_tlast[12]),
+    .vin12_tuser(vin_tuser[12]),
+    .vin13_tdata(vin_tdata[13]),
+    .vin13_tvalid(vin_tvalid[13]),
+    .vin13_tready(vin_tready[13]),
+    .vin13_tlast(vin_tlast[13]),
+    .vin13_tuser(vin_tuser[13]),
+    .vin14_tdata(vin_tdata[14]),
+    .vin14_tvalid(vin_tvalid[14]),
+    .vin14_tready(vin_tready[14]),
+    .vin14_tlast(vin_tlast[14]),
+    .vin14_tuser(vin_tuser[14]),
+    .vin15_tdata(vin_tdata[15]),
+    .vin15_tvalid(vin_tvalid[15]),
+    .vin15_tready(vin_tready[15]),
+    .vin15_tlast(vin_tlast[15]),
+    .vin15_tuser(vin_tuser[15]),
+    .m_axi_awid(m_axi_awid),
+    .m_axi_awaddr(m_axi_awaddr),
+    .m_axi_awlen(m_axi_awlen),
+    .m_axi_awsize(m_axi_awsize),
+    .m_axi_awburst(m_axi_awburst),
+    .m_axi_awvalid(m_axi_awvalid),
+    .m_axi_awready(m_axi_awready),
+    .m_axi_wdata(m_axi_wdata),
+    .m_axi_wstrb(m_axi_wstrb),
+    .m_axi_wlast(m_axi_wlast),
+    .m_axi_wvalid(m_axi_wvalid),
+    .m_axi_wready(m_axi_wready),
+    .m_axi_bid(m_axi_bid),
+    .m_axi_bresp(m_axi_bresp),
+    .m_axi_bvalid(m_axi_bvalid),
+    .m_axi_bready(m_axi_bready),
+    .m_axi_arid(m_axi_arid),
+    .m_axi_araddr(m_axi_araddr),
+    .m_axi_arlen(m_axi_arlen),
+    .m_axi_arsize(m_axi_arsize),
+    .m_axi_arburst(m_axi_arburst),
+    .m_axi_arvalid(m_axi_arvalid),
+    .m_axi_arready(m_axi_arready),
+    .m_axi_rid(m_axi_rid),
+    .m_axi_rdata(m_axi_rdata),
+    .m_axi_rresp(m_axi_rresp),
+    .m_axi_rlast(m_axi_rlast),
+    .m_axi_rvalid(m_axi_rvalid),
+    .m_axi_rready(m_axi_rready),
+    .vout_tdata(vout_tdata),
+    .vout_tvalid(vout_tvalid),
+    .vout_tlast(vout_tlast),
+    .vout_tuser(vout_tuser),
+    .ref_line(ref_line),
+    .apb_paddr(apb_paddr),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr)
+  );
+
+  // Bench models
+  for (genvar n = 0; n < INPUTS; n++) begin : gen_source
+    mvc_video_source #(.INDEX(n)) source (
+      .clk(clk_core),
+      .rst_n(rst_core_n),
+      .tdata(vin_tdata[n]),
+      .tvalid(vin_tvalid[n]),
+      .tlast(vin_tlast[n]),
+      .tuser(vin_tuser[n]),
+      .tready(vin_tready[n])
+    );
+  end
+
+  mvc_axi_slave dram (
+    .clk(clk_core),
+    .rst_n(rst_core_n),
+    .awid(m_axi_awid),
+    .awaddr(m_axi_awaddr),
+    .awlen(m_axi_awlen),
+    .awsize(m_axi_awsize),
+    .awburst(m_axi_awburst),
+    .awvalid(m_axi_awvalid),
+    .awready(m_axi_awready),
+    .wdata(m_axi_wdata),
+    .wstrb(m_axi_wstrb),
+    .wlast(m_axi_wlast),
+    .wvalid(m_axi_wvalid),
+    .wready(m_axi_wready),
+    .bid(m_axi_bid),
+    .bresp(m_axi_bresp),
+    .bvalid(m_axi_bvalid),
+    .bready(m_axi_bready),
+    .arid(m_axi_arid),
+    .araddr(m_axi_araddr),
+    .arlen(m_axi_arlen),
+    .arsize(m_axi_arsize),
+    .arburst(m_axi_arburst),
+    .arvalid(m_axi_arvalid),
+    .arready(m_axi_arready),
+    .rid(m_axi_rid),
+    .rdata(m_axi_rdata),
+    .rresp(m_axi_rresp),
+    .rlast(m_axi_rlast),
+    .rvalid(m_axi_rvalid),
+    .rready(m_axi_rready)
+  );
+
+  mvc_apb_driver apb (
+    .clk(clk_apb),
+    .rst_n(rst_apb_n),
+    .paddr(apb_paddr),
+    .psel(apb_psel),
+    .penable(apb_penable),
+    .pwrite(apb_pwrite),
+    .pwdata(apb_pwdata),
+    .prdata(apb_prdata),
+    .pready(apb_pready),
+    .pslverr(apb_pslverr)
+  );
+
+  mvc_output_checker raster_checker (
+    .clk(clk_video),
+    .rst_n(rst_video_n),
+    .tdata(vout_tdata),
+    .tvalid(vout_tvalid),
+    .tlast(vout_tlast),
+    .tuser(vout_tuser)
+  );
+
+  string test_name;
+  int seed;
+  longint core_cycles = 0;
+  real line_ns;
+
+  always @(posedge clk_core) core_cycles++;
+
+  // Reference line pulses, counted on the video clock. When pulses are off
+  // the count goes on, so the phase can still be measured against it.
+  bit ref_on = 0;
+  bit ref_pulsing = 0;
+  int ref_count = 0;
+  int ref_next_period = LINE_BEATS;
+  int ref_extra_at = -1;
+  int ref_high = 0;
+  realtime ref_edge = 0;
+
+  always @(posedge clk_video) begin
+    if (ref_high > 0) begin
+      ref_high--;
+      if (ref_high == 0) ref_line <= 0;
+    end
+    if (ref_on) begin
+      ref_count++;
+      if (ref_count >= ref_next_period) begin
+        ref_count = 0;
+        ref_next_period = LINE_BEATS;
+        ref_edge = $realtime + video_period;
+        if (ref_pulsing) begin
+          ref_line <= 1;
+          ref_high = 2;
+        end
+      end else if (ref_count == ref_extra_at) begin
+        ref_extra_at = -1;
+        if (ref_pulsing) begin
+          ref_line <= 1;
+          ref_high = 2;
+        end
+      end
+    end
+  end
+
+  // Start the reference count so that its edge falls on the output's beat 0
+  function automatic void ref_align();
+    real beats = ($realtime - last_line_start) / video_period;
+    ref_count = int'(beats) % LINE_BEATS;
+    ref_next_period = LINE_BEATS;
+    ref_on = 1;
+  endfunction
+
+  // Output line start less the latest reference edge, in beats
+  function automatic real ref_phase();
+    real beats = (last_line_start - ref_edge) / video_period;
+    while (beats >= LINE_BEATS / 2) beats -= LINE_BEATS;
+    while (beats < -LINE_BEATS / 2) beats += LINE_BEATS;
+    return beats;
+  endfunction
+
+  // Registers
+  function automatic void hold_register(logic [11:0] addr, logic [31:0] data);
+    if (addr == REG_CTRL) holding.genlock = data[1];
+    else if (addr == REG_BACKGROUND) holding.background = data[23:0];
+    else if (addr == REG_FRAME_LINES) holding.frame_lines = int'(data[9:0]);
+    else if (addr == REG_VBLANK_LINES) holding.vblank_lines = int'(data[7:0]);
+    else if (addr == REG_DRAM_BASE) holding.dram_base = data[4:0];
+    else if (addr >= REG_WINDOW && addr < REG_WINDOW + 12'h040) holding.window[(addr - REG_WINDOW) / 4] = data;
+  endfunction
+
+  task automatic reg_write(logic [11:0] addr, logic [31:0] data);
+    apb.write(addr, data);
+    hold_register(addr, data);
+  endtask
+
+  task automatic expect_reg(logic [11:0] addr, logic [31:0] value, logic [31:0] mask, string what);
+    logic [31:0] data;
+    apb.read(addr, data);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h under mask 0x%08h", what, addr, data,
+                     value & mask, mask));
+  endtask
+
+  task automatic expect_defaults(string what);
+    expect_reg(REG_ID, ID_VALUE, '1, what);
+    expect_reg(REG_CTRL, CTRL_RESET, '1, what);
+    expect_reg(REG_BACKGROUND, BACKGROUND_RESET, '1, what);
+    expect_reg(REG_FRAME_LINES, FRAME_LINES_RESET, '1, what);
+    expect_reg(REG_VBLANK_LINES, VBLANK_LINES_RESET, '1, what);
+    expect_reg(REG_DRAM_BASE, 0, '1, what);
+    for (int n = 0; n < INPUTS; n++) expect_reg(REG_WINDOW + 12'(4 * n), WINDOW_RESET, '1, what);
+    expect_reg(12'h024, 0, '1, what);
+    expect_reg(12'h140, 0, '1, what);
+  endtask
+
+  task automatic read_underruns(output int lines, output int columns);
+    logic [31:0] data;
+    apb.read(REG_UNDERRUNS, data);
+    lines = int'(data[15:0]);
+    columns = int'(data[31:16]);
+  endtask
+
+  task automatic write_settings(settings s);
+    reg_write(REG_FRAME_LINES, 32'(s.frame_lines));
+    reg_write(REG_VBLANK_LINES, 32'(s.vblank_lines));
+    reg_write(REG_DRAM_BASE, 32'(s.dram_base));
+    reg_write(REG_BACKGROUND, {8'b0, s.background});
+    for (int n = 0; n < INPUTS; n++) reg_write(REG_WINDOW + 12'(4 * n), s.window[n]);
+  endtask
+
+  task automatic request_update();
+    reg_write(REG_CTRL, {30'b0, holding.genlock, 1'b1});
+    pending = holding.copy();
+    pending_landed = 0;
+  endtask
+
+  task automatic wait_update(real limit_ns, string what);
+    logic [31:0] data;
+    realtime deadline = $realtime + limit_ns;
+    forever begin
+      apb.read(REG_CTRL, data);
+      if (!data[0]) break;
+      if ($realtime > deadline) begin
+        fail($sformatf("%s: UPDATE still 1 after %0.0f ns", what, limit_ns));
+        break;
+      end
+      repeat (8) @(posedge clk_apb);
+    end
+    pending_landed = 1;
+  endtask
+
+  // Waits on the output raster
+  task automatic wait_frames(int count);
+    int target = frames_seen + count;
+    while (frames_seen < target) @(posedge clk_video);
+  endtask
+
+  task automatic wait_lines(int count);
+    int target = line_starts + count;
+    while (line_starts < target) @(posedge clk_video);
+  endtask
+
+  task automatic wait_line(int y);
+    int seen = line_starts;
+    forever begin
+      @(posedge clk_video);
+      if (line_starts != seen) begin
+        seen = line_starts;
+        if (line_index_now == y) break;
+      end
+    end
+  endtask
+
+  task automatic wait_measure();
+    measure_request = 1;
+    while (!measure_on) @(posedge clk_video);
+  endtask
+
+  task automatic wait_all_shown(bit mask [INPUTS]);
+    int shown_before [INPUTS];
+    bit done = 0;
+    foreach (shown_before[n]) shown_before[n] = window_frames_shown[n];
+    while (!done) begin
+      wait_frames(1);
+      done = 1;
+      for (int n = 0; n < INPUTS; n++)
+        if (mask[n] && window_frames_shown[n] == shown_before[n]) done = 0;
+    end
+  endtask
+
+  // Reset, settings, copies
+  task automatic bring_up(settings s);
+    rst_core_n = 0;
+    rst_video_n = 0;
+    rst_apb_n = 0;
+    output_check_on = 0;
+    #(100 + $urandom_range(100));
+    rst_apb_n = 1;
+    repeat (4) @(posedge clk_apb);
+    expect_defaults("after reset");
+    expect_reg(REG_STATUS, 0, '1, "after reset");
+    expect_reg(REG_INPUT_ERRORS, 0, '1, "after reset");
+    expect_reg(REG_UNDERRUNS, 0, '1, "after reset");
+    write_settings(s);
+    request_update();
+    expect_reg(REG_CTRL, {30'b0, s.genlock, 1'b1}, '1, "copy pending while the domains are in reset");
+    @(posedge clk_core);
+    #(core_period * 0.3);
+    rst_core_n = 1;
+    #2000;
+    @(posedge clk_video);
+    #(video_period * 0.4);
+    rst_video_n = 1;
+    wait_update(60000.0, "copy after the video reset");
+    shown = pending;
+    pending = null;
+    pending_landed = 0;
+    core_frame_lines = s.frame_lines;
+    core_frame_lines_uncertain = 0;
+    source_frame_lines = s.frame_lines;
+    source_blank_lines = s.vblank_lines / 4 > 0 ? s.vblank_lines / 4 : 1;
+    output_check_on = 1;
+  endtask
+
+  function automatic settings small_raster(int frame_lines, logic [4:0] base);
+    settings s = new();
+    s.frame_lines = frame_lines;
+    s.vblank_lines = 4;
+    s.dram_base = base;
+    return s;
+  endfunction
+
+  function automatic void set_latency(real latency_ns, real spread_ns);
+    read_latency_min = int'((latency_ns - spread_ns) / core_period);
+    read_latency_max = int'((latency_ns + spread_ns) / core_period);
+  endfunction
+
+  function automatic void start_sources(int mode, int spread, bit mask [INPUTS]);
+    for (int n = 0; n < INPUTS; n++) begin
+      if (!mask[n]) continue;
+      source_delay[n] = spread > 0 ? $urandom_range(spread) : 0;
+      source_mode[n] = mode;
+    end
+    count_stalls = 1;
+  endfunction
+
+  function automatic void all_inputs(output bit mask [INPUTS]);
+    foreach (mask[n]) mask[n] = 1;
+  endfunction
+
+  task automatic standard_start(real latency_ns, real spread_ns);
+    bit mask [INPUTS];
+    set_latency(latency_ns, spread_ns);
+    bring_up(small_raster(4, 0));
+    all_inputs(mask);
+    start_sources(SOURCE_FULL_RATE, 3407, mask);
+    wait_measure();
+  endtask
+
+  // Hold back one read burst of the next frame until a given point
+  task automatic late_read(int n, int l, int burst, int release_line, int release_beats, bit whole_line_ok,
+                           output int y);
+    wait_frames(1);
+    y = (n % 4) * shown.frame_lines + l;
+    hold_input = n;
+    hold_line = l;
+    hold_burst = burst;
+    hold_taken = 0;
+    hold_release = 0;
+    hold_armed = 1;
+    late_frame = frames_seen;
+    late_line = y;
+    late_column = n / 4;
+    late_word_first = 16 * burst;
+    late_word_last = burst == 7 ? LINE_WORDS - 1 : 16 * burst + 15;
+    late_whole_line_ok = whole_line_ok;
+    wait_line(release_line);
+    #(release_beats * video_period);
+    hold_release = 1;
+    note($sformatf("held read released, output line %0d", line_index_now));
+    if (!hold_taken) fail($sformatf("no read of input %0d line %0d burst %0d was issued", n, l, burst));
+    wait_lines(2);
+    hold_armed = 0;
+    hold_release = 0;
+  endtask
+
+  function automatic void report_counts();
+    note($sformatf("%0d output frames, %0d lines checked, %0d underrun lines and %0d late columns seen",
+                   frames_seen, lines_checked, underrun_lines, late_columns));
+  endfunction
+
+  // Sustained workload at full rate
+  task automatic run_workload();
+    bit mask [INPUTS];
+    real latency_ns = 7000.0;
+    real spread_ns = 150.0;
+    int lines;
+    int columns;
+    int underruns;
+    logic [31:0] status;
+    void'($value$plusargs("read_latency_ns=%f", latency_ns));
+    void'($value$plusargs("read_spread_ns=%f", spread_ns));
+    set_latency(latency_ns, spread_ns);
+    bring_up(small_raster(4, 5'h13));
+    all_inputs(mask);
+    start_sources(SOURCE_FULL_RATE, 3407, mask);
+    wait_measure();
+    wait_frames(2);
+    measure_on = 0;
+    read_underruns(lines, columns);
+    expect_reg(REG_STATUS, 32'hFFFF0000, 32'hFFFF0003, "after the workload");
+    expect_reg(REG_INPUT_ERRORS, 0, '1, "after the workload");
+    underruns = lines + columns;
+    if (underrun_lines + late_columns > underruns) underruns = underrun_lines + late_columns;
+    if (underruns != 0) fail($sformatf("UNDERRUNS reads %0d lines and %0d columns", lines, columns));
+    if (input_stalls != 0) fail($sformatf("%0d input stall cycles", input_stalls));
+    if (output_lines < 16) fail($sformatf("only %0d whole output lines measured", output_lines));
+    $display("FIGURE underruns %0d", underruns);
+    $display("FIGURE input_stalls %0d", input_stalls);
+    $display("FIGURE output_lines %0d", output_lines);
+    $display("FIGURE axi_read_use_pct %0.1f", 100.0 * read_beats / measure_cycles);
+    $display("FIGURE axi_write_use_pct %0.1f", 100.0 * write_beats / measure_cycles);
+    $display("FIGURE measured_cycles %0d", measure_cycles);
+    $display("FIGURE read_latency_ns %0.0f", latency_ns);
+  endtask
+
+  // Genlocked inputs, one pixel a cycle
+  task automatic run_genlock();
+    bit mask [INPUTS];
+    int lines;
+    int columns;
+    set_latency(2000.0, 400.0);
+    bring_up(small_raster(4, 5'h02));
+    all_inputs(mask);
+    start_sources(SOURCE_EVERY_CYCLE, 0, mask);
+    wait_measure();
+    wait_frames(1);
+    read_underruns(lines, columns);
+    if (lines + columns != 0) fail($sformatf("UNDERRUNS reads %0d lines and %0d columns", lines, columns));
+    if (input_stalls != 0) fail($sformatf("%0d input stall cycles with genlocked inputs", input_stalls));
+    $display("FIGURE genlock_input_stalls %0d", input_stalls);
+  endtask
+
+  // Core reset in mid-traffic
+  task automatic run_reset_core();
+    bit mask [INPUTS];
+    realtime released;
+    int frames_before;
+    logic [31:0] data;
+    fault_kind[0] = FAULT_SHORT_LINE;
+    fault_frame[0] = 0;
+    fault_line[0] = 1;
+    fault_pixels[0] = 300;
+    standard_start(1500.0, 300.0);
+    expect_reg(REG_INPUT_ERRORS, 1, 1, "short line before the core reset");
+    wait_line(6);
+    #(video_period * $urandom_range(300, 50));
+    underrun_allowed_from = last_line_start - 1.0;
+    underrun_allowed_until = 1.0e15;
+    note("core reset");
+    rst_core_n = 0;
+    core_reset();
+    repeat (40) @(posedge clk_core);
+    @(posedge clk_core);
+    #(core_period * 0.25);
+    frames_before = frame_count[0];
+    rst_core_n = 1;
+    released = $realtime;
+    gen_source[0].source.restart();
+    #1000;
+    if (frame_count[0] != frames_before + 1) fail("pixel offered in the first cycle after the core reset not taken");
+    expect_reg(REG_STATUS, 0, 32'hFFFF0002, "after core reset");
+    expect_reg(REG_INPUT_ERRORS, 0, 1, "after core reset");
+    apb.read(REG_UNDERRUNS, data);
+    if (data[31:16] != 0) fail($sformatf("column underruns %0d after core reset", data[31:16]));
+    do wait_frames(1); while (last_frame_start < released + 4 * line_ns);
+    underrun_allowed_until = last_frame_start - 1.0;
+    core_frame_lines = shown.frame_lines;
+    core_frame_lines_uncertain = 0;
+    note("output frames from here on must be whole");
+    all_inputs(mask);
+    wait_all_shown(mask);
+    wait_frames(1);
+    expect_reg(REG_STATUS, 32'hFFFF0000, 32'hFFFF0000, "inputs valid again after core reset");
+  endtask
+
+  // Video reset in mid-line
+  task automatic run_reset_video();
+    bit mask [INPUTS];
+    logic [31:0] data;
+    standard_start(3300.0, 150.0);
+    wait_frames(1);
+    wait_line(6);
+    #(video_period * $urandom_range(400, 100));
+    $display("FIGURE reads_outstanding_at_video_reset %0d", reads_outstanding);
+    note("video reset");
+    rst_video_n = 0;
+    repeat (20) @(posedge clk_video);
+    @(posedge clk_video);
+    #(video_period * 0.3);
+    rst_video_n = 1;
+    ref_line = 1;
+    ref_high = 2;
+    repeat (50) @(posedge clk_apb);
+    apb.read(REG_UNDERRUNS, data);
+    if (data[15:0] != 0) fail($sformatf("line underruns %0d after video reset", data[15:0]));
+    all_inputs(mask);
+    wait_all_shown(mask);
+    wait_frames(1);
+  endtask
+
+  // APB reset in traffic and in a copy
+  task automatic apb_reset_pulse();
+    @(posedge clk_apb);
+    #(apb_period * ($urandom_range(90, 10) / 100.0));
+    rst_apb_n = 0;
+    repeat (6) @(posedge clk_apb);
+    @(posedge clk_apb);
+    #(apb_period * 0.3);
+    rst_apb_n = 1;
+    holding = new();
+  endtask
+
+  task automatic run_reset_apb();
+    logic [31:0] data;
+    bit done;
+    bit caught = 0;
+    bit writer_done;
+    settings setup;
+    standard_start(1000.0, 200.0);
+    wait_frames(1);
+
+    // In mid-traffic
+    fork
+      begin
+        repeat ($urandom_range(30, 8)) @(posedge clk_apb);
+        while (!(apb_psel && apb_penable)) @(posedge clk_apb);
+        note("APB reset in mid-traffic");
+        apb_reset_pulse();
+      end
+      begin
+        do begin
+          apb.transfer(1, REG_WINDOW + 12'h00C, holding.window[3], data, done);
+          if (done) apb.transfer(0, REG_STATUS, 0, data, done);
+        end while (done);
+      end
+    join
+    expect_reg(REG_CTRL, CTRL_RESET, '1, "first access after APB reset");
+    expect_defaults("after APB reset");
+    expect_reg(REG_STATUS, 32'hFFFF0000, 32'hFFFF0000, "core status across APB reset");
+
+    // In the middle of a copy: a write held by the copy is cut by the reset
+    write_settings(shown);
+    for (int attempt = 0; attempt < 3 && !caught; attempt++) begin
+      setup = shown.copy();
+      for (int n = 0; n < INPUTS; n++) begin
+        setup.window[n][23:0] = 24'h3C5A00 + 24'(attempt * 16 + n);
+        setup.window[n][27:24] = 4'(attempt == 1 ? 0 : 1);
+      end
+      setup.window[2][31] = 0;
+      for (int n = 0; n < INPUTS; n++) reg_write(REG_WINDOW + 12'(4 * n), setup.window[n]);
+      request_update();
+      wait_line(4 * shown.frame_lines - 1);
+      writer_done = 0;
+      fork
+        begin
+          while (!apb.waiting && !writer_done) @(posedge clk_apb);
+          if (apb.waiting) begin
+            note("APB reset while a write waits for a copy");
+            caught = 1;
+            apb_reset_pulse();
+          end
+        end
+        begin
+          done = 1;
+          for (int i = 0; i < 200 && done && !caught; i++)
+            apb.transfer(1, REG_WINDOW, setup.window[0], data, done);
+          writer_done = 1;
+        end
+      join
+      if (!caught) begin
+        wait_update(200000.0, "copy of a new table");
+        wait_frames(1);
+      end
+    end
+    if (!caught) begin
+      fail("no write met a copy, so the APB reset in mid-handshake was not applied");
+      return;
+    end
+    expect_reg(REG_CTRL, CTRL_RESET, '1, "first access after APB reset in mid-handshake");
+    wait_frames(1);
+
+    // The copies are redone from fresh settings
+    write_settings(setup);
+    request_update();
+    wait_update(200000.0, "copy after APB reset");
+    wait_frames(1);
+  endtask
+
+  // Reference pulses and a forced underrun
+  function automatic void expect_phase(real locked, string what);
+    real now_phase = ref_phase();
+    if (now_phase > locked + 1.0 || now_phase < locked - 1.0)
+      fail($sformatf("%s: line start %0.1f beats from the reference, locked at %0.1f", what, now_phase, locked));
+  endfunction
+
+  task automatic run_refpulse();
+    real locked;
+    int lines0;
+    int columns0;
+    int lines1;
+    int columns1;
+    int seen0;
+    int y;
+    standard_start(1000.0, 200.0);
+    raster_tolerance = 4;
+    wait_frames(1);
+    wait_lines(1);
+    ref_align();
+    ref_pulsing = 1;
+    wait_lines(4);
+    expect_reg(REG_STATUS, 1, 1, "LOCKED with pulses on time");
+    locked = ref_phase();
+    note($sformatf("locked, line start %0.1f beats after the reference edge", locked));
+
+    ref_next_period = LINE_BEATS - 3;
+    wait_lines(3);
+    expect_phase(locked, "early edge");
+    ref_next_period = LINE_BEATS + 3;
+    wait_lines(3);
+    expect_phase(locked, "late edge");
+    ref_extra_at = LINE_BEATS / 2;
+    wait_lines(3);
+    expect_phase(locked, "mid-line edge");
+    expect_reg(REG_STATUS, 1, 1, "LOCKED after a mid-line edge");
+
+    ref_pulsing = 0;
+    wait_lines(11);
+    expect_reg(REG_STATUS, 0, 1, "LOCKED after eleven missing edges");
+    expect_phase(locked, "missing edges");
+
+    raster_free_until = $realtime + 8 * line_ns;
+    underrun_allowed_from = $realtime;
+    underrun_allowed_until = $realtime + 8 * line_ns;
+    ref_count = (ref_count + 200) % LINE_BEATS;
+    ref_pulsing = 1;
+    wait_lines(8);
+    expect_phase(locked, "re-lock");
+    expect_reg(REG_STATUS, 1, 1, "LOCKED after re-lock");
+
+    read_underruns(lines0, columns0);
+    seen0 = underrun_lines;
+    late_read(5, 1, 3, 5 + 2, 0, 1, y);
+    read_underruns(lines1, columns1);
+    if (columns1 - columns0 != 1)
+      fail($sformatf("column underruns rose by %0d for one late slot", columns1 - columns0));
+    if (lines1 - lines0 != underrun_lines - seen0)
+      fail($sformatf("line underruns rose by %0d, %0d background lines seen", lines1 - lines0, underrun_lines - seen0));
+  endtask
+
+  // Window table, borders and UPDATE
+  task automatic run_window();
+    bit mask [INPUTS];
+    settings first = small_raster(6, 5'h07);
+    settings second;
+    int borders0 [5] = '{0, 1, 2, 3, 15};
+    int borders1 [5] = '{1, 0, 2, 15, 3};
+    logic [31:0] data;
+    first.background = 24'h29F06E;
+    for (int n = 0; n < INPUTS; n++)
+      first.window[n] = {n != 5 && n != 10, 3'b0, 4'(borders0[n % 5]), 8'(8'h20 + 8 * n), 8'(8'h40 + 4 * n), 8'(8'hC0 - 4 * n)};
+    second = first.copy();
+    second.background = 24'hD2109A;
+    for (int n = 0; n < INPUTS; n++)
+      second.window[n] = {n != 3 && n != 12, 3'b0, 4'(borders1[n % 5]), 8'(8'h90 - 4 * n), 8'(8'h18 + 8 * n), 8'(8'h70 + 2 * n)};
+    set_latency(1500.0, 300.0);
+    bring_up(first);
+    all_inputs(mask);
+    start_sources(SOURCE_FULL_RATE, 3407, mask);
+    wait_measure();
+    wait_frames(1);
+
+    // Holding registers rewritten across a frame start, no UPDATE yet
+    wait_line(2);
+    for (int n = 0; n < 8; n++) reg_write(REG_WINDOW + 12'(4 * n), second.window[n]);
+    wait_frames(1);
+    for (int n = 8; n < INPUTS; n++) reg_write(REG_WINDOW + 12'(4 * n), second.window[n]);
+    reg_write(REG_BACKGROUND, {8'b0, second.background});
+    expect_reg(REG_WINDOW + 12'h004, second.window[1], '1, "holding register read back");
+
+    // UPDATE, a second UPDATE while pending, and writes that meet the copy
+    request_update();
+    expect_reg(REG_CTRL, 32'h3, '1, "UPDATE while the copy is pending");
+    apb.write(REG_CTRL, 32'h3);
+    wait_line(4 * shown.frame_lines - 1);
+    #((LINE_BEATS - ACTIVE_FIRST_BEAT - 40) * video_period);
+    repeat (80) apb.write(REG_WINDOW + 12'h03C, second.window[15]);
+    wait_update(200000.0, "copy of the new table");
+    wait_frames(1);
+    $display("FIGURE apb_longest_wait %0d", apb.longest_wait);
+  endtask
+
+  // Input faults and error responses
+  task automatic run_input_faults();
+    bit mask [INPUTS];
+    bit waiting;
+    logic [31:0] error_bits = 0;
+    logic [31:0] error_mask = 32'hFFFF0000;
+    int lines;
+    int columns;
+    set_latency(1500.0, 300.0);
+    bring_up(small_raster(4, 0));
+    fault_kind[0] = FAULT_SHORT_LINE;
+    fault_line[0] = 1;
+    fault_pixels[0] = 501;
+    fault_kind[1] = FAULT_LONG_LINE;
+    fault_line[1] = 2;
+    fault_pixels[1] = 1000;
+    fault_kind[2] = FAULT_NO_TLAST;
+    fault_line[2] = 1;
+    fault_kind[3] = FAULT_SHORT_FRAME;
+    fault_line[3] = 2;
+    fault_kind[4] = FAULT_LONG_FRAME;
+    fault_kind[5] = FAULT_NO_TUSER;
+    fault_kind[7] = FAULT_SHORT_LINE;
+    fault_line[7] = 2;
+    fault_pixels[7] = 64;
+    for (int n = 0; n < INPUTS; n++) fault_frame[n] = 1;
+    all_inputs(mask);
+    mask[6] = 0;
+    measure_inputs[6] = 0;
+    start_sources(SOURCE_FULL_RATE, 3407, mask);
+    expect_reg(REG_STATUS, 0, 32'h2, "AXI_ERROR shown_before any error response");
+    wait_measure();
+    bad_bresp_once = 1;
+    wait_frames(1);
+    expect_reg(REG_STATUS, 32'h2, 32'h2, "AXI_ERROR after an error write response");
+    bad_rresp_once = 1;
+    do begin
+      wait_frames(1);
+      waiting = 0;
+      for (int n = 0; n < INPUTS; n++)
+        if (n != 6 && frames_completed[n] < 2) waiting = 1;
+    end while (waiting);
+    wait_frames(2);
+    for (int n = 0; n < INPUTS; n++) begin
+      if (error_expected[n] == 2) continue;
+      error_mask[n] = 1;
+      error_bits[n] = error_expected[n] == 1;
+    end
+    if (error_bits != 32'h000000BF) fail($sformatf("the model expects INPUT_ERRORS 0x%08h", error_bits));
+    expect_reg(REG_INPUT_ERRORS, error_bits, error_mask, "after input faults");
+    expect_reg(REG_STATUS, 32'hFFBF0002, 32'hFFFF0002, "after input faults");
+    read_underruns(lines, columns);
+    if (lines + columns != 0) fail($sformatf("UNDERRUNS reads %0d lines and %0d columns", lines, columns));
+    if (window_frames_shown[6] != 0) fail("the unplugged input's window showed a frame");
+    if (window_frames_blank[6] == 0) fail("the unplugged input's window was never checked");
+  endtask
+
+  // Late burst and slot reuse
+  task automatic run_late_burst();
+    int lines0;
+    int columns0;
+    int lines1;
+    int columns1;
+    int y;
+    standard_start(1000.0, 200.0);
+    wait_frames(1);
+    read_underruns(lines0, columns0);
+    late_read(9, 2, 4, 1 * 4 + 2 + 1, 0, 0, y);
+    wait_frames(1);
+    read_underruns(lines1, columns1);
+    if (late_columns != 1) fail($sformatf("%0d late columns seen, expected 1", late_columns));
+    if (columns1 - columns0 != 1) fail($sformatf("column underruns rose by %0d, expected 1", columns1 - columns0));
+    if (lines1 != lines0) fail($sformatf("line underruns rose by %0d, expected 0", lines1 - lines0));
+  endtask
+
+  // Late column 0
+  task automatic run_late_line();
+    int lines0;
+    int columns0;
+    int lines1;
+    int columns1;
+    int seen0;
+    int y;
+    standard_start(1000.0, 200.0);
+    wait_frames(1);
+    read_underruns(lines0, columns0);
+    seen0 = underrun_lines;
+    late_read(1, 1, 0, 4, LINE_BEATS - ACTIVE_FIRST_BEAT + 5, 1, y);
+    wait_frames(1);
+    read_underruns(lines1, columns1);
+    if (columns1 - columns0 != 1) fail($sformatf("column underruns rose by %0d, expected 1", columns1 - columns0));
+    if (lines1 - lines0 != underrun_lines - seen0)
+      fail($sformatf("line underruns rose by %0d, %0d background lines seen", lines1 - lines0, underrun_lines - seen0));
+  endtask
+
+  initial begin
+    real watchdog_us;
+    watchdog_us = 4000.0;
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 8.695;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+      foreach (test_name[i]) seed = seed * 31 + int'(test_name[i]);
+    end
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    void'($value$plusargs("interleave_percent=%d", interleave_percent));
+    void'($value$plusargs("ready_percent=%d", ready_percent));
+    void'($value$plusargs("error_limit=%d", error_limit));
+    void'($urandom(seed));
+    line_ns = LINE_BEATS * video_period;
+    initialize();
+    fork
+      forever #(core_period / 2) clk_core = ~clk_core;
+      begin
+        #(video_period * $urandom_range(99) / 100.0);
+        forever #(video_period / 2) clk_video = ~clk_video;
+      end
+      begin
+        #(apb_period * $urandom_range(99) / 100.0);
+        forever #(apb_period / 2) clk_apb = ~clk_apb;
+      end
+      begin
+        #(watchdog_us * 1000.0);
+        fail($sformatf("watchdog: run %s still going after %0.0f us", test_name, watchdog_us));
+        $display("BENCH FAIL: watchdog");
+        $finish;
+      end
+    join_none
+    note($sformatf("run %s, seed %0d, core clock %0.3f ns", test_name, seed, core_period));
+
+    case (test_name)
+      "workload": run_workload();
+      "genlock": run_genlock();
+      "reset_core": run_reset_core();
+      "reset_video": run_reset_video();
+      "reset_apb": run_reset_apb();
+      "refpulse": run_refpulse();
+      "window": run_window();
+      "input_faults": run_input_faults();
+      "late_burst": run_late_burst();
+      "late_line": run_late_line();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+
+    report_counts();
+    $display("FIGURE cycles %0d", core_cycles);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,170 @@
+// Video input source on one vinN port, with optional line and frame faults
+module mvc_video_source #(
+  parameter int INDEX = 0
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  output logic [15:0] tdata,
+  output logic        tvalid,
+  output logic        tlast,
+  output logic        tuser,
+  input  logic        tready
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import mvc_model::*;
+
+  // Input raster: 1100 pixel times a line at 37.125 MHz, or 3407 core
+  // cycles a line when pixels come one a cycle
+  localparam int FULL_RATE_LINE = 1100;
+  localparam int EVERY_CYCLE_LINE = 3407;
+  localparam int RATE_STEP = 297;
+  localparam int RATE_MODULUS = 920;
+
+  logic [17:0] backlog [$];
+  bit running;
+  int countdown;
+  int phase;
+  int frame;
+  int line;
+  int pixel_time;
+  int active_lines;
+  int line_pixels;
+  bit line_has_last;
+  bit frame_has_user;
+  int reset_edges;
+
+  function automatic void plan_frame();
+    frame = source_frames[INDEX];
+    source_frames[INDEX]++;
+    active_lines = source_frame_lines;
+    frame_has_user = 1;
+    if (fault_kind[INDEX] != FAULT_NONE && fault_frame[INDEX] == frame) begin
+      case (fault_kind[INDEX])
+        FAULT_SHORT_FRAME: active_lines = fault_line[INDEX];
+        FAULT_LONG_FRAME: active_lines = source_frame_lines + 2;
+        FAULT_NO_TUSER: frame_has_user = 0;
+        default: ;
+      endcase
+    end
+  endfunction
+
+  function automatic void plan_line();
+    line_pixels = LINE_PIXELS;
+    line_has_last = 1;
+    if (fault_frame[INDEX] == frame && fault_line[INDEX] == line) begin
+      case (fault_kind[INDEX])
+        FAULT_SHORT_LINE: line_pixels = fault_pixels[INDEX];
+        FAULT_LONG_LINE: line_pixels = fault_pixels[INDEX];
+        FAULT_NO_TLAST: line_has_last = 0;
+        default: ;
+      endcase
+    end
+  endfunction
+
+  // One pixel time of the input raster
+  function automatic void tick();
+    int line_period = source_mode[INDEX] == SOURCE_EVERY_CYCLE ? EVERY_CYCLE_LINE : FULL_RATE_LINE;
+    if (pixel_time == 0) begin
+      if (line == 0) plan_frame();
+      plan_line();
+    end
+    if (line < active_lines && pixel_time < line_pixels) begin
+      bit last = line_has_last && pixel_time == line_pixels - 1;
+      bit user = frame_has_user && line == 0 && pixel_time == 0;
+      backlog.push_back({source_pixel(INDEX, frame, line, pixel_time), last, user});
+    end
+    pixel_time++;
+    if (pixel_time == line_period) begin
+      pixel_time = 0;
+      line++;
+      if (line == active_lines + source_blank_lines) line = 0;
+    end
+  endfunction
+
+  function automatic void present();
+    if (backlog.size() > 0) begin
+      tvalid <= 1;
+      {tdata, tlast, tuser} <= backlog[0];
+    end else begin
+      tvalid <= 0;
+      tdata <= '0;
+      tlast <= 0;
+      tuser <= 0;
+    end
+  endfunction
+
+  // Start a new frame at once, with its first pixel offered now
+  task automatic restart();
+    backlog.delete();
+    running = 1;
+    countdown = 0;
+    phase = 0;
+    line = 0;
+    pixel_time = 0;
+    tick();
+    tvalid = 1;
+    {tdata, tlast, tuser} = backlog[0];
+  endtask
+
+  initial begin
+    tvalid = 0;
+    tdata = 0;
+    tlast = 0;
+    tuser = 0;
+    running = 0;
+    countdown = -1;
+    phase = 0;
+    line = 0;
+    pixel_time = 0;
+    reset_edges = 0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      if (reset_edges >= 2 && tready) fail($sformatf("vin%0d_tready high during core reset", INDEX));
+      reset_edges++;
+    end else begin
+      reset_edges = 0;
+    end
+
+    if (tvalid && tready) begin
+      pixel_taken(INDEX, tdata, tlast, tuser);
+      void'(backlog.pop_front());
+    end else if (tvalid && count_stalls) begin
+      input_stalls++;
+    end
+
+    if (source_mode[INDEX] == SOURCE_OFF) begin
+      running = 0;
+      countdown = -1;
+    end else if (!running) begin
+      if (countdown < 0) countdown = source_delay[INDEX];
+      if (countdown == 0) begin
+        running = 1;
+        line = 0;
+        pixel_time = 0;
+        phase = 0;
+      end else begin
+        countdown--;
+      end
+    end
+
+    if (running) begin
+      if (source_mode[INDEX] == SOURCE_EVERY_CYCLE) begin
+        tick();
+      end else begin
+        phase += RATE_STEP;
+        if (phase >= RATE_MODULUS) begin
+          phase -= RATE_MODULUS;
+          tick();
+        end
+      end
+    end
+
+    present();
+  end
+
+endmodule
