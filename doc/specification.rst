@@ -303,7 +303,12 @@ LATE     the compositor reads it past its deadline; no more bursts are issued
 DRAIN    left with bursts outstanding; takes no new line until they return
 ======== ======================================================================
 
-A FREE slot is assigned its line as soon as it is free. READY is not
+A FREE slot of column ``c`` takes line ``L`` as soon as it is free and the
+compositor has left column ``c`` of line ``L - 4``. Without the second
+condition a slot that drains can free while the compositor, a line behind
+the line starts, has yet to read it for line ``L - 4``, take line ``L``, and
+be shown as line ``L - 4`` with no underrun counted (found by the read-side
+model). READY is not
 stored: it is FILL with all eight bursts returned, and a blank slot is
 assigned as FILL with eight bursts issued and returned. An input's read
 buffer R is chosen as L when the window's first line is assigned its slots,
@@ -332,7 +337,12 @@ the tracker entry of ``m_axi_rid``, loads the line-cache request with address
 ``{slot, 16 * burst + beat}``, and counts the beat. On ``rlast`` the entry is
 freed at the end of that cycle and the slot's returned count rises one cycle
 later. A compositor decision and a returned count that meet on one slot in
-one cycle both take effect, and a DRAIN slot is checked every cycle.
+one cycle both take effect, and a DRAIN slot is checked every cycle against
+the registered counts, so a slot never frees in the cycle of its last
+return. The compositor's state change wins over the drain check on one
+slot, and a flush wins over everything, FREE slots included. No read is
+issued in a cycle with a flush, because the flush would free the slot on
+counts that miss that burst.
 
 Compositor
 ~~~~~~~~~~

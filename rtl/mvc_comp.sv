@@ -20,6 +20,7 @@ module mvc_comp (
   input  logic         restart,
   output logic [1:0]   slot_column,
   output logic [1:0]   slot_index,
+  output logic [11:0]  slot_line,
   input  logic         slot_ready,
   input  logic         slot_blank,
   output logic         take,
@@ -98,6 +99,7 @@ module mvc_comp (
 
   assign slot_column = column;
   assign slot_index  = line[1:0];
+  assign slot_line   = line;
 
   // Column start
   assign take = running && !reading && slot_ready && (near || due);

@@ -67,6 +67,7 @@ module mvc_sched (
   output logic         restart,
   input  logic [1:0]   comp_column,
   input  logic [1:0]   comp_slot,
+  input  logic [11:0]  comp_line,
   output logic         comp_slot_ready,
   output logic         comp_slot_blank,
   input  logic         comp_take,
@@ -255,22 +256,46 @@ module mvc_sched (
   end
 
   // Window line that falls on each slot index
-  logic [3:0] slot_hit;
-  logic [1:0] slot_row [4];
-  logic [9:0] slot_input_line [4];
+  logic [3:0]  slot_hit;
+  logic [1:0]  slot_row [4];
+  logic [9:0]  slot_input_line [4];
+  logic [11:0] slot_line [4];
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       slot_hit[s]        = 1'b0;
       slot_row[s]        = 2'd0;
       slot_input_line[s] = 10'd0;
+      slot_line[s]       = 12'd0;
       for (int k = 1; k <= 3; k++) begin
         if (window_active[k] && (window_line[k][1:0] == 2'(s))) begin
           slot_hit[s]        = 1'b1;
           slot_row[s]        = window_row[k];
           slot_input_line[s] = window_input_line[k];
+          slot_line[s]       = window_line[k];
         end
       end
+    end
+  end
+
+  // A slot of column c takes line L only once the compositor has left
+  // column c of line L - 4. A slot that drains can otherwise free while the
+  // compositor, a line behind the line starts, has yet to read it, and the
+  // compositor would then show line L as line L - 4.
+  logic [11:0] slot_lead [4];
+  logic [15:0] slot_passed;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      if (slot_line[s] >= comp_line) begin
+        slot_lead[s] = slot_line[s] - comp_line;
+      end else begin
+        slot_lead[s] = slot_line[s] + active_lines - comp_line;
+      end
+    end
+    for (int i = 0; i < 16; i++) begin
+      slot_passed[i] = (slot_lead[i % 4] <= 12'd3)
+                    || ((slot_lead[i % 4] == 12'd4) && (comp_column > 2'(i / 4)));
     end
   end
 
@@ -323,7 +348,7 @@ module mvc_sched (
   always_comb begin
     first_assign = 16'd0;
     for (int i = 0; i < 16; i++) begin
-      assign_slot[i] = running && !flush && slot_hit[i % 4] && (state[i] == FREE)
+      assign_slot[i] = running && !flush && slot_hit[i % 4] && (state[i] == FREE) && slot_passed[i]
                      && !(comp_index == 4'(i) && (comp_take || comp_late || comp_release));
       if (assign_slot[i] && (slot_input_line[i % 4] == 10'd0)) begin
         first_assign[(i / 4) * 4 + int'(slot_row[i % 4])] = 1'b1;

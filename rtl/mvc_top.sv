@@ -481,6 +481,7 @@ module mvc_top #(
   logic         restart;
   logic [1:0]   comp_column;
   logic [1:0]   comp_slot;
+  logic [11:0]  comp_line;
   logic         comp_slot_ready;
   logic         comp_slot_blank;
   logic         comp_take;
@@ -551,6 +552,7 @@ module mvc_top #(
     .restart           (restart),
     .comp_column       (comp_column),
     .comp_slot         (comp_slot),
+    .comp_line         (comp_line),
     .comp_slot_ready   (comp_slot_ready),
     .comp_slot_blank   (comp_slot_blank),
     .comp_take         (comp_take),
@@ -654,6 +656,7 @@ module mvc_top #(
     .restart         (restart),
     .slot_column     (comp_column),
     .slot_index      (comp_slot),
+    .slot_line       (comp_line),
     .slot_ready      (comp_slot_ready),
     .slot_blank      (comp_slot_blank),
     .take            (comp_take),
