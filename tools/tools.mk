@@ -16,6 +16,9 @@ LAYOUT = laypnr -threads $(PNR_THREADS) -no_splash -exit
 # Pictures come from OpenROAD, because the router draws none
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
+# The GDS merge runs in KLayout's Python
+GDS_MERGE = klayout -zz -r
+
 # Equivalence of a netlist with the RTL: block, netlist, work folder
 EQUIV = EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) tools/equivalence.sh
 
@@ -30,5 +33,6 @@ tool-versions:
 	@eqcheck --version
 	@poppy --version
 	@openroad -version
+	@klayout -v
 
 endif
