@@ -8,7 +8,7 @@ BUILD ?= build
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
 RTL := $(sort $(wildcard rtl/*.sv))
-FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
+KIT_GDS := $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/$(SRAM).gds
 
 KIT_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
   $(PLATFORM)/lef/$(SRAM).lef
@@ -26,6 +26,8 @@ COLUMN := $(BUILD)/mvc_column
 TOP := $(BUILD)/mvc_top
 COLUMN_SDC := constraints/mvc_column/func.sdc
 TOP_SDC := constraints/mvc_top/func.sdc
+COLUMN_SHIFT_SDC := constraints/mvc_column/shift.sdc
+TOP_SHIFT_SDC := constraints/mvc_top/shift.sdc
 TOP_UNITS := mvc_sched mvc_axi mvc_comp mvc_ofifo mvc_timing mvc_regs
 COLUMN_VIEWS := $(COLUMN)/mvc_column.lef $(COLUMN)/mvc_column_slow.lib \
   $(COLUMN)/mvc_column_typ.lib $(COLUMN)/mvc_column_fast.lib
@@ -43,6 +45,7 @@ endef
 
 .PHONY: FORCE synth-column floorplan-column place-column abstract-column \
   synth-top floorplan-top place-top groute-column groute-top equivalence-column check-column check-top \
+  cts-column cts-top route-column route-top final-column final-top gds-column gds-top \
   test-check-floorplan ci-place images flow-clean
 FORCE:
 
@@ -72,20 +75,49 @@ $(TOP)/synth.v: $(TOP)/synth.hash
 synth-column: $(COLUMN)/synth.v
 synth-top: $(TOP)/synth.v
 
-# Layout stages of one level: $(call layout_stages,BUILD,BLOCK,SDC,EXTRA INPUTS)
+# Layout stages of one level:
+# $(call layout_stages,BUILD,BLOCK,SDC,EXTRA INPUTS,EXTRA GDS,SHIFT SDC)
 define layout_stages
-$(1)/floorplan.hash: $(1)/synth.v $(3) $(FLOW_LIB) flow/$(2)/setup.tcl \
-  flow/$(2)/floorplan.tcl flow/$(2)/pdn.tcl $(4) FORCE
+$(1)/floorplan.hash: $(1)/synth.v $(3) flow/lib/common.tcl flow/lib/tracks.tcl flow/lib/scan.tcl \
+  flow/$(2)/setup.tcl flow/$(2)/floorplan.tcl flow/$(2)/pdn.tcl $(4) FORCE
 	$$(call hash,$$(filter-out FORCE,$$^),$$(TOOL_VERSIONS))
 
 $(1)/floorplan.odb: $(1)/floorplan.hash
 	$$(call stage,$(1)/floorplan.log,FLOW_BUILD=$(1) FLOW_SDC=$(3) $$(LAYOUT) flow/$(2)/floorplan.tcl)
 
-$(1)/place.hash: $(1)/floorplan.odb $(3) $(FLOW_LIB) flow/$(2)/setup.tcl flow/$(2)/place.tcl FORCE
+$(1)/place.hash: $(1)/floorplan.odb $(3) flow/lib/common.tcl flow/lib/place.tcl flow/lib/scan.tcl \
+  flow/lib/buffer_tree.tcl flow/$(2)/setup.tcl flow/$(2)/place.tcl FORCE
 	$$(call hash,$$(filter-out FORCE,$$^),$$(TOOL_VERSIONS))
 
 $(1)/place.odb: $(1)/place.hash
 	$$(call stage,$(1)/place.log,FLOW_BUILD=$(1) FLOW_SDC=$(3) $$(LAYOUT) flow/$(2)/place.tcl)
+
+$(1)/cts.hash: $(1)/place.odb $(3) $(6) flow/lib/common.tcl flow/lib/cts.tcl flow/lib/sram_clock.tcl \
+  flow/lib/shift_hold.tcl flow/$(2)/setup.tcl flow/$(2)/clock.tcl flow/$(2)/cts.tcl FORCE
+	$$(call hash,$$(filter-out FORCE,$$^),$$(TOOL_VERSIONS))
+
+$(1)/cts.odb: $(1)/cts.hash
+	$$(call stage,$(1)/cts.log,FLOW_BUILD=$(1) FLOW_SDC=$(3) $$(LAYOUT) flow/$(2)/cts.tcl)
+	$$(call stage,$(1)/cts_shift.log,FLOW_BUILD=$(1) FLOW_SDC=$(6) FLOW_SETUP=flow/$(2)/setup.tcl \
+	  $$(LAYOUT) flow/lib/shift_hold.tcl)
+
+$(1)/route.hash: $(1)/cts.odb $(3) flow/lib/common.tcl flow/lib/route.tcl flow/lib/antenna.tcl \
+  flow/$(2)/setup.tcl flow/$(2)/clock.tcl flow/$(2)/route.tcl FORCE
+	$$(call hash,$$(filter-out FORCE,$$^),$$(TOOL_VERSIONS))
+
+$(1)/route.odb: $(1)/route.hash
+	$$(call stage,$(1)/route.log,FLOW_BUILD=$(1) FLOW_SDC=$(3) $$(LAYOUT) flow/$(2)/route.tcl)
+
+$(1)/final.hash: $(1)/route.odb $(3) flow/lib/common.tcl flow/lib/final.tcl \
+  flow/$(2)/setup.tcl flow/$(2)/final.tcl FORCE
+	$$(call hash,$$(filter-out FORCE,$$^),$$(TOOL_VERSIONS))
+
+$(1)/final.def: $(1)/final.hash
+	$$(call stage,$(1)/final.log,FLOW_BUILD=$(1) FLOW_SDC=$(3) $$(LAYOUT) flow/$(2)/final.tcl)
+
+$(1)/final.gds: $(1)/final.def flow/lib/gds.py $(5)
+	$$(call stage,$(1)/gds.log,GDS_LEFS='$$(KIT_LEFS) $(4)' GDS_CELLS='$$(KIT_GDS) $(5)' \
+	  GDS_MAP=$$(PLATFORM)/sg13g2.map GDS_DEF=$(1)/final.def GDS_OUT=$$@ $$(GDS_MERGE) flow/lib/gds.py)
 
 $(1)/groute.ok: $(1)/place.odb flow/lib/groute.tcl
 	$$(call stage,$(1)/groute.log,FLOW_BUILD=$(1) FLOW_SDC=$(3) FLOW_SETUP=flow/$(2)/setup.tcl \
@@ -98,30 +130,44 @@ $(1)/check.ok: $(1)/place.odb flow/check_floorplan.tcl flow/$(2)/setup.tcl
 	@touch $$@
 endef
 
-$(eval $(call layout_stages,$(COLUMN),mvc_column,$(COLUMN_SDC),))
-$(eval $(call layout_stages,$(TOP),mvc_top,$(TOP_SDC),$(COLUMN_VIEWS)))
+$(eval $(call layout_stages,$(COLUMN),mvc_column,$(COLUMN_SDC),,,$(COLUMN_SHIFT_SDC)))
+$(eval $(call layout_stages,$(TOP),mvc_top,$(TOP_SDC),$(COLUMN_VIEWS),$(COLUMN)/final.gds,$(TOP_SHIFT_SDC)))
 
 floorplan-column: $(COLUMN)/floorplan.odb
 place-column: $(COLUMN)/place.odb
 floorplan-top: $(TOP)/floorplan.odb
 place-top: $(TOP)/place.odb
+cts-column: $(COLUMN)/cts.odb
+cts-top: $(TOP)/cts.odb
+route-column: $(COLUMN)/route.odb
+route-top: $(TOP)/route.odb
+final-column: $(COLUMN)/final.def
+final-top: $(TOP)/final.def
+gds-column: $(COLUMN)/final.gds
+gds-top: $(TOP)/final.gds
 groute-column: $(COLUMN)/groute.ok
 groute-top: $(TOP)/groute.ok
 check-column: $(COLUMN)/check.ok
 check-top: $(TOP)/check.ok
 
-# Abstract of the placed partition for the top: LEF, and a timing view per
-# corner, each written in a session of its own
-$(COLUMN)/abstract.hash: $(COLUMN)/place.odb $(COLUMN_SDC) flow/mvc_column/abstract.tcl FORCE
-	$(call hash,$(filter-out FORCE,$^),$(TOOL_VERSIONS))
+# Abstract of the partition for the top: LEF, and a timing view per corner,
+# each written in a session of its own from the constraints without their
+# drivers. The top is built on the routed partition. ABSTRACT_FROM=place
+# gives the top's synthesis views of the placed partition instead, which
+# is quicker and serves the checks before layout.
+ABSTRACT_FROM ?= final
+ABSTRACT_DB := $(if $(filter place,$(ABSTRACT_FROM)),$(COLUMN)/place.odb,$(COLUMN)/final.def)
+
+$(COLUMN)/abstract.hash: $(ABSTRACT_DB) $(COLUMN_SDC) flow/mvc_column/abstract.tcl FORCE
+	$(call hash,$(filter-out FORCE,$^) $(COLUMN)/$(ABSTRACT_FROM).odb,$(ABSTRACT_FROM) $(TOOL_VERSIONS))
 
 $(COLUMN)/mvc_column.lef: $(COLUMN)/abstract.hash
 	$(call stage,$(COLUMN)/abstract_lef.log,FLOW_BUILD=$(COLUMN) FLOW_SDC=$(COLUMN_SDC) \
-	  FLOW_VIEW=lef $(LAYOUT) flow/mvc_column/abstract.tcl)
+	  FLOW_VIEW=lef FLOW_ABSTRACT_FROM=$(ABSTRACT_FROM) TIMING_VIEWS=1 $(LAYOUT) flow/mvc_column/abstract.tcl)
 
 $(COLUMN)/mvc_column_%.lib: $(COLUMN)/abstract.hash
 	$(call stage,$(COLUMN)/abstract_$*.log,FLOW_BUILD=$(COLUMN) FLOW_SDC=$(COLUMN_SDC) \
-	  FLOW_VIEW=$* $(LAYOUT) flow/mvc_column/abstract.tcl)
+	  FLOW_VIEW=$* FLOW_ABSTRACT_FROM=$(ABSTRACT_FROM) TIMING_VIEWS=1 $(LAYOUT) flow/mvc_column/abstract.tcl)
 
 abstract-column: $(COLUMN_VIEWS)
 
@@ -158,7 +204,19 @@ doc/img/mvc_top_place.png: $(TOP)/place.odb flow/lib/image.tcl
 	  IMAGE_DEF=$(TOP)/place.def IMAGE_PNG=$@ IMAGE_WIDTH=1400 \
 	  IMAGE_HIDE='Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1' $(PICTURE) flow/lib/image.tcl)
 
-images: doc/img/mvc_column_place.png doc/img/mvc_top_place.png
+# Pictures of both routed levels
+doc/img/mvc_column.png: $(COLUMN)/final.def flow/lib/image.tcl
+	@mkdir -p $(@D)
+	$(call stage,$(COLUMN)/image_final.log,IMAGE_LEFS='$(KIT_LEFS)' IMAGE_DEF=$(COLUMN)/final.def \
+	  IMAGE_PNG=$@ IMAGE_WIDTH=360 IMAGE_HIDE='Metal1 TopMetal1' $(PICTURE) flow/lib/image.tcl)
+
+doc/img/mvc_top.png: $(TOP)/final.def flow/lib/image.tcl
+	@mkdir -p $(@D)
+	$(call stage,$(TOP)/image_final.log,IMAGE_LEFS='$(KIT_LEFS) $(COLUMN)/mvc_column.lef' \
+	  IMAGE_DEF=$(TOP)/final.def IMAGE_PNG=$@ IMAGE_WIDTH=1000 \
+	  IMAGE_HIDE='Metal1 TopMetal1 TopMetal2' $(PICTURE) flow/lib/image.tcl)
+
+images: doc/img/mvc_column_place.png doc/img/mvc_top_place.png doc/img/mvc_column.png doc/img/mvc_top.png
 
 flow-clean:
 	rm -rf $(COLUMN) $(TOP)

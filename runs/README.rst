@@ -2,13 +2,17 @@ Runs
 ====
 
 Each row is one run of the flow that decided something. Timing is at the
-slow corner (1.08 V, 125 C) on ideal clocks, with 5% derates and the SDC's
-uncertainty, on placement parasitics unless the row says otherwise. WNS and
-TNS are those of ``clk_core``. The video and APB clocks met in every row but
-top-p1. Hold and DRC wait for the clock tree and detailed routing, so those
-columns read "not run". Overflow is the global route's count of overfull
-gcell edges and the share of the die above capacity. Area is that of all
-instances, macros and partitions included, and the utilization of the core.
+slow corner (1.08 V, 125 C) with 5% derates and the SDC's uncertainty. Up
+to placement it is on ideal clocks and placement parasitics; routed rows
+(the ``-r`` runs) are on propagated clocks and the flow's own extraction,
+after the final stage. WNS and TNS are those of ``clk_core``; hold is the
+worst hold slack of any clock at the fast corner (1.32 V, -40 C). The video
+and APB clocks met in every row but top-p1. Overflow is the global route's
+count against capacities cut by the router's adjustments, and the share of
+the die above its real capacity. DRC is the router's own count after
+detailed routing. Area is that of all instances, macros and partitions
+included, and the utilization of the core. Sign-off's figures for the
+routed runs are in their records.
 
 ============ ===================== ============== ========= ========= ======= ======================= ======= ===================
 run          state                 stage reached  WNS (ns)  TNS (ns)  hold    overflow                DRC     area (um2)
@@ -24,12 +28,52 @@ top-p3       same, band 401 um,    global route   +0.376    0         not run 52
 top-p4       3c7c2a7               global route   -0.835    -56.478   not run 26,863 edges, 6.4%      not run 7,322,247 (87%)
 top-p5       3c7c2a7, compositor   placement      -2.797    -2.797    not run not run                 not run not kept
              beside scheduler
+top-p6       fa8637e, reset trees  placement      -0.596    -38.106   not run not run                 not run not kept
+top-p7       fa8637e, reset trees, global route   +0.448    0         not run 1,224 tracks, 0.2%      not run 7,311,754 (86%)
+             compositor beside
+             scheduler
+column-r1    55cc8c2, clock tree,  GDS            +1.104    0         -0.020  385 tracks, not kept    0       not kept
+             routing
+column-r2    repair on extracted   GDS, sign-off  +0.816    0         +0.055  50 tracks, not kept     0       935,370 (58%)
+             wires, straps in      layout checks
+             the side gaps
+column-r3    port buffers, hold    GDS, sign-off  +1.059    0         +0.093  171 tracks, not kept    0       not kept
+             repair in shift       layout checks
+column-r4    slew repair at the    detailed       not kept  not kept  not     349 tracks, not kept    2,299   not kept
+             fast corner after     route, failed                      kept
+             global route
+column-r5    repeaters before the  GDS, sign-off  +0.961    0         +0.095  not kept                0       not kept
+             SRAM inputs           layout checks
+column-r6    scan input padded,    GDS, sign-off  +1.070    0         +0.088  672 tracks, 1.3%        0       939,338 (59%)
+             setup margin 0.1      layout checks
+top-r1       55cc8c2, diodes       global route,  -2.301    -39.538   -0.393  not kept, 3.3%          not run not kept
+             outside the regions   stopped
+top-r2       diodes in the         GDS            +0.064    0         +0.089  4,173 tracks, 0.3%      0       7,371,858 (87%)
+             regions
+top-r3       port buffers, hold    GDS, sign-off  +0.286    0         +0.086  not kept                0       7,391,704 (87%)
+             repair in shift       layout checks
+top-r4       8755f99, reset trees  GDS, sign-off  +0.033    0         +0.072  not kept                0       not kept
+             kept, 15% load        layout checks
+             margin
+top-r5       setup margin 0.1,     GDS, sign-off  +0.276    0         +0.098  5,633 tracks, 0.2%      0       7,382,728 (87%)
+             video handshake east  layout checks
+top-r6       no drive-1 buffers    GDS, sign-off  +0.128    0         +0.066  2,638 tracks, 0.2%      0       7,408,335 (88%)
+             in the top's repairs  layout checks
+top-r7       handshake back west,  GDS, sign-off  +0.302    0         +0.085  3,022 tracks, 0.2%      0       7,400,747 (88%)
+             scan inputs padded    layout checks
 ============ ===================== ============== ========= ========= ======= ======================= ======= ===================
 
 The runs before 3c7c2a7 had 16 read tracker entries at the top. Their
 reports were overwritten by later runs, so only the figures above were
 kept. top-p4 reads -0.348 ns on global route parasitics, with one failing
 endpoint.
+
+top-r1 was stopped after global routing, so its figures are on global
+route parasitics before repair. The routed runs share one build folder,
+and each overwrote the reports of the one before, so some of their figures
+were not kept. The overflow of the routed runs is that of their first
+global route, which repair and the incremental route then cut (column-r6
+to 366 tracks, for example).
 
 Records
 -------
@@ -38,13 +82,20 @@ Records
   synthesis, and the partition's placement (column-p1, column-p2).
 - Top band congestion and unit regions: the top's south band, its unit
   regions and its height (top-p1 to top-p5).
+- Top placement: reset trees and the compositor's place (top-p6, top-p7).
+- Partition clock tree and routing: the SRAMs' early clock branch, routing,
+  and sign-off's layout checks (column-r1 to column-r6).
+- Top clock tree and routing: the partitions' insertion delay, antenna
+  diodes, and sign-off's layout checks (top-r1 to top-r7).
 - Scan chain order: how the chains are ordered.
 - First synthesis and the read tracker's size: cell counts of both levels.
 
 Run times
 ---------
 
-On 8 threads, from an empty build folder at 3c7c2a7:
+On 8 threads, with other jobs on the machine. Placement and abstract at
+3c7c2a7 from an empty build folder; the routed stages from column-r6 and
+top-r5 to top-r7:
 
 =============================== ========
 step                            seconds
@@ -55,10 +106,24 @@ partition placement             13
 partition floorplan check       1
 partition equivalence           11
 ``make ci-place`` in all        31
-partition abstract (4 views)    12
+partition clock trees           11
+partition hold repair in shift  2
+partition routing               135
+partition final stage           4
+partition GDS                   8
+partition abstract (4 views)    10
 top synthesis                   16
 top floorplan                   4
-top placement                   35
+top placement                   47
+top clock trees                 13
+top hold repair in shift        5
+top routing                     110
+top final stage                 9
+top GDS                         16
 partition global route          10
 top global route                46
+sign-off layout checks,         190
+partition (``-j 8``)
+sign-off layout checks, top     670
+(``-j 8``)
 =============================== ========

@@ -43,6 +43,23 @@ proc read_constraints {file} {
   }
 }
 
+# Several corners in one session, for repair after the clock tree
+proc load_stage_corners {stage corners} {
+  define_corners {*}$corners
+  foreach lef $::lefs {
+    read_lef $lef
+  }
+  foreach corner $corners {
+    foreach lib $::libs($corner) {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_db $::build/$stage.odb
+  read_constraints $::sdc
+  set_parasitics
+  set_dont_use $::dont_use
+}
+
 proc set_parasitics {} {
   source $::platform/setRC.tcl
   set_timing_derate -early 0.95 -cell_delay
@@ -128,9 +145,27 @@ proc check_macros {orientations} {
   }
 }
 
-# check_setup answers 1 when it finds nothing to warn of
+# check_setup answers 1 when it finds nothing to warn of. Once port delays
+# count from a register's clock pin, it also lists input ports that drive
+# nothing (unused address and data bits), which are no endpoints of ours.
 proc check_unconstrained {} {
-  if {![check_setup -verbose -unconstrained_endpoints -no_clock]} {
+  with_output_to_variable text {set clean [check_setup -verbose -unconstrained_endpoints -no_clock]}
+  puts $text
+  if {$clean} {
+    return
+  }
+  set block [ord::get_db_block]
+  set faults 0
+  foreach line [split $text \n] {
+    set name [string trim $line]
+    set port [$block findBTerm $name]
+    if {$port ne "NULL" && [$port getIoType] eq "INPUT" &&
+        ([$port getNet] eq "NULL" || [llength [[$port getNet] getITerms]] == 0)} continue
+    if {[regexp {^Warning: There (are|is) \d+} $line] || $name eq ""} continue
+    puts "FLOW: unconstrained: $name"
+    incr faults
+  }
+  if {$faults > 0} {
     error "unconstrained or unclocked endpoints"
   }
 }
@@ -161,6 +196,44 @@ proc report_clock_slack {file} {
       set worst [format %.3f $worst]
     }
     puts $out [format "%-12s %10s %10.3f %8d" $name $worst $total $failing]
+  }
+  close $out
+}
+
+proc group_slack {group delay scene} {
+  set ends [find_timing_paths -path_group $group -path_delay $delay -scenes $scene \
+    -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+  set worst ""
+  set total 0.0
+  set failing 0
+  foreach end $ends {
+    set slack [sta::time_sta_ui [$end slack]]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+    if {$slack < 0} {
+      set total [expr {$total + $slack}]
+      incr failing
+    }
+  }
+  if {$worst eq ""} {
+    return [list none 0.0 0]
+  }
+  return [list [format %.3f $worst] $total $failing]
+}
+
+# Setup and hold of each clock, and recovery and removal of the resets, at
+# each corner of the session
+proc report_corner_slack {file corners} {
+  set out [open $file w]
+  puts $out [format "%-6s %-12s %9s %9s %6s %9s %9s %6s" corner group setup tns fail hold tns fail]
+  foreach corner $corners {
+    foreach group [concat [lmap clock [all_clocks] {get_name $clock}] asynchronous] {
+      lassign [group_slack $group max $corner] setup setup_total setup_failing
+      lassign [group_slack $group min $corner] hold hold_total hold_failing
+      puts $out [format "%-6s %-12s %9s %9.3f %6d %9s %9.3f %6d" $corner $group \
+        $setup $setup_total $setup_failing $hold $hold_total $hold_failing]
+    }
   }
   close $out
 }

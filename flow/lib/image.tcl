@@ -4,8 +4,9 @@ foreach lef $::env(IMAGE_LEFS) {
 }
 read_def $::env(IMAGE_DEF)
 
-# Cells and macros under the layers that show the grid
-set options {}
+# Cells and macros under the layers that show the grid, without the unit
+# regions, which would cover the top's band
+set options [list -display_option [list Misc/Regions false]]
 foreach layer $::env(IMAGE_HIDE) {
   lappend options -display_option [list Layers/$layer false]
 }

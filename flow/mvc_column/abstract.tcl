@@ -1,23 +1,27 @@
-# Views of the placed partition for the top
+# Views of the partition for the top
 
 source flow/mvc_column/setup.tcl
 
 # One corner a session, because a session with several corners writes the
-# slow clock-to-output into every timing model
-set view $::env(FLOW_VIEW)
-set corner [expr {$view eq "lef" ? "slow" : $view}]
-read_views $corner
-read_db $build/place.odb
-
-# The top gives its own drivers, and a driving cell here would be counted
+# slow clock-to-output into every timing model. The constraints leave out
+# their drivers here (TIMING_VIEWS), because a driving cell would be counted
 # into every arc of the model.
-rename ::set_driving_cell ::plain_set_driving_cell
-proc ::set_driving_cell {args} {}
+set view $::env(FLOW_VIEW)
+set stage $::env(FLOW_ABSTRACT_FROM)
+set corner [expr {$view eq "lef" ? "slow" : $view}]
+if {$stage ne "place"} {
+  set ::clock_tree_built 1
+}
+read_views $corner
+read_db $build/$stage.odb
 read_constraints $sdc
-rename ::set_driving_cell {}
-rename ::plain_set_driving_cell ::set_driving_cell
 set_parasitics
-estimate_parasitics -placement
+if {$stage eq "place"} {
+  estimate_parasitics -placement
+} else {
+  set_propagated_clock [all_clocks]
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+}
 
 if {$view eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $build/$design.lef

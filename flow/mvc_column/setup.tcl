@@ -48,23 +48,39 @@ set pin_layers {Metal2 Metal4}
 set rail_width 0.44
 set strap_width 2.20
 set strap_pitch 75.60
+# Each side gap gets a VDD and a VSS strap (VDD at 43.2 and 874.8 um, VSS
+# 20 um east of it). The row pieces beside the SRAMs then reach both
+# supplies, where a lone VSS strap made the grid add short VDD pieces that
+# showed up as extra supply pins of the abstract.
+set strap_offset 33.12
+set strap_spacing 17.80
 set sram_strap_width 2.00
 set sram_strap_pitch 20.16
 
 # Routing
-set signal_layers Metal2-TopMetal1
+# Metal1 carries the rails and the cells' pins, so the router may use only a
+# fifth of its tracks.
+set signal_layers Metal1-TopMetal1
 set clock_layers Metal3-TopMetal1
-set route_adjustments {Metal2 0.50 Metal3 0.40 Metal4-Metal5 0.15}
+set route_adjustments {Metal1 0.8 Metal2-Metal5 0.3}
 set top_layer TopMetal1
 
 # Placement
 # The kit's slew limit (2.5 ns) is far above what a path at 115 MHz can
 # carry, so repair keeps a fifth of it in hand.
 set slew_margin 20
+# Sign-off extracts the slow corner with about 11% more wire capacitance
+# than the flow's rules, so repair keeps 15% of each load limit in hand.
+set cap_margin 15
+# Drivers of SRAM inputs further than this from the pins get a repeater
+set macro_input_reach 60
 set max_wire_length 0
 set place_options -timing_driven
 set place_density 0.62
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn* sg13g2_einvn*}
+
+# Fill, without decaps, which break the kit's Metal1 spacing rule
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Scan
 set scan_enable scan_en

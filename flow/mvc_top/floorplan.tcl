@@ -54,12 +54,13 @@ soft_blockage $core_margin_x [expr {$y + $partition_height}] \
   [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]
 cut_rows
 
-# Units along the south band, west to east as the data flows: APB
-# registers, scheduler, AXI4 master at the middle, compositor, output FIFO
-# and timing at the east end. Each unit is held in a region as wide as its
-# share of the band's cell area. Without them the placer spreads every unit
-# over the whole band, and the band's horizontal tracks overflow several
-# times over.
+# Units along the south band, west to east: APB registers, compositor,
+# scheduler, AXI4 master near the middle, output FIFO and timing at the east
+# end. Each unit is held in a region as wide as its share of the band's cell
+# area. Without them the placer spreads every unit over the whole band, and
+# the band's horizontal tracks overflow several times over. The compositor
+# sits beside the scheduler because its slot decisions pass through the
+# scheduler and back within one cycle.
 set unit_of {}
 set glue {}
 foreach inst [$block getInsts] {

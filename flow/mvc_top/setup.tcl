@@ -38,7 +38,7 @@ set core_width [expr {4 * $partition_width + 3 * $partition_channel}]
 set core_height [expr {$south_band + $partition_height + $north_strip}]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
-set band_units {u_regs u_sched u_axi u_comp u_ofifo u_timing}
+set band_units {u_regs u_comp u_sched u_axi u_ofifo u_timing}
 set macro_orientations {R0}
 set macro_count 4
 set macro_pairs {}
@@ -80,13 +80,18 @@ set top_strap_pitch 60.00
 # Routing
 set signal_layers Metal2-TopMetal2
 set clock_layers Metal3-TopMetal2
-set route_adjustments {Metal2 0.50 Metal3 0.40 Metal4-Metal5 0.15}
+set route_adjustments {Metal2-Metal5 0.3}
 set top_layer TopMetal2
 
 # Placement
 # The kit's slew limit (2.5 ns) is far above what a path at 115 MHz can
 # carry, so repair keeps a fifth of it in hand.
 set slew_margin 20
+# Sign-off extracts the slow corner with about 11% more wire capacitance
+# than the flow's rules, and the top's long nets read up to 10% more again
+# after routing than repair saw, so repair keeps a quarter of each load
+# limit in hand.
+set cap_margin 25
 # Buffers every 600 um on the band's long wires. That is below the length
 # at which a buffer pays for its own delay, but it keeps the slews of the
 # long scheduler and partition nets short.
@@ -95,7 +100,13 @@ set max_wire_length 600
 # would join no unit region and be pushed out of the band.
 set place_options {}
 set place_density 0.70
-set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn* sg13g2_einvn*}
+# Repair buffers of drive 1 are left out here. Their 300 fF load limit
+# was broken at sign-off by a repeater on a long band net that the flow's
+# extraction read at half that.
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn* sg13g2_einvn* sg13g2_buf_1}
+
+# Fill, without decaps, which break the kit's Metal1 spacing rule
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Scan: chains 0 to 3 run through the partitions
 set scan_enable scan_en

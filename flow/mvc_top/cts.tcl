@@ -1,0 +1,5 @@
+# Clock tree of mvc_top
+
+source flow/mvc_top/setup.tcl
+source flow/mvc_top/clock.tcl
+source flow/lib/cts.tcl
