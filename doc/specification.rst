@@ -514,27 +514,40 @@ line cache       191 + 100 + 191    the same arrangement
 south            150                boundary registers, every other pin
 ================ ================== =========================================
 
-The band heights are first estimates, and the runs record derives the final
-outline from the first synthesis's area. Side gaps of about 80 um carry the
+The band heights above are the plan's first estimates. The first
+synthesis's area gave a core of 918.24 x 1746.36 um (1:1.90, 51.95%) in a
+die of 938.40 x 1769.04 um, with bands of 368.10, 482.40, 262.26, 482.40 and
+151.20 um from north to south (runs record, partition floorplan). At that
+ratio and utilization the side gaps are 67 um, not 80. They carry the
 vertical buses, and Metal5 and TopMetal1 pass over the SRAMs. Signals route
 on Metal1 to TopMetal1, and the partition's supply pins are its TopMetal1
 straps.
 
 The top places the four partitions in a row, west to east by column, with
 30 um channels that hold only repeaters and straps. A 30 um strip on the
-north holds the stream port buffers, and a band of about 230 um on the south
-holds the top's logic. The die is about 3970 x 2085 um. The band's horizontal
+north holds the stream port buffers, and a band on the south holds the
+top's logic. The plan's 230 um band overflowed global routing by a fifth of
+the die, because the top came out at 22,900 cells instead of 16,000, and
+the band is now 400.68 um high. The die is 3853.92 x 2207.52 um (runs
+record, top band). The band's horizontal
 tracks on Metal3 and Metal5 (about 1,090) carry the three 128-bit buses and
-their control, about 430 wires, so the core copy of the window table sits in
-the compositor at the east end.
+their control, about 430 wires. The band holds the units in regions, west
+to east: APB registers, compositor, scheduler, AXI4 master, output FIFO,
+timing generator. The compositor, with the core copy of the window table,
+sits next to the APB registers, so only the APB handshake crosses to it,
+and next to the scheduler, whose slot table it reads every cycle. Its
+words then cross the band once, flop to flop, to the FIFO at the east end.
+The plan put the compositor at the east end, where its decisions crossed
+the AXI4 region to the scheduler and back within one cycle (runs record,
+top placement).
 
 ======= ============================================================ ============================================
 edge    ports                                                        units nearby
 ======= ============================================================ ============================================
 north   ``vin<n>_*`` above column ``n / 4``                           port buffers only
 south   ``m_axi_*`` at the middle, ``clk_core``, ``rst_core_n``      AXI4 slices and tracker, scheduler beside
-east    ``vout_*``, ``ref_line``, ``clk_video``, ``rst_video_n``     compositor, output FIFO, timing generator
-west    ``apb_*``, ``clk_apb``, ``rst_apb_n``, ``scan_*``,           APB registers
+east    ``vout_*``, ``ref_line``, ``clk_video``, ``rst_video_n``     output FIFO, timing generator
+west    ``apb_*``, ``clk_apb``, ``rst_apb_n``, ``scan_*``,           APB registers, compositor
         ``test_mode``
 ======= ============================================================ ============================================
 

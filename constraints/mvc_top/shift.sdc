@@ -10,10 +10,12 @@ set_clock_uncertainty -setup 1.2 [all_clocks]
 set_clock_uncertainty -hold 0.050 [all_clocks]
 
 # Test pins
-# Every flop shifts, and the reset synchronizers are bypassed, so each reset
-# pin is timed like any other input of its domain.
+# Every flop shifts. The tester holds each reset pin inactive while it
+# shifts, because test_mode bypasses the reset synchronizers and a core or
+# video reset pin then reaches flops of the other domain directly.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports {rst_core_n rst_video_n rst_apb_n}]
 
 source [file join [file dirname [info script]] environment.tcl]
 
@@ -25,7 +27,7 @@ set video [at_mean_arrival clk_video]
 set apb [at_mean_arrival clk_apb]
 
 # Core domain
-set core_inputs [get_ports {rst_core_n vin*_tdata vin*_tvalid vin*_tlast vin*_tuser}]
+set core_inputs [get_ports {vin*_tdata vin*_tvalid vin*_tlast vin*_tuser}]
 set core_inputs [concat $core_inputs [get_ports {m_axi_awready m_axi_wready m_axi_bid m_axi_bresp m_axi_bvalid m_axi_arready m_axi_rid m_axi_rdata m_axi_rresp m_axi_rlast m_axi_rvalid}]]
 set core_inputs [concat $core_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]]
 set core_outputs [get_ports {vin*_tready scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
@@ -36,7 +38,7 @@ set_output_delay {*}$core -max 10.0 $core_outputs
 set_output_delay {*}$core -min 0.0 $core_outputs
 
 # Video domain
-set video_inputs [get_ports {rst_video_n ref_line scan_in[5]}]
+set video_inputs [get_ports {ref_line scan_in[5]}]
 set video_outputs [get_ports {vout_* scan_out[5]}]
 set_input_delay {*}$video -max 10.0 $video_inputs
 set_input_delay {*}$video -min 0.0 $video_inputs
@@ -44,7 +46,7 @@ set_output_delay {*}$video -max 10.0 $video_outputs
 set_output_delay {*}$video -min 0.0 $video_outputs
 
 # APB domain
-set apb_inputs [get_ports {rst_apb_n apb_paddr apb_psel apb_penable apb_pwrite apb_pwdata scan_in[6]}]
+set apb_inputs [get_ports {apb_paddr apb_psel apb_penable apb_pwrite apb_pwdata scan_in[6]}]
 set apb_outputs [get_ports {apb_prdata apb_pready apb_pslverr scan_out[6]}]
 set_input_delay {*}$apb -max 10.0 $apb_inputs
 set_input_delay {*}$apb -min 0.0 $apb_inputs
