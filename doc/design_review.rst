@@ -69,14 +69,18 @@ testbench run or layout run that covers it. Runs are named as in
        inside the 2.78 ns budget.
      - none
      - Not a fault: port budgets count from the mean clock arrival.
-     - Top-level sign-off timing in ``func`` at both corners (not yet run).
+     - Top-level sign-off timing in ``func`` at three corners: setup
+       +0.334 ns, hold +0.080 ns, port registers within 0.255 ns of their
+       mean (runs record, top route).
    * - 7
      - The SRAM input hold was quoted for ``A_ADDR``. ``A_DIN`` and ``A_BM``
        need 1.07 ns at slow, and a 0.5 ns early SRAM clock would fail hold
        near the side gaps.
      - medium
      - The SRAM clock branch is about 1.0 ns early at slow.
-     - Partition timing after the clock tree at both corners (not yet run).
+     - Partition after routing: the SRAM branch 0.94 to 1.08 ns early at
+       slow, no hold buffer on any SRAM input, sign-off hold +0.079 ns
+       (runs record, partition route).
    * - 8
      - The partition's bands added up to 1,614 um against an outline of
        1,805 um.
@@ -87,7 +91,9 @@ testbench run or layout run that covers it. Runs are named as in
      - A window-table copy at the west end with its reader at the east end
        adds about 480 wires to the band.
      - medium
-     - The core copy sits in the compositor at the east end.
+     - The core copy sits in the compositor. The built band places the
+       compositor beside the APB registers and the scheduler, so the table
+       copy lies next to its holding registers.
      - Top global route at first placement, overflow and congestion map in
        the runs record.
    * - 10
