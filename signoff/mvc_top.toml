@@ -70,12 +70,6 @@ from = ["rst_core_n", "rst_video_n", "rst_apb_n"]
 modes = ["func"]
 reason = "asynchronous pins, each released through its own domain's mvc_reset_sync"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_video_n"]
-modes = ["shift"]
-reason = "test_mode bypasses every reset synchronizer, so the core and video reset pins reach the flops of the other domain that they clear, and the tester holds both steady while shifting"
-
 # Synchronized bits, one mvc_sync each
 [[crossing]]
 scheme = "synchroniser"
