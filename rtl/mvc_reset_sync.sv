@@ -1,7 +1,6 @@
 // Reset synchronizer: asserts at once, releases after two clock edges.
 // In test_mode the reset pin drives the flops directly, so scan capture
-// and shift see a controllable reset. The pin also gates the output, so a
-// reset held from power-up is seen before the first clock edge.
+// and shift see a controllable reset.
 module mvc_reset_sync (
   input  logic clk,
   input  logic rst_n,
@@ -22,6 +21,6 @@ module mvc_reset_sync (
     end
   end
 
-  assign rst_n_sync = rst_n & (test_mode | stage2);
+  assign rst_n_sync = test_mode ? rst_n : stage2;
 
 endmodule
