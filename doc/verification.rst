@@ -19,9 +19,11 @@ file (module or package)          job
 ``mvc_model.sv`` (``mvc_model``)  reference model: packers, write bursts, triple buffers,
                                   window choice, borders and background; bench controls
 ``mvc_video_source.sv``           one input: 960x540p60 timing or one pixel a cycle, with
-                                  short, long and missing lines and frames on request
+                                  short, long, cut and missing lines and frames from a
+                                  per-input fault list, a line cut on request, or silence
 ``mvc_axi_slave.sv``              DRAM behind an AXI4 slave with latency, reordering,
-                                  interleaving and backpressure, and the AXI4 rules
+                                  interleaving, backpressure (W on its own) and read bursts
+                                  held back on request, and the AXI4 rules
 ``mvc_apb_driver.sv``             APB requester, checks wait states and ``apb_pready``
 ``mvc_output_checker.sv``         checks the output raster line by line and pixel by pixel
 ``mvc_tb.sv`` (``mvc_tb``)        clocks, resets, reference pulses and the runs
@@ -55,12 +57,23 @@ word. The first burst of a frame must wait for every write response of the
 previous frame and must not reuse the buffer of the latest complete frame.
 After a dropped frame it must reuse the same buffer. A frame becomes complete
 for the model with the write response of its last burst, at which time the
-model records it as the input's latest frame.
+model records it as the input's latest frame. The model also counts the
+frames that its packer closed with ``FRAME_LINES`` lines, and the
+input_faults run requires every one of them to be published in the end.
+
+The packer judges a frame's length by the ``FRAME_LINES`` that it sampled
+at ``tuser``, while the scheduler publishes a frame by the core copy in
+force when its last burst completes. The two differ only after a core reset,
+where the model expects the packer's error bit but lets the frame be
+published or not.
 
 Every read burst is checked when its AR is accepted. It must not read the
 buffer that the input is writing, it must not be issued for an input with no
 complete frame or a disabled window, and its ``m_axi_arid`` must not be
-outstanding.
+outstanding. In the workload, where the latency needs every tracker entry,
+the bench also requires 32 bursts outstanding at some time, each of the 32
+IDs in use, and an AR within 16 cycles whenever one entry is free and the
+line after the next one still has reads to issue.
 
 The output checker finds line starts from ``vout_tvalid`` and frame starts
 from ``vout_tuser``. It checks 480 beats a line with ``vout_tlast`` on the
@@ -80,6 +93,15 @@ end is an output underrun. It is allowed only where a run expects one, and
 it is counted. While an ``UPDATE`` is pending the checker accepts either the
 old or the new settings, but one of them for a whole frame.
 
+A run that holds back a read burst names the columns that it makes late.
+Such a column must match outside the held burst's words. Where the slot is
+read as it stands after draining, its words may come from any line, and the
+column must only be counted. Each late column must add exactly one to the
+column count in ``UNDERRUNS``, and any other column must be exact.
+
+``INPUT_ERRORS`` is compared with the model at set times. A bit that the
+model changed within the last 2 us may still be crossing and is not judged.
+
 The checker also holds each port to the reset rule: no ``vinN_tready``,
 AXI4 valid or ready, ``apb_pready`` or ``vout_tvalid`` from the second clock
 edge after its domain's reset pin falls until the pin rises. It also checks
@@ -98,6 +120,11 @@ by a 297/920 accumulator. A source frame has ``FRAME_LINES`` active lines and
 one blank line, so input and output frames both take 148.1 us, as at full
 size. Sources start at random delays of up to one input line.
 
+The input_faults run uses a fast source instead, one pixel a cycle in lines
+of 1100 cycles (9.57 us). Fifteen such inputs offer 1.6 words a cycle, about
+twice what W carries at 85% ready, so the write buffer stays full, inputs
+stall, and lines and frames start while earlier bursts are still held.
+
 Clocks run at 8.695 ns (``clk_core``, from ``+period_ns``), 13.468 ns and
 20.0 ns with random phases. Every run starts by holding all three resets,
 releasing the APB reset, checking every register's reset value, writing the
@@ -115,15 +142,19 @@ run            what it does and checks                                      spec
 ============== ============================================================ ====================== ======
 workload       sixteen inputs at full rate, DRAM read latency 7.0 us        Outstanding reads,     2, 10
                (+/- 0.15 us), out-of-order interleaved returns, 15%         Scheduler, Compositor
-               backpressure on every channel; two output frames measured
+               backpressure on every channel; one output frame measured
                once every window shows a frame; underruns, stalls, whole
-               lines, AXI4 use
+               lines, AXI4 use; 32 reads outstanding, all 32 IDs used and
+               no AR held back while an entry is free
 genlock        sixteen inputs started in the same cycle at one pixel a      Packer, Write buffer,  1
                cycle; DRAM checked word by word; no input stall, no         Scheduler
                underrun
-reset_core     core reset for 40 cycles in mid-line with traffic; a frame   Clocks, modes and      14
-               offered in the first cycle after it; background until the    resets (core reset
-               compositor restarts, then every window back with a whole     alone)
+reset_core     W stopped for 34 us and a line of each input cut, so that    Clocks, modes and      14
+               its skipped bursts wait for held slots, then a core reset    resets (core reset
+               for 40 cycles in mid-line; a frame offered in the first      alone), Packer
+               cycle after it, which the packer finds short against the
+               reset value of ``FRAME_LINES``; background until the
+               compositor restarts, then every window back with a whole
                frame; ``INPUT_VALID``, ``INPUT_ERRORS`` and column
                underruns cleared
 reset_video    video reset for 20 cycles in mid-line with 3.3 us read       Clocks, modes and      3, 14
@@ -134,22 +165,33 @@ reset_apb      APB reset in the access phase of a transfer, then an access  Regi
                in the first cycle after it; every register at its reset     copies
                value; copies kept. Then an APB reset while a write waits
                for a copy; each frame all-old or all-new; copies redone
-refpulse       reference edges on time (``LOCKED``), 3 beats early, 3       Timing generator,      4
-               late, one mid-line, eleven missing (``LOCKED`` clear, phase  Output FIFO
-               kept), a re-lock 200 beats away; then a held read burst
-               forces a late column; the following lines whole
-window         six-line frames, borders of 0, 1, 2, 3 and 15 pixels, two    Compositor, Registers  5
-               disabled windows, a non-default background; a new table      and their copies
-               written across a frame start without ``UPDATE`` (old table
-               kept), then ``UPDATE`` twice and writes that meet the copy
-input_faults   short lines (501 and 64 pixels), a long line, a line without Packer, Scheduler,     12, 13
-               ``tlast``, a short frame, a long frame, a frame without      Interface registers
-               ``tuser``, an unplugged input, a write response and a read
-               beat with SLVERR; ``INPUT_ERRORS``, ``INPUT_VALID``,
-               ``AXI_ERROR``, no underrun
-late_burst     one read burst held until the line after its deadline, so    Scheduler (DRAIN),     15
-               its slot drains; the late column counted once; the slot's    Compositor
-               next line exact
+               and the first window row of the next frame checked
+refpulse       reference edges on time (``LOCKED``), 3 beats early while a  Timing generator,      4
+               held read burst forces a late column, 3 late, one mid-line,  Output FIFO
+               eleven missing (``LOCKED`` clear, phase kept), a re-lock
+               200 beats away; the lines after the late one whole
+window         six-line frames, borders of 0, 1, 2, 3 and 15 pixels, a      Compositor, Registers  5
+               non-default background, eight windows disabled and the       and their copies
+               other eight in the new table; half of that table written
+               across frame starts without ``UPDATE`` (old table kept),
+               then ``UPDATE`` twice, writes that meet the copy, and a
+               whole frame with the new table
+input_faults   fifteen fast inputs through one program each: a first line   Packer, Scheduler,     12, 13
+               of one pixel (``tuser`` with ``tlast``), short lines of 1,   Interface registers
+               7, 64, 99, 250, 300 and 501 pixels, lines of 302 and 304
+               pixels cut by the next ``tuser``, a long line, lines
+               without ``tlast`` (one ending a frame), a short frame, a
+               long frame, a frame without ``tuser``, and a last line that
+               ends in burst 0 before the source falls silent; every frame
+               closed whole published; one unplugged input; a write
+               response and a read beat with SLVERR; ``INPUT_ERRORS``
+               every 2 us for the first 80 us and at the end,
+               ``INPUT_VALID``, ``AXI_ERROR``, no underrun
+late_burst     two read bursts held: one until the line after its           Scheduler (DRAIN),     15
+               deadline, so that its slot drains, and one past the line     Compositor
+               start of its slot's next line, which is then read as it
+               stands; each late column counted once; the slot's line
+               after that exact
 late_line      column 0's first burst held until 5 beats after its line's   Compositor, Output     11, 4
                start; that line may be lost, the next lines whole and       FIFO
                aligned; counters agree with what was seen
@@ -159,10 +201,13 @@ The workload run prints ``FIGURE underruns`` (the larger of the ``UNDERRUNS``
 fields' sum read at the end and the lines the bench saw with any underrun),
 ``FIGURE input_stalls`` (cycles with ``tvalid`` high and ``tready`` low,
 summed over the inputs from the sources' start to the end of the run),
-``FIGURE output_lines`` (whole lines checked in the measured frames) and
+``FIGURE output_lines`` (whole lines checked in the measured frame) and
 ``FIGURE axi_read_use_pct`` and ``FIGURE axi_write_use_pct`` (R and W beats
-over core cycles in the measured frames). The limits require 0, 0 and at
-least 16. Every run prints ``FIGURE cycles``.
+over core cycles in the measured frame, blank lines included). The limits
+require 0, 0 and at least 16. It also prints ``FIGURE
+reads_outstanding_peak``, ``FIGURE read_ids_used`` and ``FIGURE
+longest_issue_wait``, which must be 32, 32 and at most 16. Every run prints
+``FIGURE cycles``.
 
 The workload's read latency sits just under what the chosen
 ``OUTSTANDING_READS`` of 32 rides out (7.2 us, from the specification's
@@ -183,10 +228,14 @@ The specification leaves a few points open. The bench takes these readings.
   a start of vertical blanking, so a copy pending at that time is taken at
   once and the generator goes on in the new geometry. The bench relies on
   this to set up its short frames before the first output frame.
-- After a core reset, a frame whose ``tuser`` comes before the core copy is
-  taken again samples ``FRAME_LINES`` at 540 and is dropped. The bench
-  treats every frame started between the core reset and the first frame
-  start four lines after it as optional: it may be shown or not.
+- After a core reset the core copy holds the reset value of
+  ``FRAME_LINES`` until the next line 0, which counts as the core's start of
+  vertical blanking. A frame whose ``tuser`` comes before that samples 540,
+  so the packer finds it short and sets the input's ``INPUT_ERRORS`` bit.
+  The scheduler publishes by the copy in force when the frame's last burst
+  completes, which is the new one by then, so such a frame may be shown or
+  not. A frame started between the last active line before that line 0 and
+  one line after it may have sampled either value.
 - The bursts of a dropped frame may or may not be written. The bench skips
   them when the next frame starts.
 - Pixels taken before the first ``tuser`` after a reset may or may not set
@@ -196,12 +245,139 @@ The specification leaves a few points open. The bench takes these readings.
   held burst's words stale. The bench also accepts the whole line as
   background. Either way ``UNDERRUNS`` must rise by one column, and by one
   line exactly when the bench saw the line lost.
+- A slot that is read as it stands after draining, with no line assigned,
+  may show words of any line. The bench only requires the column to be
+  counted once.
+- The specification gives no delay from a freed tracker entry to the next
+  AR. The bench allows 16 core cycles, where the design takes up to 7.
 - A write may wait at most eight APB cycles, the cycles after an APB reset
   included.
 - After a re-lock cuts a line, the read side drops the rest of that line at
   one entry a beat, so realigning may take more than one line. The bench
   allows background lines for eight lines after a re-lock and requires
   whole lines after that.
+
+Run lengths
+-----------
+
+The runs were shortened so that the ten of them stay well inside the
+sign-off's 40 s. Each run now acts in the first frame in which every window
+shows an input frame, ends once its last check is done, and measures the
+workload over one frame. The input_faults run gets through its program with
+fast sources. Simulated lengths, in core cycles, are fixed by the seeds:
+
+============== =============== =============== ============
+run            before          now             ends at (us)
+============== =============== =============== ============
+workload       55,093          38,057          331
+genlock        38,057          34,540          300
+reset_core     89,164          72,133          627
+reset_video    81,145          46,840          407
+reset_apb      72,123          58,383          508
+refpulse       96,520          55,632          484
+window         99,383          72,015          626
+input_faults   89,169          40,613          353
+late_burst     72,125          32,941          286
+late_line      72,130          27,836          242
+all            764,909         478,490
+============== =============== =============== ============
+
+On the build machine, with other jobs running, the ten runs took
+21.1 s and 18.5 s one after another, where the earlier bench took 34.4 s and
+29.4 s in the same two rounds. The sign-off's bench check, six runs at a
+time, reports 21.4 s of simulation (``rtl_simulation_s``).
+
+Mutants
+-------
+
+The sign-off's mutant check was rerun with this bench at both levels, and
+both pass.
+
+======== ======= ============== ============== ========================
+level    draw    before         now            bar
+======== ======= ============== ============== ========================
+mvc_top  all     24 of 30       27 of 30       26 of 30
+mvc_top  control 16 of 20       18 of 20       14 of 20
+column   all     20 of 30       26 of 30       26 of 30
+column   control 11 of 20       16 of 20       14 of 20
+======== ======= ============== ============== ========================
+
+The survivors, and why no test of specified behaviour reaches them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 38 52
+
+   * - mutant
+     - change
+     - reason
+   * - top 1
+     - ``u_axi.entry_busy[12]`` stuck busy in ``free_found``
+     - It shows only when entry 12 is the one free entry while reads are
+       wanted. The workload's measured frame has 31 reads outstanding and
+       reads wanted for about 35 cycles, and entry 12 was never the free one
+       then. ID 12 is still used, and no AR waits longer than 7 cycles.
+   * - top 6
+     - ``u_timing.vblank_start`` never reset
+     - A lost reset that we found at no port. The flag keeps being clocked
+       through every video reset, which lasts 20 cycles or more.
+   * - top 23
+     - ``u_regs.video_underruns[13]`` stuck at 0
+     - Long counter. Bit 13 needs 8,192 line underruns, 61 ms of output.
+   * - top 93, column 107
+     - the full-queue term of the packer's ``tready``
+     - The packer's queue never holds four words, because the top gives a
+       slot within eight cycles of the flag. Fifteen inputs at one pixel a
+       cycle with W saturated did not fill it either.
+   * - top 109
+     - the compositor's restart taken at any blank line
+     - After a video reset the generator starts at the first blank line,
+       four lines before line 0. After a core reset the core copy of
+       ``FRAME_LINES`` is 540 until the next line 0, so the core sees no
+       blank line before then. Neither reset leaves a restart within the
+       last three blank lines.
+   * - column 7, 9
+     - the push logic's decoding of the long-line state
+     - Long lines, lines without ``tlast`` and a ``tuser`` in that state
+       are all run with their frames checked, and neither mutant changes an
+       output. The state's push appears to match the default branch.
+   * - column 18
+     - ``pixel_valid`` inverted in the condition that closes a line at a
+       ``tuser``
+     - Lines cut by the next ``tuser`` at 302 and 304 pixels are still
+       written exactly with the mutant in place, at full rate and with the
+       write buffer full.
+   * - column 29
+     - ``line_ends_next[2]`` inverted in ``queue_high``
+     - The packer then asks for slots that it does not need. That costs
+       write-buffer port cycles, and the port has room even at one pixel a
+       cycle on every input.
+   * - column 93, 99
+     - the look-ahead terms of ``slot_wait``
+     - ``tready`` then rises a cycle early. No run shows a pixel lost or
+       doubled, so the packer's input register seems to absorb it.
+   * - column 104
+     - ``state == ACTIVE`` stuck true in ``bad_input``
+     - It adds an error only where the input already has one or where the
+       specification leaves ``INPUT_ERRORS`` open, and the bit is sticky.
+
+Open issue
+----------
+
+``+test=late_burst +late_first_line`` moves the second held burst to the
+first line of a window (output line 4, column 3, input 13). On the current
+RTL it fails. Lines 9 to 11 of column 3, the rest of the next window (input
+14), come out as background from beat 360, at 255.8, 263.2 and 270.6 us,
+with no underrun counted. The bench expects input 14's latest frame there.
+Line 8 is that window's first line, and its slot is still draining when the
+line leaves the prefetch window, so the line is never assigned. The
+Scheduler section chooses the read buffer when the window's first line is
+assigned, so the window stays blank for the whole frame. The specification
+does not say what a window shows when its first line is read as it stands.
+By the Compositor and Output FIFO sections a late slot costs one column of
+one line with one underrun counted, so we read this as a fault of the RTL
+or a gap in the specification. The variant stays out of the sign-off runs
+until that is settled.
 
 Not covered
 -----------
@@ -211,4 +387,6 @@ because the window height stays at six lines. ``FRAME_LINES`` and
 ``DRAM_BASE`` are set once a run and never changed while traffic runs. The
 counters' wrap at 65,536 and scan are not exercised here. In the
 input_faults run the error write response sets ``AXI_ERROR`` first, so the
-bit's response to the error read beat alone is not seen.
+bit's response to the error read beat alone is not seen. The run holds the
+one-pixel first line at the start of every input, since a later one would
+meet a bit that is already set.

@@ -62,7 +62,7 @@ module mvc_axi_slave (
     int len;
     int beat;
     longint due;
-    bit held;
+    int hold;
   } read_burst_t;
 
   logic [127:0] memory [logic [27:0]];
@@ -90,6 +90,17 @@ module mvc_axi_slave (
 
   function automatic bit chance(int percent);
     return $urandom_range(99) < percent;
+  endfunction
+
+  function automatic bit is_held(read_burst_t rb);
+    return rb.hold >= 0 && !holds[rb.hold].released;
+  endfunction
+
+  function automatic int hold_match(logic [31:0] addr);
+    foreach (holds[i])
+      if (!holds[i].taken && int'(addr[26:23]) == holds[i].input_index && int'(addr[20:11]) == holds[i].line
+          && int'(addr[10:4]) == 16 * holds[i].burst) return i;
+    return -1;
   endfunction
 
   function automatic void clear_all();
@@ -189,9 +200,9 @@ module mvc_axi_slave (
     int chosen = -1;
     if (!chance(interleave_percent))
       foreach (reads[i])
-        if (reads[i].id == last_read && reads[i].due <= cycle && !reads[i].held) return i;
+        if (reads[i].id == last_read && reads[i].due <= cycle && !is_held(reads[i])) return i;
     foreach (reads[i])
-      if (reads[i].due <= cycle && !reads[i].held) begin
+      if (reads[i].due <= cycle && !is_held(reads[i])) begin
         count++;
         if ($urandom_range(count - 1) == 0) chosen = i;
       end
@@ -200,6 +211,7 @@ module mvc_axi_slave (
 
   int r_index;
   int b_index;
+  int issue_wait;
 
   initial begin
     awready = 0;
@@ -214,6 +226,7 @@ module mvc_axi_slave (
     rresp = 0;
     rlast = 0;
     cycle = 0;
+    issue_wait = 0;
     reset_edges = 0;
     aw_wait = 0;
     w_wait = 0;
@@ -295,24 +308,20 @@ module mvc_axi_slave (
         read_address(int'(arid), araddr, int'(arlen));
         if (read_open[arid]) fail($sformatf("AR: arid %0d reused while outstanding", arid));
         read_open[arid] = 1;
+        read_ids_used[arid] = 1;
         rb.id = int'(arid);
         rb.addr = araddr;
         rb.len = int'(arlen);
         rb.beat = 0;
         rb.due = cycle + longint'($urandom_range(read_latency_max, read_latency_min));
-        rb.held = 0;
-        if (hold_armed && !hold_taken && int'(araddr[26:23]) == hold_input && int'(araddr[20:11]) == hold_line
-            && int'(araddr[10:4]) == 16 * hold_burst) begin
-          rb.held = 1;
-          hold_taken = 1;
-          hold_issued_at = $realtime;
-          note($sformatf("read of input %0d line %0d burst %0d held back (arid %0d)", hold_input, hold_line,
-                         hold_burst, arid));
+        rb.hold = hold_match(araddr);
+        if (rb.hold >= 0) begin
+          holds[rb.hold].taken = 1;
+          note($sformatf("read of input %0d line %0d burst %0d held back (arid %0d)", holds[rb.hold].input_index,
+                         holds[rb.hold].line, holds[rb.hold].burst, arid));
         end
         reads.push_back(rb);
       end
-      if (hold_release)
-        foreach (reads[i]) reads[i].held = 0;
 
       // R
       if (rvalid && rready) begin
@@ -343,10 +352,16 @@ module mvc_axi_slave (
         end
       end
       reads_outstanding = reads.size();
+      if (reads_outstanding > reads_outstanding_peak) reads_outstanding_peak = reads_outstanding;
+
+      // One tracker entry free, reads still wanted, and no AR
+      if (measure_on && reads_outstanding == OUTSTANDING_READS - 1 && !arvalid && read_demand()) issue_wait++;
+      else issue_wait = 0;
+      if (issue_wait > longest_issue_wait) longest_issue_wait = issue_wait;
 
       // Backpressure
       awready <= chance(ready_percent);
-      wready <= w_data.size() < W_BUFFER_BEATS && chance(ready_percent);
+      wready <= w_data.size() < W_BUFFER_BEATS && chance(w_ready_percent);
       arready <= chance(ready_percent);
     end
   end

@@ -13,6 +13,7 @@ package mvc_model;
   localparam int ACTIVE_BEATS = 480;
   localparam int BLANK_BEATS = LINE_BEATS - ACTIVE_BEATS;
   localparam logic [15:0] BLACK = 16'h8010;
+  localparam int OUTSTANDING_READS = 32;
 
   // Register map
   localparam logic [11:0] REG_ID = 12'h000;
@@ -113,11 +114,14 @@ package mvc_model;
     endfunction
   endclass
 
-  // An input frame as the packer writes it
+  // An input frame as the packer writes it. The packer judges its length by
+  // the FRAME_LINES it sampled at tuser (-1 where that is not known), and
+  // the scheduler publishes it by the core copy in force at its end.
   class frame_record;
     int index;
     int number;
     int frame_lines;
+    int sampled_lines;
     int lines;
     bit complete;
     bit dropped;
@@ -127,10 +131,11 @@ package mvc_model;
     logic [127:0] words [];
     bit known [];
 
-    function new(int index, int number, int frame_lines, bit optional);
+    function new(int index, int number, int frame_lines, int sampled_lines, bit optional);
       this.index = index;
       this.number = number;
       this.frame_lines = frame_lines;
+      this.sampled_lines = sampled_lines;
       this.optional = optional;
       lines = 0;
       complete = 0;
@@ -175,7 +180,8 @@ package mvc_model;
 
   // Frame height the packers sample at tuser. After a core reset the core
   // copy holds its reset value until the next start of vertical blanking, so
-  // a frame started then may be dropped as short. Such frames are optional.
+  // the packer finds a frame started then short. The scheduler may still
+  // publish it by the copy in force at its end, so such frames are optional.
   int core_frame_lines = FRAME_LINES_RESET;
   bit core_frame_lines_uncertain = 0;
 
@@ -191,8 +197,12 @@ package mvc_model;
   logic [127:0] wbuf_word [INPUTS][LINE_WORDS];
   bit wbuf_known [INPUTS][LINE_WORDS];
 
-  // Expected INPUT_ERRORS bit: 0 clear, 1 set, 2 either
+  // Expected INPUT_ERRORS bit: 0 clear, 1 set, 2 either, and when it was set
   int error_expected [INPUTS];
+  realtime error_time [INPUTS];
+
+  // Frames that the packer closed whole, which must all be published
+  int frames_expected [INPUTS];
 
   // Write bursts: taken by the packer, address seen, data seen
   burst_record bursts_taken [INPUTS][$];
@@ -236,17 +246,24 @@ package mvc_model;
   realtime underrun_allowed_until = 0;
   int raster_tolerance = 0;
   realtime raster_free_until = 0;
-  int late_frame = -1;
-  int late_line = -1;
-  int late_column = -1;
-  int late_word_first = 0;
-  int late_word_last = -1;
-  bit late_whole_line_ok = 0;
+
+  // Columns that a held read makes late. Words outside first to last must
+  // still match, and a target may also allow its whole line as background.
+  typedef struct {
+    int frame;
+    int line;
+    int column;
+    int word_first;
+    int word_last;
+    bit whole_line_ok;
+  } late_target_t;
+  late_target_t late_targets [$];
 
   // AXI4 slave controls
   int read_latency_min = 100;
   int read_latency_max = 200;
   int ready_percent = 85;
+  int w_ready_percent = 85;
   int interleave_percent = 25;
   int rvalid_gap_percent = 5;
   int response_delay_min = 4;
@@ -254,37 +271,63 @@ package mvc_model;
   bit bad_rresp_once = 0;
   bit bad_bresp_once = 0;
   int reads_outstanding = 0;
+  int reads_outstanding_peak = 0;
+  bit read_ids_used [32];
+  int reads_issued [int];
+  int longest_issue_wait = 0;
 
-  // A read burst held back: input, line and burst of its address
-  bit hold_armed = 0;
-  int hold_input = -1;
-  int hold_line = -1;
-  int hold_burst = -1;
-  bit hold_taken = 0;
-  bit hold_release = 0;
-  realtime hold_issued_at = 0;
+  // Read bursts held back, by input, line and burst of their address
+  class read_hold;
+    int input_index;
+    int line;
+    int burst;
+    bit taken;
+    bit released;
+  endclass
+  read_hold holds [$];
 
-  // Video sources: mode 0 off, 1 full rate (37.125 MHz pixels), 2 one pixel a cycle
+  // Video sources: off, full rate (37.125 MHz pixels), one pixel a cycle in
+  // lines of the full-rate length, or one pixel a cycle in lines of 1100 cycles
   localparam int SOURCE_OFF = 0;
   localparam int SOURCE_FULL_RATE = 1;
   localparam int SOURCE_EVERY_CYCLE = 2;
-  localparam int FAULT_NONE = 0;
+  localparam int SOURCE_FAST = 3;
+
+  // Line faults act on one line, frame faults on a whole source frame. A
+  // cut line is short and has no tlast, so the next tuser closes it.
   localparam int FAULT_SHORT_LINE = 1;
   localparam int FAULT_LONG_LINE = 2;
   localparam int FAULT_NO_TLAST = 3;
-  localparam int FAULT_SHORT_FRAME = 4;
-  localparam int FAULT_LONG_FRAME = 5;
-  localparam int FAULT_NO_TUSER = 6;
+  localparam int FAULT_CUT_LINE = 4;
+  localparam int FAULT_SHORT_FRAME = 5;
+  localparam int FAULT_LONG_FRAME = 6;
+  localparam int FAULT_NO_TUSER = 7;
+  localparam int FAULT_STOP = 8;
+
+  typedef struct {
+    int frame;
+    int line;
+    int kind;
+    int pixels;
+  } fault_t;
 
   int source_mode [INPUTS];
   int source_delay [INPUTS];
   int source_frame_lines = 4;
   int source_blank_lines = 1;
-  int fault_kind [INPUTS];
-  int fault_frame [INPUTS];
-  int fault_line [INPUTS];
-  int fault_pixels [INPUTS];
+  fault_t faults [INPUTS][$];
+  bit cut_request [INPUTS];
+  bit source_stopped [INPUTS];
   int source_frames [INPUTS];
+
+  function automatic void add_fault(int n, int frame, int line, int kind, int pixels = 0);
+    fault_t f;
+    f.frame = frame;
+    f.line = line;
+    f.kind = kind;
+    f.pixels = pixels;
+    faults[n].push_back(f);
+  endfunction
 
   function automatic void clear_inputs();
     for (int n = 0; n < INPUTS; n++) begin
@@ -302,6 +345,7 @@ package mvc_model;
       buffer_uncertain[n] = 1;
       complete_frames[n].delete();
       error_expected[n] = 0;
+      error_time[n] = 0;
     end
   endfunction
 
@@ -310,18 +354,19 @@ package mvc_model;
     for (int n = 0; n < INPUTS; n++) begin
       frame_count[n] = 0;
       frames_completed[n] = 0;
+      frames_expected[n] = 0;
       source_mode[n] = SOURCE_OFF;
       source_delay[n] = 0;
-      fault_kind[n] = FAULT_NONE;
-      fault_frame[n] = 0;
-      fault_line[n] = 0;
-      fault_pixels[n] = 0;
+      faults[n].delete();
+      cut_request[n] = 0;
+      source_stopped[n] = 0;
       source_frames[n] = 0;
       window_frames_shown[n] = 0;
       window_frames_blank[n] = 0;
       measure_inputs[n] = 1;
       for (int k = 0; k < LINE_WORDS; k++) wbuf_known[n][k] = 0;
     end
+    foreach (read_ids_used[i]) read_ids_used[i] = 0;
   endfunction
 
   // Core reset: packers, scheduler and AXI4 start again. The write buffer
@@ -329,7 +374,7 @@ package mvc_model;
   function automatic void core_reset();
     clear_inputs();
     core_frame_lines = FRAME_LINES_RESET;
-    core_frame_lines_uncertain = 1;
+    core_frame_lines_uncertain = 0;
   endfunction
 
   // Packer
@@ -362,18 +407,27 @@ package mvc_model;
     for (int k = full; k < LINE_WORDS; k++) f.set_word(line, k, wbuf_word[n][k], wbuf_known[n][k]);
     for (int b = packer_bursts[n]; b < 8; b++) push_burst(n, line, b);
     f.lines++;
-    if (f.lines == f.frame_lines) f.complete = 1;
+    if (f.lines == f.frame_lines) begin
+      f.complete = 1;
+      if (!f.optional) frames_expected[n]++;
+    end
     packer_pixels[n] = 0;
     packer_bursts[n] = 0;
   endfunction
 
   function automatic void set_error(int n);
-    if (error_expected[n] == 0) error_expected[n] = 1;
+    if (error_expected[n] != 1) error_time[n] = $realtime;
+    error_expected[n] = 1;
+  endfunction
+
+  function automatic void allow_error(int n);
+    if (error_expected[n] == 0) error_expected[n] = 2;
   endfunction
 
   // One pixel taken on vinN (tvalid and tready both 1)
   function automatic void pixel_taken(int n, logic [15:0] data, bit last, bit user);
     frame_record f;
+    int sampled;
     if (user) begin
       if (packer_started[n]) begin
         f = packer_frame[n];
@@ -384,18 +438,22 @@ package mvc_model;
         if (f.lines < f.frame_lines) begin
           f.dropped = 1;
           set_error(n);
+        end else if (f.sampled_lines < 0) begin
+          allow_error(n);
+        end else if (f.lines < f.sampled_lines) begin
+          set_error(n);
         end
       end
       packer_started[n] = 1;
       frame_count[n]++;
-      packer_frame[n] = new(n, frame_count[n], core_frame_lines_uncertain ? shown.frame_lines : core_frame_lines,
-                            core_frame_lines_uncertain);
+      sampled = core_frame_lines_uncertain ? -1 : core_frame_lines;
+      packer_frame[n] = new(n, frame_count[n], shown.frame_lines, sampled, sampled != shown.frame_lines);
       packer_pixels[n] = 0;
       packer_bursts[n] = 0;
       packer_drop_line[n] = 0;
       packer_drop_frame[n] = 0;
     end else if (!packer_started[n]) begin
-      if (error_expected[n] == 0) error_expected[n] = 2;
+      allow_error(n);
       return;
     end
     f = packer_frame[n];
@@ -523,6 +581,9 @@ package mvc_model;
     int buffer = addr[22:21];
     int line = addr[20:11];
     int word = addr[10:4];
+    int y = (n % 4) * shown.frame_lines + line;
+    if (reads_issued.exists(y)) reads_issued[y]++;
+    else reads_issued[y] = 1;
     if (addr[31:27] != shown.dram_base && (pending == null || addr[31:27] != pending.dram_base))
       fail($sformatf("AR: address 0x%08h outside DRAM_BASE 0x%02h", addr, shown.dram_base));
     if (word % 16 != 0 || len != (word == 112 ? 7 : 15))
@@ -535,6 +596,16 @@ package mvc_model;
       fail($sformatf("AR: input %0d read before any frame of it was complete", n));
     if (!shown.window[n][31] && pending == null)
       fail($sformatf("AR: input %0d read while its window is disabled", n));
+  endfunction
+
+  // Whether some read of the output line two lines on is still to be
+  // issued. The design's line start can be up to a line ahead of the
+  // checker's, so the line after the next one is the first that is surely
+  // in its prefetch window.
+  function automatic bit read_demand();
+    int y = line_index_now + 2;
+    if (y >= 4 * shown.frame_lines) return 0;
+    return !reads_issued.exists(y) || reads_issued[y] < 32;
   endfunction
 
   // Output word of window n, window line l, word k. A null frame is a blank slot.

@@ -54,15 +54,23 @@ module mvc_output_checker (
     return LINE_WORDS;
   endfunction
 
-  function automatic bit late_target(int y, int c);
-    return frames_seen == late_frame && y == late_line && c == late_column;
+  function automatic int late_target(int y, int c);
+    foreach (late_targets[i])
+      if (late_targets[i].frame == frames_seen && late_targets[i].line == y && late_targets[i].column == c) return i;
+    return -1;
   endfunction
 
-  function automatic bit late_column_ok(settings setup, int n, int l, int c, frame_record f);
+  function automatic bit late_line_ok(int y);
+    foreach (late_targets[i])
+      if (late_targets[i].frame == frames_seen && late_targets[i].line == y && late_targets[i].whole_line_ok) return 1;
+    return 0;
+  endfunction
+
+  function automatic bit late_column_ok(settings setup, int n, int l, int c, frame_record f, int target);
     for (int k = 0; k < LINE_WORDS; k++) begin
       logic [127:0] care;
       logic [127:0] expected = output_word(setup, n, l, k, f, care);
-      if (k >= late_word_first && k <= late_word_last) continue;
+      if (k >= late_targets[target].word_first && k <= late_targets[target].word_last) continue;
       if (((words[LINE_WORDS * c + k] ^ expected) & care) != 0) return 0;
     end
     return 1;
@@ -100,6 +108,7 @@ module mvc_output_checker (
       int longest = -1;
       frame_record closest;
       int start;
+      int target;
       if (!v.ready[n]) prepare_window(v, n, line_start - l * LINE_BEATS * video_period);
       if (v.blank_ok[n]) candidates.push_back(null);
       for (int i = 0; i < v.options[n].size(); i++) candidates.push_back(v.options[n][i]);
@@ -123,7 +132,8 @@ module mvc_output_checker (
         v.problem = $sformatf("line %0d column %0d: input %0d has no frame to show", y, c, n);
         return LINE_BAD;
       end
-      if (late_target(y, c) && late_column_ok(v.setup, n, l, c, closest)) begin
+      target = late_target(y, c);
+      if (target >= 0 && late_column_ok(v.setup, n, l, c, closest, target)) begin
         late_columns++;
         note($sformatf("late column %0d of line %0d seen", c, y));
         continue;
@@ -163,7 +173,7 @@ module mvc_output_checker (
       if (measure_on) output_lines++;
     end else if (best == LINE_UNDERRUN) begin
       underrun_lines++;
-      if (underrun_ok || (late_whole_line_ok && frames_seen == late_frame && y == late_line))
+      if (underrun_ok || late_line_ok(y))
         note($sformatf("underrun: %s", problem));
       else
         fail($sformatf("output underrun: %s", problem));
@@ -255,6 +265,7 @@ module mvc_output_checker (
   function automatic void line_ends(bit whole);
     if (!in_frame) return;
     lines_seen++;
+    reads_issued.delete(line_index);
     if (!whole) begin
       if ($realtime >= raster_free_until)
         fail($sformatf("line %0d cut after %0d beats", line_index, run));

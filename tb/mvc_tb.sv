@@ -415,6 +415,11 @@ module mvc_tb;
     while (line_starts < target) @(posedge clk_video);
   endtask
 
+  task automatic wait_checked(int count);
+    int target = lines_checked + count;
+    while (lines_checked < target) @(posedge clk_video);
+  endtask
+
   task automatic wait_line(int y);
     int seen = line_starts;
     forever begin
@@ -512,31 +517,46 @@ module mvc_tb;
     wait_measure();
   endtask
 
-  // Hold back one read burst of the next frame until a given point
-  task automatic late_read(int n, int l, int burst, int release_line, int release_beats, bit whole_line_ok,
-                           output int y);
-    wait_frames(1);
-    y = (n % 4) * shown.frame_lines + l;
-    hold_input = n;
-    hold_line = l;
-    hold_burst = burst;
-    hold_taken = 0;
-    hold_release = 0;
-    hold_armed = 1;
-    late_frame = frames_seen;
-    late_line = y;
-    late_column = n / 4;
-    late_word_first = 16 * burst;
-    late_word_last = burst == 7 ? LINE_WORDS - 1 : 16 * burst + 15;
-    late_whole_line_ok = whole_line_ok;
+  // Read bursts held back, and the columns that they make late
+  function automatic read_hold hold_read(int n, int l, int burst);
+    read_hold h = new();
+    h.input_index = n;
+    h.line = l;
+    h.burst = burst;
+    h.taken = 0;
+    h.released = 0;
+    holds.push_back(h);
+    return h;
+  endfunction
+
+  function automatic void expect_late(int y, int column, int word_first, int word_last, bit whole_line_ok);
+    late_target_t t;
+    t.frame = frames_seen;
+    t.line = y;
+    t.column = column;
+    t.word_first = word_first;
+    t.word_last = word_last;
+    t.whole_line_ok = whole_line_ok;
+    late_targets.push_back(t);
+  endfunction
+
+  task automatic release_hold(read_hold h, int release_line, int release_beats);
     wait_line(release_line);
     #(release_beats * video_period);
-    hold_release = 1;
-    note($sformatf("held read released, output line %0d", line_index_now));
-    if (!hold_taken) fail($sformatf("no read of input %0d line %0d burst %0d was issued", n, l, burst));
+    h.released = 1;
+    note($sformatf("held read of input %0d released, output line %0d", h.input_index, line_index_now));
+    if (!h.taken) fail($sformatf("no read of input %0d line %0d burst %0d was issued", h.input_index, h.line, h.burst));
+  endtask
+
+  // Hold back one read burst of the frame that has just started. The
+  // window's line must be four or more lines on, or its reads may be out.
+  task automatic late_read(int n, int l, int burst, int release_line, int release_beats, bit whole_line_ok,
+                           output int y);
+    read_hold h = hold_read(n, l, burst);
+    y = (n % 4) * shown.frame_lines + l;
+    expect_late(y, n / 4, 16 * burst, burst == 7 ? LINE_WORDS - 1 : 16 * burst + 15, whole_line_ok);
+    release_hold(h, release_line, release_beats);
     wait_lines(2);
-    hold_armed = 0;
-    hold_release = 0;
   endtask
 
   function automatic void report_counts();
@@ -552,6 +572,7 @@ module mvc_tb;
     int lines;
     int columns;
     int underruns;
+    int ids = 0;
     logic [31:0] status;
     void'($value$plusargs("read_latency_ns=%f", latency_ns));
     void'($value$plusargs("read_spread_ns=%f", spread_ns));
@@ -560,16 +581,22 @@ module mvc_tb;
     all_inputs(mask);
     start_sources(SOURCE_FULL_RATE, 3407, mask);
     wait_measure();
-    wait_frames(2);
+    wait_frames(1);
     measure_on = 0;
     read_underruns(lines, columns);
     expect_reg(REG_STATUS, 32'hFFFF0000, 32'hFFFF0003, "after the workload");
     expect_reg(REG_INPUT_ERRORS, 0, '1, "after the workload");
     underruns = lines + columns;
     if (underrun_lines + late_columns > underruns) underruns = underrun_lines + late_columns;
+    foreach (read_ids_used[i]) ids += read_ids_used[i];
     if (underruns != 0) fail($sformatf("UNDERRUNS reads %0d lines and %0d columns", lines, columns));
     if (input_stalls != 0) fail($sformatf("%0d input stall cycles", input_stalls));
     if (output_lines < 16) fail($sformatf("only %0d whole output lines measured", output_lines));
+    if (reads_outstanding_peak != OUTSTANDING_READS || ids != OUTSTANDING_READS)
+      fail($sformatf("%0d reads outstanding at most and %0d read IDs used, where the latency needs all %0d",
+                     reads_outstanding_peak, ids, OUTSTANDING_READS));
+    if (longest_issue_wait > 16)
+      fail($sformatf("no AR for %0d cycles with a tracker entry free and reads wanted", longest_issue_wait));
     $display("FIGURE underruns %0d", underruns);
     $display("FIGURE input_stalls %0d", input_stalls);
     $display("FIGURE output_lines %0d", output_lines);
@@ -577,6 +604,9 @@ module mvc_tb;
     $display("FIGURE axi_write_use_pct %0.1f", 100.0 * write_beats / measure_cycles);
     $display("FIGURE measured_cycles %0d", measure_cycles);
     $display("FIGURE read_latency_ns %0.0f", latency_ns);
+    $display("FIGURE reads_outstanding_peak %0d", reads_outstanding_peak);
+    $display("FIGURE read_ids_used %0d", ids);
+    $display("FIGURE longest_issue_wait %0d", longest_issue_wait);
   endtask
 
   // Genlocked inputs, one pixel a cycle
@@ -589,11 +619,43 @@ module mvc_tb;
     all_inputs(mask);
     start_sources(SOURCE_EVERY_CYCLE, 0, mask);
     wait_measure();
-    wait_frames(1);
+    wait_checked(4 * shown.frame_lines);
     read_underruns(lines, columns);
     if (lines + columns != 0) fail($sformatf("UNDERRUNS reads %0d lines and %0d columns", lines, columns));
     if (input_stalls != 0) fail($sformatf("%0d input stall cycles with genlocked inputs", input_stalls));
     $display("FIGURE genlock_input_stalls %0d", input_stalls);
+  endtask
+
+  // Stop W, then cut one line of each input within the burst before the one
+  // it wrote when W stopped. The bursts that the cut line skips then wait
+  // for slots that W holds.
+  function automatic int line_serial(int n);
+    if (packer_frame[n] == null) return -1;
+    return packer_frame[n].number * 1024 + packer_frame[n].lines;
+  endfunction
+
+  task automatic stall_writes_and_cut(real stall_ns);
+    int burst [INPUTS];
+    int serial [INPUTS];
+    bit armed [INPUTS];
+    int cuts = 0;
+    realtime stop_at = $realtime + stall_ns;
+    w_ready_percent = 0;
+    for (int n = 0; n < INPUTS; n++) begin
+      burst[n] = packer_pixels[n] / 128;
+      serial[n] = line_serial(n);
+      armed[n] = serial[n] >= 0 && burst[n] > 0;
+    end
+    while ($realtime < stop_at) begin
+      @(posedge clk_core);
+      for (int n = 0; n < INPUTS; n++)
+        if (armed[n] && line_serial(n) != serial[n] && packer_pixels[n] > 128 * (burst[n] - 1)) begin
+          cut_request[n] = 1;
+          armed[n] = 0;
+          cuts++;
+        end
+    end
+    note($sformatf("W stopped for %0.0f ns, %0d lines cut", stall_ns, cuts));
   endtask
 
   // Core reset in mid-traffic
@@ -602,19 +664,19 @@ module mvc_tb;
     realtime released;
     int frames_before;
     logic [31:0] data;
-    fault_kind[0] = FAULT_SHORT_LINE;
-    fault_frame[0] = 0;
-    fault_line[0] = 1;
-    fault_pixels[0] = 300;
+    add_fault(0, 0, 1, FAULT_SHORT_LINE, 300);
     standard_start(1500.0, 300.0);
     expect_reg(REG_INPUT_ERRORS, 1, 1, "short line before the core reset");
-    wait_line(6);
+    wait_line(1);
     #(video_period * $urandom_range(300, 50));
+    stall_writes_and_cut(34000.0);
+    foreach (cut_request[n]) cut_request[n] = 0;
     underrun_allowed_from = last_line_start - 1.0;
     underrun_allowed_until = 1.0e15;
     note("core reset");
     rst_core_n = 0;
     core_reset();
+    w_ready_percent = ready_percent;
     repeat (40) @(posedge clk_core);
     @(posedge clk_core);
     #(core_period * 0.25);
@@ -628,15 +690,21 @@ module mvc_tb;
     expect_reg(REG_INPUT_ERRORS, 0, 1, "after core reset");
     apb.read(REG_UNDERRUNS, data);
     if (data[31:16] != 0) fail($sformatf("column underruns %0d after core reset", data[31:16]));
-    do wait_frames(1); while (last_frame_start < released + 4 * line_ns);
+
+    // Frames started before the next line 0, where the core takes its copy
+    // again, sample the reset value of FRAME_LINES
+    wait_line(4 * shown.frame_lines - 1);
+    core_frame_lines_uncertain = 1;
+    wait_frames(1);
     underrun_allowed_until = last_frame_start - 1.0;
+    wait_lines(1);
     core_frame_lines = shown.frame_lines;
     core_frame_lines_uncertain = 0;
     note("output frames from here on must be whole");
     all_inputs(mask);
     wait_all_shown(mask);
-    wait_frames(1);
     expect_reg(REG_STATUS, 32'hFFFF0000, 32'hFFFF0000, "inputs valid again after core reset");
+    check_errors_now();
   endtask
 
   // Video reset in mid-line
@@ -644,7 +712,6 @@ module mvc_tb;
     bit mask [INPUTS];
     logic [31:0] data;
     standard_start(3300.0, 150.0);
-    wait_frames(1);
     wait_line(6);
     #(video_period * $urandom_range(400, 100));
     $display("FIGURE reads_outstanding_at_video_reset %0d", reads_outstanding);
@@ -661,7 +728,6 @@ module mvc_tb;
     if (data[15:0] != 0) fail($sformatf("line underruns %0d after video reset", data[15:0]));
     all_inputs(mask);
     wait_all_shown(mask);
-    wait_frames(1);
   endtask
 
   // APB reset in traffic and in a copy
@@ -683,7 +749,6 @@ module mvc_tb;
     bit writer_done;
     settings setup;
     standard_start(1000.0, 200.0);
-    wait_frames(1);
 
     // In mid-traffic
     fork
@@ -743,14 +808,15 @@ module mvc_tb;
       return;
     end
     expect_reg(REG_CTRL, CTRL_RESET, '1, "first access after APB reset in mid-handshake");
-    wait_frames(1);
 
-    // The copies are redone from fresh settings
+    // The copies are redone from fresh settings, shown from the next frame
     write_settings(setup);
     request_update();
     wait_update(200000.0, "copy after APB reset");
     wait_frames(1);
+    wait_checked(shown.frame_lines);
   endtask
+
 
   // Reference pulses and a forced underrun
   function automatic void expect_phase(real locked, string what);
@@ -766,10 +832,13 @@ module mvc_tb;
     int lines1;
     int columns1;
     int seen0;
-    int y;
+    read_hold hold;
     standard_start(1000.0, 200.0);
     raster_tolerance = 4;
-    wait_frames(1);
+    read_underruns(lines0, columns0);
+    seen0 = underrun_lines;
+    hold = hold_read(5, 1, 3);
+    expect_late(5, 1, 48, 63, 1);
     wait_lines(1);
     ref_align();
     ref_pulsing = 1;
@@ -778,12 +847,19 @@ module mvc_tb;
     locked = ref_phase();
     note($sformatf("locked, line start %0.1f beats after the reference edge", locked));
 
+    // The held burst's column is late while the edges come early
     ref_next_period = LINE_BEATS - 3;
-    wait_lines(3);
+    release_hold(hold, 7, 0);
+    wait_lines(1);
     expect_phase(locked, "early edge");
     ref_next_period = LINE_BEATS + 3;
     wait_lines(3);
     expect_phase(locked, "late edge");
+    read_underruns(lines1, columns1);
+    if (columns1 - columns0 != 1)
+      fail($sformatf("column underruns rose by %0d for one late slot", columns1 - columns0));
+    if (lines1 - lines0 != underrun_lines - seen0)
+      fail($sformatf("line underruns rose by %0d, %0d background lines seen", lines1 - lines0, underrun_lines - seen0));
     ref_extra_at = LINE_BEATS / 2;
     wait_lines(3);
     expect_phase(locked, "mid-line edge");
@@ -802,43 +878,34 @@ module mvc_tb;
     wait_lines(8);
     expect_phase(locked, "re-lock");
     expect_reg(REG_STATUS, 1, 1, "LOCKED after re-lock");
-
-    read_underruns(lines0, columns0);
-    seen0 = underrun_lines;
-    late_read(5, 1, 3, 5 + 2, 0, 1, y);
-    read_underruns(lines1, columns1);
-    if (columns1 - columns0 != 1)
-      fail($sformatf("column underruns rose by %0d for one late slot", columns1 - columns0));
-    if (lines1 - lines0 != underrun_lines - seen0)
-      fail($sformatf("line underruns rose by %0d, %0d background lines seen", lines1 - lines0, underrun_lines - seen0));
   endtask
 
-  // Window table, borders and UPDATE
+  // Window table, borders and UPDATE. Each table disables the windows that
+  // the other one enables, so every window is seen both ways.
   task automatic run_window();
     bit mask [INPUTS];
     settings first = small_raster(6, 5'h07);
     settings second;
     int borders0 [5] = '{0, 1, 2, 3, 15};
     int borders1 [5] = '{1, 0, 2, 15, 3};
+    bit [15:0] disabled = 16'b0110_1100_1010_0110;
     logic [31:0] data;
     first.background = 24'h29F06E;
     for (int n = 0; n < INPUTS; n++)
-      first.window[n] = {n != 5 && n != 10, 3'b0, 4'(borders0[n % 5]), 8'(8'h20 + 8 * n), 8'(8'h40 + 4 * n), 8'(8'hC0 - 4 * n)};
+      first.window[n] = {!disabled[n], 3'b0, 4'(borders0[n % 5]), 8'(8'h20 + 8 * n), 8'(8'h40 + 4 * n), 8'(8'hC0 - 4 * n)};
     second = first.copy();
     second.background = 24'hD2109A;
     for (int n = 0; n < INPUTS; n++)
-      second.window[n] = {n != 3 && n != 12, 3'b0, 4'(borders1[n % 5]), 8'(8'h90 - 4 * n), 8'(8'h18 + 8 * n), 8'(8'h70 + 2 * n)};
+      second.window[n] = {disabled[n], 3'b0, 4'(borders1[n % 5]), 8'(8'h90 - 4 * n), 8'(8'h18 + 8 * n), 8'(8'h70 + 2 * n)};
     set_latency(1500.0, 300.0);
     bring_up(first);
     all_inputs(mask);
     start_sources(SOURCE_FULL_RATE, 3407, mask);
-    wait_measure();
-    wait_frames(1);
 
-    // Holding registers rewritten across a frame start, no UPDATE yet
+    // Holding registers rewritten across frame starts, no UPDATE yet
     wait_line(2);
     for (int n = 0; n < 8; n++) reg_write(REG_WINDOW + 12'(4 * n), second.window[n]);
-    wait_frames(1);
+    wait_measure();
     for (int n = 8; n < INPUTS; n++) reg_write(REG_WINDOW + 12'(4 * n), second.window[n]);
     reg_write(REG_BACKGROUND, {8'b0, second.background});
     expect_reg(REG_WINDOW + 12'h004, second.window[1], '1, "holding register read back");
@@ -852,81 +919,123 @@ module mvc_tb;
     repeat (80) apb.write(REG_WINDOW + 12'h03C, second.window[15]);
     wait_update(200000.0, "copy of the new table");
     wait_frames(1);
+    wait_checked(4 * shown.frame_lines);
     $display("FIGURE apb_longest_wait %0d", apb.longest_wait);
   endtask
 
-  // Input faults and error responses
+  // Input faults and error responses. Every plugged input runs the same
+  // program at one pixel a cycle, faster than W can write, so lines and
+  // frames also start while the write buffer still holds earlier bursts.
+  // Short lines leave every count of pixels in their last word, 0 to 7.
+  function automatic void fault_program(int n);
+    add_fault(n, 0, 0, FAULT_SHORT_LINE, 1);
+    add_fault(n, 0, 1, FAULT_SHORT_LINE, 64);
+    add_fault(n, 0, 2, FAULT_SHORT_LINE, 501);
+    add_fault(n, 0, 3, FAULT_CUT_LINE, 302);
+    add_fault(n, 1, 0, FAULT_SHORT_LINE, 250);
+    add_fault(n, 1, 1, FAULT_LONG_LINE, 1000);
+    add_fault(n, 1, 3, FAULT_CUT_LINE, 304);
+    add_fault(n, 2, 2, FAULT_SHORT_FRAME);
+    add_fault(n, 2, 0, FAULT_NO_TLAST);
+    add_fault(n, 2, 1, FAULT_NO_TLAST);
+    add_fault(n, 3, 0, FAULT_LONG_FRAME);
+    add_fault(n, 3, 1, FAULT_SHORT_LINE, 7);
+    add_fault(n, 3, 2, FAULT_SHORT_LINE, 300);
+    add_fault(n, 4, 2, FAULT_SHORT_FRAME);
+    add_fault(n, 4, 0, FAULT_NO_TUSER);
+    add_fault(n, 5, 3, FAULT_SHORT_LINE, 99);
+    add_fault(n, 6, 0, FAULT_STOP);
+  endfunction
+
+  // INPUT_ERRORS against the model, except bits that changed within the
+  // last 2 us and are still crossing
+  task automatic check_errors_now();
+    logic [31:0] data;
+    realtime now_time = $realtime;
+    apb.read(REG_INPUT_ERRORS, data);
+    for (int n = 0; n < INPUTS; n++) begin
+      if (error_expected[n] == 2 || now_time - error_time[n] < 2000.0) continue;
+      if (data[n] != (error_expected[n] == 1))
+        fail($sformatf("INPUT_ERRORS bit %0d reads %0d, the model expects %0d", n, data[n], error_expected[n]));
+    end
+    if (data[31:16] != 0) fail($sformatf("INPUT_ERRORS reads 0x%08h", data));
+  endtask
+
   task automatic run_input_faults();
     bit mask [INPUTS];
     bit waiting;
-    logic [31:0] error_bits = 0;
-    logic [31:0] error_mask = 32'hFFFF0000;
     int lines;
     int columns;
+    realtime limit;
     set_latency(1500.0, 300.0);
     bring_up(small_raster(4, 0));
-    fault_kind[0] = FAULT_SHORT_LINE;
-    fault_line[0] = 1;
-    fault_pixels[0] = 501;
-    fault_kind[1] = FAULT_LONG_LINE;
-    fault_line[1] = 2;
-    fault_pixels[1] = 1000;
-    fault_kind[2] = FAULT_NO_TLAST;
-    fault_line[2] = 1;
-    fault_kind[3] = FAULT_SHORT_FRAME;
-    fault_line[3] = 2;
-    fault_kind[4] = FAULT_LONG_FRAME;
-    fault_kind[5] = FAULT_NO_TUSER;
-    fault_kind[7] = FAULT_SHORT_LINE;
-    fault_line[7] = 2;
-    fault_pixels[7] = 64;
-    for (int n = 0; n < INPUTS; n++) fault_frame[n] = 1;
     all_inputs(mask);
     mask[6] = 0;
-    measure_inputs[6] = 0;
-    start_sources(SOURCE_FULL_RATE, 3407, mask);
-    expect_reg(REG_STATUS, 0, 32'h2, "AXI_ERROR shown_before any error response");
-    wait_measure();
+    for (int n = 0; n < INPUTS; n++)
+      if (mask[n]) fault_program(n);
+    expect_reg(REG_STATUS, 0, 32'h2, "AXI_ERROR before any error response");
+    start_sources(SOURCE_FAST, 1100, mask);
     bad_bresp_once = 1;
-    wait_frames(1);
-    expect_reg(REG_STATUS, 32'h2, 32'h2, "AXI_ERROR after an error write response");
     bad_rresp_once = 1;
+    repeat (40) begin
+      check_errors_now();
+      #2000;
+    end
+    expect_reg(REG_STATUS, 32'h2, 32'h2, "AXI_ERROR after an error write response");
+
+    // Every frame that the packers closed whole is written and published,
+    // the last one after a short line that ends in burst 0 and no more pixels
+    limit = $realtime + 600000.0;
     do begin
-      wait_frames(1);
+      wait_lines(1);
       waiting = 0;
       for (int n = 0; n < INPUTS; n++)
-        if (n != 6 && frames_completed[n] < 2) waiting = 1;
-    end while (waiting);
-    wait_frames(2);
-    for (int n = 0; n < INPUTS; n++) begin
-      if (error_expected[n] == 2) continue;
-      error_mask[n] = 1;
-      error_bits[n] = error_expected[n] == 1;
-    end
-    if (error_bits != 32'h000000BF) fail($sformatf("the model expects INPUT_ERRORS 0x%08h", error_bits));
-    expect_reg(REG_INPUT_ERRORS, error_bits, error_mask, "after input faults");
+        if (mask[n] && (!source_stopped[n] || frames_completed[n] != frames_expected[n])) waiting = 1;
+    end while (waiting && $realtime < limit);
+    note("every source has stopped");
+    for (int n = 0; n < INPUTS; n++)
+      if (mask[n] && (frames_completed[n] != frames_expected[n] || frames_expected[n] != 4))
+        fail($sformatf("input %0d: %0d frames published of %0d closed whole, 4 planned", n, frames_completed[n],
+                       frames_expected[n]));
+
+    check_errors_now();
+    for (int n = 0; n < INPUTS; n++)
+      if (error_expected[n] != mask[n]) fail($sformatf("the model expects INPUT_ERRORS bit %0d as %0d", n, error_expected[n]));
     expect_reg(REG_STATUS, 32'hFFBF0002, 32'hFFFF0002, "after input faults");
+    if (bad_rresp_once) fail("no read beat carried the error response");
     read_underruns(lines, columns);
     if (lines + columns != 0) fail($sformatf("UNDERRUNS reads %0d lines and %0d columns", lines, columns));
     if (window_frames_shown[6] != 0) fail("the unplugged input's window showed a frame");
     if (window_frames_blank[6] == 0) fail("the unplugged input's window was never checked");
   endtask
 
-  // Late burst and slot reuse
+  // Late bursts. One holds a column past its deadline into the next line,
+  // so its slot drains. The other holds past the line start of the slot's
+  // next line, which is then read as it stands, and the slot's line after
+  // that must be exact. With +late_first_line the second hold is on a
+  // window's first line.
   task automatic run_late_burst();
     int lines0;
     int columns0;
     int lines1;
     int columns1;
     int y;
+    read_hold short_hold;
+    read_hold long_hold;
     standard_start(1000.0, 200.0);
-    wait_frames(1);
+    y = $test$plusargs("late_first_line") ? 4 : 5;
     read_underruns(lines0, columns0);
-    late_read(9, 2, 4, 1 * 4 + 2 + 1, 0, 0, y);
-    wait_frames(1);
+    short_hold = hold_read(9, 2, 4);
+    expect_late(6, 2, 64, 79, 0);
+    long_hold = hold_read(13, y - 4, 0);
+    expect_late(y, 3, 0, 15, 0);
+    expect_late(y + 4, 3, 0, LINE_WORDS - 1, 0);
+    release_hold(short_hold, 7, 0);
+    release_hold(long_hold, y + 5, 0);
+    wait_line(y + 9);
     read_underruns(lines1, columns1);
-    if (late_columns != 1) fail($sformatf("%0d late columns seen, expected 1", late_columns));
-    if (columns1 - columns0 != 1) fail($sformatf("column underruns rose by %0d, expected 1", columns1 - columns0));
+    if (late_columns != 3) fail($sformatf("%0d late columns seen, expected 3", late_columns));
+    if (columns1 - columns0 != 3) fail($sformatf("column underruns rose by %0d, expected 3", columns1 - columns0));
     if (lines1 != lines0) fail($sformatf("line underruns rose by %0d, expected 0", lines1 - lines0));
   endtask
 
@@ -939,11 +1048,10 @@ module mvc_tb;
     int seen0;
     int y;
     standard_start(1000.0, 200.0);
-    wait_frames(1);
     read_underruns(lines0, columns0);
     seen0 = underrun_lines;
     late_read(1, 1, 0, 4, LINE_BEATS - ACTIVE_FIRST_BEAT + 5, 1, y);
-    wait_frames(1);
+    wait_lines(2);
     read_underruns(lines1, columns1);
     if (columns1 - columns0 != 1) fail($sformatf("column underruns rose by %0d, expected 1", columns1 - columns0));
     if (lines1 - lines0 != underrun_lines - seen0)

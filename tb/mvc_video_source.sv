@@ -16,10 +16,11 @@ module mvc_video_source #(
 
   import mvc_model::*;
 
-  // Input raster: 1100 pixel times a line at 37.125 MHz, or 3407 core
-  // cycles a line when pixels come one a cycle
+  // Input raster: 1100 pixel times a line at 37.125 MHz, 3407 core cycles a
+  // line when pixels come one a cycle, or 1100 cycles in the fast mode
   localparam int FULL_RATE_LINE = 1100;
   localparam int EVERY_CYCLE_LINE = 3407;
+  localparam int FAST_LINE = 1100;
   localparam int RATE_STEP = 297;
   localparam int RATE_MODULUS = 920;
 
@@ -34,6 +35,7 @@ module mvc_video_source #(
   int line_pixels;
   bit line_has_last;
   bit frame_has_user;
+  bit stopped;
   int reset_edges;
 
   function automatic void plan_frame();
@@ -41,11 +43,14 @@ module mvc_video_source #(
     source_frames[INDEX]++;
     active_lines = source_frame_lines;
     frame_has_user = 1;
-    if (fault_kind[INDEX] != FAULT_NONE && fault_frame[INDEX] == frame) begin
-      case (fault_kind[INDEX])
-        FAULT_SHORT_FRAME: active_lines = fault_line[INDEX];
+    foreach (faults[INDEX][i]) begin
+      fault_t f = faults[INDEX][i];
+      if (f.frame != frame) continue;
+      case (f.kind)
+        FAULT_SHORT_FRAME: active_lines = f.line;
         FAULT_LONG_FRAME: active_lines = source_frame_lines + 2;
         FAULT_NO_TUSER: frame_has_user = 0;
+        FAULT_STOP: stopped = 1;
         default: ;
       endcase
     end
@@ -54,11 +59,17 @@ module mvc_video_source #(
   function automatic void plan_line();
     line_pixels = LINE_PIXELS;
     line_has_last = 1;
-    if (fault_frame[INDEX] == frame && fault_line[INDEX] == line) begin
-      case (fault_kind[INDEX])
-        FAULT_SHORT_LINE: line_pixels = fault_pixels[INDEX];
-        FAULT_LONG_LINE: line_pixels = fault_pixels[INDEX];
+    foreach (faults[INDEX][i]) begin
+      fault_t f = faults[INDEX][i];
+      if (f.frame != frame || f.line != line) continue;
+      case (f.kind)
+        FAULT_SHORT_LINE: line_pixels = f.pixels;
+        FAULT_LONG_LINE: line_pixels = f.pixels;
         FAULT_NO_TLAST: line_has_last = 0;
+        FAULT_CUT_LINE: begin
+          line_pixels = f.pixels;
+          line_has_last = 0;
+        end
         default: ;
       endcase
     end
@@ -66,14 +77,22 @@ module mvc_video_source #(
 
   // One pixel time of the input raster
   function automatic void tick();
-    int line_period = source_mode[INDEX] == SOURCE_EVERY_CYCLE ? EVERY_CYCLE_LINE : FULL_RATE_LINE;
+    int line_period = source_mode[INDEX] == SOURCE_EVERY_CYCLE ? EVERY_CYCLE_LINE
+                    : source_mode[INDEX] == SOURCE_FAST ? FAST_LINE : FULL_RATE_LINE;
     if (pixel_time == 0) begin
       if (line == 0) plan_frame();
       plan_line();
     end
+    if (stopped) return;
     if (line < active_lines && pixel_time < line_pixels) begin
-      bit last = line_has_last && pixel_time == line_pixels - 1;
+      bit last;
       bit user = frame_has_user && line == 0 && pixel_time == 0;
+      if (cut_request[INDEX]) begin
+        line_pixels = pixel_time + 1;
+        line_has_last = 1;
+        cut_request[INDEX] = 0;
+      end
+      last = line_has_last && pixel_time == line_pixels - 1;
       backlog.push_back({source_pixel(INDEX, frame, line, pixel_time), last, user});
     end
     pixel_time++;
@@ -119,6 +138,7 @@ module mvc_video_source #(
     phase = 0;
     line = 0;
     pixel_time = 0;
+    stopped = 0;
     reset_edges = 0;
   end
 
@@ -153,7 +173,7 @@ module mvc_video_source #(
     end
 
     if (running) begin
-      if (source_mode[INDEX] == SOURCE_EVERY_CYCLE) begin
+      if (source_mode[INDEX] != SOURCE_FULL_RATE) begin
         tick();
       end else begin
         phase += RATE_STEP;
@@ -165,6 +185,7 @@ module mvc_video_source #(
     end
 
     present();
+    source_stopped[INDEX] = stopped && backlog.size() == 0;
   end
 
 endmodule
