@@ -72,7 +72,8 @@
       "+test=window",
       "+test=input_faults",
       "+test=late_burst",
-      "+test=late_line"
+      "+test=late_line",
+      "+test=late_burst +late_first_line"
     ],
     "seconds": null
   },

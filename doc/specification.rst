@@ -311,9 +311,12 @@ be shown as line ``L - 4`` with no underrun counted (found by the read-side
 model). READY is not
 stored: it is FILL with all eight bursts returned, and a blank slot is
 assigned as FILL with eight bursts issued and returned. An input's read
-buffer R is chosen as L when the window's first line is assigned its slots,
-three lines before the window's first line, and the choice between showing
-the input and a blank window holds for the whole output frame. If that
+buffer R is chosen as L when the first of the window's lines in that frame
+is assigned its slot, normally its first line three lines ahead, and the
+choice between showing the input and a blank window holds for the whole
+output frame. A first line whose slot is still draining is skipped (read
+late), and the next line assigned makes the choice, so the rest of the
+window is still shown. If that
 meets the last B response of a frame in the same cycle, R takes the old L
 and W moves to the third buffer. If the input
 has no complete frame yet (``INPUT_VALID`` 0), or its window is disabled,

@@ -339,7 +339,10 @@ module mvc_sched (
   assign comp_slot_ready = (state[comp_index] == FILL) && (returned[comp_index] == 4'd8);
   assign comp_slot_blank = blank[comp_index];
 
-  // First line of a window chooses what the input shows in this frame
+  // The first line of a window assigned in a frame chooses what the input
+  // shows in that frame. That is normally the window's first line, but a
+  // slot still draining can make it a later one.
+  logic [15:0] chosen;
   logic [15:0] first_assign;
   logic [15:0] take_read_buffer;
   logic [15:0] assign_slot;
@@ -350,7 +353,7 @@ module mvc_sched (
     for (int i = 0; i < 16; i++) begin
       assign_slot[i] = running && !flush && slot_hit[i % 4] && (state[i] == FREE) && slot_passed[i]
                      && !(comp_index == 4'(i) && (comp_take || comp_late || comp_release));
-      if (assign_slot[i] && (slot_input_line[i % 4] == 10'd0)) begin
+      if (assign_slot[i] && !chosen[(i / 4) * 4 + int'(slot_row[i % 4])]) begin
         first_assign[(i / 4) * 4 + int'(slot_row[i % 4])] = 1'b1;
       end
     end
@@ -358,11 +361,22 @@ module mvc_sched (
       take_read_buffer[n] = first_assign[n] && input_valid[n] && window_enable[n];
     end
     for (int i = 0; i < 16; i++) begin
-      if (slot_input_line[i % 4] == 10'd0) begin
+      if (!chosen[(i / 4) * 4 + int'(slot_row[i % 4])]) begin
         assign_blank[i] = !take_read_buffer[(i / 4) * 4 + int'(slot_row[i % 4])];
       end else begin
         assign_blank[i] = !show[(i / 4) * 4 + int'(slot_row[i % 4])];
       end
+    end
+  end
+
+  // No line of the next frame is assigned before its blanking starts
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chosen <= 16'd0;
+    end else if (flush || core_vblank_start) begin
+      chosen <= 16'd0;
+    end else begin
+      chosen <= chosen | first_assign;
     end
   end
 
