@@ -10,9 +10,11 @@ module mvc_tb;
   logic clk_core = 0;
   logic clk_video = 0;
   logic clk_apb = 0;
-  logic rst_core_n = 0;
-  logic rst_video_n = 0;
-  logic rst_apb_n = 0;
+  // The resets start high and fall before the first clock edge, so that
+  // every flop sees a reset edge even when a run starts from random state
+  logic rst_core_n = 1;
+  logic rst_video_n = 1;
+  logic rst_apb_n = 1;
   logic test_mode = 0;
   logic scan_en = 0;
   logic [6:0] scan_in = '0;
@@ -1074,6 +1076,10 @@ module mvc_tb;
     void'($urandom(seed));
     line_ns = LINE_BEATS * video_period;
     initialize();
+    #0.5;
+    rst_core_n = 0;
+    rst_video_n = 0;
+    rst_apb_n = 0;
     fork
       forever #(core_period / 2) clk_core = ~clk_core;
       begin
