@@ -28,7 +28,7 @@ bench-top:
 	  --out $(SIGNOFF_OUT)/top_bench
 
 # Constraints and taps before routing: the placed partition, the top's netlist
-early-column: $(COLUMN)/place.def
+early-column: $(COLUMN)/place.odb
 	signoff run signoff/mvc_column.toml -j $(SIGNOFF_JOBS) --early $(COLUMN)/place.def \
 	  --out $(SIGNOFF_OUT)/column_early
 
