@@ -32,6 +32,6 @@ early-column: $(COLUMN)/place.odb
 	signoff run signoff/mvc_column.toml -j $(SIGNOFF_JOBS) --early $(COLUMN)/place.def \
 	  --out $(SIGNOFF_OUT)/column_early
 
-early-top: $(TOP)/synth.v
+early-top: $(TOP)/synth.v $(COLUMN_VIEWS)
 	signoff run signoff/mvc_top.toml -j $(SIGNOFF_JOBS) --early $(TOP)/synth.v \
 	  --out $(SIGNOFF_OUT)/top_early
