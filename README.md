@@ -83,7 +83,10 @@ These stand in [signoff/pending](signoff/pending) with their figures.
   the first clock (commit `245ee9e`), which passes from random and all-ones
   starts on RTL; the gate-level check has not been run again.
 - The top's `levels` check needs a partition run that passes whole, and
-  `runs/signoff.csv` (the `record` check) has not been written.
+  `runs/signoff.csv` (the `record` check) has not been written. The top's
+  `rtl` check failed on 17 registers because its layout predates a later
+  RTL change, and its DRC had not finished when this landed
+  ([runs/signoff_top_first.rst](runs/signoff_top_first.rst)).
 - Not yet done: the hand-off views in the Makefile, `make signoff`, the
   project's own scripts (flat timing across the hierarchy, scan shift
   simulation, four-state simulation, current density of the grids,
