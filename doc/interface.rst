@@ -117,32 +117,32 @@ Every partition input is registered on entry and every output comes from a
 register, so each bus that crosses the partition edge goes flop to flop in
 one cycle. The four instances are identical.
 
-============== ===== ====== =============================================================
-port           dir   width  description
-============== ===== ====== =============================================================
-clk_core       in    1      core clock
-rst_core_n     in    1      core reset, synchronized in the top
-test_mode      in    1
-scan_en        in    1
-scan_in        in    1
-scan_out       out   1
-vinR_*         --    --     its four video inputs (``R`` 0 to 3), as at the top, north edge
-cfg_frame_lines in   10     lines per input frame (core copy of ``FRAME_LINES``)
-wb_wr_slot     in    1      the write buffer port is free for a packer in this cycle
-wb_wr_input    in    2      the packer that gets the slot
-wb_rd_en       in    1      read one write-buffer word
-wb_rd_addr     in    9      ``{input, burst, word}``: input 2 bits, burst 3 bits, word 4 bits
-wb_rd_data     out   128    read word, three cycles after the request; zero otherwise
-wb_queue_high  out   4      packer ``R`` holds two or more words, or a line's last word: give it a slot within eight cycles
-wb_burst_done  out   4      a burst of input ``R`` is complete in the write buffer (one-cycle pulse)
-wb_frame_first out   4      with ``wb_burst_done``: the burst is burst 0 of line 0 of a new frame
-vin_error      out   4      pulse: input ``R`` gave a short or long line or frame
-lc_wr_en       in    1      write ``lc_wr_data`` at ``lc_addr``
-lc_rd_en       in    1      read the word at ``lc_addr``
-lc_addr        in    9      ``{slot, word}``: slot 2 bits, word 7 bits
-lc_wr_data     in    128    read data from DRAM; one bus to all four partitions
-lc_rd_data     out   128    read word, three cycles after the request; zero otherwise
-============== ===== ====== =============================================================
+=============== ===== ====== =============================================================
+port            dir   width  description
+=============== ===== ====== =============================================================
+clk_core        in    1      core clock
+rst_core_n      in    1      core reset, synchronized in the top
+test_mode       in    1
+scan_en         in    1
+scan_in         in    1
+scan_out        out   1
+vinR_*          --    --     its four video inputs (``R`` 0 to 3), as at the top, north edge
+cfg_frame_lines in    10     lines per input frame (core copy of ``FRAME_LINES``)
+wb_wr_slot      in    1      the write buffer port is free for a packer in this cycle
+wb_wr_input     in    2      the packer that gets the slot
+wb_rd_en        in    1      read one write-buffer word
+wb_rd_addr      in    9      ``{input, burst, word}``: input 2 bits, burst 3 bits, word 4 bits
+wb_rd_data      out   128    read word, three cycles after the request; zero otherwise
+wb_queue_high   out   4      packer ``R`` holds two or more words, or a line's last word: give it a slot within eight cycles
+wb_burst_done   out   4      a burst of input ``R`` is complete in the write buffer (one-cycle pulse)
+wb_frame_first  out   4      with ``wb_burst_done``: the burst is burst 0 of line 0 of a new frame
+vin_error       out   4      pulse: input ``R`` gave a short or long line or frame
+lc_wr_en        in    1      write ``lc_wr_data`` at ``lc_addr``
+lc_rd_en        in    1      read the word at ``lc_addr``
+lc_addr         in    9      ``{slot, word}``: slot 2 bits, word 7 bits
+lc_wr_data      in    128    read data from DRAM; one bus to all four partitions
+lc_rd_data      out   128    read word, three cycles after the request; zero otherwise
+=============== ===== ====== =============================================================
 
 The top never asserts ``wb_wr_slot`` and ``wb_rd_en`` in one cycle, nor
 ``lc_wr_en`` and ``lc_rd_en``. A partition that sees both gives the read the

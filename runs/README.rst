@@ -96,17 +96,14 @@ Records
 Whole sign-off runs
 -------------------
 
-================= ============================ ========== ========= ======= ======= ========
-run               state                        setup (ns) hold (ns) IR (%)  DRC     verdict
-================= ============================ ========== ========= ======= ======= ========
-lead-column-full  partition RTL of 11418c0,    +0.967     +0.079    0.067   0       FAIL:
-                  column-r6, bench of 1806934                                       gatesim,
-                                                                                    record
-lead-top-full     86af092, bench of 1806934    +0.334     +0.080    0.11    not     FAIL: rtl
-                                                                            finished (layout
-                                                                                    older
-                                                                                    than RTL)
-================= ============================ ========== ========= ======= ======= ========
+================= ============================ ========== ========= ======= ========== ==========================
+run               state                        setup (ns) hold (ns) IR (%)  DRC        verdict
+================= ============================ ========== ========= ======= ========== ==========================
+lead-column-full  partition RTL of 11418c0,    +0.967     +0.079    0.067   0          FAIL: gatesim, record
+                  column-r6, bench of 1806934
+lead-top-full     86af092, bench of 1806934    +0.334     +0.080    0.11    not        FAIL: rtl (layout older
+                                                                            finished   than the RTL)
+================= ============================ ========== ========= ======= ========== ==========================
 
 Run times
 ---------

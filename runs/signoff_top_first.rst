@@ -22,7 +22,7 @@ coverage,
 mutants
 rtl          fail: 17 of 7,206 registers differ from the RTL, all of them the
              blank-slot choice (``u_sched.blank``, ``u_comp.column_blank``)
-drc, levels still running when the work landed; not recorded
+drc          still running when the work landed; not recorded, nor levels
 ============ ======================================================================
 
 The ``rtl`` check compares the final netlist with the RTL as it stands when
