@@ -6,7 +6,7 @@ for each mode under ``constraints/mvc_top`` and ``constraints/mvc_column``.
 Both modes of a level source the same ``environment.tcl`` (drivers, loads,
 fanout and derates), and both modes of the top source ``crossings.tcl``.
 Every port budget counts from the mean clock arrival at the level's
-registers, through ``at_mean_arrival`` of the sign-off helper, so clock
+registers, through ``at_mean_arrival`` of the sign-off command, so clock
 insertion delay is never part of a budget. This page derives the numbers
 that the specification does not give and says why each exception is there.
 

@@ -89,8 +89,8 @@ Records
   diodes, and sign-off's layout checks (top-r1 to top-r7).
 - Scan chain order: how the chains are ordered.
 - First synthesis and the read tracker's size: cell counts of both levels.
-- First whole sign-off of the partition (lead-column-full) and of the top
-  (lead-top-full): the checks that passed, the gate-level start problem,
+- First whole sign-off of the partition (so-column-1) and of the top
+  (so-top-1): the checks that passed, the gate-level start problem,
   the shift-mode resets and the reset synchronizers.
 
 Whole sign-off runs
@@ -99,9 +99,9 @@ Whole sign-off runs
 ================= ============================ ========== ========= ======= ========== ==========================
 run               state                        setup (ns) hold (ns) IR (%)  DRC        verdict
 ================= ============================ ========== ========= ======= ========== ==========================
-lead-column-full  partition RTL of 11418c0,    +0.967     +0.079    0.067   0          FAIL: gatesim, record
+so-column-1  partition RTL of 11418c0,    +0.967     +0.079    0.067   0          FAIL: gatesim, record
                   column-r6, bench of 1806934
-lead-top-full     86af092, bench of 1806934    +0.334     +0.080    0.11    not        FAIL: rtl (layout older
+so-top-1     86af092, bench of 1806934    +0.334     +0.080    0.11    not        FAIL: rtl (layout older
                                                                             finished   than the RTL)
 ================= ============================ ========== ========= ======= ========== ==========================
 

@@ -1,7 +1,7 @@
 First whole sign-off of the partition
 =====================================
 
-The first whole sign-off run of ``mvc_column`` (run lead-column-full, on
+The first whole sign-off run of ``mvc_column`` (run so-column-1, on
 the routed partition of column-r6 and the RTL of commit ``87fc168``'s
 parent, with the bench as it then stood in the working tree) passed 27
 checks and failed two:

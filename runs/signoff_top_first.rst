@@ -1,7 +1,7 @@
 First whole sign-off of the top
 ===============================
 
-The first whole sign-off run of ``mvc_top`` (run lead-top-full, RTL and
+The first whole sign-off run of ``mvc_top`` (run so-top-1, RTL and
 layout of commit ``86af092``, bench as committed in ``1806934``) passed
 every check that had finished when the session's work landed, but one:
 

@@ -19,28 +19,28 @@ not frozen yet.
 ## Targets and results
 
 The layout figures come from two whole sign-off runs, recorded in
-[runs/](runs/README.rst): lead-column-full on the partition (its RTL is
+[runs/](runs/README.rst): so-column-1 on the partition (its RTL is
 unchanged since commit `11418c0`; layout from the flow of commit `3c6e9aa`)
-and lead-top-full on the top (RTL and layout of commit `86af092`). Both ran
+and so-top-1 on the top (RTL and layout of commit `86af092`). Both ran
 with the bench as later committed in `1806934`. The bench figures come from
 the sign-off bench check at commit `245ee9e`. Timing is signed off
 with extracted parasitics, 5% derates and the specification's uncertainty.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| `clk_core`, partition | 8.695 ns, slow and fast | setup +0.967 ns (slow), hold +0.079 ns (fast) | lead-column-full |
-| `clk_core`, `clk_video`, `clk_apb`, top | 8.695, 13.468, 20.0 ns | setup +0.334 ns, hold +0.080 ns, all modes and corners | lead-top-full |
-| scan shift, both levels | 40 ns | met at both levels | lead-column-full, lead-top-full |
-| port registers near the mean clock arrival | 300 ps | 0.18 ns (partition), 0.255 ns (top) | lead-column-full, top-r7 |
+| `clk_core`, partition | 8.695 ns, slow and fast | setup +0.967 ns (slow), hold +0.079 ns (fast) | so-column-1 |
+| `clk_core`, `clk_video`, `clk_apb`, top | 8.695, 13.468, 20.0 ns | setup +0.334 ns, hold +0.080 ns, all modes and corners | so-top-1 |
+| scan shift, both levels | 40 ns | met at both levels | so-column-1, so-top-1 |
+| port registers near the mean clock arrival | 300 ps | 0.18 ns (partition), 0.255 ns (top) | so-column-1, top-r7 |
 | underruns in the workload | 0 | 0 | bench `workload` |
 | input stalls in the workload | 0 | 0 | bench `workload` |
 | output lines checked | at least 16 | 16 | bench `workload` |
 | AXI4 use, read and write | about 55% | 45% each on the bench's small raster (56% within active lines) | bench `workload` |
 | `OUTSTANDING_READS` | 8 to 32 | 32, rides out 7.2 us of read latency | runs/first_synthesis.rst |
-| cells, partition / top | 14,000 / 16,000 planned | 10,503 / 22,900 | lead-column-full, runs/first_synthesis.rst |
+| cells, partition / top | 14,000 / 16,000 planned | 10,503 / 22,900 | so-column-1, runs/first_synthesis.rst |
 | partition outline | about 1:1.9, 52% | core 918.24 x 1746.36 um, 1:1.90, 51.95% | runs/column_floorplan.rst |
-| static IR drop, partition / top | 1.0% / 2.0% | 0.067% / 0.11% (feed over all straps, see Open items) | lead-column-full, lead-top-full |
-| DRC, LVS, antennas | clean | clean at both levels | lead-column-full, lead-top-full |
+| static IR drop, partition / top | 1.0% / 2.0% | 0.067% / 0.11% (feed over all straps, see Open items) | so-column-1, so-top-1 |
+| DRC, LVS, antennas | clean | clean at both levels | so-column-1, so-top-1 |
 
 ## Building and testing
 
