@@ -99,9 +99,9 @@ Whole sign-off runs
 ================= ============================ ========== ========= ======= ========== ==========================
 run               state                        setup (ns) hold (ns) IR (%)  DRC        verdict
 ================= ============================ ========== ========= ======= ========== ==========================
-so-column-1  partition RTL of 11418c0,    +0.967     +0.079    0.067   0          FAIL: gatesim, record
+so-column-1       partition RTL of 11418c0,    +0.967     +0.079    0.067   0          FAIL: gatesim, record
                   column-r6, bench of 1806934
-so-top-1     86af092, bench of 1806934    +0.334     +0.080    0.11    not        FAIL: rtl (layout older
+so-top-1          86af092, bench of 1806934    +0.334     +0.080    0.11    not        FAIL: rtl (layout older
                                                                             finished   than the RTL)
 ================= ============================ ========== ========= ======= ========== ==========================
 
