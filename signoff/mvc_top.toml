@@ -111,3 +111,85 @@ reason = "holding registers, loaded into the core and video copies under the syn
 scheme = "qualified"
 from = ["u_timing.line_number"]
 reason = "line number, held while its toggle crosses and taken by the core on the synchronized edge"
+
+# Static IR drop: the chip grid meets every TopMetal2 strap at the west and
+# east edges of the die, 10 um inside it
+[power]
+sources.VDD = [
+  ["TopMetal2", 10.0, 48.78], ["TopMetal2", 3843.92, 48.78],
+  ["TopMetal2", 10.0, 108.78], ["TopMetal2", 3843.92, 108.78],
+  ["TopMetal2", 10.0, 168.78], ["TopMetal2", 3843.92, 168.78],
+  ["TopMetal2", 10.0, 228.78], ["TopMetal2", 3843.92, 228.78],
+  ["TopMetal2", 10.0, 288.78], ["TopMetal2", 3843.92, 288.78],
+  ["TopMetal2", 10.0, 348.78], ["TopMetal2", 3843.92, 348.78],
+  ["TopMetal2", 10.0, 408.78], ["TopMetal2", 3843.92, 408.78],
+  ["TopMetal2", 10.0, 468.78], ["TopMetal2", 3843.92, 468.78],
+  ["TopMetal2", 10.0, 528.78], ["TopMetal2", 3843.92, 528.78],
+  ["TopMetal2", 10.0, 588.78], ["TopMetal2", 3843.92, 588.78],
+  ["TopMetal2", 10.0, 648.78], ["TopMetal2", 3843.92, 648.78],
+  ["TopMetal2", 10.0, 708.78], ["TopMetal2", 3843.92, 708.78],
+  ["TopMetal2", 10.0, 768.78], ["TopMetal2", 3843.92, 768.78],
+  ["TopMetal2", 10.0, 828.78], ["TopMetal2", 3843.92, 828.78],
+  ["TopMetal2", 10.0, 888.78], ["TopMetal2", 3843.92, 888.78],
+  ["TopMetal2", 10.0, 948.78], ["TopMetal2", 3843.92, 948.78],
+  ["TopMetal2", 10.0, 1008.78], ["TopMetal2", 3843.92, 1008.78],
+  ["TopMetal2", 10.0, 1068.78], ["TopMetal2", 3843.92, 1068.78],
+  ["TopMetal2", 10.0, 1128.78], ["TopMetal2", 3843.92, 1128.78],
+  ["TopMetal2", 10.0, 1188.78], ["TopMetal2", 3843.92, 1188.78],
+  ["TopMetal2", 10.0, 1248.78], ["TopMetal2", 3843.92, 1248.78],
+  ["TopMetal2", 10.0, 1308.78], ["TopMetal2", 3843.92, 1308.78],
+  ["TopMetal2", 10.0, 1368.78], ["TopMetal2", 3843.92, 1368.78],
+  ["TopMetal2", 10.0, 1428.78], ["TopMetal2", 3843.92, 1428.78],
+  ["TopMetal2", 10.0, 1488.78], ["TopMetal2", 3843.92, 1488.78],
+  ["TopMetal2", 10.0, 1548.78], ["TopMetal2", 3843.92, 1548.78],
+  ["TopMetal2", 10.0, 1608.78], ["TopMetal2", 3843.92, 1608.78],
+  ["TopMetal2", 10.0, 1668.78], ["TopMetal2", 3843.92, 1668.78],
+  ["TopMetal2", 10.0, 1728.78], ["TopMetal2", 3843.92, 1728.78],
+  ["TopMetal2", 10.0, 1788.78], ["TopMetal2", 3843.92, 1788.78],
+  ["TopMetal2", 10.0, 1848.78], ["TopMetal2", 3843.92, 1848.78],
+  ["TopMetal2", 10.0, 1908.78], ["TopMetal2", 3843.92, 1908.78],
+  ["TopMetal2", 10.0, 1968.78], ["TopMetal2", 3843.92, 1968.78],
+  ["TopMetal2", 10.0, 2028.78], ["TopMetal2", 3843.92, 2028.78],
+  ["TopMetal2", 10.0, 2088.78], ["TopMetal2", 3843.92, 2088.78],
+  ["TopMetal2", 10.0, 2148.78], ["TopMetal2", 3843.92, 2148.78],
+  ["TopMetal2", 10.0, 2194.00], ["TopMetal2", 3843.92, 2194.00],
+]
+sources.VSS = [
+  ["TopMetal2", 10.0, 18.78], ["TopMetal2", 3843.92, 18.78],
+  ["TopMetal2", 10.0, 78.78], ["TopMetal2", 3843.92, 78.78],
+  ["TopMetal2", 10.0, 138.78], ["TopMetal2", 3843.92, 138.78],
+  ["TopMetal2", 10.0, 198.78], ["TopMetal2", 3843.92, 198.78],
+  ["TopMetal2", 10.0, 258.78], ["TopMetal2", 3843.92, 258.78],
+  ["TopMetal2", 10.0, 318.78], ["TopMetal2", 3843.92, 318.78],
+  ["TopMetal2", 10.0, 378.78], ["TopMetal2", 3843.92, 378.78],
+  ["TopMetal2", 10.0, 438.78], ["TopMetal2", 3843.92, 438.78],
+  ["TopMetal2", 10.0, 498.78], ["TopMetal2", 3843.92, 498.78],
+  ["TopMetal2", 10.0, 558.78], ["TopMetal2", 3843.92, 558.78],
+  ["TopMetal2", 10.0, 618.78], ["TopMetal2", 3843.92, 618.78],
+  ["TopMetal2", 10.0, 678.78], ["TopMetal2", 3843.92, 678.78],
+  ["TopMetal2", 10.0, 738.78], ["TopMetal2", 3843.92, 738.78],
+  ["TopMetal2", 10.0, 798.78], ["TopMetal2", 3843.92, 798.78],
+  ["TopMetal2", 10.0, 858.78], ["TopMetal2", 3843.92, 858.78],
+  ["TopMetal2", 10.0, 918.78], ["TopMetal2", 3843.92, 918.78],
+  ["TopMetal2", 10.0, 978.78], ["TopMetal2", 3843.92, 978.78],
+  ["TopMetal2", 10.0, 1038.78], ["TopMetal2", 3843.92, 1038.78],
+  ["TopMetal2", 10.0, 1098.78], ["TopMetal2", 3843.92, 1098.78],
+  ["TopMetal2", 10.0, 1158.78], ["TopMetal2", 3843.92, 1158.78],
+  ["TopMetal2", 10.0, 1218.78], ["TopMetal2", 3843.92, 1218.78],
+  ["TopMetal2", 10.0, 1278.78], ["TopMetal2", 3843.92, 1278.78],
+  ["TopMetal2", 10.0, 1338.78], ["TopMetal2", 3843.92, 1338.78],
+  ["TopMetal2", 10.0, 1398.78], ["TopMetal2", 3843.92, 1398.78],
+  ["TopMetal2", 10.0, 1458.78], ["TopMetal2", 3843.92, 1458.78],
+  ["TopMetal2", 10.0, 1518.78], ["TopMetal2", 3843.92, 1518.78],
+  ["TopMetal2", 10.0, 1578.78], ["TopMetal2", 3843.92, 1578.78],
+  ["TopMetal2", 10.0, 1638.78], ["TopMetal2", 3843.92, 1638.78],
+  ["TopMetal2", 10.0, 1698.78], ["TopMetal2", 3843.92, 1698.78],
+  ["TopMetal2", 10.0, 1758.78], ["TopMetal2", 3843.92, 1758.78],
+  ["TopMetal2", 10.0, 1818.78], ["TopMetal2", 3843.92, 1818.78],
+  ["TopMetal2", 10.0, 1878.78], ["TopMetal2", 3843.92, 1878.78],
+  ["TopMetal2", 10.0, 1938.78], ["TopMetal2", 3843.92, 1938.78],
+  ["TopMetal2", 10.0, 1998.78], ["TopMetal2", 3843.92, 1998.78],
+  ["TopMetal2", 10.0, 2058.78], ["TopMetal2", 3843.92, 2058.78],
+  ["TopMetal2", 10.0, 2118.78], ["TopMetal2", 3843.92, 2118.78],
+  ["TopMetal2", 10.0, 2178.78], ["TopMetal2", 3843.92, 2178.78],
+]
