@@ -35,3 +35,48 @@ early-column: $(COLUMN)/place.odb
 early-top: $(TOP)/synth.v $(COLUMN_VIEWS)
 	signoff run signoff/mvc_top.toml -j $(SIGNOFF_JOBS) --early $(TOP)/synth.v \
 	  --out $(SIGNOFF_OUT)/top_early
+
+# Whole sign-off of each level, the partition first, because the top's
+# levels check reads the partition's run. Then the project's own checks.
+# Run as make -k signoff, so that one failing check doesn't hide the rest.
+signoff: signoff-column signoff-top own-checks
+
+signoff-column: $(COLUMN)/final.gds $(COLUMN_VIEWS)
+	signoff run signoff/mvc_column.toml -j $(SIGNOFF_JOBS)
+
+signoff-top: $(TOP)/final.gds $(COLUMN)/final.gds $(COLUMN_VIEWS) | signoff-column
+	signoff run signoff/mvc_top.toml -j $(SIGNOFF_JOBS)
+
+# Hand-off views of both levels: GDS, netlist, parasitics and constraints,
+# and the partition's abstract
+HANDOFF := $(BUILD)/handoff
+COLUMN_HANDOFF := $(addprefix $(HANDOFF)/mvc_column/,mvc_column.gds mvc_column.v mvc_column.spef \
+  mvc_column.lef mvc_column_slow.lib mvc_column_typ.lib mvc_column_fast.lib func.sdc shift.sdc environment.tcl)
+TOP_HANDOFF := $(addprefix $(HANDOFF)/mvc_top/,mvc_top.gds mvc_top.v mvc_top.spef func.sdc shift.sdc environment.tcl crossings.tcl)
+
+.PHONY: handoff
+handoff: $(COLUMN_HANDOFF) $(TOP_HANDOFF)
+	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+
+$(filter %.sdc %.tcl,$(COLUMN_HANDOFF)): $(HANDOFF)/mvc_column/%: constraints/mvc_column/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(filter %.sdc %.tcl,$(TOP_HANDOFF)): $(HANDOFF)/mvc_top/%: constraints/mvc_top/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(filter %.lef %.lib,$(COLUMN_HANDOFF)): $(HANDOFF)/mvc_column/%: $(COLUMN)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/mvc_column/mvc_column.%: $(COLUMN)/final.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/mvc_top/mvc_top.%: $(TOP)/final.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(COLUMN)/final.v $(COLUMN)/final.spef: $(COLUMN)/final.def ;
+$(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.def ;
