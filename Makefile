@@ -3,6 +3,8 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := test
 
 include flow/flow.mk
+include tools/sim.mk
+include checks/gatesim.mk checks/power.mk
 -include model/model.mk
 
 SIGNOFF_JOBS ?= 5

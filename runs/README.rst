@@ -92,6 +92,8 @@ Records
 - First whole sign-off of the partition (so-column-1) and of the top
   (so-top-1): the checks that passed, the gate-level start problem,
   the shift-mode resets and the reset synchronizers.
+- Second whole sign-off of the partition (so-column-2): the first that
+  passes, and the partition's rows of ``signoff.csv``.
 
 Whole sign-off runs
 -------------------
@@ -103,6 +105,8 @@ so-column-1       partition RTL of 11418c0,    +0.967     +0.079    0.067   0   
                   column-r6, bench of 1806934
 so-top-1          86af092, bench of 1806934    +0.334     +0.080    0.11    not        FAIL: rtl (layout older
                                                                             finished   than the RTL)
+so-column-2       column-r6, RTL and bench of  +0.967     +0.079    0.067   0          PASS
+                  d4afac0, --record
 ================= ============================ ========== ========= ======= ========== ==========================
 
 Run times
