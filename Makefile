@@ -76,9 +76,12 @@ $(HANDOFF)/mvc_column/mvc_column.%: $(COLUMN)/final.%
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/mvc_top/mvc_top.%: $(TOP)/final.%
+$(HANDOFF)/mvc_top/mvc_top.gds: $(TOP)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/mvc_top/mvc_top.%: $(TOP_LAYOUT).%
 	@mkdir -p $(@D)
 	cp $< $@
 
 $(COLUMN)/final.v $(COLUMN)/final.spef: $(COLUMN)/final.def ;
-$(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.def ;

@@ -2,7 +2,7 @@
 
 GATESIM_OUT := $(BUILD)/checks/gatesim
 COLUMN_NETLIST ?= $(COLUMN)/final.v
-TOP_NETLIST ?= $(TOP)/final.v
+TOP_NETLIST ?= $(TOP_LAYOUT).v
 
 # Kit models, read where they lie. FUNCTIONAL gives the SRAM its model
 # without timing checks.
@@ -22,14 +22,14 @@ XSTATE_CHECK = GATE_SIM='$(GATE_SIM)' checks/xstate/run.sh $(GATESIM_ARGS)
 check-scan-column: $(COLUMN)/final.def
 	$(SCAN_CHECK) --out $(GATESIM_OUT)/scan_column --chains 1 --netlist $(COLUMN_NETLIST)
 
-check-scan-top: $(TOP)/final.def $(COLUMN)/final.def
+check-scan-top: $(TOP_LAYOUT).def $(COLUMN)/final.def
 	$(SCAN_CHECK) --out $(GATESIM_OUT)/scan_top --chains 7 --netlist $(TOP_NETLIST) \
 	  --block $(COLUMN_NETLIST)
 
 check-xstate-column: $(COLUMN)/final.def
 	$(XSTATE_CHECK) --out $(GATESIM_OUT)/xstate_column --netlist $(COLUMN_NETLIST)
 
-check-xstate-top: $(TOP)/final.def $(COLUMN)/final.def
+check-xstate-top: $(TOP_LAYOUT).def $(COLUMN)/final.def
 	$(XSTATE_CHECK) --out $(GATESIM_OUT)/xstate_top --netlist $(TOP_NETLIST) \
 	  --block $(COLUMN_NETLIST)
 

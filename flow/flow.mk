@@ -45,7 +45,7 @@ endef
 
 .PHONY: FORCE synth-column floorplan-column place-column abstract-column \
   synth-top floorplan-top place-top groute-column groute-top equivalence-column check-column check-top \
-  cts-column cts-top route-column route-top final-column final-top gds-column gds-top \
+  cts-column cts-top route-column route-top final-column final-top closure-top gds-column gds-top \
   test-check-floorplan ci-place images flow-clean
 FORCE:
 
@@ -76,7 +76,8 @@ synth-column: $(COLUMN)/synth.v
 synth-top: $(TOP)/synth.v
 
 # Layout stages of one level:
-# $(call layout_stages,BUILD,BLOCK,SDC,EXTRA INPUTS,EXTRA GDS,SHIFT SDC)
+# $(call layout_stages,BUILD,BLOCK,SDC,EXTRA INPUTS,EXTRA GDS,SHIFT SDC,LAST STAGE)
+# The GDS is streamed from the last stage, final unless named.
 define layout_stages
 $(1)/floorplan.hash: $(1)/synth.v $(3) flow/lib/common.tcl flow/lib/tracks.tcl flow/lib/scan.tcl \
   flow/$(2)/setup.tcl flow/$(2)/floorplan.tcl flow/$(2)/pdn.tcl $(4) FORCE
@@ -115,9 +116,9 @@ $(1)/final.hash: $(1)/route.odb $(3) flow/lib/common.tcl flow/lib/final.tcl \
 $(1)/final.def: $(1)/final.hash
 	$$(call stage,$(1)/final.log,FLOW_BUILD=$(1) FLOW_SDC=$(3) $$(LAYOUT) flow/$(2)/final.tcl)
 
-$(1)/final.gds: $(1)/final.def flow/lib/gds.py $(5)
+$(1)/final.gds: $(1)/$(or $(7),final).def flow/lib/gds.py $(5)
 	$$(call stage,$(1)/gds.log,GDS_LEFS='$$(KIT_LEFS) $(4)' GDS_CELLS='$$(KIT_GDS) $(5)' \
-	  GDS_MAP=$$(PLATFORM)/sg13g2.map GDS_DEF=$(1)/final.def GDS_OUT=$$@ $$(GDS_MERGE) flow/lib/gds.py)
+	  GDS_MAP=$$(PLATFORM)/sg13g2.map GDS_DEF=$(1)/$(or $(7),final).def GDS_OUT=$$@ $$(GDS_MERGE) flow/lib/gds.py)
 
 $(1)/groute.ok: $(1)/place.odb flow/lib/groute.tcl
 	$$(call stage,$(1)/groute.log,FLOW_BUILD=$(1) FLOW_SDC=$(3) FLOW_SETUP=flow/$(2)/setup.tcl \
@@ -131,7 +132,20 @@ $(1)/check.ok: $(1)/place.odb flow/check_floorplan.tcl flow/$(2)/setup.tcl
 endef
 
 $(eval $(call layout_stages,$(COLUMN),mvc_column,$(COLUMN_SDC),,,$(COLUMN_SHIFT_SDC)))
-$(eval $(call layout_stages,$(TOP),mvc_top,$(TOP_SDC),$(COLUMN_VIEWS),$(COLUMN)/final.gds,$(TOP_SHIFT_SDC)))
+$(eval $(call layout_stages,$(TOP),mvc_top,$(TOP_SDC),$(COLUMN_VIEWS),$(COLUMN)/final.gds,$(TOP_SHIFT_SDC),closure))
+
+# Timing closure of the top on the routed database, with the parasitics and
+# the order of reading that sign-off uses. Its layout is the top's result.
+TOP_LAYOUT := $(TOP)/closure
+
+$(TOP)/closure.hash: $(TOP)/final.def $(TOP_SDC) flow/lib/common.tcl flow/lib/spef_corner.py \
+  flow/mvc_top/setup.tcl flow/mvc_top/clock.tcl flow/mvc_top/closure.tcl FORCE
+	$(call hash,$(filter-out FORCE,$^),$(TOOL_VERSIONS))
+
+$(TOP)/closure.def: $(TOP)/closure.hash
+	$(call stage,$(TOP)/closure.log,FLOW_BUILD=$(TOP) FLOW_SDC=$(TOP_SDC) $(LAYOUT) flow/mvc_top/closure.tcl)
+
+$(TOP)/closure.v $(TOP)/closure.spef: $(TOP)/closure.def ;
 
 floorplan-column: $(COLUMN)/floorplan.odb
 place-column: $(COLUMN)/place.odb
@@ -143,6 +157,7 @@ route-column: $(COLUMN)/route.odb
 route-top: $(TOP)/route.odb
 final-column: $(COLUMN)/final.def
 final-top: $(TOP)/final.def
+closure-top: $(TOP)/closure.def
 gds-column: $(COLUMN)/final.gds
 gds-top: $(TOP)/final.gds
 groute-column: $(COLUMN)/groute.ok
@@ -210,10 +225,10 @@ doc/img/mvc_column.png: $(COLUMN)/final.def flow/lib/image.tcl
 	$(call stage,$(COLUMN)/image_final.log,IMAGE_LEFS='$(KIT_LEFS)' IMAGE_DEF=$(COLUMN)/final.def \
 	  IMAGE_PNG=$@ IMAGE_WIDTH=360 IMAGE_HIDE='Metal1 TopMetal1' $(PICTURE) flow/lib/image.tcl)
 
-doc/img/mvc_top.png: $(TOP)/final.def flow/lib/image.tcl
+doc/img/mvc_top.png: $(TOP_LAYOUT).def flow/lib/image.tcl
 	@mkdir -p $(@D)
 	$(call stage,$(TOP)/image_final.log,IMAGE_LEFS='$(KIT_LEFS) $(COLUMN)/mvc_column.lef' \
-	  IMAGE_DEF=$(TOP)/final.def IMAGE_PNG=$@ IMAGE_WIDTH=1000 \
+	  IMAGE_DEF=$(TOP_LAYOUT).def IMAGE_PNG=$@ IMAGE_WIDTH=1000 \
 	  IMAGE_HIDE='Metal1 TopMetal1 TopMetal2' $(PICTURE) flow/lib/image.tcl)
 
 images: doc/img/mvc_column_place.png doc/img/mvc_top_place.png doc/img/mvc_column.png doc/img/mvc_top.png

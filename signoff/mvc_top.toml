@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/mvc_top/synth.v"
-def = "build/mvc_top/final.def"
+def = "build/mvc_top/closure.def"
 gds = "build/mvc_top/final.gds"
 
 [[mode]]
