@@ -39,15 +39,30 @@ early-top: $(TOP)/synth.v $(COLUMN_VIEWS)
 	  --out $(SIGNOFF_OUT)/top_early
 
 # Whole sign-off of each level, the partition first, because the top's
-# levels check reads the partition's run. Then the project's own checks.
-# Run as make -k signoff, so that one failing check doesn't hide the rest.
-signoff: signoff-column signoff-top own-checks
+# levels check reads the partition's run. Then the project's own checks,
+# which read both runs' layouts, parasitics and currents.
+# Every part runs even when one before it fails, and the target fails if
+# any part did.
+signoff:
+	@status=0; \
+	$(MAKE) signoff-column || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) -k own-checks test-own-checks || status=1; \
+	exit $$status
 
 signoff-column: $(COLUMN)/final.gds $(COLUMN_VIEWS)
 	signoff run signoff/mvc_column.toml -j $(SIGNOFF_JOBS)
 
-signoff-top: $(TOP)/final.gds $(COLUMN)/final.gds $(COLUMN_VIEWS) | signoff-column
+signoff-top: $(TOP)/final.gds $(COLUMN)/final.gds $(COLUMN_VIEWS)
 	signoff run signoff/mvc_top.toml -j $(SIGNOFF_JOBS)
+
+# The project's own checks of both layouts, each with its bad inputs
+.PHONY: own-checks test-own-checks
+own-checks: check-gatesim check-flat-timing check-utilization check-current-density-column \
+  check-current-density-top
+
+test-own-checks: test-check-scan test-check-xstate test-check-flat-timing test-check-utilization \
+  test-check-current-density
 
 # Hand-off views of both levels: GDS, netlist, parasitics and constraints,
 # and the partition's abstract
