@@ -361,23 +361,17 @@ The survivors, and why no test of specified behaviour reaches them:
      - It adds an error only where the input already has one or where the
        specification leaves ``INPUT_ERRORS`` open, and the bit is sticky.
 
-Open issue
-----------
+Late first line of a window
+---------------------------
 
 ``+test=late_burst +late_first_line`` moves the second held burst to the
-first line of a window (output line 4, column 3, input 13). On the current
-RTL it fails. Lines 9 to 11 of column 3, the rest of the next window (input
-14), come out as background from beat 360, at 255.8, 263.2 and 270.6 us,
-with no underrun counted. The bench expects input 14's latest frame there.
-Line 8 is that window's first line, and its slot is still draining when the
-line leaves the prefetch window, so the line is never assigned. The
-Scheduler section chooses the read buffer when the window's first line is
-assigned, so the window stays blank for the whole frame. The specification
-does not say what a window shows when its first line is read as it stands.
-By the Compositor and Output FIFO sections a late slot costs one column of
-one line with one underrun counted, so we read this as a fault of the RTL
-or a gap in the specification. The variant stays out of the sign-off runs
-until that is settled.
+first line of a window (output line 4, column 3, input 13). Line 8, the
+first line of the next window, then leaves the prefetch window while its
+slot is still draining and is never assigned. The scheduler used to choose
+a window's read buffer only on that first line, so the window stayed blank
+for the whole frame with no underrun counted. The first line of a window
+that is assigned in a frame now makes the choice (commit ``27765f2``), and
+the run passes in sign-off's bench check at both levels.
 
 Not covered
 -----------
@@ -390,3 +384,86 @@ input_faults run the error write response sets ``AXI_ERROR`` first, so the
 bit's response to the error read beat alone is not seen. The run holds the
 one-pixel first line at the start of every input, since a later one would
 meet a bit that is already set.
+
+Checks of the layouts
+---------------------
+
+The sign-off command judges each level on its own and leaves a few targets
+to the project. Five short checks of our own cover them. They run in
+``make signoff`` after both sign-off runs, and each has a make target that
+feeds it a bad input and passes only when the check fails for the expected
+reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - check
+     - what fails it
+     - bad inputs (target)
+   * - scan shift (``check-scan-column``, ``check-scan-top``)
+     - a chain that does not give back the shifted sequence after exactly
+       its traced length, a flop on no chain
+     - a swapped link, a flop without scan enable, a wrong chain count, a
+       missing netlist or simulator, a time-out (``test-check-scan``)
+   * - four states (``check-xstate-column``, ``check-xstate-top``)
+     - a control output at X or Z after reset, an unknown SRAM enable or
+       address
+     - a flop without reset, an unknown SRAM enable (``test-check-xstate``)
+   * - flat timing (``check-flat-timing``)
+     - negative slack between registers of both levels, a driver without
+       parasitics, a partition's registers more than 0.3 ns from the top's,
+       an SRAM branch outside 0.8 to 1.2 ns
+     - one partition without parasitics, the core clock cut to 7 ns, one
+       partition's tree slowed by 25% (``test-check-flat-timing``)
+   * - utilization (``check-utilization``)
+     - a level outside its floorplan range
+     - the partition's core cut to half (``test-check-utilization``)
+   * - current density (``check-current-density-column``,
+       ``check-current-density-top``)
+     - a grid segment over the technology LEF's DC limit, a segment on no
+       shape, a line that can't be read
+     - the largest current scaled by 1000, a line cut short, a missing file
+       (``test-check-current-density``)
+
+The scan check traces every chain from ``scan_out`` back to ``scan_in``,
+through the partition instances at the top, and then simulates the routed
+netlist in shift mode (``scan_en`` and ``test_mode`` at 1, every clock at
+25 MHz). Each chain gets a 0011 marker and a PRBS-23 sequence 64 bits
+longer than the chain. The functional inputs are left open, so a flop that
+takes D instead of its scan input shows X. The top is simulated flat, with
+the partition's netlist in all four instances.
+
+The four-state check starts each routed netlist from X, asserts every reset
+with the clocks running, releases it and runs traffic with ``scan_en`` and
+``test_mode`` at 0. At the partition every output must be 0 or 1 at every
+edge. At the top the handshakes, AXI4 addresses, lengths and IDs, stream
+controls, ``apb_pready`` and ``apb_pslverr`` must be, ``m_axi_wdata`` and
+``vout_tdata`` while their valid is high, and ``apb_prdata`` in a read's
+access phase. ``scan_out`` means nothing in functional mode and is left
+out. A checker bound to every SRAM fails on X on its enables or address,
+because the SRAM's model would ignore it. The top run uses 4-line frames
+set over APB, so DRAM writes, reads and active output lines all happen, and
+then resets each domain alone in mid-traffic.
+
+Flat timing reads the sign-off runs' netlists of both levels as one design,
+with the partition's parasitics once for each of ``u_column0`` to
+``u_column3``, and times ``func`` and ``shift`` at the slow and the fast
+corner, one session each, with propagated clocks and 5% derates. Port
+paths are listed but do not decide. Their budgets count from the mean clock
+arrival at the top's registers, which sign-off judges at the top with the
+partition's views, while in one flat design that mean takes in the
+partitions' registers too. The functional sessions also measure
+``clk_core`` at every register and SRAM clock pin of both levels.
+
+Utilization counts cells and macros over the core, with fillers and decaps
+left out and antenna diodes counted, against the floorplan check's ranges
+(45 to 62% for the partition, 80 to 95% for the top), and holds the
+synthesized partition on its floorplan to 52%.
+
+Current density takes the average DC limits from the kit's technology LEF,
+in mA per um of wire width and in mA per cut. The sign-off run's current
+files give no widths, so the script rebuilds each supply net from the DEF
+that the IR run used, with its wires, vias, block pins and the supply pins
+of every placed cell and macro. Where the solver has moved a via's nodes
+beside the via, the smallest via within 10 um is used.
