@@ -8,12 +8,26 @@ ports and registers are in :doc:`interface`, the behaviour in
 Hand-off views
 --------------
 
-Each level is handed over as GDS, LEF, Liberty for the slow, typical and
-fast corners, the netlist, SPEF and the SDC of each mode. ``make`` builds
-them under ``build/`` from a clean checkout, and the README lists the
-targets. The partition ``mvc_column`` is already inside the top's GDS and
-netlist, so the chip needs only the top's views. The partition's own views
-serve a reader who wants to time a path inside it.
+``make handoff`` builds the views of both levels under ``build/handoff``
+from a clean checkout, with a ``SHA256SUMS`` file:
+
+============== ==============================================================
+level          views
+============== ==============================================================
+``mvc_top``    GDS (the partitions merged in), netlist, SPEF, and the SDC of
+               ``func`` and ``shift`` with the files they source
+``mvc_column`` GDS, netlist, SPEF, the SDC of each mode, the abstract LEF and
+               a Liberty timing model for the slow, typical and fast corners
+============== ==============================================================
+
+The partition is already inside the top's GDS and netlist, so the chip
+needs only the top's views, and the partition's serve a reader who times a
+path inside it. The top's netlist instantiates ``mvc_column`` four times, so
+a flat netlist takes the partition's netlist beside it. The SPEF files come
+from the flow's nominal extraction. Sign-off scales their capacitance by
+1.12 at the slow corner and 0.88 at the fast one. The SDC files source the
+sign-off command's port-budget helper (``/opt/signoff/sdc.tcl``), which
+must be installed where they are read.
 
 Clocks and resets
 -----------------
@@ -57,7 +71,7 @@ edges. ``STATUS.LOCKED`` reads 1 while it is locked.
 Floorplan and power
 -------------------
 
-The die is about 3970 x 2085 um. The stream inputs sit on the north edge
+The die is 3853.92 x 2207.52 um, and each partition 938.40 x 1769.04 um. The stream inputs sit on the north edge
 above their columns, the AXI4 port at the middle of the south edge, the
 output stream and reference on the east, APB and scan on the west. The top's
 TopMetal2 straps run east to west and take their supply from the chip grid
