@@ -61,9 +61,14 @@ top-r6       no drive-1 buffers    GDS, sign-off  +0.128    0         +0.066  2,
              in the top's repairs  layout checks
 top-r7       handshake back west,  GDS, sign-off  +0.302    0         +0.085  3,022 tracks, 0.2%      0       7,400,747 (88%)
              scan inputs padded    layout checks
+top-r8       27765f2, closure      GDS, whole     +0.001    0         +0.076  not kept                0       7,406,726 (88%)
+             stage                 sign-off
 ============ ===================== ============== ========= ========= ======= ======================= ======= ===================
 
-The runs before 3c7c2a7 had 16 read tracker entries at the top. Their
+top-r8's slack comes from the closure stage, which scales the extraction
+per corner as sign-off does, so it reads lower than the routed rows above
+it would on the same layout. The runs before 3c7c2a7 had 16 read tracker
+entries at the top. Their
 reports were overwritten by later runs, so only the figures above were
 kept. top-p4 reads -0.348 ns on global route parasitics, with one failing
 endpoint.
@@ -94,6 +99,18 @@ Records
   the shift-mode resets and the reset synchronizers.
 - Second whole sign-off of the partition (so-column-2): the first that
   passes, and the partition's rows of ``signoff.csv``.
+- Top timing closure: so-top-2's misses, their cause and the closure stage
+  (top-r8).
+- Whole sign-off of the top on the frozen RTL (so-top-3): the first that
+  passes, and the top's rows of ``signoff.csv``.
+
+RTL freeze
+----------
+
+The RTL is frozen at ``27765f2``, the last change to ``rtl/``, with the
+bench of ``245ee9e``. so-column-2 and so-top-3 ran on it. A later change to
+the RTL or the bench needs a reason from a report, a review or a failing
+test in its commit message.
 
 Whole sign-off runs
 -------------------
@@ -107,6 +124,10 @@ so-top-1          86af092, bench of 1806934    +0.334     +0.080    0.11    not 
                                                                             finished   than the RTL)
 so-column-2       column-r6, RTL and bench of  +0.967     +0.079    0.067   0          PASS
                   d4afac0, --record
+so-top-2          top rebuilt on 27765f2,      -0.364     not kept  not     not        FAIL: slack, clocks,
+                  2f3c5ab                                         kept    finished   electrical
+so-top-3          closure layout of 7002684,   +0.024     +0.049    0.707   0          PASS
+                  frozen RTL, --record
 ================= ============================ ========== ========= ======= ========== ==========================
 
 Run times
@@ -139,10 +160,19 @@ top hold repair in shift        5
 top routing                     110
 top final stage                 9
 top GDS                         16
+top closure stage               64
 partition global route          10
 top global route                46
 sign-off layout checks,         190
 partition (``-j 8``)
 sign-off layout checks, top     670
 (``-j 8``)
+whole sign-off, partition       1,777
+(so-column-2, ``-j 4``)
+whole sign-off, top             5,426
+(so-top-3, ``-j 6``; DRC is
+most of it)
 =============================== ========
+
+The closure stage's time is that of a clean checkout's build at
+``519cdb0``, which also gave both levels' DEF files byte for byte.

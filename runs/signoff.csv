@@ -25,3 +25,30 @@ mvc_column,setup_slack_ns,0.966889
 mvc_column,synth_cells,10503
 mvc_column,timed_endpoints,22001
 mvc_column,wire_length_um,1.62754e+06
+mvc_top,bench_apb_longest_wait,5
+mvc_top,bench_axi_read_use_pct,45
+mvc_top,bench_axi_write_use_pct,45.1
+mvc_top,bench_cycles,38057
+mvc_top,bench_genlock_input_stalls,0
+mvc_top,bench_input_stalls,0
+mvc_top,bench_longest_issue_wait,6
+mvc_top,bench_measured_cycles,17038
+mvc_top,bench_output_lines,16
+mvc_top,bench_read_ids_used,32
+mvc_top,bench_read_latency_ns,7000
+mvc_top,bench_reads_outstanding_at_video_reset,32
+mvc_top,bench_reads_outstanding_peak,32
+mvc_top,bench_underruns,0
+mvc_top,cell_area_um2,766457
+mvc_top,core_area_um2,8.45735e+06
+mvc_top,die_area_um2,8.50761e+06
+mvc_top,excepted_endpoints,3402
+mvc_top,exceptions,14
+mvc_top,hold_slack_ns,0.049316
+mvc_top,max_delays_ns,8
+mvc_top,period_ns,8.695
+mvc_top,power_mw,98.1401
+mvc_top,setup_slack_ns,0.024467
+mvc_top,synth_cells,24351
+mvc_top,timed_endpoints,38352
+mvc_top,wire_length_um,5.08396e+06
