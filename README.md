@@ -10,37 +10,52 @@ and the top `mvc_top` with the request scheduler, the AXI4 master to the DRAM
 controller, the compositor, the output FIFO, the genlocked timing generator
 and the APB registers.
 
-![Routed partition: write-buffer and line-cache SRAM pairs facing their channels](doc/img/mvc_column.png)
+![Routed top: four partitions above the south band of the top's units](doc/img/mvc_top.png)
 
-**Status: not signed off.** Both levels are routed to GDS, and each has had a
-whole sign-off run. Neither run gave SIGNOFF PASS: see Open items. The RTL is
-not frozen yet.
+**Status: both levels give SIGNOFF PASS** on the frozen RTL: the partition
+in run so-column-2 and the top in run so-top-3, and the project's own checks
+pass on the same layouts. The runs were started one by one with the
+commands that `make signoff` runs, not by one `make signoff` from a clean
+checkout. One target of the specification that the sign-off command judges
+more loosely is missed by 25 ps (see Open items). The kit update is not
+taken yet.
+
+## RTL freeze
+
+The RTL was frozen at commit `27765f2`, the last change to `rtl/`, with
+the bench of `245ee9e`. Both levels were routed and signed off on it. A
+later change to `rtl/` or `tb/` needs a reason from a report, a review or a
+failing test, written in its commit message.
 
 ## Targets and results
 
-The layout figures come from two whole sign-off runs, recorded in
-[runs/](runs/README.rst): so-column-1 on the partition (its RTL is
-unchanged since commit `11418c0`; layout from the flow of commit `3c6e9aa`)
-and so-top-1 on the top (RTL and layout of commit `86af092`). Both ran
-with the bench as later committed in `1806934`. The bench figures come from
-the sign-off bench check at commit `245ee9e`. Timing is signed off
-with extracted parasitics, 5% derates and the specification's uncertainty.
+The figures come from the whole sign-off runs so-column-2 (partition,
+layout of column-r6) and so-top-3 (top, the closure stage's layout at
+`7002684`), both on the frozen RTL, and from the project's own checks on
+the same layouts. A clean checkout of `519cdb0` rebuilt both layouts byte
+for byte. The [runs table](runs/README.rst) lists them. Timing is
+signed off with extracted parasitics, 5% derates and the specification's
+uncertainty.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| `clk_core`, partition | 8.695 ns, slow and fast | setup +0.967 ns (slow), hold +0.079 ns (fast) | so-column-1 |
-| `clk_core`, `clk_video`, `clk_apb`, top | 8.695, 13.468, 20.0 ns | setup +0.334 ns, hold +0.080 ns, all modes and corners | so-top-1 |
-| scan shift, both levels | 40 ns | met at both levels | so-column-1, so-top-1 |
-| port registers near the mean clock arrival | 300 ps | 0.18 ns (partition), 0.255 ns (top) | so-column-1, top-r7 |
+| `clk_core`, partition | 8.695 ns, slow and fast | setup +0.967 ns (slow), hold +0.079 ns (fast) | so-column-2 |
+| `clk_core`, `clk_video`, `clk_apb`, top | 8.695, 13.468, 20.0 ns | setup +0.024 ns, hold +0.049 ns, all modes and corners | so-top-3 |
+| scan shift, both levels | 40 ns | met at both levels | so-column-2, so-top-3 |
+| port registers near the mean clock arrival | 300 ps (sign-off's bar with macros 500 ps) | 0.184 ns (partition), 0.325 ns (top, missed) | so-column-2, so-top-3 |
+| partition registers against the top's, flat | 300 ps | -0.10 to +0.11 ns | flat check on so-top-3 |
+| flat timing between registers of both levels | no negative slack | met in func and shift, slow and fast | flat check on so-top-3 |
 | underruns in the workload | 0 | 0 | bench `workload` |
 | input stalls in the workload | 0 | 0 | bench `workload` |
 | output lines checked | at least 16 | 16 | bench `workload` |
 | AXI4 use, read and write | about 55% | 45% each on the bench's small raster (56% within active lines) | bench `workload` |
 | `OUTSTANDING_READS` | 8 to 32 | 32, rides out 7.2 us of read latency | runs/first_synthesis.rst |
-| cells, partition / top | 14,000 / 16,000 planned | 10,503 / 22,900 | so-column-1, runs/first_synthesis.rst |
-| partition outline | about 1:1.9, 52% | core 918.24 x 1746.36 um, 1:1.90, 51.95% | runs/column_floorplan.rst |
-| static IR drop, partition / top | 1.0% / 2.0% | 0.067% / 0.11% (feed over all straps, see Open items) | so-column-1, so-top-1 |
-| DRC, LVS, antennas | clean | clean at both levels | so-column-1, so-top-1 |
+| cells, partition / top | 14,000 / 16,000 planned | 10,503 / 24,351 at synthesis | so-column-2, so-top-3 |
+| partition outline | about 1:1.9, 52% | core 918.24 x 1746.36 um, 1:1.90, 51.96% | utilization check |
+| utilization after routing, partition / top | floorplan ranges | 58.6% / 87.6% | utilization check |
+| static IR drop, partition / top | 1.0% / 2.0% | 0.067% / 0.707% (top fed at the west and east ends of its TopMetal2 straps) | so-column-2, so-top-3 |
+| grid current density | the kit's DC limits | worst 0.18 (partition), 0.43 (top) of the limit | current-density check |
+| DRC (main and extra rules), LVS, antennas | clean | clean at both levels | so-column-2, so-top-3 |
 
 ## Building and testing
 
@@ -53,43 +68,50 @@ The kit is IHP SG13G2 from `$PDK_ROOT`; `$FLOW_HOME` gives its platform files.
 make test          # CI: unit benches; lock, design, bench, coverage and mutants of
                    # both levels; the partition through global placement with its
                    # floorplan check and equivalence; the early sign-off of both levels
-make gds-column    # the partition from RTL to GDS and its abstract
-make gds-top       # the top on the partition's abstract
+make gds-top       # both levels from RTL to GDS, the partition's abstract between
+make signoff       # the whole sign-off of the partition, then of the top, then
+                   # own-checks and test-own-checks (about 1.5 hours)
+make own-checks    # the project's own checks on the sign-off runs' layouts
+make handoff       # GDS, netlists, SPEF, SDC and the partition's LEF and Liberty
 make model         # the Murphi models of the read side (outside CI, needs rumur)
-signoff run signoff/mvc_column.toml    # then signoff/mvc_top.toml
 ```
 
 `build/` holds every result and is never committed. CI runs `.ci/run`,
-which calls `make test`.
+which calls `make test`. A clean checkout rebuilt both levels' DEF files
+and the partition's views byte for byte equal to those of the runs above,
+and GDS files equal in every shape.
+
+The project's own checks (scan shift through every chain, four-state
+simulation after reset, flat timing across both levels, utilization and
+current density of the grids) are described in the [verification document](doc/verification.rst).
+Each has a target that gives it a bad input and passes only when it fails.
 
 ## Documents
 
 - [Specification](doc/specification.rst): formats, units, pipelines, resets,
   floorplan and budgets
 - [Interface](doc/interface.rst): ports and registers
-- [Constraints](doc/constraints.rst), [integration notes](doc/integration.rst),
-  [design review](doc/design_review.rst), [verification](doc/verification.rst),
-  [protocol models](doc/models.rst)
+- [Constraints](doc/constraints.rst), [integration notes](doc/integration.rst)
+  (with the hand-off views), [design review](doc/design_review.rst),
+  [verification](doc/verification.rst), [protocol models](doc/models.rst)
 - [Runs](runs/README.rst): the table of runs and a record of each run that
-  decided something; [flow](flow/README.rst)
+  decided something; [layout flow](flow/README.rst); [tools](tools/README.rst)
+
+![Routed partition: write-buffer and line-cache SRAM pairs facing their channels](doc/img/mvc_column.png)
 
 ## Open items
 
 These stand in [signoff/pending](signoff/pending) with their figures.
 
-- The partition's whole run failed gate-level simulation on every run: an
-  assertion in the top's RTL saw the partitions' outputs before any reset
-  had acted. The bench's reset sequence now gives every reset an edge before
-  the first clock (commit `245ee9e`), which passes from random and all-ones
-  starts on RTL; the gate-level check has not been run again.
-- The top's `levels` check needs a partition run that passes whole, and
-  `runs/signoff.csv` (the `record` check) has not been written. The top's
-  `rtl` check failed on 17 registers because its layout predates a later
-  RTL change, and its DRC had not finished when this landed
-  ([runs/signoff_top_first.rst](runs/signoff_top_first.rst)).
-- Not yet done: the hand-off views in the Makefile, `make signoff`, the
-  project's own scripts (flat timing across the hierarchy, scan shift
-  simulation, four-state simulation, current density of the grids,
-  utilization and skew across levels), the feed points of the top's grid as
-  the plan places them (the IR figures above feed every strap), RTL freeze
-  and the kit update ECO.
+- The top's `clk_core` port registers reach 0.325 ns from the mean clock
+  arrival in `func` at the slow corner (so-top-3), against the
+  specification's 0.3 ns. Sign-off's bar with macros is 0.5 ns and passes.
+  They are the AXI4 pin registers, which sit late on the tree, and the AXI4
+  input paths, with 0.024 ns of setup left, lean on that.
+- The locked planned sizes (28,000 and 32,000 cells) are twice the
+  requirements' estimates of 14,000 and 16,000.
+- The kit update (banned delay and wide AOI/OAI cells, higher wire
+  capacitance) has not been taken. The closure stage and hold repair use
+  delay cells, which the update bans.
+- The GDS files carry their time of writing, so a rebuild differs from
+  them in the header alone.
