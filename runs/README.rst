@@ -128,6 +128,8 @@ so-top-2          top rebuilt on 27765f2,      -0.364     not kept  not     not 
                   2f3c5ab                                         kept    finished   electrical
 so-top-3          closure layout of 7002684,   +0.024     +0.049    0.707   0          PASS
                   frozen RTL, --record
+make-signoff-1    clean checkout of 28166b8,   +0.967 /   +0.079 /  0.067 / 0          PASS, PASS, own checks
+                  both levels and own checks   +0.024     +0.049    0.707              pass
 ================= ============================ ========== ========= ======= ========== ==========================
 
 Run times

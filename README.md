@@ -14,9 +14,10 @@ and the APB registers.
 
 **Status: both levels give SIGNOFF PASS** on the frozen RTL: the partition
 in run so-column-2 and the top in run so-top-3, and the project's own checks
-pass on the same layouts. The runs were started one by one with the
-commands that `make signoff` runs, not by one `make signoff` from a clean
-checkout. One target of the specification that the sign-off command judges
+pass on the same layouts. One `make signoff` from a clean checkout of
+`28166b8` (run make-signoff-1) then rebuilt both levels and gave SIGNOFF
+PASS for the partition and the top, and every own check and bad-input test
+passed. One target of the specification that the sign-off command judges
 more loosely is missed by 25 ps (see Open items). The kit update is not
 taken yet.
 
