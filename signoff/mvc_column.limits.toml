@@ -20,3 +20,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# Outline at RTL freeze: die 938.40 x 1769.04 um, core at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1660100

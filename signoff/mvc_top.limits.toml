@@ -63,7 +63,7 @@ modes = ["func"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
-# Throughput: full raster, all sixteen inputs live
+# Throughput: all sixteen inputs live
 [[goal]]
 figure = "bench_underruns"
 max = 0
@@ -75,3 +75,8 @@ max = 0
 [[goal]]
 figure = "bench_output_lines"
 min = 16
+
+# Outline at RTL freeze: die 3853.92 x 2207.52 um, four partitions in a row
+[[goal]]
+figure = "die_area_um2"
+max = 8507700
