@@ -15,7 +15,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 # The checks that run on every landing (see README). The top's early check
 # reads the top's netlist, which needs only the placed partition's views.
 test: unit bench-column bench-top ci-place test-check-floorplan early-column
-	$(MAKE) early-top ABSTRACT_FROM=place
+	$(MAKE) early-top check-top-floorplan test-check-channel ABSTRACT_FROM=place
 
 unit:
 	tests/unit/run.sh

@@ -8,6 +8,7 @@ read_db $build/$::env(FLOW_STAGE).odb
 
 set block [ord::get_db_block]
 set failures 0
+set placed [expr {![string match floorplan* $::env(FLOW_STAGE)]}]
 proc verdict {name ok detail} {
   if {$ok} {
     puts "CHECK PASS $name: $detail"
@@ -18,6 +19,16 @@ proc verdict {name ok detail} {
 }
 proc um {value} {
   ord::dbu_to_microns $value
+}
+
+# Checks that need placed cells or stitched chains are reported as skipped
+# on a floorplan
+proc skipped {name} {
+  if {$::placed} {
+    return 0
+  }
+  puts "CHECK SKIP $name: the floorplan stage has no placed logic or scan chains"
+  return 1
 }
 
 # Outline and utilization
@@ -33,8 +44,10 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {$used / ([$core dx] * double([$core dy]))}]
 lassign $utilization_range low high
-verdict utilization [expr {$utilization >= $low && $utilization <= $high}] \
-  "[format %.1f [expr {100 * $utilization}]]% of the core, allowed $low to $high"
+if {![skipped utilization]} {
+  verdict utilization [expr {$utilization >= $low && $utilization <= $high}] \
+    "[format %.1f [expr {100 * $utilization}]]% of the core, allowed $low to $high"
+}
 
 # Macros: orientation and keep-outs
 set macros {}
@@ -59,6 +72,25 @@ foreach unit $macro_pairs {
   verdict "pair $unit" [expr {[llength $pair] == 2 && [lindex $lower 2] eq "MX" && [lindex $upper 2] eq "R0" &&
     abs($channel - $sram_channel) < 5}] \
     "[llength $pair] SRAMs, pins facing a channel of [format %.2f $channel] um"
+}
+
+# Channels between macros side by side, measured from their placed outlines
+if {[info exists max_channel]} {
+  set row [lsort -integer -index 0 [lmap inst $macros {
+    list [[$inst getBBox] xMin] [[$inst getBBox] xMax] [[$inst getBBox] yMin] [[$inst getBBox] yMax] [$inst getName]
+  }]]
+  set widest 0.0
+  set gaps {}
+  foreach west [lrange $row 0 end-1] east [lrange $row 1 end] {
+    lassign $west -> west_x1 west_y0 west_y1 west_name
+    lassign $east east_x0 -> east_y0 east_y1 east_name
+    if {$east_y0 >= $west_y1 || $west_y0 >= $east_y1} continue
+    set gap [um [expr {$east_x0 - $west_x1}]]
+    lappend gaps "$west_name-$east_name [format %.2f $gap]"
+    set widest [expr {max($widest, $gap)}]
+  }
+  verdict channels [expr {[llength $gaps] == [llength $macros] - 1 && $widest <= $max_channel}] \
+    "[llength $gaps] channels, widest [format %.2f $widest] um, allowed $max_channel um: $gaps"
 }
 
 set halo [ord::microns_to_dbu $macro_halo]
@@ -170,7 +202,7 @@ proc scan_next {net} {
 }
 
 set on_chain {}
-foreach chain $scan_chains {
+foreach chain [expr {[skipped "scan chains"] ? {} : $scan_chains}] {
   lassign $chain in_port out_port clock_port
   set net [[$block findBTerm $in_port] getNet]
   set count 0
@@ -220,8 +252,12 @@ foreach inst [$block getInsts] {
     incr plain
   }
 }
-verdict scan_cover [expr {$plain == 0 && [dict size $on_chain] == $flops}] \
-  "[dict size $on_chain] of $flops scan flops on chains, $plain flops without scan"
+if {$placed} {
+  verdict scan_cover [expr {$plain == 0 && [dict size $on_chain] == $flops}] \
+    "[dict size $on_chain] of $flops scan flops on chains, $plain flops without scan"
+} else {
+  verdict scan_swap [expr {$plain == 0}] "$flops scan flops, $plain flops without scan"
+}
 
 # Scan enable: a buffer tree within the kit's fanout limit reaches every
 # scan flop and clock gate
@@ -249,8 +285,10 @@ foreach inst [$block getInsts] {
     incr enables
   }
 }
-verdict scan_enable_tree [expr {$widest <= 8 && $reached == $enables}] \
-  "$scan_enable reaches $reached of $enables scan enables, at most $widest loads a net"
+if {![skipped scan_enable_tree]} {
+  verdict scan_enable_tree [expr {$widest <= 8 && $reached == $enables}] \
+    "$scan_enable reaches $reached of $enables scan enables, at most $widest loads a net"
+}
 
 # Areas that hold only repeaters (buffers and inverters)
 set intruders {}
@@ -265,8 +303,10 @@ foreach area $repeater_areas {
     }
   }
 }
-verdict repeater_areas [expr {[llength $intruders] == 0}] \
-  "[llength $intruders] logic cells in [llength $repeater_areas] repeater areas [lrange $intruders 0 4]"
+if {![skipped repeater_areas]} {
+  verdict repeater_areas [expr {[llength $intruders] == 0}] \
+    "[llength $intruders] logic cells in [llength $repeater_areas] repeater areas [lrange $intruders 0 4]"
+}
 
 if {$failures > 0} {
   error "$failures floorplan checks failed"

@@ -46,7 +46,7 @@ endef
 .PHONY: FORCE synth-column floorplan-column place-column abstract-column \
   synth-top floorplan-top place-top groute-column groute-top equivalence-column check-column check-top \
   cts-column cts-top route-column route-top final-column final-top closure-top gds-column gds-top \
-  test-check-floorplan ci-place images flow-clean
+  test-check-floorplan check-top-floorplan test-check-channel ci-place images flow-clean
 FORCE:
 
 # Synthesis
@@ -203,6 +203,24 @@ test-check-floorplan: $(COLUMN)/place.odb
 	  $(LAYOUT) flow/check_floorplan.tcl > $(COLUMN)/test_check_bad.log 2>&1; \
 	  then echo "flow: the check passed a rotated SRAM"; exit 1; \
 	  else grep "CHECK FAIL" $(COLUMN)/test_check_bad.log; echo "flow: the check rejects a rotated SRAM"; fi
+
+# The top's floorplan check, which holds its channels to the plan's width,
+# and must reject a channel one site too wide
+$(TOP)/check_floorplan.ok: $(TOP)/floorplan.odb flow/check_floorplan.tcl flow/mvc_top/setup.tcl
+	$(call stage,$(TOP)/check_floorplan.log,FLOW_BUILD=$(TOP) FLOW_SDC=$(TOP_SDC) FLOW_STAGE=floorplan \
+	  FLOW_SETUP=flow/mvc_top/setup.tcl $(LAYOUT) flow/check_floorplan.tcl)
+	@touch $@
+
+check-top-floorplan: $(TOP)/check_floorplan.ok
+
+test-check-channel: $(TOP)/floorplan.odb
+	$(call stage,$(TOP)/test_channel.log,FLOW_BUILD=$(TOP) FLOW_SDC=$(TOP_SDC) \
+	  $(LAYOUT) tests/cases/wide_channel/make_bad.tcl)
+	@if FLOW_BUILD=$(TOP) FLOW_SDC=$(TOP_SDC) FLOW_STAGE=floorplan_wide_channel FLOW_SETUP=flow/mvc_top/setup.tcl \
+	  $(LAYOUT) flow/check_floorplan.tcl > $(TOP)/test_channel_bad.log 2>&1; \
+	  then echo "flow: the check passed a channel of 30.24 um"; exit 1; \
+	  elif grep "CHECK FAIL channels" $(TOP)/test_channel_bad.log; then echo "flow: the check rejects a wide channel"; \
+	  else tail -5 $(TOP)/test_channel_bad.log; echo "flow: the check failed for another reason"; exit 1; fi
 
 # Partition through global placement, its floorplan check and equivalence
 ci-place: $(COLUMN)/place.odb $(COLUMN)/check.ok $(COLUMN)/equivalence.ok

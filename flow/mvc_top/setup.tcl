@@ -29,7 +29,10 @@ set sdc $::env(FLOW_SDC)
 set partition mvc_column
 set partition_width 938.40
 set partition_height 1769.04
-set partition_channel 30.24
+# Channels of 62 sites, the widest on the placement grid within the
+# plan's 30 um
+set partition_channel 29.76
+set max_channel 30.0
 set north_strip 30.24
 set south_band 400.68
 set core_margin_x 4.80
