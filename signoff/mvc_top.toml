@@ -113,83 +113,84 @@ from = ["u_timing.line_number"]
 reason = "line number, held while its toggle crosses and taken by the core on the synchronized edge"
 
 # Static IR drop: the chip grid meets every TopMetal2 strap at the west and
-# east edges of the die, 10 um inside it
+# east edges of the die, 10 um inside it. Written by flow/lib/power_sources.py
+# from build/mvc_top/closure.def.
 [power]
 sources.VDD = [
-  ["TopMetal2", 10.0, 48.78], ["TopMetal2", 3843.92, 48.78],
-  ["TopMetal2", 10.0, 108.78], ["TopMetal2", 3843.92, 108.78],
-  ["TopMetal2", 10.0, 168.78], ["TopMetal2", 3843.92, 168.78],
-  ["TopMetal2", 10.0, 228.78], ["TopMetal2", 3843.92, 228.78],
-  ["TopMetal2", 10.0, 288.78], ["TopMetal2", 3843.92, 288.78],
-  ["TopMetal2", 10.0, 348.78], ["TopMetal2", 3843.92, 348.78],
-  ["TopMetal2", 10.0, 408.78], ["TopMetal2", 3843.92, 408.78],
-  ["TopMetal2", 10.0, 468.78], ["TopMetal2", 3843.92, 468.78],
-  ["TopMetal2", 10.0, 528.78], ["TopMetal2", 3843.92, 528.78],
-  ["TopMetal2", 10.0, 588.78], ["TopMetal2", 3843.92, 588.78],
-  ["TopMetal2", 10.0, 648.78], ["TopMetal2", 3843.92, 648.78],
-  ["TopMetal2", 10.0, 708.78], ["TopMetal2", 3843.92, 708.78],
-  ["TopMetal2", 10.0, 768.78], ["TopMetal2", 3843.92, 768.78],
-  ["TopMetal2", 10.0, 828.78], ["TopMetal2", 3843.92, 828.78],
-  ["TopMetal2", 10.0, 888.78], ["TopMetal2", 3843.92, 888.78],
-  ["TopMetal2", 10.0, 948.78], ["TopMetal2", 3843.92, 948.78],
-  ["TopMetal2", 10.0, 1008.78], ["TopMetal2", 3843.92, 1008.78],
-  ["TopMetal2", 10.0, 1068.78], ["TopMetal2", 3843.92, 1068.78],
-  ["TopMetal2", 10.0, 1128.78], ["TopMetal2", 3843.92, 1128.78],
-  ["TopMetal2", 10.0, 1188.78], ["TopMetal2", 3843.92, 1188.78],
-  ["TopMetal2", 10.0, 1248.78], ["TopMetal2", 3843.92, 1248.78],
-  ["TopMetal2", 10.0, 1308.78], ["TopMetal2", 3843.92, 1308.78],
-  ["TopMetal2", 10.0, 1368.78], ["TopMetal2", 3843.92, 1368.78],
-  ["TopMetal2", 10.0, 1428.78], ["TopMetal2", 3843.92, 1428.78],
-  ["TopMetal2", 10.0, 1488.78], ["TopMetal2", 3843.92, 1488.78],
-  ["TopMetal2", 10.0, 1548.78], ["TopMetal2", 3843.92, 1548.78],
-  ["TopMetal2", 10.0, 1608.78], ["TopMetal2", 3843.92, 1608.78],
-  ["TopMetal2", 10.0, 1668.78], ["TopMetal2", 3843.92, 1668.78],
-  ["TopMetal2", 10.0, 1728.78], ["TopMetal2", 3843.92, 1728.78],
-  ["TopMetal2", 10.0, 1788.78], ["TopMetal2", 3843.92, 1788.78],
-  ["TopMetal2", 10.0, 1848.78], ["TopMetal2", 3843.92, 1848.78],
-  ["TopMetal2", 10.0, 1908.78], ["TopMetal2", 3843.92, 1908.78],
-  ["TopMetal2", 10.0, 1968.78], ["TopMetal2", 3843.92, 1968.78],
-  ["TopMetal2", 10.0, 2028.78], ["TopMetal2", 3843.92, 2028.78],
-  ["TopMetal2", 10.0, 2088.78], ["TopMetal2", 3843.92, 2088.78],
-  ["TopMetal2", 10.0, 2148.78], ["TopMetal2", 3843.92, 2148.78],
-  ["TopMetal2", 10.0, 2194.00], ["TopMetal2", 3843.92, 2194.00],
+  ["TopMetal2", 10.00, 48.78], ["TopMetal2", 3842.48, 48.78],
+  ["TopMetal2", 10.00, 108.78], ["TopMetal2", 3842.48, 108.78],
+  ["TopMetal2", 10.00, 168.78], ["TopMetal2", 3842.48, 168.78],
+  ["TopMetal2", 10.00, 228.78], ["TopMetal2", 3842.48, 228.78],
+  ["TopMetal2", 10.00, 288.78], ["TopMetal2", 3842.48, 288.78],
+  ["TopMetal2", 10.00, 348.78], ["TopMetal2", 3842.48, 348.78],
+  ["TopMetal2", 10.00, 408.78], ["TopMetal2", 3842.48, 408.78],
+  ["TopMetal2", 10.00, 468.78], ["TopMetal2", 3842.48, 468.78],
+  ["TopMetal2", 10.00, 528.78], ["TopMetal2", 3842.48, 528.78],
+  ["TopMetal2", 10.00, 588.78], ["TopMetal2", 3842.48, 588.78],
+  ["TopMetal2", 10.00, 648.78], ["TopMetal2", 3842.48, 648.78],
+  ["TopMetal2", 10.00, 708.78], ["TopMetal2", 3842.48, 708.78],
+  ["TopMetal2", 10.00, 768.78], ["TopMetal2", 3842.48, 768.78],
+  ["TopMetal2", 10.00, 828.78], ["TopMetal2", 3842.48, 828.78],
+  ["TopMetal2", 10.00, 888.78], ["TopMetal2", 3842.48, 888.78],
+  ["TopMetal2", 10.00, 948.78], ["TopMetal2", 3842.48, 948.78],
+  ["TopMetal2", 10.00, 1008.78], ["TopMetal2", 3842.48, 1008.78],
+  ["TopMetal2", 10.00, 1068.78], ["TopMetal2", 3842.48, 1068.78],
+  ["TopMetal2", 10.00, 1128.78], ["TopMetal2", 3842.48, 1128.78],
+  ["TopMetal2", 10.00, 1188.78], ["TopMetal2", 3842.48, 1188.78],
+  ["TopMetal2", 10.00, 1248.78], ["TopMetal2", 3842.48, 1248.78],
+  ["TopMetal2", 10.00, 1308.78], ["TopMetal2", 3842.48, 1308.78],
+  ["TopMetal2", 10.00, 1368.78], ["TopMetal2", 3842.48, 1368.78],
+  ["TopMetal2", 10.00, 1428.78], ["TopMetal2", 3842.48, 1428.78],
+  ["TopMetal2", 10.00, 1488.78], ["TopMetal2", 3842.48, 1488.78],
+  ["TopMetal2", 10.00, 1548.78], ["TopMetal2", 3842.48, 1548.78],
+  ["TopMetal2", 10.00, 1608.78], ["TopMetal2", 3842.48, 1608.78],
+  ["TopMetal2", 10.00, 1668.78], ["TopMetal2", 3842.48, 1668.78],
+  ["TopMetal2", 10.00, 1728.78], ["TopMetal2", 3842.48, 1728.78],
+  ["TopMetal2", 10.00, 1788.78], ["TopMetal2", 3842.48, 1788.78],
+  ["TopMetal2", 10.00, 1848.78], ["TopMetal2", 3842.48, 1848.78],
+  ["TopMetal2", 10.00, 1908.78], ["TopMetal2", 3842.48, 1908.78],
+  ["TopMetal2", 10.00, 1968.78], ["TopMetal2", 3842.48, 1968.78],
+  ["TopMetal2", 10.00, 2028.78], ["TopMetal2", 3842.48, 2028.78],
+  ["TopMetal2", 10.00, 2088.78], ["TopMetal2", 3842.48, 2088.78],
+  ["TopMetal2", 10.00, 2148.78], ["TopMetal2", 3842.48, 2148.78],
+  ["TopMetal2", 10.00, 2194.00], ["TopMetal2", 3842.48, 2194.00],
 ]
 sources.VSS = [
-  ["TopMetal2", 10.0, 18.78], ["TopMetal2", 3843.92, 18.78],
-  ["TopMetal2", 10.0, 78.78], ["TopMetal2", 3843.92, 78.78],
-  ["TopMetal2", 10.0, 138.78], ["TopMetal2", 3843.92, 138.78],
-  ["TopMetal2", 10.0, 198.78], ["TopMetal2", 3843.92, 198.78],
-  ["TopMetal2", 10.0, 258.78], ["TopMetal2", 3843.92, 258.78],
-  ["TopMetal2", 10.0, 318.78], ["TopMetal2", 3843.92, 318.78],
-  ["TopMetal2", 10.0, 378.78], ["TopMetal2", 3843.92, 378.78],
-  ["TopMetal2", 10.0, 438.78], ["TopMetal2", 3843.92, 438.78],
-  ["TopMetal2", 10.0, 498.78], ["TopMetal2", 3843.92, 498.78],
-  ["TopMetal2", 10.0, 558.78], ["TopMetal2", 3843.92, 558.78],
-  ["TopMetal2", 10.0, 618.78], ["TopMetal2", 3843.92, 618.78],
-  ["TopMetal2", 10.0, 678.78], ["TopMetal2", 3843.92, 678.78],
-  ["TopMetal2", 10.0, 738.78], ["TopMetal2", 3843.92, 738.78],
-  ["TopMetal2", 10.0, 798.78], ["TopMetal2", 3843.92, 798.78],
-  ["TopMetal2", 10.0, 858.78], ["TopMetal2", 3843.92, 858.78],
-  ["TopMetal2", 10.0, 918.78], ["TopMetal2", 3843.92, 918.78],
-  ["TopMetal2", 10.0, 978.78], ["TopMetal2", 3843.92, 978.78],
-  ["TopMetal2", 10.0, 1038.78], ["TopMetal2", 3843.92, 1038.78],
-  ["TopMetal2", 10.0, 1098.78], ["TopMetal2", 3843.92, 1098.78],
-  ["TopMetal2", 10.0, 1158.78], ["TopMetal2", 3843.92, 1158.78],
-  ["TopMetal2", 10.0, 1218.78], ["TopMetal2", 3843.92, 1218.78],
-  ["TopMetal2", 10.0, 1278.78], ["TopMetal2", 3843.92, 1278.78],
-  ["TopMetal2", 10.0, 1338.78], ["TopMetal2", 3843.92, 1338.78],
-  ["TopMetal2", 10.0, 1398.78], ["TopMetal2", 3843.92, 1398.78],
-  ["TopMetal2", 10.0, 1458.78], ["TopMetal2", 3843.92, 1458.78],
-  ["TopMetal2", 10.0, 1518.78], ["TopMetal2", 3843.92, 1518.78],
-  ["TopMetal2", 10.0, 1578.78], ["TopMetal2", 3843.92, 1578.78],
-  ["TopMetal2", 10.0, 1638.78], ["TopMetal2", 3843.92, 1638.78],
-  ["TopMetal2", 10.0, 1698.78], ["TopMetal2", 3843.92, 1698.78],
-  ["TopMetal2", 10.0, 1758.78], ["TopMetal2", 3843.92, 1758.78],
-  ["TopMetal2", 10.0, 1818.78], ["TopMetal2", 3843.92, 1818.78],
-  ["TopMetal2", 10.0, 1878.78], ["TopMetal2", 3843.92, 1878.78],
-  ["TopMetal2", 10.0, 1938.78], ["TopMetal2", 3843.92, 1938.78],
-  ["TopMetal2", 10.0, 1998.78], ["TopMetal2", 3843.92, 1998.78],
-  ["TopMetal2", 10.0, 2058.78], ["TopMetal2", 3843.92, 2058.78],
-  ["TopMetal2", 10.0, 2118.78], ["TopMetal2", 3843.92, 2118.78],
-  ["TopMetal2", 10.0, 2178.78], ["TopMetal2", 3843.92, 2178.78],
+  ["TopMetal2", 10.00, 18.78], ["TopMetal2", 3842.48, 18.78],
+  ["TopMetal2", 10.00, 78.78], ["TopMetal2", 3842.48, 78.78],
+  ["TopMetal2", 10.00, 138.78], ["TopMetal2", 3842.48, 138.78],
+  ["TopMetal2", 10.00, 198.78], ["TopMetal2", 3842.48, 198.78],
+  ["TopMetal2", 10.00, 258.78], ["TopMetal2", 3842.48, 258.78],
+  ["TopMetal2", 10.00, 318.78], ["TopMetal2", 3842.48, 318.78],
+  ["TopMetal2", 10.00, 378.78], ["TopMetal2", 3842.48, 378.78],
+  ["TopMetal2", 10.00, 438.78], ["TopMetal2", 3842.48, 438.78],
+  ["TopMetal2", 10.00, 498.78], ["TopMetal2", 3842.48, 498.78],
+  ["TopMetal2", 10.00, 558.78], ["TopMetal2", 3842.48, 558.78],
+  ["TopMetal2", 10.00, 618.78], ["TopMetal2", 3842.48, 618.78],
+  ["TopMetal2", 10.00, 678.78], ["TopMetal2", 3842.48, 678.78],
+  ["TopMetal2", 10.00, 738.78], ["TopMetal2", 3842.48, 738.78],
+  ["TopMetal2", 10.00, 798.78], ["TopMetal2", 3842.48, 798.78],
+  ["TopMetal2", 10.00, 858.78], ["TopMetal2", 3842.48, 858.78],
+  ["TopMetal2", 10.00, 918.78], ["TopMetal2", 3842.48, 918.78],
+  ["TopMetal2", 10.00, 978.78], ["TopMetal2", 3842.48, 978.78],
+  ["TopMetal2", 10.00, 1038.78], ["TopMetal2", 3842.48, 1038.78],
+  ["TopMetal2", 10.00, 1098.78], ["TopMetal2", 3842.48, 1098.78],
+  ["TopMetal2", 10.00, 1158.78], ["TopMetal2", 3842.48, 1158.78],
+  ["TopMetal2", 10.00, 1218.78], ["TopMetal2", 3842.48, 1218.78],
+  ["TopMetal2", 10.00, 1278.78], ["TopMetal2", 3842.48, 1278.78],
+  ["TopMetal2", 10.00, 1338.78], ["TopMetal2", 3842.48, 1338.78],
+  ["TopMetal2", 10.00, 1398.78], ["TopMetal2", 3842.48, 1398.78],
+  ["TopMetal2", 10.00, 1458.78], ["TopMetal2", 3842.48, 1458.78],
+  ["TopMetal2", 10.00, 1518.78], ["TopMetal2", 3842.48, 1518.78],
+  ["TopMetal2", 10.00, 1578.78], ["TopMetal2", 3842.48, 1578.78],
+  ["TopMetal2", 10.00, 1638.78], ["TopMetal2", 3842.48, 1638.78],
+  ["TopMetal2", 10.00, 1698.78], ["TopMetal2", 3842.48, 1698.78],
+  ["TopMetal2", 10.00, 1758.78], ["TopMetal2", 3842.48, 1758.78],
+  ["TopMetal2", 10.00, 1818.78], ["TopMetal2", 3842.48, 1818.78],
+  ["TopMetal2", 10.00, 1878.78], ["TopMetal2", 3842.48, 1878.78],
+  ["TopMetal2", 10.00, 1938.78], ["TopMetal2", 3842.48, 1938.78],
+  ["TopMetal2", 10.00, 1998.78], ["TopMetal2", 3842.48, 1998.78],
+  ["TopMetal2", 10.00, 2058.78], ["TopMetal2", 3842.48, 2058.78],
+  ["TopMetal2", 10.00, 2118.78], ["TopMetal2", 3842.48, 2118.78],
+  ["TopMetal2", 10.00, 2178.78], ["TopMetal2", 3842.48, 2178.78],
 ]
