@@ -29,6 +29,7 @@ TOP_SDC := constraints/mvc_top/func.sdc
 COLUMN_SHIFT_SDC := constraints/mvc_column/shift.sdc
 TOP_SHIFT_SDC := constraints/mvc_top/shift.sdc
 TOP_UNITS := mvc_sched mvc_axi mvc_comp mvc_ofifo mvc_timing mvc_regs
+BAND_UNITS := u_regs u_comp u_sched u_axi u_ofifo u_timing
 COLUMN_VIEWS := $(COLUMN)/mvc_column.lef $(COLUMN)/mvc_column_slow.lib \
   $(COLUMN)/mvc_column_typ.lib $(COLUMN)/mvc_column_fast.lib
 
@@ -249,7 +250,14 @@ doc/img/mvc_top.png: $(TOP_LAYOUT).def flow/lib/image.tcl
 	  IMAGE_DEF=$(TOP_LAYOUT).def IMAGE_PNG=$@ IMAGE_WIDTH=1000 \
 	  IMAGE_HIDE='Metal1 TopMetal1 TopMetal2' $(PICTURE) flow/lib/image.tcl)
 
-images: doc/img/mvc_column_place.png doc/img/mvc_top_place.png doc/img/mvc_column.png doc/img/mvc_top.png
+# The top's floorplan as placed: cells coloured by unit, routing hidden
+doc/img/mvc_top_units.png: $(TOP_LAYOUT).def flow/lib/unit_map.py
+	@mkdir -p $(@D)
+	python3 flow/lib/unit_map.py $(TOP_LAYOUT).def $@ 1000 $(BAND_UNITS) -- \
+	  $(filter-out %tech.lef,$(KIT_LEFS)) $(COLUMN)/mvc_column.lef
+
+images: doc/img/mvc_column_place.png doc/img/mvc_top_place.png doc/img/mvc_column.png doc/img/mvc_top.png \
+  doc/img/mvc_top_units.png
 
 flow-clean:
 	rm -rf $(COLUMN) $(TOP)
