@@ -381,6 +381,9 @@ def write_list(path, rows, frozen, eco):
 
 def check(arguments):
     started = time.monotonic()
+    out = Path(arguments.out)
+    for name in ("changes.csv", "summary.txt"):
+        (out / name).unlink(missing_ok=True)
     banned = read_banned(arguments.banned)
     frozen = read_def(arguments.frozen)
     eco = read_def(arguments.eco)
@@ -408,7 +411,6 @@ def check(arguments):
         if matches(master, banned):
             used[master] = used.get(master, 0) + 1
 
-    out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
     write_list(out / "changes.csv", rows, frozen, eco)
 
