@@ -5,6 +5,7 @@ SHELL := /bin/bash
 include flow/flow.mk
 include tools/sim.mk
 include checks/gatesim.mk checks/power.mk checks/hierarchy.mk
+include checks/eco.mk
 -include model/model.mk
 
 SIGNOFF_JOBS ?= 5
