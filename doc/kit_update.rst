@@ -146,5 +146,5 @@ target depends. ``make test-check-kit-update`` builds three wrong kits under
 ``build/kit_update_bad`` with ``tests/cases/kit_update/make_bad.py`` and
 passes only when the check rejects each for its own reason: the slow
 Liberty with one banned cell put back, the rules with TopMetal1 raised by
-10%, and a missing ``setRC.tcl``. ``make kit-update`` takes about 2 s, the
-check 1 s and its test 4 s.
+10%, and a missing ``setRC.tcl``. ``make kit-update`` and the check take
+about a second each, and the test of the check 4 s.
