@@ -369,7 +369,8 @@ def write_list(path, rows, frozen, eco):
     with open(path, "w", newline="") as stream:
         stream.write(f"# Changed instances of {eco['path']} against {frozen['path']}, written by "
                      f"checks/eco_changes.py. A cell with another master and another place or "
-                     f"orientation is listed once, as resized+moved. Fill and decap cells are left out.\n")
+                     f"orientation is listed once, as resized+moved. Rows are sorted by instance. "
+                     f"Fill and decap cells are left out.\n")
         writer = csv.writer(stream, lineterminator="\n")
         writer.writerow(["instance", "change", "cell_before", "cell_after", "x_before_um", "y_before_um",
                          "orient_before", "x_after_um", "y_after_um", "orient_after"])
