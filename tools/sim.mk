@@ -1,4 +1,5 @@
-# Gate-level simulation command, for checks/gatesim.mk
+# Simulation commands: gate-level for checks/gatesim.mk, the testbench on
+# the RTL for long runs outside CI
 ifndef SIM_MK
 SIM_MK := 1
 
@@ -6,5 +7,12 @@ SIM_THREADS ?= 4
 SIM_TIMEOUT ?= 300
 
 GATE_SIM = tools/simulate.sh --threads $(SIM_THREADS) --timeout $(SIM_TIMEOUT)
+
+# The event mode, which ran the full-raster workload faster than the
+# verilate mode (see tools/README.rst)
+BENCH_SIM_THREADS ?= 3
+BENCH_SIM_TIMEOUT ?= 10800
+
+BENCH_SIM = tools/simulate.sh --threads $(BENCH_SIM_THREADS) --timeout $(BENCH_SIM_TIMEOUT)
 
 endif

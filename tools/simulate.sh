@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Gate-level simulation in Poppy, four-state from X
+# Simulation in Poppy, four-state from X: netlists and the RTL testbench
 set -u -o pipefail
 
 top=""
