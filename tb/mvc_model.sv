@@ -315,6 +315,10 @@ package mvc_model;
   int source_delay [INPUTS];
   int source_frame_lines = 4;
   int source_blank_lines = 1;
+  // Blanking beyond the whole lines, in quarter lines. Each source adds them
+  // up and takes one more blank line whenever they reach four, so that its
+  // frames last as long as the output's (22 and 23 lines for 90 output lines).
+  int source_blank_quarters = 0;
   fault_t faults [INPUTS][$];
   bit cut_request [INPUTS];
   bit source_stopped [INPUTS];

@@ -481,6 +481,7 @@ module mvc_tb;
     core_frame_lines_uncertain = 0;
     source_frame_lines = s.frame_lines;
     source_blank_lines = s.vblank_lines / 4 > 0 ? s.vblank_lines / 4 : 1;
+    source_blank_quarters = s.vblank_lines >= 4 ? s.vblank_lines % 4 : 0;
     output_check_on = 1;
   endtask
 
@@ -569,6 +570,7 @@ module mvc_tb;
   // Sustained workload at full rate
   task automatic run_workload();
     bit mask [INPUTS];
+    settings geometry = small_raster(4, 5'h13);
     real latency_ns = 7000.0;
     real spread_ns = 150.0;
     int lines;
@@ -578,8 +580,10 @@ module mvc_tb;
     logic [31:0] status;
     void'($value$plusargs("read_latency_ns=%f", latency_ns));
     void'($value$plusargs("read_spread_ns=%f", spread_ns));
+    void'($value$plusargs("frame_lines=%d", geometry.frame_lines));
+    void'($value$plusargs("vblank_lines=%d", geometry.vblank_lines));
     set_latency(latency_ns, spread_ns);
-    bring_up(small_raster(4, 5'h13));
+    bring_up(geometry);
     all_inputs(mask);
     start_sources(SOURCE_FULL_RATE, 3407, mask);
     wait_measure();
@@ -593,7 +597,7 @@ module mvc_tb;
     foreach (read_ids_used[i]) ids += read_ids_used[i];
     if (underruns != 0) fail($sformatf("UNDERRUNS reads %0d lines and %0d columns", lines, columns));
     if (input_stalls != 0) fail($sformatf("%0d input stall cycles", input_stalls));
-    if (output_lines < 16) fail($sformatf("only %0d whole output lines measured", output_lines));
+    if (output_lines < 4 * geometry.frame_lines) fail($sformatf("only %0d whole output lines measured", output_lines));
     if (reads_outstanding_peak != OUTSTANDING_READS || ids != OUTSTANDING_READS)
       fail($sformatf("%0d reads outstanding at most and %0d read IDs used, where the latency needs all %0d",
                      reads_outstanding_peak, ids, OUTSTANDING_READS));

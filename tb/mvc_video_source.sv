@@ -32,6 +32,8 @@ module mvc_video_source #(
   int line;
   int pixel_time;
   int active_lines;
+  int blank_lines;
+  int blank_quarters;
   int line_pixels;
   bit line_has_last;
   bit frame_has_user;
@@ -42,6 +44,12 @@ module mvc_video_source #(
     frame = source_frames[INDEX];
     source_frames[INDEX]++;
     active_lines = source_frame_lines;
+    blank_lines = source_blank_lines;
+    blank_quarters += source_blank_quarters;
+    if (blank_quarters >= 4) begin
+      blank_quarters -= 4;
+      blank_lines++;
+    end
     frame_has_user = 1;
     foreach (faults[INDEX][i]) begin
       fault_t f = faults[INDEX][i];
@@ -99,7 +107,7 @@ module mvc_video_source #(
     if (pixel_time == line_period) begin
       pixel_time = 0;
       line++;
-      if (line == active_lines + source_blank_lines) line = 0;
+      if (line == active_lines + blank_lines) line = 0;
     end
   endfunction
 
@@ -138,6 +146,8 @@ module mvc_video_source #(
     phase = 0;
     line = 0;
     pixel_time = 0;
+    blank_lines = 1;
+    blank_quarters = 0;
     stopped = 0;
     reset_edges = 0;
   end
