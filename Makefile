@@ -6,6 +6,7 @@ include flow/flow.mk
 include tools/sim.mk
 include checks/gatesim.mk checks/power.mk checks/hierarchy.mk
 include checks/eco.mk
+include checks/raster.mk
 -include model/model.mk
 
 SIGNOFF_JOBS ?= 5

@@ -204,7 +204,7 @@ summed over the inputs from the sources' start to the end of the run),
 ``FIGURE output_lines`` (whole lines checked in the measured frame) and
 ``FIGURE axi_read_use_pct`` and ``FIGURE axi_write_use_pct`` (R and W beats
 over core cycles in the measured frame, blank lines included). The limits
-require 0, 0 and at least 16. It also prints ``FIGURE
+require 0, 0 and a whole frame (16 lines on the small raster). It also prints ``FIGURE
 reads_outstanding_peak``, ``FIGURE read_ids_used`` and ``FIGURE
 longest_issue_wait``, which must be 32, 32 and at most 16. Every run prints
 ``FIGURE cycles``.
@@ -218,6 +218,14 @@ another due burst with a chance of 25% a beat. With four blank lines in
 twenty the small raster reads 7,680 beats a frame of 17,037 core cycles, so
 each channel shows 45% where the full raster shows 54%. Within active lines
 the reads run at 56%, as at full size.
+
+``+frame_lines`` and ``+vblank_lines`` give the workload another raster.
+``make raster`` runs it outside CI at the registers' reset values, 540 and
+90, which is the whole 3840x2160p60 raster of 2250 lines. Its sources then
+send 540 active lines and 22 and 23 blank lines in turn, so they run at
+exactly 60 frames/s. The run measures the second output frame, the first in
+which every window shows an input frame, and fails unless the bench passes
+all 2160 lines of it with no underrun and no input stall.
 
 Assumptions
 -----------
