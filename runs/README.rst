@@ -103,6 +103,8 @@ Records
   (top-r8).
 - Whole sign-off of the top on the frozen RTL (so-top-3): the first that
   passes, and the top's rows of ``signoff.csv``.
+- Workload on the full raster (raster-1): AXI4 use, underruns and input
+  stalls over a whole 3840x2160p60 frame, from ``make raster``.
 
 RTL freeze
 ----------

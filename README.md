@@ -50,6 +50,8 @@ uncertainty.
 | input stalls in the workload | 0 | 0 | bench `workload` |
 | output lines checked | at least 16 | 16 | bench `workload` |
 | AXI4 use, read and write | about 55% | 45% each on the bench's small raster (56% within active lines) | bench `workload` |
+| AXI4 use on the full 3840x2160p60 raster, read / write | about 55% | 54.1% / 54.0% over one whole frame, 2160 lines checked | raster-1 (`make raster`) |
+| underruns and input stalls on the full raster | 0 | 0 and 0 | raster-1 (`make raster`) |
 | `OUTSTANDING_READS` | 8 to 32 | 32, rides out 7.2 us of read latency | runs/first_synthesis.rst |
 | cells, partition / top | 14,000 / 16,000 planned | 10,503 / 24,351 at synthesis | so-column-2, so-top-3 |
 | partition outline | about 1:1.9, 52% | core 918.24 x 1746.36 um, 1:1.90, 51.96% | utilization check |
