@@ -94,7 +94,7 @@ $(1)/place.hash: $(1)/floorplan.odb $(3) flow/lib/common.tcl flow/lib/place.tcl 
 $(1)/place.odb: $(1)/place.hash
 	$$(call stage,$(1)/place.log,FLOW_BUILD=$(1) FLOW_SDC=$(3) $$(LAYOUT) flow/$(2)/place.tcl)
 
-$(1)/cts.hash: $(1)/place.odb $(3) $(6) flow/lib/common.tcl flow/lib/cts.tcl flow/lib/sram_clock.tcl \
+$(1)/cts.hash: $(1)/place.odb $(3) $(6) flow/lib/common.tcl flow/lib/cts.tcl flow/lib/sram_clock.tcl flow/lib/far_clock.tcl flow/lib/regions.tcl \
   flow/lib/shift_hold.tcl flow/$(2)/setup.tcl flow/$(2)/clock.tcl flow/$(2)/cts.tcl FORCE
 	$$(call hash,$$(filter-out FORCE,$$^),$$(TOOL_VERSIONS))
 

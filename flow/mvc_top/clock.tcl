@@ -12,6 +12,15 @@ set cts_buffer_distance 200
 # top balances its flops against that pin plus the view's latency.
 set partition_clock_pin clk_core
 
+# The video copy's handshake registers sit with the APB registers at the
+# west end of the band, 3.4 mm from the video clock's pin and from the rest
+# of its registers. They get a buffered trunk of their own, so that no
+# branch of the video tree hangs on one long wire.
+set far_clock_groups {clk_video u_regs.u_video_copy.*}
+set far_clock_buffer sg13g2_buf_16
+set far_clock_spacing 700
+set far_clock_stage 0.10
+
 # Port registers stay within 300 ps of the mean clock arrival, because the
 # port budgets count from that mean
 set port_register_spread 0.3
