@@ -16,6 +16,8 @@ EXPECTED = {
     "Metal1": 1.10, "Metal2": 1.10, "Metal3": 1.10, "Metal4": 1.10, "Metal5": 1.10,
     "TopMetal1": 1.06, "TopMetal2": 1.06,
 }
+# Sign-off's slow and fast corners scale the kit's nominal capacitance so
+RULES_CORNERS = {"max": 1.12, "min": 0.88}
 # set_wire_rc averages the lower layers
 WIRE_AVERAGE = 1.10
 TOLERANCE = 1e-6
@@ -180,8 +182,9 @@ def check_lef(kit, updated, faults, ratios):
 # Extraction rules, line against line. Rows are spacing, coupling, fringe and
 # resistance, charged to the pattern's own layer; RESOVER rows are resistance.
 
-def check_rules(kit, updated, layers, faults, ratios):
-    old_lines = read_text(kit / RULES).split("\n")
+def check_rules(kit, updated, layers, faults, ratios, name=RULES, corner=1.0):
+    RULES = name
+    old_lines = read_text(kit / "rcx_patterns.rules").split("\n")
     new_lines = read_text(updated / RULES).split("\n")
     if len(old_lines) != len(new_lines):
         faults.add(f"{RULES}: {len(new_lines)} lines, installed {len(old_lines)}")
@@ -225,10 +228,12 @@ def check_rules(kit, updated, layers, faults, ratios):
         if not values:
             faults.add(f"{RULES}: no capacitance on {name}")
             continue
-        ratios[name]["rules"] = (min(values), max(values))
-        if not all(abs(value - EXPECTED[name]) <= TOLERANCE * EXPECTED[name] for value in values):
+        expected = EXPECTED[name] * corner
+        if corner == 1.0:
+            ratios[name]["rules"] = (min(values), max(values))
+        if not all(abs(value - expected) <= TOLERANCE * expected for value in values):
             faults.add(f"{RULES}: {name} ratios {min(values):.4f} to {max(values):.4f}, "
-                       f"expected {EXPECTED[name]:.4f}")
+                       f"expected {expected:.4f}")
 
 
 # Wire RC for estimates: each layer's own factor, and the Metal1 to Metal5
@@ -282,6 +287,8 @@ def main():
     if sorted(layers) != sorted(EXPECTED):
         raise CheckError(f"routing layers {layers} are not {sorted(EXPECTED)}")
     check_rules(kit, updated, layers, faults, ratios)
+    for suffix, corner in RULES_CORNERS.items():
+        check_rules(kit, updated, layers, faults, ratios, RULES.replace(".rules", f"_{suffix}.rules"), corner)
     check_set_rc(kit, updated, faults, ratios)
 
     print(f"{'layer':12} {'expected':>8} {'rules':>17} {'LEF area':>9} {'LEF edge':>9} {'setRC':>7}")

@@ -15,7 +15,7 @@ ECO_ENV = FLOW_KIT=$(KIT_UPDATE_PLATFORM) ECO_BANNED=$(KIT_UPDATE)/banned_cells.
 
 # Synthesis of the frozen RTL on the updated kit, which the ECO layouts are
 # proved equal to at sign-off, since the frozen netlists hold banned cells
-$(COLUMN_ECO)/synth.hash: $(RTL) $(COLUMN_SDC) tools/synth.tcl $(KIT_UPDATE_OK) FORCE
+$(COLUMN_ECO)/synth.hash: $(RTL) $(COLUMN_SDC) tools/synth.tcl $(KIT_UPDATE_OK) $(KIT_UPDATE_VIEWS) FORCE
 	$(call hash,$(filter-out FORCE,$^) $(ECO_SLOW_LIBS),$(SYNTH_DONT_USE) $(TOOL_VERSIONS))
 
 $(COLUMN_ECO)/synth.v: $(COLUMN_ECO)/synth.hash
@@ -23,7 +23,7 @@ $(COLUMN_ECO)/synth.v: $(COLUMN_ECO)/synth.hash
 	  SYNTH_SDC=$(COLUMN_SDC) SYNTH_LIBS='$(ECO_SLOW_LIBS)' \
 	  SYNTH_LEFS='$(filter-out %tech.lef,$(KIT_LEFS))' SYNTH_BLACKBOXES= SYNTH_KEEP= $(SYNTH))
 
-$(TOP_ECO)/synth.hash: $(RTL) $(TOP_SDC) tools/synth.tcl $(KIT_UPDATE_OK) $(COLUMN_ECO)/mvc_column_slow.lib \
+$(TOP_ECO)/synth.hash: $(RTL) $(TOP_SDC) tools/synth.tcl $(KIT_UPDATE_OK) $(KIT_UPDATE_VIEWS) $(COLUMN_ECO)/mvc_column_slow.lib \
   $(COLUMN_ECO)/mvc_column.lef FORCE
 	$(call hash,$(filter-out FORCE,$^) $(ECO_SLOW_LIBS),$(SYNTH_DONT_USE) $(TOP_UNITS) $(TOOL_VERSIONS))
 
@@ -40,7 +40,7 @@ synth-eco: $(COLUMN_ECO)/synth.v $(TOP_ECO)/synth.v
 # The plan times the frozen layout on the updated parasitics; each round
 # edits, repairs and routes again; final fills and extracts.
 define eco_stages
-$(1)/plan.hash: $(3) $(basename $(3)).odb $(4) $(KIT_UPDATE_OK) flow/lib/common.tcl flow/lib/eco.tcl flow/lib/regions.tcl \
+$(1)/plan.hash: $(3) $(basename $(3)).odb $(4) $(KIT_UPDATE_OK) $(KIT_UPDATE_VIEWS) flow/lib/common.tcl flow/lib/eco.tcl flow/lib/regions.tcl \
   flow/lib/spef_corner.py flow/$(2)/setup.tcl flow/$(2)/clock.tcl flow/$(2)/eco.tcl $(5) FORCE
 	$$(call hash,$$(filter-out FORCE,$$^),$$(TOOL_VERSIONS))
 

@@ -10,7 +10,7 @@ KIT_UPDATE_BAD := $(BUILD)/kit_update_bad
 KIT_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 KIT_UPDATE_FILES := $(foreach corner,$(KIT_CORNERS),lib/sg13g2_stdcell_$(corner).lib) \
   lef/sg13g2_tech.lef rcx_patterns.rules setRC.tcl
-KIT_UPDATE_VIEWS := $(addprefix $(KIT_UPDATE_PLATFORM)/,$(KIT_UPDATE_FILES))
+KIT_UPDATE_VIEWS := $(addprefix $(KIT_UPDATE_PLATFORM)/,$(KIT_UPDATE_FILES) rcx_patterns_max.rules rcx_patterns_min.rules)
 KIT_CHECK = $(PYTHON) checks/kit_update.py --kit $(PLATFORM)
 
 .PHONY: kit-update check-kit-update test-check-kit-update
@@ -38,7 +38,7 @@ check-kit-update: $(KIT_UPDATE_OK)
 # Wrong kits made from the good one: each must fail, and for its own reason
 test-check-kit-update: $(KIT_UPDATE)/banned_cells.txt tests/cases/kit_update/make_bad.py checks/kit_update.py
 	@rm -rf $(KIT_UPDATE_BAD)
-	for case in kept_cell top_metal missing_view; do \
+	for case in kept_cell top_metal nominal_corner missing_view; do \
 	  $(PYTHON) tests/cases/kit_update/make_bad.py --kit $(PLATFORM) --good $(KIT_UPDATE) \
 	    --case $$case --out $(KIT_UPDATE_BAD)/$$case || exit 1; \
 	  ! $(KIT_CHECK) --updated $(KIT_UPDATE_BAD)/$$case/platform \
@@ -46,5 +46,6 @@ test-check-kit-update: $(KIT_UPDATE)/banned_cells.txt tests/cases/kit_update/mak
 	done
 	grep 'still holds banned cell' $(KIT_UPDATE_BAD)/kept_cell.log
 	grep 'TopMetal1 ratios 1.1000 to 1.1000, expected 1.0600' $(KIT_UPDATE_BAD)/top_metal.log
+	grep 'rcx_patterns_max.rules: Metal1 ratios 1.1000 to 1.1000, expected 1.2320' $(KIT_UPDATE_BAD)/nominal_corner.log
 	grep 'cannot read .*setRC.tcl' $(KIT_UPDATE_BAD)/missing_view.log
-	@echo "kit check: rejects a kept banned cell, a top metal scaled by 10% and a missing view"
+	@echo "kit check: rejects a kept banned cell, a top metal scaled by 10%, a slow corner with nominal rules and a missing view"

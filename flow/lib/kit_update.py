@@ -14,6 +14,7 @@ TECH_LEF = "lef/sg13g2_tech.lef"
 RULES = "rcx_patterns.rules"
 SET_RC = "setRC.tcl"
 
+RULES_CORNERS = {"max": 1.12, "min": 0.88}
 CAPACITANCE_FACTORS = {
     "Metal1": 1.10, "Metal2": 1.10, "Metal3": 1.10, "Metal4": 1.10, "Metal5": 1.10,
     "TopMetal1": 1.06, "TopMetal2": 1.06,
@@ -351,7 +352,7 @@ PATTERN = re.compile(r"Metal (\d+) (RESOVER|OVER|UNDER|DIAGUNDER|OVERUNDER)( \d+
 DIST = re.compile(r"DIST count (\d+) width (\S+)$")
 
 
-def update_rules(text, names, widths, counts):
+def update_rules(text, names, widths, counts, corner=1.0):
     lines = text.split("\n")
     layer_count = None
     layer = None
@@ -372,7 +373,7 @@ def update_rules(text, names, widths, counts):
             rows_left -= 1
             if resistance_only:
                 continue
-            factor = CAPACITANCE_FACTORS[names[layer - 1]]
+            factor = CAPACITANCE_FACTORS[names[layer - 1]] * corner
             parts = re.split(r"(\s+)", line)
             values = [index for index, part in enumerate(parts) if part and not part.isspace()]
             for column in (1, 2):
@@ -478,6 +479,9 @@ def write_platform(kit, target, written, left_out):
             write_platform_folder(entry, target / relative, kit, written, left_out)
         else:
             (target / relative).symlink_to(entry.resolve())
+    for path, text in written.items():
+        if not (kit / path).exists():
+            (target / path).write_text(text)
 
 
 def write_platform_folder(folder, target, kit, written, left_out):
@@ -526,6 +530,13 @@ def main():
     rules_path = (kit / RULES).resolve().relative_to(kit.resolve())
     written[str(rules_path)] = update_rules(read_text(kit / RULES), [name for name, _ in layers],
                                             [width for _, width in layers], counts)
+    # Sign-off takes its slow and fast corners' RC from the kit's nominal
+    # rules with capacitance times 1.12 and 0.88, but takes a project's own
+    # rules as given, so the updated kit gives each corner its own file.
+    for suffix, corner in RULES_CORNERS.items():
+        written[RULES.replace(".rules", f"_{suffix}.rules")] = update_rules(
+            read_text(kit / RULES), [name for name, _ in layers], [width for _, width in layers],
+            {name: {"rules": 0} for name, _ in layers}, corner)
     written[SET_RC] = update_set_rc(read_text(kit / SET_RC), counts)
     print("capacitance factors (figures scaled in the rules, LEF and setRC):")
     for name, _ in layers:

@@ -70,12 +70,19 @@ def top_metal(kit, bad, banned):
     print("scaled TopMetal1 by 1.10 in the rules")
 
 
+# The slow corner's rules without sign-off's 1.12, as the nominal ones
+def nominal_corner(kit, bad, banned):
+    replace(bad / "rcx_patterns_max.rules", (bad / RULES).read_text())
+    print("gave the slow corner the nominal rules")
+
+
 def missing_view(kit, bad, banned):
     own_file(bad / "setRC.tcl").unlink()
     print("left out setRC.tcl")
 
 
-CASES = {"kept_cell": kept_cell, "top_metal": top_metal, "missing_view": missing_view}
+CASES = {"kept_cell": kept_cell, "top_metal": top_metal, "nominal_corner": nominal_corner,
+         "missing_view": missing_view}
 
 
 def main():
