@@ -279,8 +279,13 @@ proc eco_round {round} {
     global_route -start_incremental
   }
 
+  # The nets that the rewrites make carry no parasitics, and hold repair
+  # read them as bare pins, so it strung three times the buffers that the
+  # routed wires then allowed (runs/). The first round estimates every net
+  # from the placement on the updated kit's wire figures instead.
   if {$round == 1} {
     replace_banned $::build/plan.tcl
+    estimate_parasitics -placement
   }
   repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
   repair_timing -hold -hold_margin $::routed_hold_margin
