@@ -30,6 +30,11 @@ set file [open $::env(ECO_BANNED)]
 set banned [split [string trim [read $file]] \n]
 close $file
 
+# Setup repair keeps the logic and its pins unless a level frees the swaps
+if {![info exists eco_setup_options]} {
+  set eco_setup_options -skip_pin_swap
+}
+
 # Sign-off scales the extracted capacitance by 1.12 at the slow corner and
 # by 0.88 at the fast one
 set capacitance_scale {slow 1.12 fast 0.88}
@@ -132,8 +137,8 @@ proc cell_places {} {
 
 # Plan: the frozen layout on the updated parasitics, timed with the kit's
 # Liberty, which still holds the banned cells. Each banned AOI keeps its
-# latest input pair on the cell that replaces it, and the other inputs go
-# through a new gate ahead of it.
+# latest input pair, or its latest single input, on the cell that replaces
+# it, and the other inputs go through new gates ahead of it.
 proc eco_plan {} {
   load_views $::frozen_libs
   read_frozen
@@ -155,7 +160,6 @@ proc eco_plan {} {
     if {$master ni $::banned || ![dict exists $::aoi_rewrites $master]} continue
     set ranked {}
     foreach pair [dict get $::aoi_rewrites $master] {
-      if {[llength $pair] != 2} continue
       set slack 1e9
       foreach pin $pair {
         set value [get_property [get_pins [$inst getName]/$pin] slack_max]
@@ -184,6 +188,7 @@ proc replace_banned {plan_file} {
   }
   close $file
 
+  set nand2 [[ord::get_db] findMaster sg13g2_nand2_1]
   set index 0
   set replaced {}
   foreach inst [$block getInsts] {
@@ -216,6 +221,40 @@ proc replace_banned {plan_file} {
     lassign [$inst getLocation] x y
     set orient [$inst getOrient]
     odb::dbInst_destroy $inst
+
+    # A single input that arrives last, such as the carry of a chain of
+    # a221oi, keeps one level: the cell becomes a nor2 of it and of the
+    # products, which three nand2 form beside it.
+    if {[llength $late] == 1} {
+      set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_nor2_1] $name]
+      $gate setOrient $orient
+      $gate setLocation $x $y
+      $gate setPlacementStatus PLACED
+      set middle [odb::dbNet_create $block eco_aoi_net_$index]
+      [$gate findITerm A] connect [dict get $nets $late]
+      [$gate findITerm B] connect $middle
+      [$gate findITerm Y] connect [dict get $nets Y]
+      set products {}
+      foreach {first second} [lrange $others 0 3] part {a b} {
+        set front [odb::dbInst_create $block $nand2 eco_aoi_${index}_$part]
+        set product [odb::dbNet_create $block eco_aoi_net_${index}_$part]
+        [$front findITerm A] connect [dict get $nets $first]
+        [$front findITerm B] connect [dict get $nets $second]
+        [$front findITerm Y] connect $product
+        $front setLocation $x $y
+        $front setPlacementStatus PLACED
+        lappend products $product
+      }
+      set front [odb::dbInst_create $block $nand2 eco_aoi_$index]
+      [$front findITerm A] connect [lindex $products 0]
+      [$front findITerm B] connect [lindex $products 1]
+      [$front findITerm Y] connect $middle
+      $front setLocation $x $y
+      $front setPlacementStatus PLACED
+      dict incr replaced $master
+      incr index
+      continue
+    }
 
     set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_a21oi_1] $name]
     $gate setOrient $orient
@@ -289,7 +328,7 @@ proc eco_round {round} {
   }
   repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
   repair_timing -hold -hold_margin $::routed_hold_margin
-  repair_timing -setup -skip_pin_swap -setup_margin $::setup_margin
+  repair_timing -setup {*}$::eco_setup_options -setup_margin $::setup_margin
   repair_timing -hold -hold_margin $::routed_hold_margin
 
   # Cells that this round left alone are locked, so that only new and
@@ -317,13 +356,16 @@ proc eco_round {round} {
   # The first round changes the pins of more than half the nets, and the
   # router did not converge when it patched them around the frozen wires
   # (runs/), so that round routes every signal net afresh on the same
-  # placement. Later rounds route only the nets whose pins changed or moved.
+  # placement. The clock nets keep their wires, and with them the frozen
+  # trees' balance. Later rounds route only the nets whose pins changed or
+  # moved.
   set after [net_shapes]
   set touched 0
   foreach net [[ord::get_db_block] getNets] {
     set name [$net getName]
     if {[$net isSpecial]} continue
-    if {$round == 1 || ![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
+    set changed [expr {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]}]
+    if {$changed || ($round == 1 && [$net getSigType] ne "CLOCK")} {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
