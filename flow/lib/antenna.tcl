@@ -16,6 +16,13 @@ proc protect_partition_pins {partition} {
       if {$net eq "NULL" || [$net isSpecial]} continue
       if {[$iterm isInputSignal]} {
         lappend guarded $iterm
+        # A gate of the top on the same net collects the pin's metal inside
+        # the partition too, which the abstract now states (so-top-4)
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+            lappend guarded $load
+          }
+        }
       } elseif {[$iterm isOutputSignal]} {
         foreach load [$net getITerms] {
           if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
@@ -26,7 +33,7 @@ proc protect_partition_pins {partition} {
     }
   }
   set count 0
-  foreach iterm $guarded {
+  foreach iterm [lsort -unique $guarded] {
     set inst [$iterm getInst]
     if {[[$inst getMaster] isBlock]} {
       lassign [beside_block_pin $iterm] x y
