@@ -25,6 +25,32 @@ mvc_column,setup_slack_ns,0.966889
 mvc_column,synth_cells,10503
 mvc_column,timed_endpoints,22001
 mvc_column,wire_length_um,1.62754e+06
+mvc_column_eco,bench_apb_longest_wait,5
+mvc_column_eco,bench_axi_read_use_pct,45
+mvc_column_eco,bench_axi_write_use_pct,45.1
+mvc_column_eco,bench_cycles,38057
+mvc_column_eco,bench_genlock_input_stalls,0
+mvc_column_eco,bench_input_stalls,0
+mvc_column_eco,bench_longest_issue_wait,6
+mvc_column_eco,bench_measured_cycles,17038
+mvc_column_eco,bench_output_lines,16
+mvc_column_eco,bench_read_ids_used,32
+mvc_column_eco,bench_read_latency_ns,7000
+mvc_column_eco,bench_reads_outstanding_at_video_reset,32
+mvc_column_eco,bench_reads_outstanding_peak,32
+mvc_column_eco,bench_underruns,0
+mvc_column_eco,cell_area_um2,361786
+mvc_column_eco,core_area_um2,1.60358e+06
+mvc_column_eco,die_area_um2,1.66007e+06
+mvc_column_eco,excepted_endpoints,0
+mvc_column_eco,exceptions,5
+mvc_column_eco,hold_slack_ns,0.009903
+mvc_column_eco,period_ns,8.695
+mvc_column_eco,power_mw,16.4937
+mvc_column_eco,setup_slack_ns,0.665549
+mvc_column_eco,synth_cells,10921
+mvc_column_eco,timed_endpoints,22001
+mvc_column_eco,wire_length_um,1.66877e+06
 mvc_top,bench_apb_longest_wait,5
 mvc_top,bench_axi_read_use_pct,45
 mvc_top,bench_axi_write_use_pct,45.1
