@@ -3,7 +3,8 @@
 
 COLUMN_ECO := $(BUILD)/mvc_column_eco
 TOP_ECO := $(BUILD)/mvc_top_eco
-ECO_ROUNDS := 2
+COLUMN_ECO_ROUNDS := 2
+TOP_ECO_ROUNDS := 3
 KIT_LIB_DIR := $(KIT_UPDATE_PLATFORM)/lib
 KIT_LEFS_ECO := $(KIT_UPDATE_PLATFORM)/lef/sg13g2_tech.lef $(filter-out %tech.lef,$(KIT_LEFS))
 ECO_SLOW_LIBS := $(KIT_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM)/lib/$(SRAM)_slow_1p08V_125C.lib
@@ -36,7 +37,7 @@ $(TOP_ECO)/synth.v: $(TOP_ECO)/synth.hash
 synth-eco: $(COLUMN_ECO)/synth.v $(TOP_ECO)/synth.v
 
 # ECO stages of one level:
-# $(call eco_stages,ECO BUILD,BLOCK,FROZEN DEF,SDC,EXTRA INPUTS,EXTRA GDS,EXTRA ENV)
+# $(call eco_stages,ECO BUILD,BLOCK,FROZEN DEF,SDC,EXTRA INPUTS,EXTRA GDS,EXTRA ENV,ROUNDS)
 # The plan times the frozen layout on the updated parasitics; each round
 # edits, repairs and routes again; final fills and extracts.
 define eco_stages
@@ -56,9 +57,13 @@ $(1)/round2.odb: $(1)/round1.odb
 	$$(call stage,$(1)/round2.log,FLOW_BUILD=$(1) FLOW_SDC=$(4) ECO_FROZEN=$(3) ECO_STAGE=round ECO_ROUND=2 \
 	  $$(ECO_ENV) $(7) $$(LAYOUT) flow/$(2)/eco.tcl)
 
-$(1)/final.def: $(1)/round$(ECO_ROUNDS).odb
+$(1)/round3.odb: $(1)/round2.odb
+	$$(call stage,$(1)/round3.log,FLOW_BUILD=$(1) FLOW_SDC=$(4) ECO_FROZEN=$(3) ECO_STAGE=round ECO_ROUND=3 \
+	  $$(ECO_ENV) $(7) $$(LAYOUT) flow/$(2)/eco.tcl)
+
+$(1)/final.def: $(1)/round$(8).odb
 	$$(call stage,$(1)/final.log,FLOW_BUILD=$(1) FLOW_SDC=$(4) ECO_FROZEN=$(3) ECO_STAGE=final \
-	  ECO_ROUND=$(ECO_ROUNDS) $$(ECO_ENV) $(7) $$(LAYOUT) flow/$(2)/eco.tcl)
+	  ECO_ROUND=$(8) $$(ECO_ENV) $(7) $$(LAYOUT) flow/$(2)/eco.tcl)
 
 $(1)/final.v $(1)/final_slow.spef $(1)/final_fast.spef: $(1)/final.def ;
 
@@ -67,8 +72,8 @@ $(1)/final.gds: $(1)/final.def flow/lib/gds.py $(6)
 	  GDS_MAP=$$(PLATFORM)/sg13g2.map GDS_DEF=$(1)/final.def GDS_OUT=$$@ $$(GDS_MERGE) flow/lib/gds.py)
 endef
 
-$(eval $(call eco_stages,$(COLUMN_ECO),mvc_column,$(COLUMN)/final.def,$(COLUMN_SDC)))
-$(eval $(call eco_stages,$(TOP_ECO),mvc_top,$(TOP_LAYOUT).def,$(TOP_SDC),$(COLUMN_ECO_VIEWS),$(COLUMN_ECO)/final.gds,ECO_PARTITION=$(COLUMN_ECO)))
+$(eval $(call eco_stages,$(COLUMN_ECO),mvc_column,$(COLUMN)/final.def,$(COLUMN_SDC),,,,$(COLUMN_ECO_ROUNDS)))
+$(eval $(call eco_stages,$(TOP_ECO),mvc_top,$(TOP_LAYOUT).def,$(TOP_SDC),$(COLUMN_ECO_VIEWS),$(COLUMN_ECO)/final.gds,ECO_PARTITION=$(COLUMN_ECO),$(TOP_ECO_ROUNDS)))
 
 # The ECO partition's abstract on the updated kit, one view a session
 $(COLUMN_ECO)/mvc_column.lef: $(COLUMN_ECO)/final.def

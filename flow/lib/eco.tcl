@@ -30,9 +30,13 @@ set file [open $::env(ECO_BANNED)]
 set banned [split [string trim [read $file]] \n]
 close $file
 
-# Setup repair keeps the logic and its pins unless a level frees the swaps
+# Setup repair keeps the logic and its pins unless a level frees the swaps,
+# in the first round on estimated wires and later on extracted ones
 if {![info exists eco_setup_options]} {
   set eco_setup_options -skip_pin_swap
+}
+if {![info exists eco_routed_setup_options]} {
+  set eco_routed_setup_options $eco_setup_options
 }
 
 # Sign-off scales the extracted capacitance by 1.12 at the slow corner and
@@ -287,6 +291,88 @@ proc replace_banned {plan_file} {
   return $replaced
 }
 
+# The plan chose each rewritten AOI's direct inputs on the frozen timing. On
+# the failing paths of the ECO layout, a new gate whose inputs now arrive
+# later than the direct pair's trades its pair with them. The function is
+# the same either way, since both pairs enter the same sum.
+proc swap_late_fronts {} {
+  set fronts {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 \
+    -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+      set inst [$pin instance]
+      if {$inst ne "NULL" && [string match eco_aoi_* [get_full_name $inst]] &&
+          [get_property $inst ref_name] in {sg13g2_and2_1 sg13g2_and2_2 sg13g2_a21o_1 sg13g2_a21o_2}} {
+        dict set fronts [get_full_name $inst] 1
+      }
+    }
+  }
+  set swapped 0
+  foreach name [dict keys $fronts] {
+    set front [[ord::get_db_block] findInst $name]
+    set output [[$front findITerm X] getNet]
+    set gate ""
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "B1" &&
+          [string match sg13g2_a21oi* [[[$iterm getInst] getMaster] getName]]} {
+        set gate [$iterm getInst]
+      }
+    }
+    if {$gate eq ""} continue
+    set front_pins [expr {[string match *and2* [[$front getMaster] getName]] ? {A B} : {A1 A2}}]
+    set front_slack 1e9
+    foreach pin $front_pins {
+      set front_slack [expr {min($front_slack, [get_property [get_pins $name/$pin] slack_max])}]
+    }
+    set direct_slack 1e9
+    foreach pin {A1 A2} {
+      set direct_slack [expr {min($direct_slack, [get_property [get_pins [$gate getName]/$pin] slack_max])}]
+    }
+    if {$direct_slack - $front_slack < $::front_swap_gain} continue
+    set front_nets [lmap pin $front_pins {[$front findITerm $pin] getNet}]
+    set direct_nets [lmap pin {A1 A2} {[$gate findITerm $pin] getNet}]
+    foreach pin $front_pins net $direct_nets {
+      [$front findITerm $pin] disconnect
+      [$front findITerm $pin] connect $net
+    }
+    foreach pin {A1 A2} net $front_nets {
+      [$gate findITerm $pin] disconnect
+      [$gate findITerm $pin] connect $net
+    }
+    incr swapped
+  }
+  puts "FLOW: [dict size $fronts] new gates on failing paths, $swapped traded their inputs with the direct pair"
+}
+
+# Registers that still miss setup on extracted wires, where sizing found no
+# more, take their clock one buffer later, if the paths that they launch
+# and the hold of their inputs have room for it. Hold repair follows.
+proc delay_late_captures {buffer} {
+  set delayed {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 \
+    -endpoint_path_count 1] {
+    set slack [sta::time_sta_ui [$path_end slack]]
+    set inst [[$path_end pin] instance]
+    set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
+    if {$clock_pin eq "" || [get_full_name $inst] in $delayed} continue
+    set launched [find_timing_paths -path_delay max -from $clock_pin -group_path_count 1]
+    set room [expr {[llength $launched] ? [sta::time_sta_ui [[lindex $launched 0] slack]] : 1.0}]
+    set held [find_timing_paths -path_delay min -to [$path_end pin] -group_path_count 1]
+    set hold [expr {[llength $held] ? [sta::time_sta_ui [[lindex $held 0] slack]] : 1.0}]
+    if {$room < 0.25 - $slack || $hold < -$slack} {
+      puts "FLOW: [get_full_name $inst] misses by [format %.3f $slack] ns and has [format %.3f $room] ns after it, left"
+      continue
+    }
+    set location [[sta::sta_to_db_inst $inst] getLocation]
+    insert_buffer -buffer_cell $buffer -load_pins $clock_pin \
+      -location [lmap value $location {ord::dbu_to_microns $value}] \
+      -buffer_name eco_clock -net_name eco_clock
+    lappend delayed [get_full_name $inst]
+  }
+  puts "FLOW: [llength $delayed] registers take their clock one buffer later"
+  return $delayed
+}
+
 # One round: edits and repair on the last extraction, then legalization
 # with every cell that the round left alone locked in place, and routing of
 # the nets whose pins changed or moved
@@ -314,8 +400,16 @@ proc eco_round {round} {
   remove_fillers
   set places [cell_places]
   set before [net_shapes]
+  if {$round >= [expr {[info exists ::eco_routed_repair_from] ? $::eco_routed_repair_from : 2}] &&
+      [info exists ::eco_routed_repair]} {
+    eco_routed_repair $round
+    return
+  }
   if {$round > 1} {
     global_route -start_incremental
+  }
+  if {$round > 1 && [info exists ::eco_swap_fronts]} {
+    swap_late_fronts
   }
 
   # The nets that the rewrites make carry no parasitics, and hold repair
@@ -328,7 +422,11 @@ proc eco_round {round} {
   }
   repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
   repair_timing -hold -hold_margin $::routed_hold_margin
-  repair_timing -setup {*}$::eco_setup_options -setup_margin $::setup_margin
+  set options [expr {$round == 1 ? $::eco_setup_options : $::eco_routed_setup_options}]
+  repair_timing -setup {*}$options -setup_margin $::setup_margin
+  if {$round > 1 && [info exists ::late_capture_buffer]} {
+    delay_late_captures $::late_capture_buffer
+  }
   repair_timing -hold -hold_margin $::routed_hold_margin
 
   # Cells that this round left alone are locked, so that only new and
@@ -393,6 +491,24 @@ proc eco_round {round} {
   }
   detailed_route -output_drc $::build/round${round}_drc.rpt -droute_end_iter 64 -verbose 1
 
+  extract_corners round$round
+  timing_reports round$round
+  check_antennas -report_file $::build/round${round}_antenna.rpt
+  write_db $::build/round$round.odb
+}
+
+# A later round at a level that asks for it repairs with the router's own
+# loop on extracted wires, which routes each change and takes back rounds
+# that lose
+proc eco_routed_repair {round} {
+  if {[info exists ::eco_area_per_period]} {
+    set_opt_config -area_per_period $::eco_area_per_period
+  }
+  set margin [expr {[info exists ::eco_routed_setup_margin] ? $::eco_routed_setup_margin : $::setup_margin}]
+  repair_routed_timing -setup_margin $margin -hold_margin $::routed_hold_margin \
+    -extract_args [list -ext_model_file $::platform/rcx_patterns.rules] \
+    -design_args [list -slew_margin $::slew_margin -cap_margin $::cap_margin] {*}$::eco_routed_repair
+  check_placement -verbose
   extract_corners round$round
   timing_reports round$round
   check_antennas -report_file $::build/round${round}_antenna.rpt
