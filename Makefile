@@ -40,65 +40,129 @@ early-top: $(TOP)/synth.v $(COLUMN_VIEWS)
 	signoff run signoff/mvc_top.toml -j $(SIGNOFF_JOBS) --early $(TOP)/synth.v \
 	  --out $(SIGNOFF_OUT)/top_early
 
-# Whole sign-off of each level, the partition first, because the top's
-# levels check reads the partition's run. Then the project's own checks,
-# which read both runs' layouts, parasitics and currents.
+# Both levels of the frozen and the ECO design to GDS, their four whole
+# sign-off runs, then the project's own checks on both designs, which read
+# the runs' layouts, parasitics and currents, with their bad inputs.
 # Every part runs even when one before it fails, and the target fails if
 # any part did.
 signoff:
 	@status=0; \
-	$(MAKE) signoff-column || status=1; \
-	$(MAKE) signoff-top || status=1; \
-	$(MAKE) -k own-checks test-own-checks || status=1; \
+	$(MAKE) gds-top eco-top synth-eco || status=1; \
+	$(MAKE) -j 2 signoff-frozen signoff-eco || status=1; \
+	$(MAKE) -k own-checks own-checks-eco test-own-checks || status=1; \
 	exit $$status
+
+# The frozen and the ECO design each sign off the partition first, because
+# the top's levels check reads the partition's run. Both are built before.
+.PHONY: signoff-frozen signoff-eco signoff-column-eco signoff-top-eco
+signoff-frozen:
+	@status=0; $(MAKE) signoff-column || status=1; $(MAKE) signoff-top || status=1; exit $$status
+
+signoff-eco:
+	@status=0; $(MAKE) signoff-column-eco || status=1; $(MAKE) signoff-top-eco || status=1; exit $$status
 
 signoff-column: $(COLUMN)/final.gds $(COLUMN_VIEWS)
 	signoff run signoff/mvc_column.toml -j $(SIGNOFF_JOBS)
+
+signoff-column-eco: $(COLUMN_ECO)/final.gds $(COLUMN_ECO_VIEWS) $(COLUMN_ECO)/synth.v
+	signoff run signoff/mvc_column_eco.toml -j $(SIGNOFF_JOBS)
+
+signoff-top-eco: $(TOP_ECO)/final.gds $(TOP_ECO)/synth.v $(COLUMN_ECO)/final.gds $(COLUMN_ECO_VIEWS)
+	signoff run signoff/mvc_top_eco.toml -j $(SIGNOFF_JOBS)
 
 signoff-top: $(TOP)/final.gds $(COLUMN)/final.gds $(COLUMN_VIEWS)
 	signoff run signoff/mvc_top.toml -j $(SIGNOFF_JOBS)
 
 # The project's own checks of both layouts, each with its bad inputs
-.PHONY: own-checks test-own-checks
+.PHONY: own-checks own-checks-eco test-own-checks
 own-checks: check-gatesim check-flat-timing check-utilization check-current-density-column \
   check-current-density-top
 
+# The same checks on the ECO layouts and their sign-off runs, and the ECO's
+# own targets: banned cells, cells kept in place, macros, pins and outline
+ECO_SIGNOFF_COLUMN := $(SIGNOFF_OUT)/mvc_column_eco
+ECO_SIGNOFF_TOP := $(SIGNOFF_OUT)/mvc_top_eco
+own-checks-eco: $(KIT_UPDATE_OK)
+	@status=0; \
+	$(MAKE) -k own-checks GATESIM_OUT=$(BUILD)/checks/gatesim_eco FLAT=$(BUILD)/checks/flat_eco \
+	  EM_OUT=$(BUILD)/checks/em_eco COLUMN_NETLIST=$(COLUMN_ECO)/final.v TOP_NETLIST=$(TOP_ECO)/final.v \
+	  COLUMN_IR=$(ECO_SIGNOFF_COLUMN)/ir TOP_IR=$(ECO_SIGNOFF_TOP)/ir \
+	  COLUMN_SIGNOFF=$(ECO_SIGNOFF_COLUMN) TOP_SIGNOFF=$(ECO_SIGNOFF_TOP) \
+	  COLUMN_LAYOUT_DEF=$(COLUMN_ECO)/final.def TOP_LAYOUT_DEF=$(TOP_ECO)/final.def || status=1; \
+	$(MAKE) check-eco-changes-column check-eco-changes-top || status=1; \
+	exit $$status
+
 test-own-checks: test-check-scan test-check-xstate test-check-flat-timing test-check-utilization \
-  test-check-current-density
+  test-check-current-density test-check-kit-update test-check-eco-changes
 
-# Hand-off views of both levels: GDS, netlist, parasitics and constraints,
-# and the partition's abstract
+# Hand-off views of the frozen and the ECO databases of both levels: GDS,
+# netlist, SPEF of each corner, constraints by mode, the partition's abstract
+# on its kit, and each level's list of changed instances
 HANDOFF := $(BUILD)/handoff
-COLUMN_HANDOFF := $(addprefix $(HANDOFF)/mvc_column/,mvc_column.gds mvc_column.v mvc_column.spef \
-  mvc_column.lef mvc_column_slow.lib mvc_column_typ.lib mvc_column_fast.lib func.sdc shift.sdc environment.tcl)
-TOP_HANDOFF := $(addprefix $(HANDOFF)/mvc_top/,mvc_top.gds mvc_top.v mvc_top.spef func.sdc shift.sdc environment.tcl crossings.tcl)
+CORNER_FACTORS := slow:1.12 typ:1.0 fast:0.88
+HANDOFF_CORNERS := slow typ fast
 
-.PHONY: handoff
-handoff: $(COLUMN_HANDOFF) $(TOP_HANDOFF)
+# $(call handoff_level,VARIANT,LEVEL,GDS,NETLIST,NOMINAL SPEF,VIEWS FOLDER)
+define handoff_level
+$(HANDOFF)/$(1)/$(2)/$(2).gds: $(3)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(2)/$(2).v: $(4)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(2)/$(2)_%.spef: $(5) flow/lib/spef_corner.py
+	@mkdir -p $$(@D)
+	python3 flow/lib/spef_corner.py $$< $$(patsubst $$*:%,%,$$(filter $$*:%,$$(CORNER_FACTORS))) $$@
+
+$(HANDOFF)/$(1)/$(2)/%.sdc: constraints/$(2)/%.sdc
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(2)/%.tcl: constraints/$(2)/%.tcl
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(1)_$(2)_HANDOFF := $(addprefix $(HANDOFF)/$(1)/$(2)/,$(2).gds $(2).v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(2)_$(corner).spef) $(notdir $(wildcard constraints/$(2)/*)))
+ifneq ($(6),)
+$(HANDOFF)/$(1)/$(2)/$(2).lef: $(6)/$(2).lef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(2)/$(2)_%.lib: $(6)/$(2)_%.lib
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(1)_$(2)_HANDOFF += $(addprefix $(HANDOFF)/$(1)/$(2)/,$(2).lef $(foreach corner,$(HANDOFF_CORNERS),$(2)_$(corner).lib))
+endif
+endef
+
+$(eval $(call handoff_level,frozen,mvc_column,$(COLUMN)/final.gds,$(COLUMN)/final.v,$(COLUMN)/final.spef,$(COLUMN)))
+$(eval $(call handoff_level,frozen,mvc_top,$(TOP)/final.gds,$(TOP_LAYOUT).v,$(TOP_LAYOUT).spef,))
+$(eval $(call handoff_level,eco,mvc_column,$(COLUMN_ECO)/final.gds,$(COLUMN_ECO)/final.v,$(COLUMN_ECO)/final.spef,$(COLUMN_ECO)))
+$(eval $(call handoff_level,eco,mvc_top,$(TOP_ECO)/final.gds,$(TOP_ECO)/final.v,$(TOP_ECO)/final.spef,))
+
+# Changed instances of each level, from the frozen and the ECO DEF
+$(HANDOFF)/eco/%/changes.csv: $(BUILD)/eco_changes/%/changes.csv
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(BUILD)/eco_changes/mvc_column/changes.csv: $(COLUMN)/final.def $(COLUMN_ECO)/final.def checks/eco_changes.py \
+  checks/eco_changes_table.py $(KIT_UPDATE)/banned_cells.txt
+	$(call eco_changes,$(COLUMN)/final.def,$(COLUMN_ECO)/final.def,$(KIT_UPDATE)/banned_cells.txt,$(@D))
+
+$(BUILD)/eco_changes/mvc_top/changes.csv: $(TOP_LAYOUT).def $(TOP_ECO)/final.def checks/eco_changes.py \
+  checks/eco_changes_table.py $(KIT_UPDATE)/banned_cells.txt
+	$(call eco_changes,$(TOP_LAYOUT).def,$(TOP_ECO)/final.def,$(KIT_UPDATE)/banned_cells.txt,$(@D))
+
+.PHONY: handoff check-eco-changes-column check-eco-changes-top
+check-eco-changes-column: $(BUILD)/eco_changes/mvc_column/changes.csv
+check-eco-changes-top: $(BUILD)/eco_changes/mvc_top/changes.csv
+
+handoff: $(frozen_mvc_column_HANDOFF) $(frozen_mvc_top_HANDOFF) $(eco_mvc_column_HANDOFF) $(eco_mvc_top_HANDOFF) \
+  $(HANDOFF)/eco/mvc_column/changes.csv $(HANDOFF)/eco/mvc_top/changes.csv
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
-
-$(filter %.sdc %.tcl,$(COLUMN_HANDOFF)): $(HANDOFF)/mvc_column/%: constraints/mvc_column/%
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(filter %.sdc %.tcl,$(TOP_HANDOFF)): $(HANDOFF)/mvc_top/%: constraints/mvc_top/%
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(filter %.lef %.lib,$(COLUMN_HANDOFF)): $(HANDOFF)/mvc_column/%: $(COLUMN)/%
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF)/mvc_column/mvc_column.%: $(COLUMN)/final.%
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF)/mvc_top/mvc_top.gds: $(TOP)/final.gds
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF)/mvc_top/mvc_top.%: $(TOP_LAYOUT).%
-	@mkdir -p $(@D)
-	cp $< $@
 
 $(COLUMN)/final.v $(COLUMN)/final.spef: $(COLUMN)/final.def ;

@@ -101,11 +101,14 @@ define utilization
 	  { tail -20 $(basename $(2)).log; echo "check: $(2) did not finish"; exit 1; }
 endef
 
-$(FLAT)/utilization_mvc_column.txt: $(COLUMN)/final.def checks/utilization.tcl flow/mvc_column/setup.tcl
-	$(call utilization,mvc_column,$@,UTIL_DEF=$(COLUMN)/final.def)
+COLUMN_LAYOUT_DEF ?= $(COLUMN)/final.def
+TOP_LAYOUT_DEF ?= $(TOP_LAYOUT).def
 
-$(FLAT)/utilization_mvc_top.txt: $(TOP_LAYOUT).def $(COLUMN_VIEWS) checks/utilization.tcl flow/mvc_top/setup.tcl
-	$(call utilization,mvc_top,$@,UTIL_DEF=$(TOP_LAYOUT).def)
+$(FLAT)/utilization_mvc_column.txt: $(COLUMN_LAYOUT_DEF) checks/utilization.tcl flow/mvc_column/setup.tcl
+	$(call utilization,mvc_column,$@,UTIL_DEF=$(COLUMN_LAYOUT_DEF))
+
+$(FLAT)/utilization_mvc_top.txt: $(TOP_LAYOUT_DEF) $(COLUMN_VIEWS) checks/utilization.tcl flow/mvc_top/setup.tcl
+	$(call utilization,mvc_top,$@,UTIL_DEF=$(TOP_LAYOUT_DEF))
 
 $(FLAT)/utilization_mvc_column_start.txt: $(COLUMN)/synth.v checks/utilization.tcl flow/mvc_column/setup.tcl
 	$(call utilization,mvc_column,$@,UTIL_NETLIST=$(COLUMN)/synth.v UTIL_RANGE='$(COLUMN_START_UTILIZATION)')

@@ -8,26 +8,46 @@ ports and registers are in :doc:`interface`, the behaviour in
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both levels under ``build/handoff``
-from a clean checkout, with a ``SHA256SUMS`` file:
+The block is handed over twice: the frozen design, signed off on the kit as
+installed, and the ECO design, signed off on the updated kit that bans the
+delay cells and the wide AOI cells and raises wire capacitance (see
+:doc:`kit_update`). Use the ECO views on a chip built with the updated kit,
+and the frozen views only with the original one. ``make handoff`` builds both
+under ``build/handoff`` from a clean checkout, with a ``SHA256SUMS`` file:
 
-============== ==============================================================
-level          views
-============== ==============================================================
-``mvc_top``    GDS (the partitions merged in), netlist, SPEF, and the SDC of
-               ``func`` and ``shift`` with the files they source
-``mvc_column`` GDS, netlist, SPEF, the SDC of each mode, the abstract LEF and
-               a Liberty timing model for the slow, typical and fast corners
-============== ==============================================================
+===================== ======================================================== =========
+folder                views                                                    kit
+===================== ======================================================== =========
+``frozen/mvc_top``    GDS (the frozen partitions merged in), netlist, SPEF of  installed
+                      the slow, typical and fast corners, the SDC of ``func``
+                      and ``shift`` with the files they source
+``frozen/mvc_column`` the same, and the abstract LEF and a Liberty timing      installed
+                      model for each corner
+``eco/mvc_top``       the same views as ``frozen/mvc_top``, with the ECO       updated
+                      partitions merged in, and ``changes.csv``
+``eco/mvc_column``    the same views as ``frozen/mvc_column``, and             updated
+                      ``changes.csv``
+===================== ======================================================== =========
 
 The partition is already inside the top's GDS and netlist, so the chip
 needs only the top's views, and the partition's serve a reader who times a
 path inside it. The top's netlist instantiates ``mvc_column`` four times, so
-a flat netlist takes the partition's netlist beside it. The SPEF files come
-from the flow's nominal extraction. Sign-off scales their capacitance by
-1.12 at the slow corner and 0.88 at the fast one. The SDC files source the
-sign-off command's port-budget helper (``/opt/signoff/sdc.tcl``), which
-must be installed where they are read.
+a flat netlist takes the partition's netlist of the same database beside
+it. A frozen top must never be mixed with an ECO partition. The ECO partition keeps
+the frozen outline and every pin, so its LEF differs from the frozen one
+only in its obstructions, and its Liberty models are characterized on the
+updated kit.
+
+The SPEF files come from the flow's extraction, with capacitance scaled by
+1.12 for the slow corner and 0.88 for the fast one, as sign-off does. The
+ECO's extraction uses the updated rules. The SDC files are the same for
+both databases. They source the sign-off command's port-budget helper
+(``/opt/signoff/sdc.tcl``), which must be installed where they are read.
+
+``changes.csv`` lists every standard cell that the ECO added, removed,
+resized or moved, with its cell type and place before and after, written by
+``checks/eco_changes.py`` from the frozen and the ECO DEF. Fill cells are
+left out. A cell that was resized in place keeps its name and location.
 
 Clocks and resets
 -----------------
@@ -71,7 +91,8 @@ edges. ``STATUS.LOCKED`` reads 1 while it is locked.
 Floorplan and power
 -------------------
 
-The die is 3853.92 x 2207.52 um, and each partition 938.40 x 1769.04 um. The stream inputs sit on the north edge
+The die is 3852.48 x 2207.52 um, and each partition 938.40 x 1769.04 um,
+with channels of 29.76 um between them. The stream inputs sit on the north edge
 above their columns, the AXI4 port at the middle of the south edge, the
 output stream and reference on the east, APB and scan on the west. The top's
 TopMetal2 straps run east to west and take their supply from the chip grid

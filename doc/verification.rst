@@ -397,10 +397,11 @@ Checks of the layouts
 ---------------------
 
 The sign-off command judges each level on its own and leaves a few targets
-to the project. Five short checks of our own cover them. They run in
-``make signoff`` after both sign-off runs, and each has a make target that
-feeds it a bad input and passes only when the check fails for the expected
-reason.
+to the project. Short checks of our own cover them. The first five run in
+``make signoff`` after the sign-off runs, on the frozen design
+(``own-checks``) and on the ECO design (``own-checks-eco``), and each has a
+make target that feeds it a bad input and passes only when the check fails
+for the expected reason.
 
 .. list-table::
    :header-rows: 1
@@ -433,6 +434,23 @@ reason.
        shape, a line that can't be read
      - the largest current scaled by 1000, a line cut short, a missing file
        (``test-check-current-density``)
+   * - updated kit (``check-kit-update``, before every ECO)
+     - a banned cell left in a Liberty or any other cell changed, a layer's
+       capacitance off its 1.10 or 1.06 (times 1.12 and 0.88 in the slow and
+       fast corners' rules), a changed resistance, a missing view
+     - a banned cell put back, TopMetal1 raised by 10%, the slow corner given
+       the nominal rules, a missing view (``test-check-kit-update``)
+   * - ECO changes (``check-eco-changes-column``, ``check-eco-changes-top``)
+     - under 95% of the frozen standard cells at their frozen place (fill and
+       decap left out, a removed cell counted as moved), a macro moved or
+       turned, another die, a pin changed, a banned cell
+     - 6% of the cells moved, a macro moved or turned, a banned cell, a pin
+       moved or on another layer, a wider die, unreadable files
+       (``test-check-eco-changes``)
+   * - channels (``check-top-floorplan``, in CI)
+     - a channel between partitions over 30 um, measured from the placed
+       partitions
+     - the east partition one site further east (``test-check-channel``)
 
 The scan check traces every chain from ``scan_out`` back to ``scan_in``,
 through the partition instances at the top, and then simulates the routed
@@ -475,3 +493,7 @@ files give no widths, so the script rebuilds each supply net from the DEF
 that the IR run used, with its wires, vias, block pins and the supply pins
 of every placed cell and macro. Where the solver has moved a via's nodes
 beside the via, the smallest via within 10 um is used.
+
+On the ECO layouts the flat timing check reads the kit's Liberty, which
+still holds the banned cells. The ECO netlists use none of them, and every
+other cell is the same in both, so the timing is that of the updated kit.
