@@ -157,6 +157,22 @@ $(BUILD)/eco_changes/mvc_top/changes.csv: $(TOP_LAYOUT).def $(TOP_ECO)/final.def
   checks/eco_changes_table.py $(KIT_UPDATE)/banned_cells.txt
 	$(call eco_changes,$(TOP_LAYOUT).def,$(TOP_ECO)/final.def,$(KIT_UPDATE)/banned_cells.txt,$(@D))
 
+# Copies of the lists for the documents, with their tables
+.PHONY: eco-lists
+eco-lists: doc/eco/mvc_column_changes.csv doc/eco/mvc_top_changes.csv doc/eco/changes.rst
+
+doc/eco/%_changes.csv: $(BUILD)/eco_changes/%/changes.csv
+	@mkdir -p $(@D)
+	cp $< $@
+
+doc/eco/changes.rst: $(BUILD)/eco_changes/mvc_column/changes.csv $(BUILD)/eco_changes/mvc_top/changes.csv
+	@mkdir -p $(@D)
+	{ echo "Changed instances of the ECO"; echo "============================"; echo; \
+	  echo ".. Written by make eco-lists from the lists that checks/eco_changes.py made."; echo; \
+	  for level in mvc_column mvc_top; do \
+	    echo "$$level"; echo "$$level" | sed 's/./-/g'; echo; \
+	    cat $(BUILD)/eco_changes/$$level/changes.rst; echo; done; } > $@
+
 .PHONY: handoff check-eco-changes-column check-eco-changes-top
 check-eco-changes-column: $(BUILD)/eco_changes/mvc_column/changes.csv
 check-eco-changes-top: $(BUILD)/eco_changes/mvc_top/changes.csv

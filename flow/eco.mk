@@ -4,7 +4,7 @@
 COLUMN_ECO := $(BUILD)/mvc_column_eco
 TOP_ECO := $(BUILD)/mvc_top_eco
 COLUMN_ECO_ROUNDS := 2
-TOP_ECO_ROUNDS := 3
+TOP_ECO_ROUNDS := 5
 KIT_LIB_DIR := $(KIT_UPDATE_PLATFORM)/lib
 KIT_LEFS_ECO := $(KIT_UPDATE_PLATFORM)/lef/sg13g2_tech.lef $(filter-out %tech.lef,$(KIT_LEFS))
 ECO_SLOW_LIBS := $(KIT_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM)/lib/$(SRAM)_slow_1p08V_125C.lib
@@ -59,6 +59,14 @@ $(1)/round2.odb: $(1)/round1.odb
 
 $(1)/round3.odb: $(1)/round2.odb
 	$$(call stage,$(1)/round3.log,FLOW_BUILD=$(1) FLOW_SDC=$(4) ECO_FROZEN=$(3) ECO_STAGE=round ECO_ROUND=3 \
+	  $$(ECO_ENV) $(7) $$(LAYOUT) flow/$(2)/eco.tcl)
+
+$(1)/round4.odb: $(1)/round3.odb
+	$$(call stage,$(1)/round4.log,FLOW_BUILD=$(1) FLOW_SDC=$(4) ECO_FROZEN=$(3) ECO_STAGE=round ECO_ROUND=4 \
+	  $$(ECO_ENV) $(7) $$(LAYOUT) flow/$(2)/eco.tcl)
+
+$(1)/round5.odb: $(1)/round4.odb
+	$$(call stage,$(1)/round5.log,FLOW_BUILD=$(1) FLOW_SDC=$(4) ECO_FROZEN=$(3) ECO_STAGE=round ECO_ROUND=5 \
 	  $$(ECO_ENV) $(7) $$(LAYOUT) flow/$(2)/eco.tcl)
 
 $(1)/final.def: $(1)/round$(8).odb

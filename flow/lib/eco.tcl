@@ -344,12 +344,13 @@ proc swap_late_fronts {} {
   puts "FLOW: [dict size $fronts] new gates on failing paths, $swapped traded their inputs with the direct pair"
 }
 
-# Registers that still miss setup on extracted wires, where sizing found no
-# more, take their clock one buffer later, if the paths that they launch
-# and the hold of their inputs have room for it. Hold repair follows.
-proc delay_late_captures {buffer} {
+# Registers that still miss setup on extracted wires, or meet it by less
+# than the margin, where sizing found no more, take their clock one buffer
+# later, if the paths that they launch and the hold of their inputs have
+# room for it. Hold repair follows.
+proc delay_late_captures {buffer margin} {
   set delayed {}
-  foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 \
+  foreach path_end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 1000 \
     -endpoint_path_count 1] {
     set slack [sta::time_sta_ui [$path_end slack]]
     set inst [[$path_end pin] instance]
@@ -359,7 +360,7 @@ proc delay_late_captures {buffer} {
     set room [expr {[llength $launched] ? [sta::time_sta_ui [[lindex $launched 0] slack]] : 1.0}]
     set held [find_timing_paths -path_delay min -to [$path_end pin] -group_path_count 1]
     set hold [expr {[llength $held] ? [sta::time_sta_ui [[lindex $held 0] slack]] : 1.0}]
-    if {$room < 0.25 - $slack || $hold < -$slack} {
+    if {$room < 0.25 + $margin - $slack || $hold < $margin - $slack} {
       puts "FLOW: [get_full_name $inst] misses by [format %.3f $slack] ns and has [format %.3f $room] ns after it, left"
       continue
     }
@@ -400,8 +401,8 @@ proc eco_round {round} {
   remove_fillers
   set places [cell_places]
   set before [net_shapes]
-  if {$round >= [expr {[info exists ::eco_routed_repair_from] ? $::eco_routed_repair_from : 2}] &&
-      [info exists ::eco_routed_repair]} {
+  if {[info exists ::eco_routed_repair] && $round > 1 &&
+      (![info exists ::eco_routed_repair_rounds] || $round in $::eco_routed_repair_rounds)} {
     eco_routed_repair $round
     return
   }
@@ -424,8 +425,8 @@ proc eco_round {round} {
   repair_timing -hold -hold_margin $::routed_hold_margin
   set options [expr {$round == 1 ? $::eco_setup_options : $::eco_routed_setup_options}]
   repair_timing -setup {*}$options -setup_margin $::setup_margin
-  if {$round > 1 && [info exists ::late_capture_buffer]} {
-    delay_late_captures $::late_capture_buffer
+  if {[info exists ::late_capture_rounds] && $round in $::late_capture_rounds} {
+    delay_late_captures $::late_capture_buffer $::late_capture_margin
   }
   repair_timing -hold -hold_margin $::routed_hold_margin
 

@@ -26,11 +26,22 @@ set eco_routed_setup_options {}
 set eco_swap_fronts 1
 set front_swap_gain 0.2
 
-# The third round repairs with the router's own loop on extracted wires,
-# which may also move the clocks of late registers. Setup repair alone left
-# the scheduler's longest paths 0.35 ns short.
+# The third and fifth rounds repair with the router's own loop on extracted
+# wires, which may also move the clocks of late registers. Setup repair
+# alone left the scheduler's longest paths 0.35 ns short. The fourth trades
+# inputs again on what the third left: sign-off read -0.075 ns after three.
 set eco_routed_repair {-all_gains}
-set eco_routed_repair_from 3
+set eco_routed_repair_rounds {3 5}
+
+# After three rounds a few of the scheduler's buffer_write registers still
+# missed by up to 0.034 ns in the flow and 0.075 ns at sign-off, and two more
+# rounds found nothing. In the fourth round those with room after them take
+# their clock one buffer later.
+# The margin covers sign-off's extraction, which read these paths 0.04 ns
+# later than the flow's.
+set late_capture_buffer sg13g2_buf_2
+set late_capture_rounds {4}
+set late_capture_margin 0.08
 
 # That loop extracts the nominal wires, and sign-off's 12% more at the slow
 # corner cost the scheduler's paths 0.17 ns, so it aims at 0.3 ns. It also
