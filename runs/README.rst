@@ -63,6 +63,15 @@ top-r7       handshake back west,  GDS, sign-off  +0.302    0         +0.085  3,
              scan inputs padded    layout checks
 top-r8       27765f2, closure      GDS, whole     +0.001    0         +0.076  not kept                0       7,406,726 (88%)
              stage                 sign-off
+top-r9       channels of 29.76 um  GDS, sign-off  +0.060    0         +0.050  not kept                0       7,405,648 (88%)
+                                   timing
+top-r10      video copy on its     GDS, sign-off  +0.254    0         +0.063  not kept                0       7,398,348 (88%)
+             own clock trunk       timing
+top-r11      diodes at the top's   GDS, whole     +0.097    0         +0.082  not kept                0       7,404,427 (88%)
+             gates on partition    sign-off
+             input nets
+column-eco   ECO of column-r6 on   GDS, whole     +0.626    0         +0.109  not kept                0       962,196 (60%)
+             the updated kit       sign-off
 ============ ===================== ============== ========= ========= ======= ======================= ======= ===================
 
 top-r8's slack comes from the closure stage, which scales the extraction
@@ -132,6 +141,13 @@ so-top-3          closure layout of 7002684,   +0.024     +0.049    0.707   0   
                   frozen RTL, --record
 make-signoff-1    clean checkout of 28166b8,   +0.967 /   +0.079 /  0.067 / 0          PASS, PASS, own checks
                   both levels and own checks   +0.024     +0.049    0.707              pass
+so-column-3       column-r6, die area goal,    +0.967     +0.079    0.067   0          PASS
+                  --record
+so-top-4 (first)  top-r10                      not kept   not kept  not     not        stopped: stale GDS
+                                                                    kept    finished   (LVS), one antenna
+so-top-4          top-r11, --record            +0.151     +0.034    0.677   0          PASS
+so-column-eco-1   partition ECO on the         +0.666     +0.010    0.067   0          PASS
+                  updated kit, --record
 ================= ============================ ========== ========= ======= ========== ==========================
 
 Run times

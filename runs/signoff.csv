@@ -65,16 +65,16 @@ mvc_top,bench_read_latency_ns,7000
 mvc_top,bench_reads_outstanding_at_video_reset,32
 mvc_top,bench_reads_outstanding_peak,32
 mvc_top,bench_underruns,0
-mvc_top,cell_area_um2,766457
-mvc_top,core_area_um2,8.45735e+06
-mvc_top,die_area_um2,8.50761e+06
+mvc_top,cell_area_um2,761689
+mvc_top,core_area_um2,8.45418e+06
+mvc_top,die_area_um2,8.50443e+06
 mvc_top,excepted_endpoints,3402
 mvc_top,exceptions,14
-mvc_top,hold_slack_ns,0.049316
+mvc_top,hold_slack_ns,0.033622
 mvc_top,max_delays_ns,8
 mvc_top,period_ns,8.695
-mvc_top,power_mw,98.1401
-mvc_top,setup_slack_ns,0.024467
+mvc_top,power_mw,97.7642
+mvc_top,setup_slack_ns,0.151139
 mvc_top,synth_cells,24351
 mvc_top,timed_endpoints,38352
-mvc_top,wire_length_um,5.08396e+06
+mvc_top,wire_length_um,5.04741e+06
