@@ -374,6 +374,45 @@ proc delay_late_captures {buffer margin} {
   return $delayed
 }
 
+# The ECO partition's clock insertion differs from the frozen one, so each
+# partition's clock pin is timed again against the top's mean less the new
+# view's insertion. A pin that comes later than the limit loses the buffer
+# that the closure stage put ahead of it.
+proc rebalance_partition_clocks {limit} {
+  set file [open $::partition_build/mvc_column_slow.lib]
+  set view [read $file]
+  close $file
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([-0-9.]+)} $view -> inside]} {
+    error "the partition's slow view gives no clock insertion"
+  }
+  set mean [mean_clock_arrival clk_core slow]
+  set removed 0
+  foreach instance [get_cells -filter "ref_name == $::partition"] {
+    set pin [[ord::get_db_block] findITerm [get_full_name $instance]/$::partition_clock_pin]
+    with_output_to_variable text {report_arrival -scene slow -digits 6 [sta::db_to_sta_pin $pin]}
+    if {![regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      error "no clock arrival at [get_full_name $instance]"
+    }
+    set offset [expr {($early + $late) / 2 + $inside - $mean}]
+    set net [$pin getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    puts "FLOW: [get_full_name $instance] flops [format %+.3f $offset] ns from the top's mean"
+    if {$offset <= $limit || $driver eq "" || ![string match partition_clock* [$driver getName]]} continue
+    set feed [[$driver findITerm A] getNet]
+    $pin disconnect
+    $pin connect $feed
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+  }
+  puts "FLOW: $removed buffers taken out ahead of the partitions' clock pins"
+}
+
 # One round: edits and repair on the last extraction, then legalization
 # with every cell that the round left alone locked in place, and routing of
 # the nets whose pins changed or moved
@@ -418,6 +457,9 @@ proc eco_round {round} {
   # routed wires then allowed (runs/). The first round estimates every net
   # from the placement on the updated kit's wire figures instead.
   if {$round == 1} {
+    if {[info exists ::partition_clock_limit]} {
+      rebalance_partition_clocks $::partition_clock_limit
+    }
     replace_banned $::build/plan.tcl
     estimate_parasitics -placement
   }

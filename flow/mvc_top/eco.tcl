@@ -50,5 +50,11 @@ set late_capture_margin 0.08
 set eco_routed_setup_margin 0.3
 set eco_area_per_period 20
 
+# The ECO partition's clock insertion is 0.08 ns longer than the frozen
+# one's, which left u_column1's registers 0.34 ns after the top's in the
+# flat check (limit 0.3). The view's insertion put them at +0.05 ns, so any
+# partition that the view shows late at all loses the closure's buffer.
+set partition_clock_limit 0.0
+
 source flow/lib/eco.tcl
 eco_stage
