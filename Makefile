@@ -89,11 +89,11 @@ own-checks-eco: $(KIT_UPDATE_OK)
 	  COLUMN_IR=$(ECO_SIGNOFF_COLUMN)/ir TOP_IR=$(ECO_SIGNOFF_TOP)/ir \
 	  COLUMN_SIGNOFF=$(ECO_SIGNOFF_COLUMN) TOP_SIGNOFF=$(ECO_SIGNOFF_TOP) \
 	  COLUMN_LAYOUT_DEF=$(COLUMN_ECO)/final.def TOP_LAYOUT_DEF=$(TOP_ECO)/final.def || status=1; \
-	$(MAKE) check-eco-changes-column check-eco-changes-top || status=1; \
+	$(MAKE) check-eco-changes-column check-eco-changes-top check-register-cones || status=1; \
 	exit $$status
 
 test-own-checks: test-check-scan test-check-xstate test-check-flat-timing test-check-utilization \
-  test-check-current-density test-check-kit-update test-check-eco-changes
+  test-check-current-density test-check-kit-update test-check-eco-changes test-check-register-cones
 
 # Hand-off views of the frozen and the ECO databases of both levels: GDS,
 # netlist, SPEF of each corner, constraints by mode, the partition's abstract
@@ -156,6 +156,28 @@ $(BUILD)/eco_changes/mvc_column/changes.csv: $(COLUMN)/final.def $(COLUMN_ECO)/f
 $(BUILD)/eco_changes/mvc_top/changes.csv: $(TOP_LAYOUT).def $(TOP_ECO)/final.def checks/eco_changes.py \
   checks/eco_changes_table.py $(KIT_UPDATE)/banned_cells.txt
 	$(call eco_changes,$(TOP_LAYOUT).def,$(TOP_ECO)/final.def,$(KIT_UPDATE)/banned_cells.txt,$(@D))
+
+# Registers that sign-off's rtl check reports as differing in the ECO top,
+# proved equal by their next-state logic to the frozen netlist, which that
+# check proved equal to the RTL
+REGISTER_CONES = python3 checks/register_cones.py --liberty $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+ECO_RTL_POINTS ?= $(ECO_SIGNOFF_TOP)/rtl/points.txt
+.PHONY: check-register-cones test-check-register-cones
+check-register-cones:
+	@test -f $(ECO_RTL_POINTS) || { echo "register cones: $(ECO_RTL_POINTS) is missing"; exit 1; }
+	@if grep -q "^differs registers " $(ECO_RTL_POINTS); then \
+	  $(REGISTER_CONES) --frozen $(SIGNOFF_OUT)/mvc_top/layout/final.v --eco $(TOP_ECO)/final.v --points $(ECO_RTL_POINTS); \
+	else echo "register cones: sign-off's rtl check lists no register that differs, so none is proved here"; fi
+
+test-check-register-cones: $(TOP_ECO)/final.v
+	@mkdir -p $(BUILD)/checks/register_cones
+	python3 tests/cases/register_cones/make_bad.py $(TOP_ECO)/final.v 'u_sched.blank[0]' $(BUILD)/checks/register_cones/bad.v
+	@if $(REGISTER_CONES) --frozen $(SIGNOFF_OUT)/mvc_top/layout/final.v --eco $(BUILD)/checks/register_cones/bad.v \
+	  'u_sched.blank[0]' > $(BUILD)/checks/register_cones/bad.log 2>&1; then \
+	  echo "register cones: the bad netlist passed"; exit 1; fi
+	@grep "FAIL u_sched.blank\[0\]: .*next state differs" $(BUILD)/checks/register_cones/bad.log
+	@$(REGISTER_CONES) --frozen $(SIGNOFF_OUT)/mvc_top/layout/final.v --eco $(TOP_ECO)/final.v 'u_sched.blank[0]'
+	@echo "register cones: a buffer for an inverter fails, and the ECO netlist passes"
 
 # Copies of the lists for the documents, with their tables
 .PHONY: eco-lists
