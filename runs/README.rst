@@ -67,11 +67,14 @@ top-r9       channels of 29.76 um  GDS, sign-off  +0.060    0         +0.050  no
                                    timing
 top-r10      video copy on its     GDS, sign-off  +0.254    0         +0.063  not kept                0       7,398,348 (88%)
              own clock trunk       timing
-top-r11      diodes at the top's   GDS, whole     +0.097    0         +0.082  not kept                0       7,404,427 (88%)
+top-r11      diodes at the top's   GDS, whole     +0.097    0         +0.082  not kept                0       7,401,957 (88%)
              gates on partition    sign-off
              input nets
 column-eco   ECO of column-r6 on   GDS, whole     +0.626    0         +0.109  not kept                0       962,196 (60%)
              the updated kit       sign-off
+top-eco      ECO of top-r11 on     GDS, whole     +0.077    0         +0.061  not kept                0       not kept (88%)
+             the updated kit,      sign-off
+             65b773a
 ============ ===================== ============== ========= ========= ======= ======================= ======= ===================
 
 top-r8's slack comes from the closure stage, which scales the extraction
@@ -112,6 +115,10 @@ Records
   (top-r8).
 - Whole sign-off of the top on the frozen RTL (so-top-3): the first that
   passes, and the top's rows of ``signoff.csv``.
+- Top channels and port registers: channels of 29.76 um, the video copy's
+  clock trunk (top-r9, top-r10).
+- Kit-update ECO: the banned cells, the frozen layouts on the updated kit,
+  the ECO rounds of both levels, and the changed instances.
 - Workload on the full raster (raster-1): AXI4 use, underruns and input
   stalls over a whole 3840x2160p60 frame, from ``make raster``.
 
@@ -147,6 +154,11 @@ so-top-4 (first)  top-r10                      not kept   not kept  not     not 
                                                                     kept    finished   (LVS), one antenna
 so-top-4          top-r11, --record            +0.151     +0.034    0.677   0          PASS
 so-column-eco-1   partition ECO on the         +0.666     +0.010    0.067   0          PASS
+                  updated kit, --record
+so-top-eco-1      top ECO of a1a538b on the    +0.086     not kept  not     not        stopped after rtl FAIL
+                  updated kit                  (timing            kept    finished   (17 registers), flat
+                                               run)                                  check missed 0.342 ns
+so-top-eco-2      top ECO of 65b773a on the    +0.086     +0.046    RUN     RUN        RUN
                   updated kit, --record
 ================= ============================ ========== ========= ======= ========== ==========================
 
