@@ -10,55 +10,78 @@ and the top `mvc_top` with the request scheduler, the AXI4 master to the DRAM
 controller, the compositor, the output FIFO, the genlocked timing generator
 and the APB registers.
 
-![Routed top: four partitions above the south band of the top's units](doc/img/mvc_top.png)
+![The top's floorplan: four partitions above the south band, whose units are coloured west to east (APB registers, compositor, scheduler, AXI4 master, output FIFO, timing generator); pins in black](doc/img/mvc_top_units.png)
 
-**Status: both levels give SIGNOFF PASS** on the frozen RTL: the partition
-in run so-column-2 and the top in run so-top-3, and the project's own checks
-pass on the same layouts. One `make signoff` from a clean checkout of
-`28166b8` (run make-signoff-1) then rebuilt both levels and gave SIGNOFF
-PASS for the partition and the top, and every own check and bad-input test
-passed. One target of the specification that the sign-off command judges
-more loosely is missed by 25 ps (see Open items). The kit update is not
-taken yet.
+**Status.** The frozen design signs off at both levels on the kit as
+installed: SIGNOFF PASS for the partition in so-column-3 and for the top in
+so-top-4. The ECO design on the updated kit gives SIGNOFF PASS for the
+partition in so-column-eco-1. The top's ECO passed sign-off's timing,
+antenna and clock checks in run top-eco2-timing, and its whole sign-off run
+(so-top-eco-2) had not ended when this was written: the top's ECO is not
+signed off yet. The ECO design holds no banned cell, keeps 97.83% of the
+partition's and 96.17% of the top's standard cells at their frozen places,
+and leaves macros, pins and outlines as they were. The project's own checks
+pass on the frozen design and, but for the top's current density, which
+needs the whole run, on the ECO design.
 
-## RTL freeze
+## RTL freeze and kit update
 
 The RTL was frozen at commit `27765f2`, the last change to `rtl/`, with
-the bench of `245ee9e`. Both levels were routed and signed off on it. A
-later change to `rtl/` or `tb/` needs a reason from a report, a review or a
-failing test, written in its commit message.
+the bench of `245ee9e` (a later change to `tb/` adds plusargs for the full
+raster and leaves every earlier run as it was). A later change to `rtl/` or
+`tb/` needs a reason from a report, a review or a failing test, written in
+its commit message.
+
+The frozen databases are built from a clean checkout by the flow as it
+stands since `ed0966e`, the last change to it (`make gds-top`): the
+partition as in column-r6 and the top as in
+top-r11. After freeze the kit was updated: it bans the delay cells and the
+AOI cells with more than three inputs, and raises wire capacitance by 10% on
+Metal1 to Metal5 and 6% on the top metals. `make kit-update` applies that to
+the installed kit under `build/`, and `make eco-column eco-top` takes both
+levels through the ECO on copies of the frozen databases. The
+[kit update document](doc/kit_update.rst) and the
+[ECO record](runs/eco_kit_update.rst) describe both.
 
 ## Targets and results
 
-The figures come from the whole sign-off runs so-column-2 (partition,
-layout of column-r6) and so-top-3 (top, the closure stage's layout at
-`7002684`), both on the frozen RTL, and from the project's own checks on
-the same layouts. A clean checkout of `519cdb0` rebuilt both layouts byte
-for byte. The [runs table](runs/README.rst) lists them. Timing is
-signed off with extracted parasitics, 5% derates and the specification's
-uncertainty.
+Frozen figures come from so-column-3 (the partition's layout of
+column-r6) and so-top-4 (the top's closure layout of top-r11), ECO figures
+from so-column-eco-1 and, for the top, from the timing run top-eco2-timing
+on the updated kit; all on the frozen RTL, with layouts built by the flow
+of `65b773a`, and from the project's own checks on the same layouts. The [runs table](runs/README.rst) lists
+them. Timing is signed off with extracted parasitics, 5% derates and the
+specification's uncertainty.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| `clk_core`, partition | 8.695 ns, slow and fast | setup +0.967 ns (slow), hold +0.079 ns (fast) | so-column-2 |
-| `clk_core`, `clk_video`, `clk_apb`, top | 8.695, 13.468, 20.0 ns | setup +0.024 ns, hold +0.049 ns, all modes and corners | so-top-3 |
-| scan shift, both levels | 40 ns | met at both levels | so-column-2, so-top-3 |
-| port registers near the mean clock arrival | 300 ps (sign-off's bar with macros 500 ps) | 0.184 ns (partition), 0.325 ns (top, missed) | so-column-2, so-top-3 |
-| partition registers against the top's, flat | 300 ps | -0.10 to +0.11 ns | flat check on so-top-3 |
-| flat timing between registers of both levels | no negative slack | met in func and shift, slow and fast | flat check on so-top-3 |
-| underruns in the workload | 0 | 0 | bench `workload` |
-| input stalls in the workload | 0 | 0 | bench `workload` |
-| output lines checked | at least 16 | 16 | bench `workload` |
-| AXI4 use, read and write | about 55% | 45% each on the bench's small raster (56% within active lines) | bench `workload` |
-| AXI4 use on the full 3840x2160p60 raster, read / write | about 55% | 54.1% / 54.0% over one whole frame, 2160 lines checked | raster-1 (`make raster`) |
-| underruns and input stalls on the full raster | 0 | 0 and 0 | raster-1 (`make raster`) |
-| `OUTSTANDING_READS` | 8 to 32 | 32, rides out 7.2 us of read latency | runs/first_synthesis.rst |
-| cells, partition / top | 14,000 / 16,000 planned | 10,503 / 24,351 at synthesis | so-column-2, so-top-3 |
-| partition outline | about 1:1.9, 52% | core 918.24 x 1746.36 um, 1:1.90, 51.96% | utilization check |
-| utilization after routing, partition / top | floorplan ranges | 58.6% / 87.6% | utilization check |
-| static IR drop, partition / top | 1.0% / 2.0% | 0.067% / 0.707% (top fed at the west and east ends of its TopMetal2 straps) | so-column-2, so-top-3 |
-| grid current density | the kit's DC limits | worst 0.18 (partition), 0.43 (top) of the limit | current-density check |
-| DRC (main and extra rules), LVS, antennas | clean | clean at both levels | so-column-2, so-top-3 |
+| target | limit | frozen | ECO, updated kit | runs |
+|---|---|---|---|---|
+| `clk_core`, partition | 8.695 ns, slow and fast | setup +0.967 ns, hold +0.079 ns | setup +0.666 ns, hold +0.010 ns | so-column-3, so-column-eco-1 |
+| `clk_core`, `clk_video`, `clk_apb`, top | 8.695, 13.468, 20.0 ns | setup +0.151 ns, hold +0.034 ns | setup +0.086 ns, hold +0.046 ns | so-top-4, top-eco2-timing |
+| scan shift, both levels | 40 ns | met | met | the same |
+| port registers near the mean clock arrival | 300 ps | 0.184 ns (partition), 0.114 ns (top) | 0.191 ns (partition), 0.116 ns (top) | the same |
+| partition registers against the top's, flat | 300 ps | -0.089 to +0.229 ns | -0.062 to +0.067 ns | flat check |
+| flat timing between registers of both levels | no negative slack | met in func and shift, slow and fast | met in func and shift, slow and fast | flat check |
+| banned cells | none in the ECO design | 2,749 (partition), 5,488 (top) | none | ECO check |
+| standard cells at their frozen place | at least 95% | | 97.83% (partition), 96.17% (top) | ECO check |
+| macros, pins, outline | as frozen | | unchanged at both levels | so-column-eco-1 `frozen`, ECO check |
+| die area | 1,660,100 um2 (partition), 8,507,700 um2 (top) | 1,660,067 / 8,504,500 um2 | the same | `goals` in all four runs |
+| channels between the partitions | at most 30 um | 29.76 um | the same | floorplan check |
+| underruns and input stalls in the workload | 0 | 0 and 0 | | bench `workload` |
+| AXI4 use on the full 3840x2160p60 raster, read / write | about 55% | 54.1% / 54.0% over one whole frame, 2160 lines checked | | raster-1 (`make raster`) |
+| AXI4 use on the bench's small raster | | 45% each (56% within active lines) | | bench `workload` |
+| `OUTSTANDING_READS` | 8 to 32 | 32, rides out 7.2 us of read latency | | runs/first_synthesis.rst |
+| cells at synthesis, partition / top | at most 28,000 / 32,000 (planned 10,500 / 22,900) | 10,503 / 24,351 | 10,921 / 25,919 | so-column-3, so-top-4, ECO synthesis |
+| standard cells placed, partition / top / whole design | about 72,000 in all | 15,597 / 37,505 / 99,893 | 18,931 / 43,894 / 119,618 | the same, ECO check |
+| partition outline | about 1:1.9, 52% | core 918.24 x 1746.36 um, 1:1.90, 51.96% at synthesis | the same outline | utilization check |
+| utilization after routing, partition / top | floorplan ranges | 58.6% / 87.6% | 60.0% / 88.0% | utilization check |
+| static IR drop, partition / top | 1.0% / 2.0% | 0.067% / 0.677% | 0.067% / not run yet | sign-off runs |
+| grid current density | the kit's DC limits | worst 0.18 (partition), 0.33 (top) of the limit | worst 0.15 (partition), not run yet (top) | current-density check |
+| DRC (main and extra rules), LVS, antennas | clean | clean at both levels | clean in the partition, not run yet at the top | sign-off runs |
+
+The whole design's placed count is the partition's four times and the
+top's own, without fill: the requirements' estimate of about 72,000 counts
+the logic before scan, clock trees, hold buffers and repeaters, and before
+the 2,627 antenna diodes at the partitions' pins.
 
 ## Building and testing
 
@@ -70,24 +93,27 @@ The kit is IHP SG13G2 from `$PDK_ROOT`; `$FLOW_HOME` gives its platform files.
 ```
 make test          # CI: unit benches; lock, design, bench, coverage and mutants of
                    # both levels; the partition through global placement with its
-                   # floorplan check and equivalence; the early sign-off of both levels
-make gds-top       # both levels from RTL to GDS, the partition's abstract between
-make signoff       # the whole sign-off of the partition, then of the top, then
-                   # own-checks and test-own-checks (about 1.5 hours)
-make own-checks    # the project's own checks on the sign-off runs' layouts
-make handoff       # GDS, netlists, SPEF, SDC and the partition's LEF and Liberty
+                   # floorplan check and equivalence; the top's floorplan check;
+                   # the early sign-off of both levels
+make gds-top       # the frozen design: both levels from RTL to GDS
+make kit-update    # the updated kit under build/kit_update, and its check
+make eco-top       # the ECO of both levels on copies of the frozen databases
+make signoff       # everything above, the four whole sign-off runs, then the
+                   # own checks on both designs and their bad inputs
+make own-checks    # the own checks on the frozen sign-off runs' layouts
+make own-checks-eco   # the same on the ECO runs, and the ECO's own targets
+make handoff       # frozen and ECO views of both levels, and the changed instances
+make raster        # the workload over one whole 3840x2160p60 frame (outside CI)
 make model         # the Murphi models of the read side (outside CI, needs rumur)
 ```
 
 `build/` holds every result and is never committed. CI runs `.ci/run`,
-which calls `make test`. A clean checkout rebuilt both levels' DEF files
-and the partition's views byte for byte equal to those of the runs above,
-and GDS files equal in every shape.
-
-The project's own checks (scan shift through every chain, four-state
-simulation after reset, flat timing across both levels, utilization and
-current density of the grids) are described in the [verification document](doc/verification.rst).
-Each has a target that gives it a bad input and passes only when it fails.
+which calls `make test`. The project's own checks (scan shift through every
+chain, four-state simulation after reset, flat timing across both levels,
+utilization, current density of the grids, the updated kit's views and the
+ECO's changed instances) are described in the
+[verification document](doc/verification.rst). Each has a target that gives
+it a bad input and passes only when it fails.
 
 ## Documents
 
@@ -95,26 +121,37 @@ Each has a target that gives it a bad input and passes only when it fails.
   floorplan and budgets
 - [Interface](doc/interface.rst): ports and registers
 - [Constraints](doc/constraints.rst), [integration notes](doc/integration.rst)
-  (with the hand-off views), [design review](doc/design_review.rst),
-  [verification](doc/verification.rst), [protocol models](doc/models.rst)
+  (with the hand-off views of both databases), [kit update](doc/kit_update.rst),
+  [design review](doc/design_review.rst), [verification](doc/verification.rst),
+  [protocol models](doc/models.rst)
 - [Runs](runs/README.rst): the table of runs and a record of each run that
   decided something; [layout flow](flow/README.rst); [tools](tools/README.rst)
+- Changed instances of the ECO: [partition](doc/eco/mvc_column_changes.csv),
+  [top](doc/eco/mvc_top_changes.csv), and their [summary](doc/eco/changes.rst)
 
-![Routed partition: write-buffer and line-cache SRAM pairs facing their channels](doc/img/mvc_column.png)
+![Routed top](doc/img/mvc_top.png)
 
 ## Open items
 
-These stand in [signoff/pending](signoff/pending) with their figures.
+These stand in [signoff/pending](signoff/pending) with their figures, or
+are listed here because no run has judged them yet.
 
-- The top's `clk_core` port registers reach 0.325 ns from the mean clock
-  arrival in `func` at the slow corner (so-top-3), against the
-  specification's 0.3 ns. Sign-off's bar with macros is 0.5 ns and passes.
-  They are the AXI4 pin registers, which sit late on the tree, and the AXI4
-  input paths, with 0.024 ns of setup left, lean on that.
-- The locked planned sizes (28,000 and 32,000 cells) are twice the
-  requirements' estimates of 14,000 and 16,000.
-- The kit update (banned delay and wide AOI/OAI cells, higher wire
-  capacitance) has not been taken. The closure stage and hold repair use
-  delay cells, which the update bans.
+- The top's ECO is not signed off yet: its whole sign-off run so-top-eco-2
+  on the layout of `65b773a` had not ended. Its timing, antenna and clock
+  checks passed in top-eco2-timing, and the own checks but current density
+  passed on it. An earlier ECO layout (so-top-eco-1) was stopped after
+  sign-off's rtl check reported 17 registers (`u_sched.blank[*]`,
+  `u_comp.column_blank`) whose next state differs from the RTL, and the
+  flat check found a partition's registers 0.342 ns after the top's, which
+  `65b773a` corrects. The own check `check-register-cones` proves each of
+  those 17 registers' next state, reset, scan and clock pins equal to the
+  frozen netlist's, which the same rtl check proved equal to the RTL, so
+  the report looks like a fault of the check on the rewritten logic; no
+  row is pending for it until so-top-eco-2 shows whether it recurs.
+- One `make signoff` from a clean checkout, which now builds and signs off
+  both designs, has not been run at this commit. The release runs
+  (`signoff run --release`) have not been run either.
+- The partition's ECO meets hold with 0.010 ns at the fast corner, where
+  the frozen partition had 0.079 ns.
 - The GDS files carry their time of writing, so a rebuild differs from
   them in the header alone.
