@@ -79,9 +79,13 @@ Three files carry wire capacitance, and each is scaled:
   identical. The script that sign-off writes for its parasitics step names
   it (``signoff run signoff/mvc_column.toml --only parasitics --out
   build/signoff/kit_probe``, then ``parasitics/slow_1p08V_125C.tcl``). It
-  extracts once and uses the result at every corner. The ECO's sign-off
-  configuration therefore names the updated rules under ``[[corner]]`` as
-  ``rcx``.
+  extracts once and scales its capacitance by 1.12 for the slow corner and
+  0.88 for the fast one, but takes rules that a project names as given. The
+  update therefore also writes ``rcx_patterns_max.rules`` and
+  ``rcx_patterns_min.rules`` with those factors on top of the layer's, and
+  the ECO's sign-off configurations name them under ``[[corner]]`` as
+  ``rcx`` for the slow and fast corners, and the nominal updated rules for
+  the typical one.
 - The technology LEF, whose values the estimates after global routing use
   for TopMetal1 and TopMetal2, since ``setRC.tcl`` leaves those layers out.
 - ``setRC.tcl``, which ``set_parasitics`` in ``flow/lib/common.tcl`` and
@@ -134,6 +138,8 @@ updated folder against the installed kit and fails unless:
   than ``RESOVER`` each non-zero capacitance is the kit's times its layer's
   factor (within one part in a million), zeros stay zero, and spacing and
   resistance are unchanged
+- the slow and fast corners' rules carry the layer's factor times 1.12 and
+  0.88 in the same way
 - each of the seven routing layers has such figures in the rules, and its
   ``CPERSQDIST`` and ``EDGECAPACITANCE`` in the LEF carry the same factor
   while nothing else in the LEF changes
@@ -142,9 +148,9 @@ updated folder against the installed kit and fails unless:
 
 A file that is missing or cannot be parsed fails the check. It leaves
 ``build/kit_update/check.ok`` (``$(KIT_UPDATE_OK)``), on which every ECO
-target depends. ``make test-check-kit-update`` builds three wrong kits under
+target depends. ``make test-check-kit-update`` builds four wrong kits under
 ``build/kit_update_bad`` with ``tests/cases/kit_update/make_bad.py`` and
 passes only when the check rejects each for its own reason: the slow
 Liberty with one banned cell put back, the rules with TopMetal1 raised by
-10%, and a missing ``setRC.tcl``. ``make kit-update`` and the check take
+10%, the slow corner given the nominal rules, and a missing ``setRC.tcl``. ``make kit-update`` and the check take
 about a second each, and the test of the check 4 s.
