@@ -158,8 +158,8 @@ so-column-eco-1   partition ECO on the         +0.666     +0.010    0.067   0   
 so-top-eco-1      top ECO of a1a538b on the    +0.086     not kept  not     not        stopped after rtl FAIL
                   updated kit                  (timing            kept    finished   (17 registers), flat
                                                run)                                  check missed 0.342 ns
-so-top-eco-2      top ECO of 65b773a on the    +0.086     +0.046    RUN     RUN        RUN
-                  updated kit, --record
+so-top-eco-2      top ECO of 65b773a on the    +0.086     +0.046    0.69    not        OPEN so far: rtl (a
+                  updated kit, --record                                     finished   tool: row); DRC running
 ================= ============================ ========== ========= ======= ========== ==========================
 
 Run times

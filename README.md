@@ -15,14 +15,14 @@ and the APB registers.
 **Status.** The frozen design signs off at both levels on the kit as
 installed: SIGNOFF PASS for the partition in so-column-3 and for the top in
 so-top-4. The ECO design on the updated kit gives SIGNOFF PASS for the
-partition in so-column-eco-1. The top's ECO passed sign-off's timing,
-antenna and clock checks in run top-eco2-timing, and its whole sign-off run
-(so-top-eco-2) had not ended when this was written: the top's ECO is not
-signed off yet. The ECO design holds no banned cell, keeps 97.83% of the
-partition's and 96.17% of the top's standard cells at their frozen places,
-and leaves macros, pins and outlines as they were. The project's own checks
-pass on the frozen design and, but for the top's current density, which
-needs the whole run, on the ECO design.
+partition in so-column-eco-1. The top's ECO is not signed off: in its whole
+run so-top-eco-2 every check that had ended passed but `rtl`, whose report
+of 17 registers stands in [signoff/pending](signoff/pending) as a fault of
+the check, with the project's own proof of those registers standing in, and
+its DRC had not ended when this was written. The ECO design holds no banned
+cell, keeps 97.83% of the partition's and 96.17% of the top's standard cells
+at their frozen places, and leaves macros, pins and outlines as they were.
+The project's own checks pass on the frozen and on the ECO design.
 
 ## RTL freeze and kit update
 
@@ -47,8 +47,8 @@ levels through the ECO on copies of the frozen databases. The
 
 Frozen figures come from so-column-3 (the partition's layout of
 column-r6) and so-top-4 (the top's closure layout of top-r11), ECO figures
-from so-column-eco-1 and, for the top, from the timing run top-eco2-timing
-on the updated kit; all on the frozen RTL, with layouts built by the flow
+from so-column-eco-1 and so-top-eco-2 (timing from its timing run
+top-eco2-timing, which read the same layout) on the updated kit; all on the frozen RTL, with layouts built by the flow
 of `65b773a`, and from the project's own checks on the same layouts. The [runs table](runs/README.rst) lists
 them. Timing is signed off with extracted parasitics, 5% derates and the
 specification's uncertainty.
@@ -74,9 +74,9 @@ specification's uncertainty.
 | standard cells placed, partition / top / whole design | about 72,000 in all | 15,597 / 37,505 / 99,893 | 18,931 / 43,894 / 119,618 | the same, ECO check |
 | partition outline | about 1:1.9, 52% | core 918.24 x 1746.36 um, 1:1.90, 51.96% at synthesis | the same outline | utilization check |
 | utilization after routing, partition / top | floorplan ranges | 58.6% / 87.6% | 60.0% / 88.0% | utilization check |
-| static IR drop, partition / top | 1.0% / 2.0% | 0.067% / 0.677% | 0.067% / not run yet | sign-off runs |
-| grid current density | the kit's DC limits | worst 0.18 (partition), 0.33 (top) of the limit | worst 0.15 (partition), not run yet (top) | current-density check |
-| DRC (main and extra rules), LVS, antennas | clean | clean at both levels | clean in the partition, not run yet at the top | sign-off runs |
+| static IR drop, partition / top | 1.0% / 2.0% | 0.067% / 0.677% | 0.067% / 0.69% | sign-off runs |
+| grid current density | the kit's DC limits | worst 0.18 (partition), 0.33 (top) of the limit | worst 0.15 (partition), 0.32 (top) | current-density check |
+| DRC (main and extra rules), LVS, antennas | clean | clean at both levels | clean in the partition; at the top LVS and antennas clean, DRC not ended | sign-off runs |
 
 The whole design's placed count is the partition's four times and the
 top's own, without fill: the requirements' estimate of about 72,000 counts
@@ -136,18 +136,14 @@ it a bad input and passes only when it fails.
 These stand in [signoff/pending](signoff/pending) with their figures, or
 are listed here because no run has judged them yet.
 
-- The top's ECO is not signed off yet: its whole sign-off run so-top-eco-2
-  on the layout of `65b773a` had not ended. Its timing, antenna and clock
-  checks passed in top-eco2-timing, and the own checks but current density
-  passed on it. An earlier ECO layout (so-top-eco-1) was stopped after
-  sign-off's rtl check reported 17 registers (`u_sched.blank[*]`,
-  `u_comp.column_blank`) whose next state differs from the RTL, and the
-  flat check found a partition's registers 0.342 ns after the top's, which
-  `65b773a` corrects. The own check `check-register-cones` proves each of
-  those 17 registers' next state, reset, scan and clock pins equal to the
-  frozen netlist's, which the same rtl check proved equal to the RTL, so
-  the report looks like a fault of the check on the rewritten logic; no
-  row is pending for it until so-top-eco-2 shows whether it recurs.
+- The top's ECO is not signed off. Sign-off's rtl check reports 17
+  registers (`u_sched.blank[*]`, `u_comp.column_blank`) whose next state
+  differs from the RTL, in so-top-eco-1 and again in so-top-eco-2. The own
+  check `check-register-cones` proves each of them, with its reset, scan
+  and clock sources, equal to the frozen netlist's, which the same rtl
+  check proved equal to the RTL, and the run's equiv check proves the ECO
+  top equal to the ECO synthesis. The row's reason starts with `tool:`.
+  so-top-eco-2's DRC had not ended at this commit.
 - One `make signoff` from a clean checkout, which now builds and signs off
   both designs, has not been run at this commit. The release runs
   (`signoff run --release`) have not been run either.
