@@ -33,9 +33,11 @@ BAND_UNITS := u_regs u_comp u_sched u_axi u_ofifo u_timing
 COLUMN_VIEWS := $(COLUMN)/mvc_column.lef $(COLUMN)/mvc_column_slow.lib \
   $(COLUMN)/mvc_column_typ.lib $(COLUMN)/mvc_column_fast.lib
 
-# $(call hash,FILES,WORDS) rewrites $@ only when the hash moves
-hash = @mkdir -p $(@D); { sha256sum $(1) | cut -d' ' -f1; echo '$(2)'; } | sha256sum \
-  > $@.new; if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+# $(call hash,FILES,WORDS) rewrites $@ only when the hash moves. The new hash
+# goes to a file of this shell's own, since two makes side by side (make
+# signoff) may both renew the same hash.
+hash = @mkdir -p $(@D); new=$@.new.$$$$; { sha256sum $(1) | cut -d' ' -f1; echo '$(2)'; } \
+  | sha256sum > $$new; if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
 
 # $(call stage,LOG,COMMAND) runs a stage, keeps its log and its time
 define stage
