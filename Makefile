@@ -158,26 +158,40 @@ $(BUILD)/eco_changes/mvc_top/changes.csv: $(TOP_LAYOUT).def $(TOP_ECO)/final.def
 	$(call eco_changes,$(TOP_LAYOUT).def,$(TOP_ECO)/final.def,$(KIT_UPDATE)/banned_cells.txt,$(@D))
 
 # Registers that sign-off's rtl check reports as differing in the ECO top,
-# proved equal by their next-state logic to the frozen netlist, which that
-# check proved equal to the RTL
+# proved equal by their next-state logic to the frozen top, which that check
+# proved equal to the RTL: the ECO layout's netlist against the frozen
+# layout's, and the ECO synthesis (the netlist that the rtl check reads)
+# against the frozen synthesis
 REGISTER_CONES = python3 checks/register_cones.py --liberty $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 ECO_RTL_POINTS ?= $(ECO_SIGNOFF_TOP)/rtl/points.txt
 .PHONY: check-register-cones test-check-register-cones
-check-register-cones:
+check-register-cones: $(TOP)/synth.v $(TOP_ECO)/synth.v
 	@test -f $(ECO_RTL_POINTS) || { echo "register cones: $(ECO_RTL_POINTS) is missing"; exit 1; }
 	@if grep -q "^differs registers " $(ECO_RTL_POINTS); then \
-	  $(REGISTER_CONES) --frozen $(SIGNOFF_OUT)/mvc_top/layout/final.v --eco $(TOP_ECO)/final.v --points $(ECO_RTL_POINTS); \
+	  echo "register cones: ECO layout against the frozen layout"; \
+	  $(REGISTER_CONES) --frozen $(SIGNOFF_OUT)/mvc_top/layout/final.v --eco $(TOP_ECO)/final.v --points $(ECO_RTL_POINTS) \
+	    || status=1; \
+	  echo "register cones: ECO synthesis against the frozen synthesis"; \
+	  $(REGISTER_CONES) --frozen $(TOP)/synth.v --eco $(TOP_ECO)/synth.v --points $(ECO_RTL_POINTS) || status=1; \
+	  exit $${status:-0}; \
 	else echo "register cones: sign-off's rtl check lists no register that differs, so none is proved here"; fi
 
-test-check-register-cones: $(TOP_ECO)/final.v
+test-check-register-cones: $(TOP_ECO)/final.v $(TOP)/synth.v $(TOP_ECO)/synth.v
 	@mkdir -p $(BUILD)/checks/register_cones
 	python3 tests/cases/register_cones/make_bad.py $(TOP_ECO)/final.v 'u_sched.blank[0]' $(BUILD)/checks/register_cones/bad.v
 	@if $(REGISTER_CONES) --frozen $(SIGNOFF_OUT)/mvc_top/layout/final.v --eco $(BUILD)/checks/register_cones/bad.v \
 	  'u_sched.blank[0]' > $(BUILD)/checks/register_cones/bad.log 2>&1; then \
 	  echo "register cones: the bad netlist passed"; exit 1; fi
 	@grep "FAIL u_sched.blank\[0\]: .*next state differs" $(BUILD)/checks/register_cones/bad.log
+	python3 tests/cases/register_cones/make_bad.py $(TOP_ECO)/synth.v 'u_sched.blank[0]' \
+	  $(BUILD)/checks/register_cones/bad_reset.v RESET_B
+	@if $(REGISTER_CONES) --frozen $(TOP)/synth.v --eco $(BUILD)/checks/register_cones/bad_reset.v \
+	  'u_sched.blank[0]' > $(BUILD)/checks/register_cones/bad_reset.log 2>&1; then \
+	  echo "register cones: the bad reset passed"; exit 1; fi
+	@grep "FAIL u_sched.blank\[0\]: .*RESET_B differs" $(BUILD)/checks/register_cones/bad_reset.log
 	@$(REGISTER_CONES) --frozen $(SIGNOFF_OUT)/mvc_top/layout/final.v --eco $(TOP_ECO)/final.v 'u_sched.blank[0]'
-	@echo "register cones: a buffer for an inverter fails, and the ECO netlist passes"
+	@$(REGISTER_CONES) --frozen $(TOP)/synth.v --eco $(TOP_ECO)/synth.v 'u_sched.blank[0]'
+	@echo "register cones: a buffer for an inverter and a swapped reset multiplexer fail, and the ECO netlists pass"
 
 # Copies of the lists for the documents, with their tables
 .PHONY: eco-lists

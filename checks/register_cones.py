@@ -6,7 +6,9 @@ usage: register_cones.py --frozen V --eco V --liberty LIB [--points FILE] [REGIS
 Each register's D cone is traced back to registers, latches and ports, and
 the two cones are proved equal by SAT in Yosys, with their leaves matched
 by the instance and pin that drives them. The reset, scan and clock pins
-must come from the same sources through buffers and inverters. With
+must come from the same sources through buffers and inverters; where the
+two netlists name those sources differently (two syntheses name their
+gates differently), the pin's cone is proved equal in the same way. With
 --points, the registers are those that a sign-off points file lists as
 'differs'. Exit status 1 when a register differs, 2 when the check can't
 run.
@@ -126,23 +128,13 @@ def cone_lines(netlist, functions, net, tag, wires, leaves, lines):
         lines.append(f"assign {wire} = {verilog(function, names)};")
 
 
-def prove(frozen, eco, functions, register, work):
-    ends = []
-    for netlist in (frozen, eco):
-        found = [name for name in netlist[0] if name.lstrip("\\").startswith(register)]
-        if len(found) != 1:
-            raise CheckError(f"{register}: {len(found)} matching registers")
-        ends.append(netlist[0][found[0]][1])
-    faults = []
-    for pin in SIDE_PINS:
-        sides = [source(netlist, pins[pin]) if pin in pins else None for netlist, pins in zip((frozen, eco), ends)]
-        if sides[0] != sides[1]:
-            faults.append(f"{pin} from {sides[0]} and {sides[1]}")
+def cones_equal(frozen, eco, functions, nets, work):
+    """Proves the cones of two nets equal; returns the verdict and the leaves."""
     wires, leaves, lines = {}, {}, []
     outputs = []
-    for tag, netlist, pins in (("frozen", frozen, ends[0]), ("eco", eco, ends[1])):
-        cone_lines(netlist, functions, pins["D"], tag, wires, leaves, lines)
-        outputs.append(wires[(tag, pins["D"])])
+    for tag, netlist, net in (("frozen", frozen, nets[0]), ("eco", eco, nets[1])):
+        cone_lines(netlist, functions, net, tag, wires, leaves, lines)
+        outputs.append(wires[(tag, net)])
     module = Path(work) / "cone.v"
     with open(module, "w") as out:
         out.write(f"module cone({', '.join(f'input {leaf}' for leaf in leaves.values())}, output frozen, output eco);\n")
@@ -155,10 +147,45 @@ def prove(frozen, eco, functions, register, work):
     log = result.stdout + result.stderr
     if result.returncode != 0:
         if "proof did fail" in log:
-            faults.append("next state differs")
+            return False, len(leaves)
+        raise CheckError(f"the prover stopped: {log.strip().splitlines()[-1] if log.strip() else 'no output'}")
+    return True, len(leaves)
+
+
+def prove(frozen, eco, functions, register, work):
+    ends = []
+    for netlist in (frozen, eco):
+        found = [name for name in netlist[0] if name.lstrip("\\").startswith(register)]
+        if len(found) != 1:
+            raise CheckError(f"{register}: {len(found)} matching registers")
+        ends.append(netlist[0][found[0]][1])
+    faults, by_cone = [], []
+    for pin in SIDE_PINS:
+        present = [pin in pins for pins in ends]
+        if present[0] != present[1]:
+            faults.append(f"{pin} on one register only")
+            continue
+        if not present[0]:
+            continue
+        sides = [source(netlist, pins[pin]) for netlist, pins in zip((frozen, eco), ends)]
+        if sides[0] == sides[1]:
+            continue
+        try:
+            equal, _ = cones_equal(frozen, eco, functions, (ends[0][pin], ends[1][pin]), work)
+        except CheckError as error:
+            faults.append(f"{pin} from {sides[0]} and {sides[1]}, and its cone can't be proved ({error})")
+            continue
+        if equal:
+            by_cone.append(pin)
         else:
-            raise CheckError(f"{register}: the prover stopped: {log.strip().splitlines()[-1] if log.strip() else 'no output'}")
-    return faults, len(leaves)
+            faults.append(f"{pin} differs")
+    try:
+        equal, leaves = cones_equal(frozen, eco, functions, (ends[0]["D"], ends[1]["D"]), work)
+    except CheckError as error:
+        raise CheckError(f"{register}: {error}")
+    if not equal:
+        faults.append("next state differs")
+    return faults, leaves, by_cone
 
 
 def main():
@@ -184,9 +211,10 @@ def main():
     failed = 0
     with tempfile.TemporaryDirectory() as work:
         for register in registers:
-            faults, leaves = prove(frozen, eco, functions, register, work)
+            faults, leaves, by_cone = prove(frozen, eco, functions, register, work)
             verdict = "PASS" if not faults else "FAIL"
-            print(f"{verdict} {register}: {leaves} leaves{': ' + '; '.join(faults) if faults else ', next state, reset, scan and clock pins equal'}")
+            cones = f" ({', '.join(by_cone)} by cone)" if by_cone else ""
+            print(f"{verdict} {register}: {leaves} leaves{': ' + '; '.join(faults) if faults else ', next state, reset, scan and clock pins equal' + cones}")
             failed += bool(faults)
     print(f"register cones: {len(registers) - failed} of {len(registers)} equal")
     return 1 if failed else 0

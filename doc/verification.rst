@@ -447,6 +447,15 @@ for the expected reason.
      - 6% of the cells moved, a macro moved or turned, a banned cell, a pin
        moved or on another layer, a wider die, unreadable files
        (``test-check-eco-changes``)
+   * - register cones (``check-register-cones``, ECO top)
+     - a register that sign-off's rtl check lists as differing whose
+       next-state logic, reset, scan or clock source is not proved equal
+       to the frozen top's, in the layout netlists and in the two
+       syntheses (sources that the two syntheses name differently are
+       proved by their cones); a points file that is missing
+     - an inverter made a buffer in a register's next-state logic, the
+       data inputs of its reset multiplexer swapped
+       (``test-check-register-cones``)
    * - channels (``check-top-floorplan``, in CI)
      - a channel between partitions over 30 um, measured from the placed
        partitions
