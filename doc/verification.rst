@@ -439,7 +439,8 @@ for the expected reason.
        capacitance off its 1.10 or 1.06 (times 1.12 and 0.88 in the slow and
        fast corners' rules), a changed resistance, a missing view
      - a banned cell put back, TopMetal1 raised by 10%, the slow corner given
-       the nominal rules, a missing view (``test-check-kit-update``)
+       the nominal rules, a missing view (``test-check-kit-update``); the
+       first two also as sign-off's faults in both ECO runs
    * - ECO changes (``check-eco-changes-column``, ``check-eco-changes-top``)
      - under 95% of the frozen standard cells at their frozen place (fill and
        decap left out, a removed cell counted as moved), a macro moved or

@@ -90,16 +90,23 @@ def main():
     parser.add_argument("--kit", required=True, help="installed platform folder")
     parser.add_argument("--good", required=True, help="folder of the good updated kit")
     parser.add_argument("--case", required=True, choices=sorted(CASES))
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--out", help="folder of the wrong kit, beside the good one")
+    parser.add_argument("--in-place", action="store_true",
+                        help="damage the good kit itself (sign-off's faults, in its copy of the build)")
     options = parser.parse_args()
     good = Path(options.good)
+    banned = (good / "banned_cells.txt").read_text().split()
+    if options.in_place:
+        CASES[options.case](Path(options.kit), good / "platform", banned)
+        return
+    if not options.out:
+        sys.exit("make_bad.py: --out or --in-place is needed")
     out = Path(options.out)
 
     shutil.rmtree(out, ignore_errors=True)
     out.mkdir(parents=True)
     linked_copy(good / "platform", out / "platform")
     shutil.copy(good / "banned_cells.txt", out / "banned_cells.txt")
-    banned = (good / "banned_cells.txt").read_text().split()
     CASES[options.case](Path(options.kit), out / "platform", banned)
 
 
