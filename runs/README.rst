@@ -121,6 +121,9 @@ Records
   the ECO rounds of both levels, and the changed instances.
 - Workload on the full raster (raster-1): AXI4 use, underruns and input
   stalls over a whole 3840x2160p60 frame, from ``make raster``.
+- Release runs: make-signoff-2 from a clean checkout on an empty build
+  folder, the hash stamp race that its first try found, the rtl row tried
+  again on sign-off 1.6d, the release runs and the strict antenna probe.
 
 RTL freeze
 ----------
@@ -143,7 +146,7 @@ so-top-1          86af092, bench of 1806934    +0.334     +0.080    0.11    not 
 so-column-2       column-r6, RTL and bench of  +0.967     +0.079    0.067   0          PASS
                   d4afac0, --record
 so-top-2          top rebuilt on 27765f2,      -0.364     not kept  not     not        FAIL: slack, clocks,
-                  2f3c5ab                                         kept    finished   electrical
+                  2f3c5ab                                           kept    finished   electrical
 so-top-3          closure layout of 7002684,   +0.024     +0.049    0.707   0          PASS
                   frozen RTL, --record
 make-signoff-1    clean checkout of 28166b8,   +0.967 /   +0.079 /  0.067 / 0          PASS, PASS, own checks
@@ -156,11 +159,36 @@ so-top-4          top-r11, --record            +0.151     +0.034    0.677   0   
 so-column-eco-1   partition ECO on the         +0.666     +0.010    0.067   0          PASS
                   updated kit, --record
 so-top-eco-1      top ECO of a1a538b on the    +0.086     not kept  not     not        stopped after rtl FAIL
-                  updated kit                  (timing            kept    finished   (17 registers), flat
-                                               run)                                  check missed 0.342 ns
-so-top-eco-2      top ECO of 65b773a on the    +0.086     +0.046    0.69    not        OPEN so far: rtl (a
-                  updated kit, --record                                     finished   tool: row); DRC running
+                  updated kit                  (timing              kept    finished   (17 registers), flat
+                                               run)                                    check missed 0.342 ns
+so-top-eco-2      top ECO of 65b773a on the    +0.086     +0.046    0.69    not        stopped in DRC when the
+                  updated kit, --record                                     finished   session ended; rtl OPEN
+                                                                                       (a tool: row)
+top-eco-rtl       --only rtl on the ECO top,   not run    not run   not run not run    OPEN: the same 17
+                  sign-off 1.6d, 97b38b4                                               registers
+make-signoff-2    clean checkout of 9d4464d,
+                  empty build folder, --record
+\- mvc_column     frozen partition             +0.967     +0.079    0.067   0          PASS
+\- mvc_top        frozen top                   +0.151     +0.034    0.677   0          PASS
+\- mvc_column_eco ECO partition, updated kit   +0.666     +0.010    0.067   0          PASS (with the kit
+                                                                                       faults)
+\- mvc_top_eco    ECO top, updated kit         +0.086     +0.046    0.695   0          OPEN: rtl (a tool: row)
+\- own checks     both designs, bad inputs                                             pass
+release runs      ``signoff run --release``,
+                  9d4464d
+\- mvc_top        frozen top                   +0.151     +0.034    0.677   0, extra   PASS
+                                                                            rules not
+                                                                            run
+\- mvc_column     frozen partition             +0.967     +0.079    0.067   0, extra   PASS
+                                                                            rules not
+                                                                            run
+\- mvc_column_eco ECO partition, updated kit   +0.666     +0.010    0.067   0, extra   PASS, with the
+                                                                            rules not  kit faults
+                                                                            run
 ================= ============================ ========== ========= ======= ========== ==========================
+
+make-signoff-2's runs, the release runs and the probes beside them are
+described in the release record.
 
 Run times
 ---------

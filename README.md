@@ -12,17 +12,25 @@ and the APB registers.
 
 ![The top's floorplan: four partitions above the south band, whose units are coloured west to east (APB registers, compositor, scheduler, AXI4 master, output FIFO, timing generator); pins in black](doc/img/mvc_top_units.png)
 
-**Status.** The frozen design signs off at both levels on the kit as
-installed: SIGNOFF PASS for the partition in so-column-3 and for the top in
-so-top-4. The ECO design on the updated kit gives SIGNOFF PASS for the
-partition in so-column-eco-1. The top's ECO is not signed off: in its whole
-run so-top-eco-2 every check that had ended passed but `rtl`, whose report
-of 17 registers stands in [signoff/pending](signoff/pending) as a fault of
-the check, with the project's own proof of those registers standing in, and
-its DRC had not ended when this was written. The ECO design holds no banned
-cell, keeps 97.83% of the partition's and 96.17% of the top's standard cells
-at their frozen places, and leaves macros, pins and outlines as they were.
-The project's own checks pass on the frozen and on the ECO design.
+**Status: release 1.0**, declared at the commit that carries this README,
+with one open item. Its design, flow, constraints and checks are those of
+`9d4464d`. One `make signoff` from a clean checkout of `9d4464d`, on an
+empty build folder (run make-signoff-2), built both levels
+of the frozen and the ECO design to GDS and gave SIGNOFF PASS for the frozen
+partition and the frozen top on the kit as installed, and for the ECO
+partition on the updated kit. The ECO top on the updated kit gave SIGNOFF
+OPEN, not PASS, so **the ECO top is not signed off**: every check passed but
+`rtl`, whose report of 17 registers stands in
+[signoff/pending](signoff/pending) as a fault of the check, with the
+project's own proof of those registers standing in. The project's own
+checks and their bad inputs passed on both designs in the same run. The ECO
+design holds no banned cell, keeps 97.83% of the partition's and 96.17% of
+the top's standard cells at their frozen places, and leaves macros, pins and
+outlines as they were. The release runs (`signoff run --release`) gave
+SIGNOFF PASS on the three configurations with nothing pending (frozen
+partition, frozen top, ECO partition); the ECO top has a pending row, so it
+had none. Commits after `9d4464d` change only this file, `runs/` and `doc/`
+(`git diff --stat 9d4464d`).
 
 ## RTL freeze and kit update
 
@@ -33,9 +41,11 @@ raster and leaves every earlier run as it was). A later change to `rtl/` or
 its commit message.
 
 The frozen databases are built from a clean checkout by the flow as it
-stands since `ed0966e`, the last change to it (`make gds-top`): the
-partition as in column-r6 and the top as in
-top-r11. After freeze the kit was updated: it bans the delay cells and the
+stands since `ed0966e`, the last change to its layout scripts (`make
+gds-top`; `97b38b4` changed only how make writes its hash stamps): the
+partition as in column-r6 and the top as in top-r11. Two rebuilds from
+empty folders, at `bd32668` and `9d4464d`, gave the same final DEFs to the
+bit. After freeze the kit was updated: it bans the delay cells and the
 AOI cells with more than three inputs, and raises wire capacitance by 10% on
 Metal1 to Metal5 and 6% on the top metals. `make kit-update` applies that to
 the installed kit under `build/`, and `make eco-column eco-top` takes both
@@ -45,38 +55,40 @@ levels through the ECO on copies of the frozen databases. The
 
 ## Targets and results
 
-Frozen figures come from so-column-3 (the partition's layout of
-column-r6) and so-top-4 (the top's closure layout of top-r11), ECO figures
-from so-column-eco-1 and so-top-eco-2 (timing from its timing run
-top-eco2-timing, which read the same layout) on the updated kit; all on the frozen RTL, with layouts built by the flow
-of `65b773a`, and from the project's own checks on the same layouts. The [runs table](runs/README.rst) lists
-them. Timing is signed off with extracted parasitics, 5% derates and the
-specification's uncertainty.
+Figures come from make-signoff-2, the four whole sign-off runs of a clean
+checkout of `9d4464d` (`make signoff`, runs recorded with `--record`):
+mvc_column and mvc_top on the kit as installed, mvc_column_eco and
+mvc_top_eco on the updated kit, and from the project's own checks in the
+same run. The figures of the first three equal those of so-column-3, so-top-4
+and so-column-eco-1 in every digit that `runs/signoff.csv` keeps, and the
+ECO top's slack those of so-top-eco-2, whose figures were not recorded. All are on the frozen RTL. The [runs table](runs/README.rst)
+and the [release record](runs/release.rst) list them. Timing is signed off
+with extracted parasitics, 5% derates and the specification's uncertainty.
 
 | target | limit | frozen | ECO, updated kit | runs |
 |---|---|---|---|---|
-| `clk_core`, partition | 8.695 ns, slow and fast | setup +0.967 ns, hold +0.079 ns | setup +0.666 ns, hold +0.010 ns | so-column-3, so-column-eco-1 |
-| `clk_core`, `clk_video`, `clk_apb`, top | 8.695, 13.468, 20.0 ns | setup +0.151 ns, hold +0.034 ns | setup +0.086 ns, hold +0.046 ns | so-top-4, top-eco2-timing |
+| `clk_core`, partition | 8.695 ns, slow and fast | setup +0.967 ns, hold +0.079 ns | setup +0.666 ns, hold +0.010 ns | make-signoff-2 mvc_column, mvc_column_eco |
+| `clk_core`, `clk_video`, `clk_apb`, top | 8.695, 13.468, 20.0 ns | setup +0.151 ns, hold +0.034 ns | setup +0.086 ns, hold +0.046 ns | make-signoff-2 mvc_top, mvc_top_eco |
 | scan shift, both levels | 40 ns | met | met | the same |
 | port registers near the mean clock arrival | 300 ps | 0.184 ns (partition), 0.114 ns (top) | 0.191 ns (partition), 0.116 ns (top) | the same |
-| partition registers against the top's, flat | 300 ps | -0.089 to +0.229 ns | -0.062 to +0.067 ns | flat check |
+| partition registers against the top's, flat | 300 ps | -0.089 to +0.229 ns | -0.062 to +0.067 ns | flat check, make-signoff-2 |
 | flat timing between registers of both levels | no negative slack | met in func and shift, slow and fast | met in func and shift, slow and fast | flat check |
 | banned cells | none in the ECO design | 2,749 (partition), 5,488 (top) | none | ECO check |
 | standard cells at their frozen place | at least 95% | | 97.83% (partition), 96.17% (top) | ECO check |
-| macros, pins, outline | as frozen | | unchanged at both levels | so-column-eco-1 `frozen`, ECO check |
-| die area | 1,660,100 um2 (partition), 8,507,700 um2 (top) | 1,660,067 / 8,504,500 um2 | the same | `goals` in all four runs |
+| macros, pins, outline | as frozen | | unchanged at both levels | make-signoff-2 `frozen` (both ECO runs), ECO check |
+| die area | 1,660,100 um2 (partition), 8,507,700 um2 (top) | 1,660,067 / 8,504,427 um2 | the same | `goals` in all four runs |
 | channels between the partitions | at most 30 um | 29.76 um | the same | floorplan check |
 | underruns and input stalls in the workload | 0 | 0 and 0 | | bench `workload` |
 | AXI4 use on the full 3840x2160p60 raster, read / write | about 55% | 54.1% / 54.0% over one whole frame, 2160 lines checked | | raster-1 (`make raster`) |
 | AXI4 use on the bench's small raster | | 45% each (56% within active lines) | | bench `workload` |
 | `OUTSTANDING_READS` | 8 to 32 | 32, rides out 7.2 us of read latency | | runs/first_synthesis.rst |
-| cells at synthesis, partition / top | at most 28,000 / 32,000 (planned 10,500 / 22,900) | 10,503 / 24,351 | 10,921 / 25,919 | so-column-3, so-top-4, ECO synthesis |
-| standard cells placed, partition / top / whole design | about 72,000 in all | 15,597 / 37,505 / 99,893 | 18,931 / 43,894 / 119,618 | the same, ECO check |
+| cells at synthesis, partition / top | at most 28,000 / 32,000 (planned 10,500 / 22,900) | 10,503 / 24,351 | 10,921 / 25,940 | make-signoff-2 (`synth_cells`) |
+| standard cells placed, partition / top / whole design | about 72,000 in all | 15,597 / 37,505 / 99,893 | 18,931 / 43,894 / 119,618 | make-signoff-2 (`placed_cells`), ECO check |
 | partition outline | about 1:1.9, 52% | core 918.24 x 1746.36 um, 1:1.90, 51.96% at synthesis | the same outline | utilization check |
 | utilization after routing, partition / top | floorplan ranges | 58.6% / 87.6% | 60.0% / 88.0% | utilization check |
-| static IR drop, partition / top | 1.0% / 2.0% | 0.067% / 0.677% | 0.067% / 0.69% | sign-off runs |
+| static IR drop, partition / top | 1.0% / 2.0% | 0.067% / 0.677% | 0.067% / 0.695% | make-signoff-2 |
 | grid current density | the kit's DC limits | worst 0.18 (partition), 0.33 (top) of the limit | worst 0.15 (partition), 0.32 (top) | current-density check |
-| DRC (main and extra rules), LVS, antennas | clean | clean at both levels | clean in the partition; at the top LVS and antennas clean, DRC not ended | sign-off runs |
+| DRC (main and extra rules), LVS, antennas | clean | clean at both levels | clean at both levels | make-signoff-2 |
 
 The whole design's placed count is the partition's four times and the
 top's own, without fill: the requirements' estimate of about 72,000 counts
@@ -134,20 +146,27 @@ it a bad input and passes only when it fails.
 ## Open items
 
 These stand in [signoff/pending](signoff/pending) with their figures, or
-are listed here because no run has judged them yet.
+are listed here because no run has judged them.
 
-- The top's ECO is not signed off. Sign-off's rtl check reports 17
-  registers (`u_sched.blank[*]`, `u_comp.column_blank`) whose next state
-  differs from the RTL, in so-top-eco-1 and again in so-top-eco-2. The own
-  check `check-register-cones` proves each of them, with its reset, scan
-  and clock sources, equal to the frozen netlist's, which the same rtl
-  check proved equal to the RTL, and the run's equiv check proves the ECO
-  top equal to the ECO synthesis. The row's reason starts with `tool:`.
-  so-top-eco-2's DRC had not ended at this commit.
-- One `make signoff` from a clean checkout, which now builds and signs off
-  both designs, has not been run at this commit. The release runs
-  (`signoff run --release`) have not been run either.
-- The partition's ECO meets hold with 0.010 ns at the fast corner, where
-  the frozen partition had 0.079 ns.
+- The ECO top is not signed off: make-signoff-2's mvc_top_eco run gives
+  SIGNOFF OPEN. Sign-off's rtl check reports 17 registers
+  (`u_sched.blank[*]`, `u_comp.column_blank`) whose next state differs
+  from the RTL in the ECO top's synthesis, the netlist that it reads; seen
+  in so-top-eco-1, so-top-eco-2 and again with sign-off 1.6d. The same
+  check proves the frozen top's synthesis, and the run's equiv check
+  proves the ECO layout equal to the ECO synthesis. The own check
+  `check-register-cones` proves each of the 17 registers, with its reset,
+  scan and clock sources, equal in the ECO synthesis to the frozen
+  synthesis and in the ECO layout to the frozen layout (17 of 17 in each).
+  The row's reason starts with `tool:`. No release run was made of this
+  configuration, since a row is pending.
+- The release runs leave out the kit's extra DRC rules, which sign-off
+  skips at a release of over 10,000 cells; the whole runs of
+  make-signoff-2 ran them and passed at both levels.
+- The partition's ECO meets hold with 0.010 ns at the fast corner, in
+  shift mode, where the frozen partition had 0.079 ns.
 - The GDS files carry their time of writing, so a rebuild differs from
   them in the header alone.
+- The stricter antenna deck that sign-off's notes give for hardened
+  partitions found nothing in either top GDS (runs/release.rst), but it
+  was run once as a probe and is not one of the project's checks.
