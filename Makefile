@@ -159,8 +159,8 @@ $(BUILD)/eco_changes/mvc_top/changes.csv: $(TOP_LAYOUT).def $(TOP_ECO)/final.def
 
 # Registers that sign-off's rtl check reports as differing in the ECO top,
 # proved equal by their next-state logic to the frozen top, which that check
-# proved equal to the RTL: the ECO layout's netlist against the frozen
-# layout's, and the ECO synthesis (the netlist that the rtl check reads)
+# proved equal to the RTL: the ECO layout's netlist (the one that the rtl
+# check compares) against the frozen layout's, and the ECO synthesis
 # against the frozen synthesis
 REGISTER_CONES = python3 checks/register_cones.py --liberty $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 ECO_RTL_POINTS ?= $(ECO_SIGNOFF_TOP)/rtl/points.txt

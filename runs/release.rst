@@ -48,11 +48,15 @@ The rtl row, tried again
 With sign-off 1.6d, ``--only rtl`` on the ECO top (run top-eco-rtl, at
 ``97b38b4``) reports the same 17 registers as differing
 (``u_sched.blank[0]`` to ``[15]``, ``u_comp.column_blank``), and 16 more
-as undecided, which do not fail. The check reads the ECO top's synthesis.
-The register cones check now also proves those 17 registers in the ECO
-synthesis against the frozen synthesis, which the same check proves (17
-of 17 equal; the reset multiplexer, which the two syntheses name
-differently, proved by its cone). The row stays in ``signoff/pending``.
+as undecided, which do not fail. The check compares the final netlist
+with the RTL. The register cones check proves those 17 registers in the
+ECO layout's netlist against the frozen layout's, which the same check
+proves, and now also in the ECO synthesis against the frozen synthesis (17
+of 17 equal in each; the reset multiplexer, which the two syntheses name
+differently, proved by its cone). An earlier wording of the pending row
+said that the check reads the synthesis; sign-off's notes say that it
+reads the final netlist, and the row now says so. The row stays in
+``signoff/pending``.
 
 Sign-off runs of make-signoff-2
 -------------------------------

@@ -29,8 +29,8 @@ the top's standard cells at their frozen places, and leaves macros, pins and
 outlines as they were. The release runs (`signoff run --release`) gave
 SIGNOFF PASS on the three configurations with nothing pending (frozen
 partition, frozen top, ECO partition); the ECO top has a pending row, so it
-had none. Commits after `9d4464d` change only this file, `runs/` and `doc/`
-(`git diff --stat 9d4464d`).
+had none. Commits after `9d4464d` change only documents, a comment in the
+Makefile and the wording of the pending row (`git diff --stat 9d4464d`).
 
 ## RTL freeze and kit update
 
@@ -151,10 +151,10 @@ are listed here because no run has judged them.
 - The ECO top is not signed off: make-signoff-2's mvc_top_eco run gives
   SIGNOFF OPEN. Sign-off's rtl check reports 17 registers
   (`u_sched.blank[*]`, `u_comp.column_blank`) whose next state differs
-  from the RTL in the ECO top's synthesis, the netlist that it reads; seen
-  in so-top-eco-1, so-top-eco-2 and again with sign-off 1.6d. The same
-  check proves the frozen top's synthesis, and the run's equiv check
-  proves the ECO layout equal to the ECO synthesis. The own check
+  from the RTL in the ECO top's final netlist; seen in so-top-eco-1,
+  so-top-eco-2 and again with sign-off 1.6d. The same check proves the
+  frozen top's final netlist, and the run's equiv check proves the ECO
+  netlist equal to the ECO synthesis. The own check
   `check-register-cones` proves each of the 17 registers, with its reset,
   scan and clock sources, equal in the ECO synthesis to the frozen
   synthesis and in the ECO layout to the frozen layout (17 of 17 in each).
