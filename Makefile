@@ -158,8 +158,9 @@ $(BUILD)/eco_changes/mvc_top/changes.csv: $(TOP_LAYOUT).def $(TOP_ECO)/final.def
 	$(call eco_changes,$(TOP_LAYOUT).def,$(TOP_ECO)/final.def,$(KIT_UPDATE)/banned_cells.txt,$(@D))
 
 # Registers that sign-off's rtl check reports as differing in the ECO top,
-# proved equal by their next-state logic to the frozen top, which that check
-# proved equal to the RTL: the ECO layout's netlist (the one that the rtl
+# and those that it leaves undecided, proved equal by their next-state logic
+# to the frozen top, which that check proves equal to the RTL with no point
+# left open: the ECO layout's netlist (the one that the rtl
 # check compares) against the frozen layout's, and the ECO synthesis
 # against the frozen synthesis
 REGISTER_CONES = python3 checks/register_cones.py --liberty $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib

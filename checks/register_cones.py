@@ -10,8 +10,8 @@ must come from the same sources through buffers and inverters; where the
 two netlists name those sources differently (two syntheses name their
 gates differently), the pin's cone is proved equal in the same way. With
 --points, the registers are those that a sign-off points file lists as
-'differs'. Exit status 1 when a register differs, 2 when the check can't
-run.
+'differs' or 'undecided'. Exit status 1 when a register differs, 2 when
+the check can't run.
 """
 
 import argparse
@@ -202,7 +202,8 @@ def main():
             text = Path(options.points).read_text()
         except OSError as error:
             raise CheckError(f"cannot read {options.points}: {error.strerror}")
-        registers += [line.split()[2] for line in text.splitlines() if line.startswith("differs registers ")]
+        registers += [line.split()[2] for line in text.splitlines()
+                      if line.startswith(("differs registers ", "undecided registers "))]
     if not registers:
         raise CheckError("no register to prove")
     functions = load_functions(options.liberty)

@@ -449,8 +449,9 @@ for the expected reason.
        moved or on another layer, a wider die, unreadable files
        (``test-check-eco-changes``)
    * - register cones (``check-register-cones``, ECO top)
-     - a register that sign-off's rtl check lists as differing whose
-       next-state logic, reset, scan or clock source is not proved equal
+     - a register that sign-off's rtl check lists as differing or
+       undecided whose next-state logic, reset, scan or clock source is
+       not proved equal
        to the frozen top's, in the layout netlists and in the two
        syntheses (sources that the two syntheses name differently are
        proved by their cones); a points file that is missing

@@ -55,8 +55,23 @@ proves, and now also in the ECO synthesis against the frozen synthesis (17
 of 17 equal in each; the reset multiplexer, which the two syntheses name
 differently, proved by its cone). An earlier wording of the pending row
 said that the check reads the synthesis; sign-off's notes say that it
-reads the final netlist, and the row now says so. The row stays in
-``signoff/pending``.
+reads the final netlist, and the row now says so.
+
+The rtl check leaves no point of the frozen top unproved, while in the ECO
+top it leaves 16 registers undecided besides the 17 (``u_comp.row``,
+``u_comp.column_border``, the output FIFO's read-side Gray counters and
+``dropping``, ``u_regs.apb_prdata[16]``, ``u_timing.last_active_line``).
+After make-signoff-2, the register cones check takes those in too: on
+make-signoff-2's databases, at the commit that records this, all 33
+registers are equal to the frozen top's in the layouts and in the
+syntheses (33 of 33 each), and its bad inputs still fail.
+
+The equivalence tool was tried once on the whole ECO top's final netlist
+against the RTL (the partitions as black boxes, ``scan_en`` and
+``test_mode`` at 0, the three resets held for 8 cycles, 2,400 s allowed):
+it ended undecided after 27 minutes, with 155 points not proved and its
+suspects in the output FIFO. An undecided proof is no pass, so it stands for nothing here.
+The row stays in ``signoff/pending``.
 
 Sign-off runs of make-signoff-2
 -------------------------------

@@ -29,8 +29,10 @@ the top's standard cells at their frozen places, and leaves macros, pins and
 outlines as they were. The release runs (`signoff run --release`) gave
 SIGNOFF PASS on the three configurations with nothing pending (frozen
 partition, frozen top, ECO partition); the ECO top has a pending row, so it
-had none. Commits after `9d4464d` change only documents, a comment in the
-Makefile and the wording of the pending row (`git diff --stat 9d4464d`).
+had none. Commits after `9d4464d` change documents and the pending row's
+wording, and extend the register cones check to the registers that the
+rtl check leaves undecided, run on make-signoff-2's databases
+(`git diff --stat 9d4464d`).
 
 ## RTL freeze and kit update
 
@@ -155,9 +157,12 @@ are listed here because no run has judged them.
   so-top-eco-2 and again with sign-off 1.6d. The same check proves the
   frozen top's final netlist, and the run's equiv check proves the ECO
   netlist equal to the ECO synthesis. The own check
-  `check-register-cones` proves each of the 17 registers, with its reset,
-  scan and clock sources, equal in the ECO synthesis to the frozen
-  synthesis and in the ECO layout to the frozen layout (17 of 17 in each).
+  `check-register-cones` proves each of the 17 registers, and the 16 that
+  the check leaves undecided, with its reset, scan and clock sources, equal
+  in the ECO layout to the frozen layout and in the ECO synthesis to the
+  frozen synthesis (33 of 33 in each), where the rtl check leaves no point
+  of the frozen top unproved. The equivalence tool, tried on the whole ECO
+  netlist against the RTL, ended undecided, which is no proof.
   The row's reason starts with `tool:`. No release run was made of this
   configuration, since a row is pending.
 - The release runs leave out the kit's extra DRC rules, which sign-off
