@@ -15,7 +15,7 @@ a stage, with another sign-off run on the machine (``build/times.txt``):
 =============================== ========
 stage                           seconds
 =============================== ========
-partition to its final stage   171
+partition to its final stage    171
 partition abstract (4 views)    9
 partition GDS                   8
 top, synthesis to routing       131
