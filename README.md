@@ -13,7 +13,7 @@ and the APB registers.
 ![The top's floorplan: four partitions above the south band, whose units are coloured west to east (APB registers, compositor, scheduler, AXI4 master, output FIFO, timing generator); pins in black](doc/img/mvc_top_units.png)
 
 **Status: release 1.0**, declared at the commit that carries this README,
-with one open item. Its design, flow, constraints and checks are those of
+with one open item. Its design, flow and constraints are those of
 `9d4464d`. One `make signoff` from a clean checkout of `9d4464d`, on an
 empty build folder (run make-signoff-2), built both levels
 of the frozen and the ECO design to GDS and gave SIGNOFF PASS for the frozen
@@ -32,7 +32,8 @@ partition, frozen top, ECO partition); the ECO top has a pending row, so it
 had none. Commits after `9d4464d` change documents and the pending row's
 wording, and extend the register cones check to the registers that the
 rtl check leaves undecided, run on make-signoff-2's databases
-(`git diff --stat 9d4464d`).
+(`git diff --stat 9d4464d`). No `make signoff` has run at the release
+commit itself.
 
 ## RTL freeze and kit update
 
