@@ -8,10 +8,13 @@ ports and registers are in :doc:`interface`, the behaviour in
 Hand-off views
 --------------
 
-The block is handed over twice: the frozen design, signed off on the kit as
-installed, and the ECO design, signed off on the updated kit that bans the
-delay cells and the wide AOI cells and raises wire capacitance (see
-:doc:`kit_update`). Use the ECO views on a chip built with the updated kit,
+The block is handed over twice: the frozen design, signed off at both
+levels on the kit as installed, and the ECO design on the updated kit that
+bans the delay cells and the wide AOI cells and raises wire capacitance (see
+:doc:`kit_update`). The ECO partition is signed off on the updated kit; the
+ECO top is not: its sign-off run ends OPEN on the rtl check, whose report
+stands as a fault of the check with the project's own proof in its place
+(the README's open items). Use the ECO views on a chip built with the updated kit,
 and the frozen views only with the original one. ``make handoff`` builds both
 under ``build/handoff`` from a clean checkout, with a ``SHA256SUMS`` file:
 
