@@ -92,6 +92,23 @@ mvc_column_eco   updated               +0.666    +0.010   0.067  16.49    0     
 mvc_top_eco      updated               +0.086    +0.046   0.695  99.47    0     OPEN: rtl
 ================ ===================== ========= ======== ====== ======== ===== ==============
 
+The last lines of the four runs:
+
+.. code-block:: text
+
+   SIGNOFF PASS mvc_column: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS mvc_column_eco: 30 passed; not applicable: lock, rebuilt, levels, record
+   SIGNOFF PASS mvc_top: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+   SIGNOFF OPEN mvc_top_eco (not signed off): 30 passed; open: rtl; not applicable: lock, rebuilt, record
+
+and the rtl item of mvc_top_eco (its bracketed pending reason cut):
+
+.. code-block:: text
+
+   OPEN  rtl          5 of 6 items passed, 3583 s
+           fail registers: 17 of 7222 registers' next states differ from the RTL: u_comp.column_blank,
+           u_sched.blank[0], u_sched.blank[10], u_sched.blank[11], u_sched.blank[12] and 12 more
+
 The numbers after PASS are the checks passed. ``lock`` was not applicable
 in the checkout, which has no specification folder beside it; ``signoff
 run --only lock`` on each of the four configurations at ``9d4464d``, in
@@ -130,6 +147,14 @@ mvc_column       +0.967    +0.079    0     SIGNOFF PASS, 29 checks
 mvc_column_eco   +0.666    +0.010    0     SIGNOFF PASS, 31 checks, with
                                                both kit faults
 ================ ========= ========= ===== ================================
+
+Their last lines:
+
+.. code-block:: text
+
+   SIGNOFF PASS mvc_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   SIGNOFF PASS mvc_column: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS mvc_column_eco: 31 passed; not applicable: lock, rebuilt, levels
 
 A release run leaves out the kit's extra DRC rules at over 10,000 cells
 ("the kit's extra rules were not run: this is a release of over 10,000
