@@ -99,10 +99,23 @@ test-own-checks: test-check-scan test-check-xstate test-check-flat-timing test-c
 # netlist, SPEF of each corner, constraints by mode, the partition's abstract
 # on its kit, and each level's list of changed instances
 HANDOFF := $(BUILD)/handoff
-CORNER_FACTORS := slow:1.12 typ:1.0 fast:0.88
 HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func shift
+HANDOFF_LOGS := $(BUILD)/checks/handoff_sta/sdc
+SCAN_CHAINS := $(BUILD)/checks/scan_chains
+SCAN_CHAINS_FILES := scan_chains.csv scan_chains.txt scan_chains.rst
 
-# $(call handoff_level,VARIANT,LEVEL,GDS,NETLIST,NOMINAL SPEF,VIEWS FOLDER)
+# $(call handoff_spef,VARIANT,LEVEL,SIGN-OFF RUN,CORNER) takes the parasitics
+# that sign-off extracted for the corner
+define handoff_spef
+$(HANDOFF)/$(1)/$(2)/$(2)_$(4).spef: $(SIGNOFF_OUT)/$(3)/parasitics/$(filter $(4)_%,$(KIT_CORNERS)).spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+# $(call handoff_level,VARIANT,LEVEL,GDS,NETLIST,DEF,VIEWS FOLDER,SIGN-OFF RUN,SDC INPUTS,SDC ENVIRONMENT)
+# The SDC of each mode is written from the DEF that sign-off signed, with
+# the port budgets resolved on sign-off's parasitics of all three corners.
 define handoff_level
 $(HANDOFF)/$(1)/$(2)/$(2).gds: $(3)
 	@mkdir -p $$(@D)
@@ -112,20 +125,22 @@ $(HANDOFF)/$(1)/$(2)/$(2).v: $(4)
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(2)/$(2)_%.spef: $(5) flow/lib/spef_corner.py
-	@mkdir -p $$(@D)
-	python3 flow/lib/spef_corner.py $$< $$(patsubst $$*:%,%,$$(filter $$*:%,$$(CORNER_FACTORS))) $$@
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef,$(1),$(2),$(strip $(7)),$(corner))))
 
-$(HANDOFF)/$(1)/$(2)/%.sdc: constraints/$(2)/%.sdc
-	@mkdir -p $$(@D)
-	cp $$< $$@
-
-$(HANDOFF)/$(1)/$(2)/%.tcl: constraints/$(2)/%.tcl
-	@mkdir -p $$(@D)
-	cp $$< $$@
+$(HANDOFF)/$(1)/$(2)/%.sdc: PNR_THREADS = 4
+$(HANDOFF)/$(1)/$(2)/%.sdc: constraints/$(2)/%.sdc $(wildcard constraints/$(2)/*.tcl) $(5) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(2)/$(2)_$(corner).spef) \
+  flow/lib/handoff_sdc.tcl flow/lib/common.tcl flow/$(2)/setup.tcl $(8)
+	@mkdir -p $$(@D) $(HANDOFF_LOGS)
+	@echo "handoff: $$@"
+	@FLOW_BUILD=$(patsubst %/,%,$(dir $(5))) FLOW_SETUP=flow/$(2)/setup.tcl FLOW_SDC=$$< $(9) \
+	  HANDOFF_DEF=$(5) HANDOFF_SPEFS='$$(filter %.spef,$$^)' HANDOFF_OUT=$(HANDOFF_LOGS)/$(1)_$(2)_$$*.sdc \
+	  $$(LAYOUT) flow/lib/handoff_sdc.tcl > $(HANDOFF_LOGS)/$(1)_$(2)_$$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/$(1)_$(2)_$$*.log; echo "handoff: $$@ failed"; exit 1; }
+	mv $(HANDOFF_LOGS)/$(1)_$(2)_$$*.sdc $$@
 
 $(1)_$(2)_HANDOFF := $(addprefix $(HANDOFF)/$(1)/$(2)/,$(2).gds $(2).v \
-  $(foreach corner,$(HANDOFF_CORNERS),$(2)_$(corner).spef) $(notdir $(wildcard constraints/$(2)/*)))
+  $(foreach corner,$(HANDOFF_CORNERS),$(2)_$(corner).spef) $(addsuffix .sdc,$(HANDOFF_MODES)))
 ifneq ($(6),)
 $(HANDOFF)/$(1)/$(2)/$(2).lef: $(6)/$(2).lef
 	@mkdir -p $$(@D)
@@ -137,12 +152,77 @@ $(HANDOFF)/$(1)/$(2)/$(2)_%.lib: $(6)/$(2)_%.lib
 
 $(1)_$(2)_HANDOFF += $(addprefix $(HANDOFF)/$(1)/$(2)/,$(2).lef $(foreach corner,$(HANDOFF_CORNERS),$(2)_$(corner).lib))
 endif
+
+$(HANDOFF)/$(1)/$(2)/scan_chains.%: $(SCAN_CHAINS)/$(1)/$(2)/scan_chains.%
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(1)_$(2)_HANDOFF += $(addprefix $(HANDOFF)/$(1)/$(2)/,$(SCAN_CHAINS_FILES))
 endef
 
-$(eval $(call handoff_level,frozen,mvc_column,$(COLUMN)/final.gds,$(COLUMN)/final.v,$(COLUMN)/final.spef,$(COLUMN)))
-$(eval $(call handoff_level,frozen,mvc_top,$(TOP)/final.gds,$(TOP_LAYOUT).v,$(TOP_LAYOUT).spef,))
-$(eval $(call handoff_level,eco,mvc_column,$(COLUMN_ECO)/final.gds,$(COLUMN_ECO)/final.v,$(COLUMN_ECO)/final.spef,$(COLUMN_ECO)))
-$(eval $(call handoff_level,eco,mvc_top,$(TOP_ECO)/final.gds,$(TOP_ECO)/final.v,$(TOP_ECO)/final.spef,))
+$(eval $(call handoff_level,frozen,mvc_column,$(COLUMN)/final.gds,$(COLUMN)/final.v,$(COLUMN)/final.def,$(COLUMN),\
+  mvc_column,,))
+$(eval $(call handoff_level,frozen,mvc_top,$(TOP)/final.gds,$(TOP_LAYOUT).v,$(TOP_LAYOUT).def,,\
+  mvc_top,$(COLUMN_VIEWS),))
+$(eval $(call handoff_level,eco,mvc_column,$(COLUMN_ECO)/final.gds,$(COLUMN_ECO)/final.v,$(COLUMN_ECO)/final.def,$(COLUMN_ECO),\
+  mvc_column_eco,$(KIT_UPDATE_VIEWS),$(ECO_ENV)))
+$(eval $(call handoff_level,eco,mvc_top,$(TOP_ECO)/final.gds,$(TOP_ECO)/final.v,$(TOP_ECO)/final.def,,\
+  mvc_top_eco,$(KIT_UPDATE_VIEWS) $(COLUMN_ECO_VIEWS),$(ECO_ENV) ECO_PARTITION=$(COLUMN_ECO)))
+
+include checks/handoff.mk
+
+# Scan chains of each database in shift order, read from the netlist that
+# was written with its DEF. The top's chains take in the flops of the
+# partition database of the same variant.
+SCAN_CHAINS_RUN = python3 flow/lib/scan_chains.py $(foreach model,$(GATESIM_MODELS),--cells $(model))
+
+# $(call scan_chains,VARIANT,LEVEL,DEF,NETLIST,SHIFT SDC,PARTITION NETLIST)
+define scan_chains
+$(addprefix $(SCAN_CHAINS)/$(1)/$(2)/,$(SCAN_CHAINS_FILES)) &: $(3) $(4) $(5) $(6) flow/lib/scan_chains.py \
+  checks/scan_shift/chains.py
+	$(SCAN_CHAINS_RUN) --variant $(1) --database $(3) --netlist $(4) --sdc $(5) $(addprefix --block ,$(6)) \
+	  --out $(SCAN_CHAINS)/$(1)/$(2)
+endef
+
+$(eval $(call scan_chains,frozen,mvc_column,$(COLUMN)/final.def,$(COLUMN)/final.v,$(COLUMN_SHIFT_SDC),))
+$(eval $(call scan_chains,frozen,mvc_top,$(TOP_LAYOUT).def,$(TOP_LAYOUT).v,$(TOP_SHIFT_SDC),$(COLUMN)/final.v))
+$(eval $(call scan_chains,eco,mvc_column,$(COLUMN_ECO)/final.def,$(COLUMN_ECO)/final.v,$(COLUMN_SHIFT_SDC),))
+$(eval $(call scan_chains,eco,mvc_top,$(TOP_ECO)/final.def,$(TOP_ECO)/final.v,$(TOP_SHIFT_SDC),$(COLUMN_ECO)/final.v))
+
+.PHONY: scan-chains test-check-scan-chains
+scan-chains: $(foreach variant,frozen eco,$(foreach level,mvc_column mvc_top,\
+  $(SCAN_CHAINS)/$(variant)/$(level)/scan_chains.csv))
+
+# $(call scan_chains_must_fail,NAME,MESSAGE,ARGUMENTS): the description must fail and say MESSAGE
+define scan_chains_must_fail
+	@if $(SCAN_CHAINS_RUN) --variant test --out $(SCAN_CHAINS)/test/$(1) $(3) > $(SCAN_CHAINS)/test/$(1).log 2>&1; then \
+	  echo "scan chains: $(1) passed, but it must fail"; exit 1; fi
+	@grep -q "$(2)" $(SCAN_CHAINS)/test/$(1).log || \
+	  { tail -5 $(SCAN_CHAINS)/test/$(1).log; echo "scan chains: $(1) failed without '$(2)'"; exit 1; }
+	@echo "scan chains: $(1) fails as it must: $$(grep -m1 "$(2)" $(SCAN_CHAINS)/test/$(1).log)"
+endef
+
+# The description must reject a chain that stops short, a loop, a flop off
+# its chain, a chain across two clocks, a flop without scan enable and a
+# missing netlist
+SCAN_CHAINS_COLUMN_BAD = --database $(COLUMN)/final.def --sdc $(COLUMN_SHIFT_SDC) --netlist $(SCAN_CHAINS)/test
+test-check-scan-chains: $(SCAN_CHAINS)/frozen/mvc_column/scan_chains.txt $(SCAN_CHAINS)/frozen/mvc_top/scan_chains.txt
+	@mkdir -p $(SCAN_CHAINS)/test
+	for mode in cut loop orphan; do \
+	  python3 tests/cases/scan_chains/make_bad.py $(COLUMN)/final.v $(SCAN_CHAINS)/frozen/mvc_column/scan_chains.txt \
+	    $$mode $(SCAN_CHAINS)/test/$$mode.v || exit 1; done
+	python3 tests/cases/scan_chains/make_bad.py $(TOP_LAYOUT).v $(SCAN_CHAINS)/frozen/mvc_top/scan_chains.txt \
+	  clock $(SCAN_CHAINS)/test/clock.v
+	python3 checks/scan_shift/break_chain.py $(COLUMN)/final.v enable $(SCAN_CHAINS)/test/enable.v
+	$(call scan_chains_must_fail,cut,does not reach a scan-out port,$(SCAN_CHAINS_COLUMN_BAD)/cut.v)
+	$(call scan_chains_must_fail,loop,is met twice,$(SCAN_CHAINS_COLUMN_BAD)/loop.v)
+	$(call scan_chains_must_fail,orphan,1 scan flop on no chain,$(SCAN_CHAINS_COLUMN_BAD)/orphan.v)
+	$(call scan_chains_must_fail,clock,mixes clock domains,--database $(TOP_LAYOUT).def --sdc $(TOP_SHIFT_SDC) \
+	  --netlist $(SCAN_CHAINS)/test/clock.v --block $(COLUMN)/final.v)
+	$(call scan_chains_must_fail,enable,without scan_en as scan enable,$(SCAN_CHAINS_COLUMN_BAD)/enable.v)
+	$(call scan_chains_must_fail,missing,missing file,$(SCAN_CHAINS_COLUMN_BAD)/absent.v)
+
+test-own-checks: test-check-scan-chains
 
 # Changed instances of each level, from the frozen and the ECO DEF
 $(HANDOFF)/eco/%/changes.csv: $(BUILD)/eco_changes/%/changes.csv
@@ -215,7 +295,7 @@ check-eco-changes-column: $(BUILD)/eco_changes/mvc_column/changes.csv
 check-eco-changes-top: $(BUILD)/eco_changes/mvc_top/changes.csv
 
 handoff: $(frozen_mvc_column_HANDOFF) $(frozen_mvc_top_HANDOFF) $(eco_mvc_column_HANDOFF) $(eco_mvc_top_HANDOFF) \
-  $(HANDOFF)/eco/mvc_column/changes.csv $(HANDOFF)/eco/mvc_top/changes.csv
+  $(HANDOFF)/eco/mvc_column/changes.csv $(HANDOFF)/eco/mvc_top/changes.csv check-handoff-sta test-check-handoff-sta
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 
 $(COLUMN)/final.v $(COLUMN)/final.spef: $(COLUMN)/final.def ;
