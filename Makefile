@@ -96,8 +96,8 @@ test-own-checks: test-check-scan test-check-xstate test-check-flat-timing test-c
   test-check-current-density test-check-kit-update test-check-eco-changes test-check-register-cones
 
 # Hand-off views of the frozen and the ECO databases of both levels: GDS,
-# netlist, SPEF of each corner, constraints by mode, the partition's abstract
-# on its kit, and each level's list of changed instances
+# netlist, SPEF of each corner, constraints by mode, the scan chains, the
+# partition's abstract on its kit, and each level's list of changed instances
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift

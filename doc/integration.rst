@@ -15,15 +15,16 @@ bans the delay cells and the wide AOI cells and raises wire capacitance (see
 ECO top is not: its sign-off run ends OPEN on the rtl check, whose report
 stands as a fault of the check with the project's own proof in its place
 (the README's open items). Use the ECO views on a chip built with the updated kit,
-and the frozen views only with the original one. ``make handoff`` builds both
-under ``build/handoff`` from a clean checkout, with a ``SHA256SUMS`` file:
+and the frozen views only with the original one. ``make handoff``, run after
+``make signoff`` because it takes the parasitics and slacks of the sign-off
+runs, builds both under ``build/handoff`` with a ``SHA256SUMS`` file:
 
 ===================== ======================================================== =========
 folder                views                                                    kit
 ===================== ======================================================== =========
 ``frozen/mvc_top``    GDS (the frozen partitions merged in), netlist, SPEF of  installed
-                      the slow, typical and fast corners, the SDC of ``func``
-                      and ``shift`` with the files they source
+                      the slow, typical and fast corners, the resolved SDC of
+                      ``func`` and ``shift``, the scan chains
 ``frozen/mvc_column`` the same, and the abstract LEF and a Liberty timing      installed
                       model for each corner
 ``eco/mvc_top``       the same views as ``frozen/mvc_top``, with the ECO       updated
@@ -41,11 +42,33 @@ the frozen outline and every pin, so its LEF differs from the frozen one
 only in its obstructions, and its Liberty models are characterized on the
 updated kit.
 
-The SPEF files come from the flow's extraction, with capacitance scaled by
-1.12 for the slow corner and 0.88 for the fast one, as sign-off does. The
-ECO's extraction uses the updated rules. The SDC files are the same for
-both databases. They source the sign-off command's port-budget helper
-(``/opt/signoff/sdc.tcl``), which must be installed where they are read.
+The SPEF files are the parasitics that sign-off extracted and timed for
+each corner. The frozen design has one extraction on the kit's rules, and
+its three files differ only in the capacitance unit of their header (1.12,
+1.0 and 0.88 pF for the slow, typical and fast corners). The ECO design has
+three extractions on the updated kit's maximum, nominal and minimum rules.
+
+The SDC files are generated from the signed-off layout by
+``flow/lib/handoff_sdc.tcl`` and read no other file. Every budget is
+written out: clocks, uncertainty, case analysis, loads, drivers, derates,
+exceptions and the port delays. A port delay counts from the clock arrival
+at one reference register of its clock (``-reference_pin``), the register
+nearest the mean arrival of that clock's registers at all three corners
+together. One file per mode therefore serves every corner. Values are in
+ns and pF, as ``set_units`` at the top of each file states. The frozen and
+the ECO files differ in their reference registers.
+
+``make handoff`` reads each level's hand-off netlist, Liberty, SPEF and SDC
+in a plain STA session for every mode and corner (24 sessions), with
+nothing else loaded. Every endpoint must be constrained, and the worst
+setup and hold must agree with the level's sign-off run within 0.075 ns.
+Sign-off counts each port delay from the register nearest the mean of its
+own corner, so a port path can move by the difference in arrival between
+the two registers, at most 66 ps on the ECO top's ``clk_video``. The
+largest difference measured on make-signoff-2's databases was 2.8 ps
+(``build/checks/handoff_sta/slack.tsv``). In ``func`` the session lists
+the three reset pins as inputs without an input delay. They are
+asynchronous and bounded by ``set_max_delay -from``.
 
 ``changes.csv`` lists every standard cell that the ECO added, removed,
 resized or moved, with its cell type and place before and after, written by
@@ -105,10 +128,31 @@ at the top and 1.0% in each partition.
 Test
 ----
 
-Scan runs in mode ``shift`` with ``scan_en`` and ``test_mode`` at 1 and
-every clock at 25 MHz. There are seven chains: ``scan_in[0]`` to
-``scan_in[3]`` run through the four partitions, ``scan_in[4]`` through the
-top's core domain, ``scan_in[5]`` the video domain and ``scan_in[6]`` the
-APB domain. Each chain stays in one clock domain, so the clocks may be
-pulsed together. ``test_mode`` bypasses the reset synchronizers, so the
-reset pins control the flops directly during capture.
+Scan runs in mode ``shift`` with ``scan_en`` and ``test_mode`` at 1, the
+three reset pins held high and every clock at 25 MHz. There are seven
+chains, each from ``scan_in[k]`` to ``scan_out[k]``:
+
+===== ============= ======= ===================================================
+chain clock         flops   flops from
+===== ============= ======= ===================================================
+0-3   ``clk_core``  3,468   one partition each (``u_column0`` to ``u_column3``)
+4     ``clk_core``  6,239   the top's core domain
+5     ``clk_video`` 296     the top's video domain
+6     ``clk_apb``   695     the top's APB domain
+===== ============= ======= ===================================================
+
+The frozen and the ECO databases hold the same flops in the same order.
+Each chain stays in one clock domain, so the clocks may be pulsed
+together, and no chain inverts. A load takes as many shift clocks as the
+longest chain has flops, 6,239 clocks or 249.6 us at 25 MHz.
+``test_mode`` bypasses the reset synchronizers, so the reset pins control
+the flops directly during capture.
+
+Each hand-off folder holds its database's chains, written by
+``flow/lib/scan_chains.py`` from the netlist that was written with the
+routed DEF: ``scan_chains.csv`` and ``scan_chains.rst`` give each chain's
+ports, clock, length (the top's own flops and the partition's apart),
+first and last flop, and ``scan_chains.txt`` lists every chain's flops in
+shift order, scan-in side first, with the shift mode's pins in its header.
+A partition's flop in the top's files is named by its instance, a slash
+and its name inside the partition.

@@ -458,6 +458,19 @@ for the expected reason.
      - an inverter made a buffer in a register's next-state logic, the
        data inputs of its reset multiplexer swapped
        (``test-check-register-cones``)
+   * - hand-off timing (``check-handoff-sta``, in ``make handoff``)
+     - an endpoint left unconstrained, an SDC that sources or reads a file or
+       warns, a worst setup or hold of any variant, level, mode and corner
+       more than 0.075 ns from the sign-off run's, a missing figure
+     - the constraints that source the port-budget helper, ``clk_core`` cut
+       to 8 ns, one stream input without its input delay
+       (``test-check-handoff-sta``, in ``make handoff``)
+   * - scan chain files (in ``make handoff``)
+     - a chain that does not reach a scan-out port, a flop met twice, a scan
+       flop on no chain, a chain across two clocks, a flop without
+       ``scan_en`` as its scan enable, a missing file
+     - one of each, made from the routed netlists
+       (``test-check-scan-chains``, in ``test-own-checks``)
    * - channels (``check-top-floorplan``, in CI)
      - a channel between partitions over 30 um, measured from the placed
        partitions

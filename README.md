@@ -12,8 +12,12 @@ and the APB registers.
 
 ![The top's floorplan: four partitions above the south band, whose units are coloured west to east (APB registers, compositor, scheduler, AXI4 master, output FIFO, timing generator); pins in black](doc/img/mvc_top_units.png)
 
-**Status: release 1.0**, declared at the commit that carries this README,
-with one open item. Its design, flow and constraints are those of
+**Status: release 1.0** at commit `df90401`, with one open item. Later
+commits prepare release 1.0.1, which changes the hand-off alone: resolved
+SDC files that read no other file, with a plain STA check against sign-off,
+sign-off's own parasitics, the scan chain files, and the rtl row's evidence
+from its own run. The design, flow and constraints are those of 1.0, and
+the figures below are 1.0's. Its design, flow and constraints are those of
 `9d4464d`. One `make signoff` from a clean checkout of `9d4464d`, on an
 empty build folder (run make-signoff-2), built both levels
 of the frozen and the ECO design to GDS and gave SIGNOFF PASS for the frozen
@@ -117,7 +121,8 @@ make signoff       # everything above, the four whole sign-off runs, then the
                    # own checks on both designs and their bad inputs
 make own-checks    # the own checks on the frozen sign-off runs' layouts
 make own-checks-eco   # the same on the ECO runs, and the ECO's own targets
-make handoff       # frozen and ECO views of both levels, and the changed instances
+make handoff       # after make signoff: frozen and ECO views of both levels (resolved SDC,
+                   # sign-off's SPEF, scan chains), their plain STA check, the changed instances
 make raster        # the workload over one whole 3840x2160p60 frame (outside CI)
 make model         # the Murphi models of the read side (outside CI, needs rumur)
 ```
