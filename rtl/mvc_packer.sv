@@ -45,6 +45,8 @@ module mvc_packer (
   logic        hold_valid;
   logic [17:0] hold_pixel;
   logic        take;
+  logic        input_clk;
+  logic        hold_clk;
 
   wire accept = tvalid && tready;
   wire input_leaves = !hold_valid || take;
@@ -53,17 +55,39 @@ module mvc_packer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       input_valid <= 1'b0;
-      input_pixel <= '0;
       hold_valid <= 1'b0;
-      hold_pixel <= '0;
     end else begin
       input_valid <= accept || (input_valid && !input_leaves);
-      if (accept)
-        input_pixel <= {tuser, tlast, tdata};
       hold_valid <= hold_loads || (hold_valid && !take);
-      if (hold_loads)
-        hold_pixel <= input_pixel;
     end
+  end
+
+  mvc_clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk or negedge rst_n) begin
+    if (!rst_n)
+      input_pixel <= '0;
+    else
+      input_pixel <= {tuser, tlast, tdata};
+  end
+
+  mvc_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (hold_loads),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk or negedge rst_n) begin
+    if (!rst_n)
+      hold_pixel <= '0;
+    else
+      hold_pixel <= input_pixel;
   end
 
   // Oldest pixel
@@ -231,20 +255,66 @@ module mvc_packer (
       state <= START;
       word <= '0;
       position <= '0;
-      line <= '0;
-      lines <= '0;
-      assembly <= '0;
     end else begin
       state <= state_next;
       word <= word_next;
       position <= position_next;
-      line <= line_next;
-      if (lines_load)
-        lines <= frame_lines;
-      for (int slot = 0; slot < 7; slot++)
-        if (store && position == 3'(slot))
-          assembly[slot] <= pixel_data;
     end
+  end
+
+  // Line count and frame height. The count moves only at a line end or at
+  // a new frame, which are exactly the cycles its gate opens on.
+  logic line_clk;
+  logic lines_clk;
+
+  mvc_clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (lines_load || (push && push_line_end)),
+    .test_enable (scan_en),
+    .gated_clk   (line_clk)
+  );
+
+  always_ff @(posedge line_clk or negedge rst_n) begin
+    if (!rst_n)
+      line <= '0;
+    else
+      line <= line_next;
+  end
+
+  mvc_clock_gate u_lines_gate (
+    .clk         (clk),
+    .enable      (lines_load),
+    .test_enable (scan_en),
+    .gated_clk   (lines_clk)
+  );
+
+  always_ff @(posedge lines_clk or negedge rst_n) begin
+    if (!rst_n)
+      lines <= '0;
+    else
+      lines <= frame_lines;
+  end
+
+  // Word assembly, one gate per pixel slot
+  for (genvar slot = 0; slot < 7; slot++) begin : g_slot
+    logic        slot_clk;
+    logic [15:0] stored_pixel;
+
+    mvc_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (store && position == 3'(slot)),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge rst_n) begin
+      if (!rst_n)
+        stored_pixel <= '0;
+      else
+        stored_pixel <= pixel_data;
+    end
+
+    assign assembly[slot] = stored_pixel;
   end
 
   // Queue entries
