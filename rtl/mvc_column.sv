@@ -186,6 +186,7 @@ module mvc_column (
   mvc_lcache u_lcache (
     .clk     (clk_core),
     .rst_n   (rst_core_n),
+    .scan_en (scan_en),
     .wr_en   (lc_wr_en),
     .rd_en   (lc_rd_en),
     .addr    (lc_addr),

@@ -2,6 +2,7 @@
 module mvc_lcache (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         wr_en,
   input  logic         rd_en,
@@ -15,20 +16,33 @@ module mvc_lcache (
   logic         read;
   logic [8:0]   access_addr;
   logic [127:0] write_data;
+  logic         write_data_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write <= 1'b0;
       read <= 1'b0;
       access_addr <= '0;
-      write_data <= '0;
     end else begin
       write <= wr_en;
       read <= rd_en;
       access_addr <= addr;
-      if (wr_en)
-        write_data <= wr_data;
     end
+  end
+
+  // Write data, taken on this partition's writes only
+  mvc_clock_gate u_write_data_gate (
+    .clk         (clk),
+    .enable      (wr_en),
+    .test_enable (scan_en),
+    .gated_clk   (write_data_clk)
+  );
+
+  always_ff @(posedge write_data_clk or negedge rst_n) begin
+    if (!rst_n)
+      write_data <= '0;
+    else
+      write_data <= wr_data;
   end
 
   // A read in the same cycle keeps the port
