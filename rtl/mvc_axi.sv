@@ -311,15 +311,24 @@ module mvc_axi #(
     end
   end
 
-  // Tracker entries: taken at issue, counted and freed by RB
+  // Tracker entries: taken at issue, counted and freed by RB. Each entry's
+  // clock runs only when it is taken or counts a beat.
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     logic take;
     logic beat;
+    logic entry_clk;
 
     assign take = read_issue && (free_entry == 5'(e));
     assign beat = beat_valid && (head_id == 5'(e));
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    mvc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (take || beat),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
       if (!rst_n) begin
         entry_busy[e]   <= 1'b0;
         entry_column[e] <= 2'd0;
@@ -332,7 +341,7 @@ module mvc_axi #(
         entry_slot[e]   <= read_slot;
         entry_burst[e]  <= read_burst;
         entry_beat[e]   <= 4'd0;
-      end else if (beat) begin
+      end else begin
         entry_busy[e]   <= !head_last;
         entry_beat[e]   <= entry_beat[e] + 4'd1;
       end
