@@ -9,6 +9,7 @@ module mvc_sched (
   input  logic         rst_n,
   input  logic         read_rst_n,
   input  logic         flush_n,
+  input  logic         scan_en,
 
   input  logic         line_toggle,
   input  logic [11:0]  line_number,
@@ -385,13 +386,25 @@ module mvc_sched (
     logic issue_here;
     logic return_here;
     logic outstanding;
+    logic drained;
+    logic state_clk;
+    logic line_clk;
 
     assign comp_write  = (comp_index == 4'(i)) && (comp_take || comp_late || comp_release);
     assign issue_here  = read_issue && (issue_index == 4'(i));
     assign return_here = return_valid && ({return_column, return_slot} == 4'(i));
     assign outstanding = (returned[i] != issued[i]);
+    assign drained     = (state[i] == DRAIN) && !outstanding;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // State and burst counts, clocked on every event that can change them
+    mvc_clock_gate u_state_gate (
+      .clk         (clk),
+      .enable      (flush || comp_write || drained || assign_slot[i] || issue_here || return_here),
+      .test_enable (scan_en),
+      .gated_clk   (state_clk)
+    );
+
+    always_ff @(posedge state_clk or negedge rst_n) begin
       if (!rst_n) begin
         state[i] <= FREE;
       end else if (flush) begin
@@ -404,7 +417,7 @@ module mvc_sched (
         end else begin
           state[i] <= outstanding ? DRAIN : FREE;
         end
-      end else if ((state[i] == DRAIN) && !outstanding) begin
+      end else if (drained) begin
         state[i] <= FREE;
       end else if (assign_slot[i]) begin
         state[i] <= FILL;
@@ -413,7 +426,7 @@ module mvc_sched (
 
     // A blank slot counts as eight bursts issued and returned, so it is
     // READY at once and takes no read
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge state_clk or negedge rst_n) begin
       if (!rst_n) begin
         issued[i]   <= 4'd0;
         returned[i] <= 4'd0;
@@ -426,12 +439,20 @@ module mvc_sched (
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Line of the slot
+    mvc_clock_gate u_line_gate (
+      .clk         (clk),
+      .enable      (assign_slot[i]),
+      .test_enable (scan_en),
+      .gated_clk   (line_clk)
+    );
+
+    always_ff @(posedge line_clk or negedge rst_n) begin
       if (!rst_n) begin
         line_row[i]      <= 2'd0;
         line_of_input[i] <= 10'd0;
         blank[i]         <= 1'b0;
-      end else if (assign_slot[i]) begin
+      end else begin
         line_row[i]      <= slot_row[i % 4];
         line_of_input[i] <= slot_input_line[i % 4];
         blank[i]         <= assign_blank[i];
@@ -644,12 +665,21 @@ module mvc_sched (
     logic issue_here;
     logic publish;
     logic [1:0] read_next;
+    logic count_clk;
 
     assign issue_here = write_issue && (select_input == 4'(n));
     assign publish    = b_valid && b_last && (b_input == 4'(n)) && (line_issue[n] == frame_lines);
     assign read_next  = take_read_buffer[n] ? buffer_latest[n] : buffer_read[n];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Counters move only on a complete burst or an issue
+    mvc_clock_gate u_count_gate (
+      .clk         (clk),
+      .enable      (burst_done[n] || issue_here),
+      .test_enable (scan_en),
+      .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
       if (!rst_n) begin
         done_count[n]    <= 4'd0;
         first_pending[n] <= 1'b0;

@@ -501,6 +501,7 @@ module mvc_top #(
     .rst_n             (core_rst_n),
     .read_rst_n        (core_read_rst_n),
     .flush_n           (flush_n),
+    .scan_en           (scan_en),
     .line_toggle       (line_toggle),
     .line_number       (line_number),
     .core_vblank_start (core_vblank_start),
