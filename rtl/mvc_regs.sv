@@ -134,21 +134,29 @@ module mvc_regs (
     .q     (hold_clear_n)
   );
 
-  // Window table
+  // Window table, one gate per window for its writes and the clear
   for (genvar n = 0; n < 16; n++) begin : g_window
     logic window_write;
+    logic window_clk;
     logic enable;
     logic [3:0] border;
     logic [23:0] colour;
 
     assign window_write = write_landing & select_window & (word[3:0] == n);
 
-    always_ff @(posedge clk_apb) begin
+    mvc_clock_gate u_gate (
+      .clk         (clk_apb),
+      .enable      (window_write | ~hold_clear_n),
+      .test_enable (scan_en),
+      .gated_clk   (window_clk)
+    );
+
+    always_ff @(posedge window_clk) begin
       if (window_write) begin
         enable <= apb_pwdata[31];
         border <= apb_pwdata[27:24];
         colour <= apb_pwdata[23:0];
-      end else if (!hold_clear_n) begin
+      end else begin
         enable <= 1'b1;
         border <= 4'd0;
         colour <= 24'hEB8080;
@@ -159,10 +167,22 @@ module mvc_regs (
   end
 
   // Background
-  always_ff @(posedge clk_apb) begin
-    if (write_landing && select_background) begin
+  logic background_write;
+  logic background_clk;
+
+  assign background_write = write_landing & select_background;
+
+  mvc_clock_gate u_background_gate (
+    .clk         (clk_apb),
+    .enable      (background_write | ~hold_clear_n),
+    .test_enable (scan_en),
+    .gated_clk   (background_clk)
+  );
+
+  always_ff @(posedge background_clk) begin
+    if (background_write) begin
       hold_background <= apb_pwdata[23:0];
-    end else if (!hold_clear_n) begin
+    end else begin
       hold_background <= 24'h108080;
     end
   end
