@@ -510,6 +510,16 @@ module mvc_axi #(
   assign b_input = b_pin_id[3:0];
   assign b_last  = (write_count[b_input] == 5'd1);
 
+  // One gate for all sixteen counters, open on any issue or response
+  logic write_count_clk;
+
+  mvc_clock_gate u_write_count_gate (
+    .clk         (clk),
+    .enable      (write_issue || b_valid),
+    .test_enable (scan_en),
+    .gated_clk   (write_count_clk)
+  );
+
   for (genvar n = 0; n < 16; n++) begin : g_write_count
     logic issue;
     logic response;
@@ -517,7 +527,7 @@ module mvc_axi #(
     assign issue    = write_issue && (write_input == 4'(n));
     assign response = b_valid && (b_input == 4'(n));
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge write_count_clk or negedge rst_n) begin
       if (!rst_n) begin
         write_count[n] <= 5'd0;
       end else begin
