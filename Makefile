@@ -279,6 +279,19 @@ test-check-register-cones: $(TOP_ECO)/final.v $(TOP)/synth.v $(TOP_ECO)/synth.v
 .PHONY: eco-lists
 eco-lists: doc/eco/mvc_column_changes.csv doc/eco/mvc_top_changes.csv doc/eco/changes.rst
 
+# Pins, outline and macros of release 1.0, which a later revision must keep
+# (sign-off's [frozen] table of its configurations reads them)
+.PHONY: pin-views
+pin-views: signoff/pins_1.0/mvc_column.def signoff/pins_1.0/mvc_top.def
+
+signoff/pins_1.0/mvc_column.def: $(COLUMN_ECO)/final.def flow/lib/pin_view.py
+	@mkdir -p $(@D)
+	python3 flow/lib/pin_view.py $< $@ --name "mvc_column of release 1.0" --macro 'RM_IHPSG13_*'
+
+signoff/pins_1.0/mvc_top.def: $(TOP_ECO)/final.def flow/lib/pin_view.py
+	@mkdir -p $(@D)
+	python3 flow/lib/pin_view.py $< $@ --name "mvc_top of release 1.0" --macro mvc_column
+
 doc/eco/%_changes.csv: $(BUILD)/eco_changes/%/changes.csv
 	@mkdir -p $(@D)
 	cp $< $@
