@@ -2,7 +2,6 @@
 
 package require json
 
-set variant $::env(HANDOFF_VARIANT)
 set design $::env(HANDOFF_DESIGN)
 set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
@@ -12,7 +11,7 @@ set spef $::env(HANDOFF_SPEF)
 set sdc $::env(HANDOFF_SDC)
 set report $::env(HANDOFF_REPORT)
 set out $::env(HANDOFF_OUT)
-set label "$variant $design $mode $corner"
+set label "$design $mode $corner"
 file mkdir $out
 
 # Worst slack may differ from sign-off's by this much. Sign-off counts each
@@ -20,7 +19,7 @@ file mkdir $out
 # corner, and the hand-off from one register for all three corners, so a
 # port path moves by the gap between the two registers' arrivals. That gap
 # is at most twice the hand-off register's distance from the mean, 33 ps on
-# clk_video of the ECO top, where no register lies nearer at all corners.
+# clk_video of release 1.0's top, where no register lies nearer at all corners.
 set tolerance 0.075
 
 set faults 0
@@ -180,7 +179,7 @@ foreach {side delay} {setup max hold min} {
   }
   if {![info exists signoff($side)]} continue
   set difference [expr {$plain - $signoff($side)}]
-  puts $table [format "%s\t%s\t%s\t%s\t%s\t%.6f\t%.6f\t%+.6f" $variant $design $mode $corner $side \
+  puts $table [format "%s\t%s\t%s\t%s\t%.6f\t%.6f\t%+.6f" $design $mode $corner $side \
     $signoff($side) $plain $difference]
   puts [format "handoff sta: %s: %s sign-off %.6f plain %.6f difference %+.6f" $label $side \
     $signoff($side) $plain $difference]

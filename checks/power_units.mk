@@ -1,11 +1,12 @@
-# Flops, enable loads, clock gating and power per unit of the ECO sign-off
-# runs. Include after flow/flow.mk; SIGNOFF_OUT is read when a recipe runs.
+# Flops, enable loads, clock gating and power per unit of both levels'
+# sign-off runs. Include after flow/flow.mk; SIGNOFF_OUT is read when a
+# recipe runs.
 
 POWER_UNITS_OUT = $(BUILD)/power_units
 POWER_UNITS = python3 checks/power_units.py --liberty $(KIT_UPDATE_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-POWER_UNITS_RUNS = $(SIGNOFF_OUT)/mvc_top_eco $(SIGNOFF_OUT)/mvc_column_eco
+POWER_UNITS_RUNS = $(SIGNOFF_OUT)/mvc_top $(SIGNOFF_OUT)/mvc_column
 POWER_UNITS_TEST = $(POWER_UNITS_OUT)/test
-POWER_UNITS_BASE = $(SIGNOFF_OUT)/mvc_column_eco
+POWER_UNITS_BASE = $(SIGNOFF_OUT)/mvc_column
 
 # Registers that the RTL keeps together, ranked as one candidate each
 POWER_UNITS_GROUPS = \

@@ -4,7 +4,7 @@
 usage: power_units.py --liberty LIB [--out FILE] [--candidates N] [--group LABEL=PATTERN]...
                       RUN [RUN...]
 
-RUN is a sign-off output folder (build/signoff/mvc_top_eco), whose netlist,
+RUN is a sign-off output folder (build/signoff/mvc_top), whose netlist,
 power table, workload activity and report are read. The tables are written
 as reStructuredText. Exit status 1 when the power table does not add up to
 the report's figures, 2 when the script can't run.

@@ -264,4 +264,3 @@ images: doc/img/mvc_column_place.png doc/img/mvc_top_place.png doc/img/mvc_colum
 flow-clean:
 	rm -rf $(COLUMN) $(TOP)
 include flow/kit_update.mk
-include flow/eco.mk

@@ -5,18 +5,6 @@ set layout $::env(HANDOFF_DEF)
 set spefs $::env(HANDOFF_SPEFS)
 set output $::env(HANDOFF_OUT)
 
-# The ECO reads the updated kit and the ECO partition's views
-if {[info exists ::env(FLOW_KIT)]} {
-  set view_map [list $platform/ $::env(FLOW_KIT)/]
-  if {[info exists partition_build]} {
-    lappend view_map $partition_build/ $::env(ECO_PARTITION)/
-  }
-  set lefs [string map $view_map $lefs]
-  foreach corner [array names libs] {
-    set libs($corner) [string map $view_map $libs($corner)]
-  }
-}
-
 # Views and parasitics of every corner
 set corners {slow typ fast}
 define_corners {*}$corners

@@ -1,5 +1,11 @@
 #!/usr/bin/env python3
-"""Write the pins-and-outline view of a routed DEF: its die, rows, macros and pins."""
+"""Write the pins-and-outline view of a routed DEF: its die, rows, macros and pins.
+
+signoff/pins_1.0 was written with it from release 1.0's ECO layouts, which
+only that release's commits build: mvc_column.def from
+build/mvc_column_eco/final.def with --macro 'RM_IHPSG13_*', and mvc_top.def
+from build/mvc_top_eco/final.def with --macro mvc_column.
+"""
 
 import argparse
 import fnmatch
