@@ -131,8 +131,10 @@ $(HANDOFF)/$(1)/scan_chains.%: $(SCAN_CHAINS)/$(1)/scan_chains.%
 $(1)_HANDOFF += $(addprefix $(HANDOFF)/$(1)/,$(SCAN_CHAINS_FILES))
 endef
 
-$(eval $(call handoff_level,mvc_column,$(COLUMN)/final.gds,$(COLUMN)/final.v,$(COLUMN)/final.def,$(COLUMN),))
-$(eval $(call handoff_level,mvc_top,$(TOP)/final.gds,$(TOP_LAYOUT).v,$(TOP_LAYOUT).def,,$(COLUMN_VIEWS)))
+$(eval $(call handoff_level,mvc_column,$(COLUMN)/final.gds,$(COLUMN)/final.v,$(COLUMN)/final.def,$(COLUMN),\
+  $(KIT_UPDATE_OK)))
+$(eval $(call handoff_level,mvc_top,$(TOP)/final.gds,$(TOP_LAYOUT).v,$(TOP_LAYOUT).def,,\
+  $(KIT_UPDATE_OK) $(COLUMN_VIEWS)))
 
 include checks/handoff.mk
 

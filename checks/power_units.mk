@@ -3,7 +3,7 @@
 # recipe runs.
 
 POWER_UNITS_OUT = $(BUILD)/power_units
-POWER_UNITS = python3 checks/power_units.py --liberty $(KIT_UPDATE_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+POWER_UNITS = python3 checks/power_units.py --liberty $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 POWER_UNITS_RUNS = $(SIGNOFF_OUT)/mvc_top $(SIGNOFF_OUT)/mvc_column
 POWER_UNITS_TEST = $(POWER_UNITS_OUT)/test
 POWER_UNITS_BASE = $(SIGNOFF_OUT)/mvc_column

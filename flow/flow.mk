@@ -5,7 +5,16 @@
 include tools/tools.mk
 
 BUILD ?= build
-PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+
+# Kits: make kit-update derives the updated kit from the installed one, and
+# every stage from synthesis on reads the updated kit. Each stage's hash
+# takes in the kit's check, so the kit is built and checked first. The
+# layout scripts find the kit by FLOW_PLATFORM.
+INSTALLED_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+include flow/kit_update.mk
+PLATFORM := $(KIT_UPDATE_PLATFORM)
+export FLOW_PLATFORM := $(PLATFORM)
+
 SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
 RTL := $(sort $(wildcard rtl/*.sv))
 KIT_GDS := $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/$(SRAM).gds
@@ -57,17 +66,17 @@ SYNTH_ENV = SYNTH_THREADS=$(SYNTH_THREADS) PLATFORM_DIR=$(PLATFORM) \
   TECH_LEF=$(PLATFORM)/lef/sg13g2_tech.lef SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
   SYNTH_RTL='$(RTL)'
 
-$(COLUMN)/synth.hash: $(RTL) $(COLUMN_SDC) tools/synth.tcl $(SLOW_LIBS) $(KIT_LEFS) FORCE
-	$(call hash,$(filter-out FORCE,$^),$(SYNTH_DONT_USE) $(TOOL_VERSIONS))
+$(COLUMN)/synth.hash: $(RTL) $(COLUMN_SDC) tools/synth.tcl $(KIT_UPDATE_OK) FORCE
+	$(call hash,$(filter-out FORCE,$^) $(SLOW_LIBS) $(KIT_LEFS),$(SYNTH_DONT_USE) $(TOOL_VERSIONS))
 
 $(COLUMN)/synth.v: $(COLUMN)/synth.hash
 	$(call stage,$(COLUMN)/synth.log,$(SYNTH_ENV) SYNTH_TOP=mvc_column SYNTH_OUT=$(COLUMN) \
 	  SYNTH_SDC=$(COLUMN_SDC) SYNTH_LIBS='$(SLOW_LIBS)' \
 	  SYNTH_LEFS='$(filter-out %tech.lef,$(KIT_LEFS))' SYNTH_BLACKBOXES= SYNTH_KEEP= $(SYNTH))
 
-$(TOP)/synth.hash: $(RTL) $(TOP_SDC) tools/synth.tcl $(SLOW_LIBS) $(KIT_LEFS) \
+$(TOP)/synth.hash: $(RTL) $(TOP_SDC) tools/synth.tcl $(KIT_UPDATE_OK) \
   $(COLUMN)/mvc_column_slow.lib $(COLUMN)/mvc_column.lef FORCE
-	$(call hash,$(filter-out FORCE,$^),$(SYNTH_DONT_USE) $(TOP_UNITS) $(TOOL_VERSIONS))
+	$(call hash,$(filter-out FORCE,$^) $(SLOW_LIBS) $(KIT_LEFS),$(SYNTH_DONT_USE) $(TOP_UNITS) $(TOOL_VERSIONS))
 
 $(TOP)/synth.v: $(TOP)/synth.hash
 	$(call stage,$(TOP)/synth.log,$(SYNTH_ENV) SYNTH_TOP=mvc_top SYNTH_OUT=$(TOP) \
@@ -82,21 +91,21 @@ synth-top: $(TOP)/synth.v
 # $(call layout_stages,BUILD,BLOCK,SDC,EXTRA INPUTS,EXTRA GDS,SHIFT SDC,LAST STAGE)
 # The GDS is streamed from the last stage, final unless named.
 define layout_stages
-$(1)/floorplan.hash: $(1)/synth.v $(3) flow/lib/common.tcl flow/lib/tracks.tcl flow/lib/scan.tcl \
+$(1)/floorplan.hash: $(1)/synth.v $(3) $(KIT_UPDATE_OK) flow/lib/common.tcl flow/lib/tracks.tcl flow/lib/scan.tcl \
   flow/$(2)/setup.tcl flow/$(2)/floorplan.tcl flow/$(2)/pdn.tcl $(4) FORCE
 	$$(call hash,$$(filter-out FORCE,$$^),$$(TOOL_VERSIONS))
 
 $(1)/floorplan.odb: $(1)/floorplan.hash
 	$$(call stage,$(1)/floorplan.log,FLOW_BUILD=$(1) FLOW_SDC=$(3) $$(LAYOUT) flow/$(2)/floorplan.tcl)
 
-$(1)/place.hash: $(1)/floorplan.odb $(3) flow/lib/common.tcl flow/lib/place.tcl flow/lib/scan.tcl \
+$(1)/place.hash: $(1)/floorplan.odb $(3) $(KIT_UPDATE_OK) flow/lib/common.tcl flow/lib/place.tcl flow/lib/scan.tcl \
   flow/lib/buffer_tree.tcl flow/$(2)/setup.tcl flow/$(2)/place.tcl FORCE
 	$$(call hash,$$(filter-out FORCE,$$^),$$(TOOL_VERSIONS))
 
 $(1)/place.odb: $(1)/place.hash
 	$$(call stage,$(1)/place.log,FLOW_BUILD=$(1) FLOW_SDC=$(3) $$(LAYOUT) flow/$(2)/place.tcl)
 
-$(1)/cts.hash: $(1)/place.odb $(3) $(6) flow/lib/common.tcl flow/lib/cts.tcl flow/lib/sram_clock.tcl flow/lib/far_clock.tcl flow/lib/regions.tcl \
+$(1)/cts.hash: $(1)/place.odb $(3) $(6) $(KIT_UPDATE_OK) flow/lib/common.tcl flow/lib/cts.tcl flow/lib/sram_clock.tcl flow/lib/far_clock.tcl flow/lib/regions.tcl \
   flow/lib/shift_hold.tcl flow/$(2)/setup.tcl flow/$(2)/clock.tcl flow/$(2)/cts.tcl FORCE
 	$$(call hash,$$(filter-out FORCE,$$^),$$(TOOL_VERSIONS))
 
@@ -105,21 +114,21 @@ $(1)/cts.odb: $(1)/cts.hash
 	$$(call stage,$(1)/cts_shift.log,FLOW_BUILD=$(1) FLOW_SDC=$(6) FLOW_SETUP=flow/$(2)/setup.tcl \
 	  $$(LAYOUT) flow/lib/shift_hold.tcl)
 
-$(1)/route.hash: $(1)/cts.odb $(3) flow/lib/common.tcl flow/lib/route.tcl flow/lib/antenna.tcl \
+$(1)/route.hash: $(1)/cts.odb $(3) $(KIT_UPDATE_OK) flow/lib/common.tcl flow/lib/route.tcl flow/lib/antenna.tcl \
   flow/$(2)/setup.tcl flow/$(2)/clock.tcl flow/$(2)/route.tcl FORCE
 	$$(call hash,$$(filter-out FORCE,$$^),$$(TOOL_VERSIONS))
 
 $(1)/route.odb: $(1)/route.hash
 	$$(call stage,$(1)/route.log,FLOW_BUILD=$(1) FLOW_SDC=$(3) $$(LAYOUT) flow/$(2)/route.tcl)
 
-$(1)/final.hash: $(1)/route.odb $(3) flow/lib/common.tcl flow/lib/final.tcl \
+$(1)/final.hash: $(1)/route.odb $(3) $(KIT_UPDATE_OK) flow/lib/common.tcl flow/lib/final.tcl \
   flow/$(2)/setup.tcl flow/$(2)/final.tcl FORCE
 	$$(call hash,$$(filter-out FORCE,$$^),$$(TOOL_VERSIONS))
 
 $(1)/final.def: $(1)/final.hash
 	$$(call stage,$(1)/final.log,FLOW_BUILD=$(1) FLOW_SDC=$(3) $$(LAYOUT) flow/$(2)/final.tcl)
 
-$(1)/final.gds: $(1)/$(or $(7),final).def flow/lib/gds.py $(5)
+$(1)/final.gds: $(1)/$(or $(7),final).def flow/lib/gds.py $(KIT_UPDATE_OK) $(5)
 	$$(call stage,$(1)/gds.log,GDS_LEFS='$$(KIT_LEFS) $(4)' GDS_CELLS='$$(KIT_GDS) $(5)' \
 	  GDS_MAP=$$(PLATFORM)/sg13g2.map GDS_DEF=$(1)/$(or $(7),final).def GDS_OUT=$$@ $$(GDS_MERGE) flow/lib/gds.py)
 
@@ -141,7 +150,7 @@ $(eval $(call layout_stages,$(TOP),mvc_top,$(TOP_SDC),$(COLUMN_VIEWS),$(COLUMN)/
 # the order of reading that sign-off uses. Its layout is the top's result.
 TOP_LAYOUT := $(TOP)/closure
 
-$(TOP)/closure.hash: $(TOP)/final.def $(TOP_SDC) flow/lib/common.tcl flow/lib/spef_corner.py \
+$(TOP)/closure.hash: $(TOP)/final.def $(TOP_SDC) $(KIT_UPDATE_OK) flow/lib/common.tcl flow/lib/spef_corner.py \
   flow/mvc_top/setup.tcl flow/mvc_top/clock.tcl flow/mvc_top/closure.tcl FORCE
 	$(call hash,$(filter-out FORCE,$^),$(TOOL_VERSIONS))
 
@@ -176,7 +185,7 @@ check-top: $(TOP)/check.ok
 ABSTRACT_FROM ?= final
 ABSTRACT_DB := $(if $(filter place,$(ABSTRACT_FROM)),$(COLUMN)/place.odb,$(COLUMN)/final.def)
 
-$(COLUMN)/abstract.hash: $(ABSTRACT_DB) $(COLUMN_SDC) flow/mvc_column/abstract.tcl FORCE
+$(COLUMN)/abstract.hash: $(ABSTRACT_DB) $(COLUMN_SDC) $(KIT_UPDATE_OK) flow/mvc_column/abstract.tcl FORCE
 	$(call hash,$(filter-out FORCE,$^) $(COLUMN)/$(ABSTRACT_FROM).odb,$(ABSTRACT_FROM) $(TOOL_VERSIONS))
 
 $(COLUMN)/mvc_column.lef: $(COLUMN)/abstract.hash
@@ -263,4 +272,3 @@ images: doc/img/mvc_column_place.png doc/img/mvc_top_place.png doc/img/mvc_colum
 
 flow-clean:
 	rm -rf $(COLUMN) $(TOP)
-include flow/kit_update.mk

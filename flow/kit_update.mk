@@ -1,6 +1,5 @@
-# Updated kit for the ECO and its check. Included at the end of flow/flow.mk.
-# An ECO target depends on $(KIT_UPDATE_OK) and reads $(KIT_UPDATE_PLATFORM)
-# in place of $(PLATFORM).
+# Updated kit and its check, derived from $(INSTALLED_PLATFORM). Included by
+# flow/flow.mk, whose stages read the updated kit as $(PLATFORM).
 
 PYTHON ?= /usr/bin/python3
 KIT_UPDATE := $(BUILD)/kit_update
@@ -10,27 +9,27 @@ KIT_UPDATE_BAD := $(BUILD)/kit_update_bad
 KIT_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 KIT_UPDATE_FILES := $(foreach corner,$(KIT_CORNERS),lib/sg13g2_stdcell_$(corner).lib) \
   lef/sg13g2_tech.lef rcx_patterns.rules setRC.tcl
-KIT_UPDATE_VIEWS := $(addprefix $(KIT_UPDATE_PLATFORM)/,$(KIT_UPDATE_FILES) rcx_patterns_max.rules rcx_patterns_min.rules)
-KIT_CHECK = $(PYTHON) checks/kit_update.py --kit $(PLATFORM)
+KIT_CHECK = $(PYTHON) checks/kit_update.py --kit $(INSTALLED_PLATFORM)
 
 .PHONY: kit-update check-kit-update test-check-kit-update
 
 # The platform folder links every other file of the kit, so the listing of
 # the kit counts too.
-$(KIT_UPDATE)/kit.hash: flow/lib/kit_update.py $(addprefix $(PLATFORM)/,$(KIT_UPDATE_FILES)) FORCE
-	$(call hash,$(filter-out FORCE,$^),$(notdir $(wildcard $(PLATFORM)/* $(PLATFORM)/*/*)))
+$(KIT_UPDATE)/kit.hash: flow/lib/kit_update.py $(addprefix $(INSTALLED_PLATFORM)/,$(KIT_UPDATE_FILES)) FORCE
+	$(call hash,$(filter-out FORCE,$^),$(notdir $(wildcard $(INSTALLED_PLATFORM)/* $(INSTALLED_PLATFORM)/*/*)))
 
 $(KIT_UPDATE)/banned_cells.txt: $(KIT_UPDATE)/kit.hash
-	$(call stage,$(KIT_UPDATE)/kit_update.log,$(PYTHON) flow/lib/kit_update.py --kit $(PLATFORM) --out $(KIT_UPDATE))
+	$(call stage,$(KIT_UPDATE)/kit_update.log,$(PYTHON) flow/lib/kit_update.py --kit $(INSTALLED_PLATFORM) \
+	  --out $(KIT_UPDATE))
 	@cat $(KIT_UPDATE)/kit_update.log
 
-$(KIT_UPDATE_VIEWS): $(KIT_UPDATE)/banned_cells.txt ;
-
+# The mark of a passed check holds the kit's hash. Every stage hashes the
+# mark, so a change of the kit reruns the flow from synthesis.
 $(KIT_UPDATE_OK): $(KIT_UPDATE)/banned_cells.txt checks/kit_update.py
 	@rm -f $@
 	$(call stage,$(KIT_UPDATE)/check.log,$(KIT_CHECK) --updated $(KIT_UPDATE_PLATFORM) --banned $<)
 	@grep -v '^lib/' $(KIT_UPDATE)/check.log
-	@touch $@
+	@cp $(KIT_UPDATE)/kit.hash $@
 
 kit-update: $(KIT_UPDATE)/banned_cells.txt
 check-kit-update: $(KIT_UPDATE_OK)
@@ -39,7 +38,7 @@ check-kit-update: $(KIT_UPDATE_OK)
 test-check-kit-update: $(KIT_UPDATE)/banned_cells.txt tests/cases/kit_update/make_bad.py checks/kit_update.py
 	@rm -rf $(KIT_UPDATE_BAD)
 	for case in kept_cell top_metal nominal_corner missing_view; do \
-	  $(PYTHON) tests/cases/kit_update/make_bad.py --kit $(PLATFORM) --good $(KIT_UPDATE) \
+	  $(PYTHON) tests/cases/kit_update/make_bad.py --kit $(INSTALLED_PLATFORM) --good $(KIT_UPDATE) \
 	    --case $$case --out $(KIT_UPDATE_BAD)/$$case || exit 1; \
 	  ! $(KIT_CHECK) --updated $(KIT_UPDATE_BAD)/$$case/platform \
 	    --banned $(KIT_UPDATE_BAD)/$$case/banned_cells.txt > $(KIT_UPDATE_BAD)/$$case.log || exit 1; \

@@ -1,6 +1,6 @@
 # Procedures shared by the stages of both levels
 
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set platform $::env(FLOW_PLATFORM)
 set sram RM_IHPSG13_1P_512x64_c2_bm_bist
 
 proc read_views {corner} {

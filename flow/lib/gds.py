@@ -8,7 +8,7 @@ import klayout.db as db
 
 options = db.LoadLayoutOptions()
 config = options.lefdef_config
-config.map_file = os.environ["GDS_MAP"]
+config.map_file = os.path.abspath(os.environ["GDS_MAP"])
 config.lef_files = [os.path.abspath(name) for name in os.environ["GDS_LEFS"].split()]
 config.read_lef_with_def = False
 config.macro_resolution_mode = 0

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Kit update for the ECO, written beside the installed kit as a platform folder
+# Kit update, written beside the installed kit as a platform folder
 
 import argparse
 import os
@@ -494,7 +494,7 @@ def write_platform_folder(folder, target, kit, written, left_out):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Writes the updated kit for the ECO.")
+    parser = argparse.ArgumentParser(description="Writes the updated kit.")
     parser.add_argument("--kit", required=True, help="installed platform folder")
     parser.add_argument("--out", required=True, help="folder for the platform and the banned list")
     options = parser.parse_args()
