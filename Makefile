@@ -22,12 +22,13 @@ test: unit bench-column bench-top ci-place test-check-floorplan early-column
 unit:
 	tests/unit/run.sh
 
-# Lock, design description, bench and mutants of each level
-bench-column:
+# Lock, design description, bench and mutants of each level. The
+# configurations name the updated kit's Liberty, so the kit comes first.
+bench-column: $(KIT_UPDATE_OK)
 	signoff run signoff/mvc_column.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 	  --out $(SIGNOFF_OUT)/column_bench
 
-bench-top:
+bench-top: $(KIT_UPDATE_OK)
 	signoff run signoff/mvc_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 	  --out $(SIGNOFF_OUT)/top_bench
 

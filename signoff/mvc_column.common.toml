@@ -1,4 +1,4 @@
-# Modes, ports, macros and reasons of mvc_column, shared by its frozen and ECO configurations
+# Modes, ports, macros and reasons of mvc_column
 design = "designs/mvc_column.json"
 
 [[mode]]

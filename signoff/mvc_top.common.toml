@@ -1,4 +1,4 @@
-# Modes, ports, macros and reasons of mvc_top, shared by its frozen and ECO configurations
+# Modes, ports, macros and reasons of mvc_top
 design = "design.json"
 
 [[mode]]
