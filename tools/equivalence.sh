@@ -54,7 +54,9 @@ constants=""
 for pair in ${EQUIV_CONSTANTS:-}; do
   constants="${constants:+$constants, }${pair%%=*}: ${pair#*=}"
 done
-libs=$(for lib in $EQUIV_LIBS; do printf "'%s', " "$lib"; done | sed 's/, $//')
+# eqcheck reads the Liberty from its work folder, and the updated kit lies
+# under the build folder behind links, so each file goes by its real path
+libs=$(for lib in $EQUIV_LIBS; do printf "'%s', " "$(realpath "$lib")"; done | sed 's/, $//')
 
 {
   echo "input_paths:"
