@@ -92,7 +92,7 @@ synth-top: $(TOP)/synth.v
 # The GDS is streamed from the last stage, final unless named.
 define layout_stages
 $(1)/floorplan.hash: $(1)/synth.v $(3) $(KIT_UPDATE_OK) flow/lib/common.tcl flow/lib/tracks.tcl flow/lib/scan.tcl \
-  flow/$(2)/setup.tcl flow/$(2)/floorplan.tcl flow/$(2)/pdn.tcl $(4) FORCE
+  flow/$(2)/setup.tcl flow/$(2)/floorplan.tcl flow/$(2)/pdn.tcl signoff/pins_1.0/$(2).def $(4) FORCE
 	$$(call hash,$$(filter-out FORCE,$$^),$$(TOOL_VERSIONS))
 
 $(1)/floorplan.odb: $(1)/floorplan.hash

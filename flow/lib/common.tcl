@@ -263,3 +263,62 @@ proc constrain_pins {rules} {
     set_io_pin_constraint -pin_names $names -region $region
   }
 }
+
+# Pins from a pins-and-outline view (a DEF written by flow/lib/pin_view.py):
+# each signal port gets the view's shape and layer, fixed, so that a new
+# revision keeps the pins and their order of the release that wrote the
+# view. The supply pins come from the power grid. Every signal port must be
+# in the view and every pin of the view must be a port.
+proc place_pins_from_view {view} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set file [open $view]
+  set text [read $file]
+  close $file
+  set start [string first "\nPINS " $text]
+  set end [string first "\nEND PINS" $text]
+  if {$start < 0 || $end < 0} {
+    error "pin view $view: no PINS section"
+  }
+  set placed {}
+  foreach record [split [string range $text $start $end] ";"] {
+    set record [string trim $record]
+    if {![regexp {^(?:PINS \d+\s+)?- (\S+) \+ NET \S+(.*)$} $record -> name rest]} {
+      if {$record ne "" && ![regexp {^PINS \d+$} $record]} {
+        error "pin view $view: cannot read '$record'"
+      }
+      continue
+    }
+    if {[string match "*+ SPECIAL*" $rest]} continue
+    set shapes [regexp -all -inline {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $rest]
+    if {[llength $shapes] != 6} {
+      error "pin view $view: $name has not exactly one shape"
+    }
+    if {![regexp {\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) N$} $rest -> x y]} {
+      error "pin view $view: $name has no location with orientation N"
+    }
+    lassign $shapes -> layer_name x1 y1 x2 y2
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "pin view $view: $name is not a port of [$block getName]"
+    }
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL"} {
+      error "pin view $view: no layer $layer_name"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+    $bpin setPlacementStatus FIRM
+    dict set placed $name 1
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {![dict exists $placed [$bterm getName]]} {
+      error "pin view $view: port [$bterm getName] is missing"
+    }
+  }
+  puts "FLOW: [dict size $placed] pins from $view"
+}

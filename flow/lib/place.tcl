@@ -98,10 +98,13 @@ proc buffer_macro_inputs {master reach} {
 load_stage floorplan
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Cells first, then pins where their cells went, then cells again
-global_placement -skip_io -density $place_density
-constrain_pins $pin_sides
-place_pins -hor_layers Metal3 -ver_layers $pin_layers
+# Cells first, then pins where their cells went, then cells again. Pins
+# taken from a view stay where the view put them.
+if {$pin_view eq ""} {
+  global_placement -skip_io -density $place_density
+  constrain_pins $pin_sides
+  place_pins -hor_layers Metal3 -ver_layers $pin_layers
+}
 global_placement {*}$place_options -density $place_density
 
 set chained 0

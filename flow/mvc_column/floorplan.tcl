@@ -53,8 +53,12 @@ puts "FLOW: bands south [format %.2f [expr {$lower_lcache - $core_margin_y}]]\
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 
 # Pins: stream inputs north, every other signal south
-constrain_pins $pin_sides
-place_pins -hor_layers Metal3 -ver_layers $pin_layers
+if {$pin_view ne ""} {
+  place_pins_from_view $pin_view
+} else {
+  constrain_pins $pin_sides
+  place_pins -hor_layers Metal3 -ver_layers $pin_layers
+}
 
 # Scan flops go in before the power grid
 source flow/lib/scan.tcl

@@ -43,6 +43,10 @@ set repeater_areas {}
 # Pins
 set pin_sides {{top:* vin*} {bottom:* *}}
 set pin_layers {Metal2 Metal4}
+# Release 1.1 keeps release 1.0's pins and their order, so that it drops
+# into the same chip floorplan: each pin is taken from the view of 1.0's
+# layout. An empty view places the pins by side as above.
+set pin_view signoff/pins_1.0/mvc_column.def
 
 # Power grid
 set rail_width 0.44

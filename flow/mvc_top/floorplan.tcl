@@ -137,8 +137,12 @@ foreach unit $band_units {
   set west [expr {$west + $width + $gap}]
 }
 
-constrain_pins $pin_sides
-place_pins -hor_layers Metal3 -ver_layers $pin_layers
+if {$pin_view ne ""} {
+  place_pins_from_view $pin_view
+} else {
+  constrain_pins $pin_sides
+  place_pins -hor_layers Metal3 -ver_layers $pin_layers
+}
 
 # Scan flops go in before the power grid
 source flow/lib/scan.tcl

@@ -72,6 +72,10 @@ lappend pin_sides \
   [list right:0-$band_top {vout_* ref_line clk_video rst_video_n}] \
   [list bottom:[expr {$middle - 600}]-[expr {$middle + 600}] {m_axi_* clk_core rst_core_n}]
 set pin_layers {Metal2 Metal4}
+# Release 1.1 keeps release 1.0's pins and their order, so that it drops
+# into the same chip floorplan: each pin is taken from the view of 1.0's
+# layout. An empty view places the pins by side as above.
+set pin_view signoff/pins_1.0/mvc_top.def
 
 # Power grid
 set rail_width 0.44
