@@ -8,45 +8,44 @@ ports and registers are in :doc:`interface`, the behaviour in
 Hand-off views
 --------------
 
-The block is handed over twice: the frozen design, signed off at both
-levels on the kit as installed, and the ECO design on the updated kit that
-bans the delay cells and the wide AOI cells and raises wire capacitance (see
-:doc:`kit_update`). The ECO partition is signed off on the updated kit; the
-ECO top is not: its sign-off run ends OPEN on the rtl check, whose report
-stands as a fault of the check with the project's own proof in its place
-(the README's open items). Use the ECO views on a chip built with the updated kit,
-and the frozen views only with the original one. ``make handoff``, run after
-``make signoff`` because it takes the parasitics and slacks of the sign-off
-runs, builds both under ``build/handoff`` with a ``SHA256SUMS`` file:
+Revision 1.1 is handed over as one design. Both levels are built from
+synthesis on with the updated kit, which bans the delay cells and the wide
+AOI cells and raises wire capacitance (see :doc:`kit_update`), and sign-off
+judges them on that kit, so the views serve only a chip built with it.
+Sign-off's verdict on this revision is
+@@FIGURE: sign-off verdict of mvc_column and mvc_top in 1.1's make signoff run@@.
 
-===================== ======================================================== =========
-folder                views                                                    kit
-===================== ======================================================== =========
-``frozen/mvc_top``    GDS (the frozen partitions merged in), netlist, SPEF of  installed
-                      the slow, typical and fast corners, the resolved SDC of
-                      ``func`` and ``shift``, the scan chains
-``frozen/mvc_column`` the same, and the abstract LEF and a Liberty timing      installed
-                      model for each corner
-``eco/mvc_top``       the same views as ``frozen/mvc_top``, with the ECO       updated
-                      partitions merged in, and ``changes.csv``
-``eco/mvc_column``    the same views as ``frozen/mvc_column``, and             updated
-                      ``changes.csv``
-===================== ======================================================== =========
+Both levels keep the outline, the pins and the order of the pins along
+each edge of release 1.0, so the revision drops into a chip floorplan made
+for 1.0. Sign-off's frozen check holds each level to the view of 1.0's
+layout in ``signoff/pins_1.0``.
+
+``make handoff``, run after ``make signoff`` because it takes the
+parasitics and slacks of the sign-off runs, builds both levels under
+``build/handoff`` with a ``SHA256SUMS`` file:
+
+============== ===============================================================
+folder         views
+============== ===============================================================
+``mvc_top``    GDS (the partitions merged in), netlist, SPEF of the slow,
+               typical and fast corners, the resolved SDC of ``func`` and
+               ``shift``, the scan chains
+``mvc_column`` the same, and the abstract LEF and a Liberty timing model for
+               each corner
+============== ===============================================================
 
 The partition is already inside the top's GDS and netlist, so the chip
 needs only the top's views, and the partition's serve a reader who times a
-path inside it. The top's netlist instantiates ``mvc_column`` four times, so
-a flat netlist takes the partition's netlist of the same database beside
-it. A frozen top must never be mixed with an ECO partition. The ECO partition keeps
-the frozen outline and every pin, so its LEF differs from the frozen one
-only in its obstructions, and its Liberty models are characterized on the
-updated kit.
+path inside it. The top's netlist instantiates ``mvc_column`` four times,
+so a flat netlist takes the partition's netlist from the same hand-off
+beside it. The top is timed with its own partition's models, so a top of
+one release must never be mixed with a partition of another. The
+partition's LEF has the size and pins of release 1.0, while its
+obstructions and its Liberty models come from the new layout.
 
 The SPEF files are the parasitics that sign-off extracted and timed for
-each corner. The frozen design has one extraction on the kit's rules, and
-its three files differ only in the capacitance unit of their header (1.12,
-1.0 and 0.88 pF for the slow, typical and fast corners). The ECO design has
-three extractions on the updated kit's maximum, nominal and minimum rules.
+each corner, three extractions on the updated kit's maximum, nominal and
+minimum rules.
 
 The SDC files are generated from the signed-off layout by
 ``flow/lib/handoff_sdc.tcl`` and read no other file. Every budget is
@@ -55,25 +54,20 @@ exceptions and the port delays. A port delay counts from the clock arrival
 at one reference register of its clock (``-reference_pin``), the register
 nearest the mean arrival of that clock's registers at all three corners
 together. One file per mode therefore serves every corner. Values are in
-ns and pF, as ``set_units`` at the top of each file states. The frozen and
-the ECO files differ in their reference registers.
+ns and pF, as ``set_units`` at the top of each file states.
 
 ``make handoff`` reads each level's hand-off netlist, Liberty, SPEF and SDC
-in a plain STA session for every mode and corner (24 sessions), with
+in a plain STA session for every mode and corner (12 sessions), with
 nothing else loaded. Every endpoint must be constrained, and the worst
 setup and hold must agree with the level's sign-off run within 0.075 ns.
 Sign-off counts each port delay from the register nearest the mean of its
 own corner, so a port path can move by the difference in arrival between
-the two registers, at most 66 ps on the ECO top's ``clk_video``. The
-largest difference measured on make-signoff-2's databases was 2.8 ps
+the two registers, at most @@FIGURE: largest arrival difference between the hand-off's and sign-off's reference registers, with its level and clock@@.
+The largest difference in slack measured on this revision's sign-off
+databases was @@FIGURE: largest slack difference between the hand-off STA and sign-off in 1.1's make handoff@@
 (``build/checks/handoff_sta/slack.tsv``). In ``func`` the session lists
 the three reset pins as inputs without an input delay. They are
 asynchronous and bounded by ``set_max_delay -from``.
-
-``changes.csv`` lists every standard cell that the ECO added, removed,
-resized or moved, with its cell type and place before and after, written by
-``checks/eco_changes.py`` from the frozen and the ECO DEF. Fill cells are
-left out. A cell that was resized in place keeps its name and location.
 
 Clocks and resets
 -----------------
@@ -132,23 +126,25 @@ Scan runs in mode ``shift`` with ``scan_en`` and ``test_mode`` at 1, the
 three reset pins held high and every clock at 25 MHz. There are seven
 chains, each from ``scan_in[k]`` to ``scan_out[k]``:
 
-===== ============= ======= ===================================================
-chain clock         flops   flops from
-===== ============= ======= ===================================================
-0-3   ``clk_core``  3,468   one partition each (``u_column0`` to ``u_column3``)
-4     ``clk_core``  6,239   the top's core domain
-5     ``clk_video`` 296     the top's video domain
-6     ``clk_apb``   695     the top's APB domain
-===== ============= ======= ===================================================
+===== ============= =============================================== ===================================================
+chain clock         flops                                           flops from
+===== ============= =============================================== ===================================================
+0-3   ``clk_core``  @@FIGURE: flops in each partition's chain@@     one partition each (``u_column0`` to ``u_column3``)
+4     ``clk_core``  @@FIGURE: flops in chain 4@@                    the top's core domain
+5     ``clk_video`` @@FIGURE: flops in chain 5@@                    the top's video domain
+6     ``clk_apb``   @@FIGURE: flops in chain 6@@                    the top's APB domain
+===== ============= =============================================== ===================================================
 
-The frozen and the ECO databases hold the same flops in the same order.
-Each chain stays in one clock domain, so the clocks may be pulsed
-together, and no chain inverts. A load takes as many shift clocks as the
-longest chain has flops, 6,239 clocks or 249.6 us at 25 MHz.
+The chains are stitched on the placement of revision 1.1, so their order
+can differ from release 1.0's, and test patterns must be made from this
+revision's chain files. Each chain stays in one clock domain, so the clocks
+may be pulsed together, and no chain inverts. A load takes as many shift
+clocks as the longest chain has flops, @@FIGURE: flops in the longest chain@@
+clocks or @@FIGURE: time of one load, in us@@ at 25 MHz.
 ``test_mode`` bypasses the reset synchronizers, so the reset pins control
 the flops directly during capture.
 
-Each hand-off folder holds its database's chains, written by
+Each hand-off folder holds its level's chains, written by
 ``flow/lib/scan_chains.py`` from the netlist that was written with the
 routed DEF: ``scan_chains.csv`` and ``scan_chains.rst`` give each chain's
 ports, clock, length (the top's own flops and the partition's apart),

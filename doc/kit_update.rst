@@ -1,20 +1,25 @@
 Kit update
 ==========
 
-After RTL freeze the kit was updated. The update bans the delay cells and
-every AOI and OAI cell of more than three inputs, and it raises wire
-capacitance by 10% on Metal1 to Metal5 and by 6% on TopMetal1 and
-TopMetal2. We take it as an ECO on the frozen databases. The frozen flow
-keeps reading the installed kit (``$FLOW_HOME/platforms/ihp-sg13g2``), and
-the ECO reads an updated copy of it.
+The design is built on an updated version of the kit. The update bans the
+delay cells and every AOI and OAI cell of more than three inputs, and it
+raises wire capacitance by 10% on Metal1 to Metal5 and by 6% on TopMetal1
+and TopMetal2. Every stage from synthesis on reads the updated kit, and the
+kit as installed (``$FLOW_HOME/platforms/ihp-sg13g2``) is read only to
+derive it.
+
+The update came after the RTL freeze of release 1.0, so that release took
+it by an ECO on its frozen databases. The ECO is no longer part of the
+build, and the commit of release 1.0.1 (``816d84e``) still builds it.
 
 The updated views
 -----------------
 
-``make kit-update`` runs ``flow/lib/kit_update.py`` on the installed kit and
-writes ``build/kit_update/platform``, a platform folder that an ECO script
-reads in place of the kit's (``$(KIT_UPDATE_PLATFORM)`` in make). It holds
-these files of its own:
+``make kit-update`` runs ``flow/lib/kit_update.py`` on the installed kit
+(``$(INSTALLED_PLATFORM)`` in make) and writes ``build/kit_update/platform``,
+a platform folder in the kit's layout. Make reads it as ``$(PLATFORM)``, and
+the layout scripts find it through ``FLOW_PLATFORM``, which make exports. It
+holds these files of its own:
 
 =================================================== ==========================================
 file                                                change
@@ -33,10 +38,15 @@ file                                                change
 Every other file is a link to the kit's own, so the SRAM Liberty, the cell
 LEF and the GDS are the installed ones. The standard-cell Liberty of the
 kit's other voltages is left out, so nothing reads a view that still offers
-the banned cells. The cell LEF keeps the banned cells because the frozen
-databases hold instances of them, which the ECO replaces. Everything else in
-the three Liberty files is byte for byte the kit's. The target is redone
-when the script or one of the kit files it reads changes.
+the banned cells. The cell LEF still describes the banned cells, but
+synthesis and repair choose cells from the Liberty, so no stage can pick
+one. Everything else in the three Liberty files is byte for byte the
+kit's. The target is redone when the script or one of the kit files it
+reads changes.
+
+Sign-off reads the same views through ``signoff/kit_update.toml``, which
+both sign-off configurations include. It names each corner's Liberty and
+extraction rules in the updated folder.
 
 Banned cells
 ------------
@@ -74,18 +84,18 @@ Three files carry wire capacitance, and each is scaled:
 
 - The extraction rules. The flow extracts with the platform's
   ``rcx_patterns.rules`` (final stage, routed repair, the partition's
-  abstract, the top's closure). Sign-off reads the copy in the PDK
+  abstract, the top's closure). Unless a project names its own rules,
+  sign-off reads the copy in the PDK
   (``libs.tech/librelane/openrcx/IHP_rcx_patterns.rules``), which is
-  identical. The script that sign-off writes for its parasitics step names
-  it (``signoff run signoff/mvc_column.toml --only parasitics --out
-  build/signoff/kit_probe``, then ``parasitics/slow_1p08V_125C.tcl``). It
-  extracts once and scales its capacitance by 1.12 for the slow corner and
-  0.88 for the fast one, but takes rules that a project names as given. The
-  update therefore also writes ``rcx_patterns_max.rules`` and
+  identical to the installed kit's. As the script that sign-off writes for
+  its parasitics step shows (``parasitics/slow_1p08V_125C.tcl`` in a run's
+  folder), it extracts once and scales its capacitance by 1.12 for the slow
+  corner and 0.88 for the fast one, but takes rules that a project names as
+  given. The update therefore also writes ``rcx_patterns_max.rules`` and
   ``rcx_patterns_min.rules`` with those factors on top of the layer's, and
-  the ECO's sign-off configurations name them under ``[[corner]]`` as
-  ``rcx`` for the slow and fast corners, and the nominal updated rules for
-  the typical one.
+  ``signoff/kit_update.toml`` names them under ``[[corner]]`` as ``rcx``
+  for the slow and fast corners, and the nominal updated rules for the
+  typical one.
 - The technology LEF, whose values the estimates after global routing use
   for TopMetal1 and TopMetal2, since ``setRC.tcl`` leaves those layers out.
 - ``setRC.tcl``, which ``set_parasitics`` in ``flow/lib/common.tcl`` and
@@ -118,10 +128,10 @@ Resistance is not touched. The ``RESOVER`` tables hold resistance only and
 stay as they are, and so do the resistance column of every other table,
 ``RPERSQ`` in the LEF and every ``-resistance`` in ``setRC.tcl``.
 
-As a cross-check, the partition's frozen layout from the ``kit_probe`` run
-was extracted by hand with OpenROAD's ``extract_parasitics`` and each rules
-file. The updated rules gave 9.7% more wire capacitance in total, 6.2% to
-10.0% per net, and the same resistance. This extraction is not part of make.
+As a cross-check, the frozen partition layout of release 1.0 was extracted
+by hand with OpenROAD's ``extract_parasitics`` and each rules file. The
+updated rules gave 9.7% more wire capacitance in total, 6.2% to 10.0% per
+net, and the same resistance. This extraction is not part of make.
 
 The check
 ---------
@@ -146,11 +156,17 @@ updated folder against the installed kit and fails unless:
 - each capacitance in ``setRC.tcl`` carries its layer's factor (1.10 for
   ``set_wire_rc``) and nothing else in the file changes
 
-A file that is missing or cannot be parsed fails the check. It leaves
-``build/kit_update/check.ok`` (``$(KIT_UPDATE_OK)``), on which every ECO
-target depends. ``make test-check-kit-update`` builds four wrong kits under
+A file that is missing or cannot be parsed fails the check. When it
+passes, it leaves ``build/kit_update/check.ok`` (``$(KIT_UPDATE_OK)``),
+which holds the hash of the kit. Every stage's hash takes in that file, and
+the bench targets and the hand-off depend on it, so the kit is built and
+checked before synthesis, and a changed kit reruns the flow from synthesis
+on. ``make test-check-kit-update`` builds four wrong kits under
 ``build/kit_update_bad`` with ``tests/cases/kit_update/make_bad.py`` and
 passes only when the check rejects each for its own reason: the slow
 Liberty with one banned cell put back, the rules with TopMetal1 raised by
-10%, the slow corner given the nominal rules, and a missing ``setRC.tcl``. ``make kit-update`` and the check take
-about a second each, and the test of the check 4 s.
+10%, the slow corner given the nominal rules, and a missing
+``setRC.tcl``. The first two are also planted as faults in
+``signoff/kit_update.toml``, so every sign-off run shows that the check
+rejects them. ``make kit-update`` and the check take about a second each,
+and the test of the check 4 s.

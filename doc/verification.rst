@@ -10,6 +10,9 @@ must be. The same bench runs on the RTL and on the synthesized netlist, so it
 reads nothing inside ``dut`` and judges no output before the resets have
 acted.
 
+The bench is locked, and revision 1.1 leaves it as release 1.0 had it. Its
+runs judge the gated RTL with the same checks and limits as before.
+
 Bench structure
 ---------------
 
@@ -298,8 +301,8 @@ time, reports 21.4 s of simulation (``rtl_simulation_s``).
 Mutants
 -------
 
-The sign-off's mutant check was rerun with this bench at both levels, and
-both pass.
+The sign-off's mutant check was rerun with this bench on the RTL of release
+1.0 at both levels, and both passed.
 
 ======== ======= ============== ============== ========================
 level    draw    before         now            bar
@@ -369,6 +372,14 @@ The survivors, and why no test of specified behaviour reaches them:
      - It adds an error only where the input already has one or where the
        specification leaves ``INPUT_ERRORS`` open, and the bit is sticky.
 
+On the gated RTL of revision 1.1 the partition's mutants caught 23 of 30
+in the ``column_bench`` run, below the bar of 26. Four survivors are the
+packer mutants that also survived in release 1.0. The three new ones invert
+the clock at the cell of the new slot clock gate ``u_packer2.g_slot[0]``,
+hold ``head_index[3]`` at 1 in ``head_burst_open`` and hold ``!tready`` at
+1 in ``stage_room``. Because the bench is locked, no test was added for
+them, and the shortfall stands in ``signoff/pending``.
+
 Late first line of a window
 ---------------------------
 
@@ -397,11 +408,12 @@ Checks of the layouts
 ---------------------
 
 The sign-off command judges each level on its own and leaves a few targets
-to the project. Short checks of our own cover them. The first five run in
-``make signoff`` after the sign-off runs, on the frozen design
-(``own-checks``) and on the ECO design (``own-checks-eco``), and each has a
-make target that feeds it a bad input and passes only when the check fails
-for the expected reason.
+to the project. Short checks of our own cover them. The first five make up
+``own-checks``, which ``make signoff`` runs after the sign-off runs of both
+levels. Each check of our own has a make target that feeds it a bad input
+and passes only when the check fails for the expected reason.
+``test-own-checks`` runs those of the first five, of the updated kit and of
+the scan chain files, also in ``make signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -434,34 +446,26 @@ for the expected reason.
        shape, a line that can't be read
      - the largest current scaled by 1000, a line cut short, a missing file
        (``test-check-current-density``)
-   * - updated kit (``check-kit-update``, before every ECO)
+   * - updated kit (``check-kit-update``, before synthesis and every later
+       stage)
      - a banned cell left in a Liberty or any other cell changed, a layer's
        capacitance off its 1.10 or 1.06 (times 1.12 and 0.88 in the slow and
        fast corners' rules), a changed resistance, a missing view
      - a banned cell put back, TopMetal1 raised by 10%, the slow corner given
-       the nominal rules, a missing view (``test-check-kit-update``); the
-       first two also as sign-off's faults in both ECO runs
-   * - ECO changes (``check-eco-changes-column``, ``check-eco-changes-top``)
-     - under 95% of the frozen standard cells at their frozen place (fill and
-       decap left out, a removed cell counted as moved), a macro moved or
-       turned, another die, a pin changed, a banned cell
-     - 6% of the cells moved, a macro moved or turned, a banned cell, a pin
-       moved or on another layer, a wider die, unreadable files
-       (``test-check-eco-changes``)
-   * - register cones (``check-register-cones``, ECO top)
-     - a register that sign-off's rtl check lists as differing or
-       undecided whose next-state logic, reset, scan or clock source is
-       not proved equal
-       to the frozen top's, in the layout netlists and in the two
-       syntheses (sources that the two syntheses name differently are
-       proved by their cones); a points file that is missing
-     - an inverter made a buffer in a register's next-state logic, the
-       data inputs of its reset multiplexer swapped
-       (``test-check-register-cones``)
+       the nominal rules, a missing view (``test-check-kit-update``, in
+       ``test-own-checks``); the first two also as sign-off's faults in both
+       sign-off runs
+   * - pins and outline of release 1.0 (sign-off's frozen check, both
+       levels)
+     - a pin moved or on another layer, pins out of order along an edge
+       or another outline than in ``signoff/pins_1.0``. The floorplan
+       itself stops on a port missing from the view or a pin of the view
+       that is no port.
+     - none of our own, because the check is sign-off's
    * - hand-off timing (``check-handoff-sta``, in ``make handoff``)
      - an endpoint left unconstrained, an SDC that sources or reads a file or
-       warns, a worst setup or hold of any variant, level, mode and corner
-       more than 0.075 ns from the sign-off run's, a missing figure
+       warns, a worst setup or hold of any level, mode and corner more than
+       0.075 ns from the sign-off run's, a missing figure
      - the constraints that source the port-budget helper, ``clk_core`` cut
        to 8 ns, one stream input without its input delay
        (``test-check-handoff-sta``, in ``make handoff``)
@@ -518,6 +522,5 @@ that the IR run used, with its wires, vias, block pins and the supply pins
 of every placed cell and macro. Where the solver has moved a via's nodes
 beside the via, the smallest via within 10 um is used.
 
-On the ECO layouts the flat timing check reads the kit's Liberty, which
-still holds the banned cells. The ECO netlists use none of them, and every
-other cell is the same in both, so the timing is that of the updated kit.
+The flat timing check reads the updated kit's Liberty, as the flow does,
+and sign-off's parasitics, which were extracted on the updated kit's rules.
