@@ -323,7 +323,7 @@ module mvc_axi #(
 
     mvc_clock_gate u_gate (
       .clk         (clk),
-      .enable      (take || beat),
+      .enable      (take || beat || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -515,7 +515,7 @@ module mvc_axi #(
 
   mvc_clock_gate u_write_count_gate (
     .clk         (clk),
-    .enable      (write_issue || b_valid),
+    .enable      (write_issue || b_valid || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (write_count_clk)
   );

@@ -33,7 +33,7 @@ module mvc_lcache (
   // Write data, taken on this partition's writes only
   mvc_clock_gate u_write_data_gate (
     .clk         (clk),
-    .enable      (wr_en),
+    .enable      (wr_en || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (write_data_clk)
   );

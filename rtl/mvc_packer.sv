@@ -64,7 +64,7 @@ module mvc_packer (
 
   mvc_clock_gate u_input_gate (
     .clk         (clk),
-    .enable      (accept),
+    .enable      (accept || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (input_clk)
   );
@@ -78,7 +78,7 @@ module mvc_packer (
 
   mvc_clock_gate u_hold_gate (
     .clk         (clk),
-    .enable      (hold_loads),
+    .enable      (hold_loads || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (hold_clk)
   );
@@ -269,7 +269,7 @@ module mvc_packer (
 
   mvc_clock_gate u_line_gate (
     .clk         (clk),
-    .enable      (lines_load || (push && push_line_end)),
+    .enable      (lines_load || (push && push_line_end) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (line_clk)
   );
@@ -283,7 +283,7 @@ module mvc_packer (
 
   mvc_clock_gate u_lines_gate (
     .clk         (clk),
-    .enable      (lines_load),
+    .enable      (lines_load || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (lines_clk)
   );
@@ -302,7 +302,7 @@ module mvc_packer (
 
     mvc_clock_gate u_clock_gate (
       .clk         (clk),
-      .enable      (store && position == 3'(slot)),
+      .enable      ((store && position == 3'(slot)) || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
     );

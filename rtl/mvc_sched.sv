@@ -163,14 +163,14 @@ module mvc_sched (
   // a cycle later with the window
   mvc_clock_gate u_ahead_gate (
     .clk         (clk),
-    .enable      (captured_valid),
+    .enable      (captured_valid || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (ahead_clk)
   );
 
   mvc_clock_gate u_window_gate (
     .clk         (clk),
-    .enable      (ahead_valid),
+    .enable      (ahead_valid || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (window_clk)
   );
@@ -429,7 +429,7 @@ module mvc_sched (
     // State and burst counts, clocked on every event that can change them
     mvc_clock_gate u_state_gate (
       .clk         (clk),
-      .enable      (flush || comp_write || drained || assign_slot[i] || issue_here || return_here),
+      .enable      (flush || comp_write || drained || assign_slot[i] || issue_here || return_here || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (state_clk)
     );
@@ -472,7 +472,7 @@ module mvc_sched (
     // Line of the slot
     mvc_clock_gate u_line_gate (
       .clk         (clk),
-      .enable      (assign_slot[i]),
+      .enable      (assign_slot[i] || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (line_clk)
     );
@@ -704,7 +704,7 @@ module mvc_sched (
     // Counters move only on a complete burst or an issue
     mvc_clock_gate u_count_gate (
       .clk         (clk),
-      .enable      (burst_done[n] || issue_here),
+      .enable      (burst_done[n] || issue_here || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (count_clk)
     );
