@@ -114,7 +114,7 @@ $(1)/cts.odb: $(1)/cts.hash
 	$$(call stage,$(1)/cts_shift.log,FLOW_BUILD=$(1) FLOW_SDC=$(6) FLOW_SETUP=flow/$(2)/setup.tcl \
 	  $$(LAYOUT) flow/lib/shift_hold.tcl)
 
-$(1)/route.hash: $(1)/cts.odb $(3) $(KIT_UPDATE_OK) flow/lib/common.tcl flow/lib/route.tcl flow/lib/antenna.tcl \
+$(1)/route.hash: $(1)/cts.odb $(3) $(KIT_UPDATE_OK) flow/lib/common.tcl flow/lib/route.tcl flow/lib/antenna.tcl flow/lib/spef_corner.py \
   flow/$(2)/setup.tcl flow/$(2)/clock.tcl flow/$(2)/route.tcl FORCE
 	$$(call hash,$$(filter-out FORCE,$$^),$$(TOOL_VERSIONS))
 

@@ -60,8 +60,20 @@ proc load_stage_corners {stage corners} {
   set_dont_use $::dont_use
 }
 
+# The platform's wire settings also write each cut layer's resistance into
+# the database, a tenth of the technology LEF's, and extraction reads it from
+# there. Sign-off extracts with the LEF's values, so they are put back.
 proc set_parasitics {} {
+  set cuts {}
+  foreach layer [[[ord::get_db] getTech] getLayers] {
+    if {[$layer getType] eq "CUT"} {
+      dict set cuts $layer [$layer getResistance]
+    }
+  }
   source $::platform/setRC.tcl
+  dict for {layer resistance} $cuts {
+    $layer setResistance $resistance
+  }
   set_timing_derate -early 0.95 -cell_delay
   set_timing_derate -late 1.05 -cell_delay
   set_timing_derate -early 0.95 -net_delay
@@ -321,4 +333,78 @@ proc place_pins_from_view {view} {
     }
   }
   puts "FLOW: [dict size $placed] pins from $view"
+}
+
+# Sign-off's parasitics: one extraction, its capacitance scaled for each
+# corner as sign-off scales it, read per corner
+set capacitance_scale {slow 1.12 fast 0.88}
+proc read_corner_parasitics {spef} {
+  dict for {corner factor} $::capacitance_scale {
+    set scaled [file rootname $spef]_$corner.spef
+    exec python3 flow/lib/spef_corner.py $spef $factor $scaled
+    read_spef -corner $corner $scaled
+  }
+}
+
+# Wires, pins and places of every net, to find the nets an ECO touched
+proc net_shapes {} {
+  set shapes {}
+  foreach net [[ord::get_db_block] getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [$iterm getName] {*}[[$iterm getInst] getLocation]
+    }
+    dict set shapes [$net getName] [lsort $pins]
+  }
+  return $shapes
+}
+
+# Routes again the nets whose pins changed or moved since the shapes were
+# taken, in an incremental global route that the caller started
+proc route_touched_nets {before drc_report} {
+  set after [net_shapes]
+  set touched 0
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr touched
+    }
+  }
+  puts "FLOW: $touched nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+}
+
+# Sign-off limits the slew at clock pins at the typical corner, where it is
+# about 0.8 of the slow corner's. Each clock buffer whose sinks see more
+# than the limit at the slow corner moves up a size.
+proc upsize_clock_buffers {limit} {
+  set drivers {}
+  foreach pin [all_registers -clock_pins] {
+    with_output_to_variable text {report_slews -scene slow $pin}
+    set worst 0
+    foreach {-> value} [regexp -all -inline {[0-9.]+:([0-9.]+)} $text] {
+      set worst [expr {max($worst, $value)}]
+    }
+    if {$worst <= $limit} continue
+    set net [get_nets -of_objects $pin]
+    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+      dict set drivers [get_full_name [$driver instance]] [get_property [$driver instance] ref_name]
+    }
+  }
+  set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set upsized 0
+  dict for {name master} $drivers {
+    set index [lsearch -exact $sizes $master]
+    if {$index < 0 || $index == [llength $sizes] - 1} {
+      puts "FLOW: clock driver $name ($master) cannot be upsized"
+      continue
+    }
+    replace_cell [get_cells $name] [lindex $sizes [expr {$index + 1}]]
+    incr upsized
+  }
+  puts "FLOW: [dict size $drivers] clock drivers over [expr {$limit * 1000}] ps at the slow corner, $upsized upsized"
 }

@@ -56,4 +56,3 @@ repair_routed_timing -setup_margin $setup_margin -hold_margin $routed_hold_margi
   -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
   -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin]
 check_antennas -report_file $build/route_antenna.rpt
-save_stage route

@@ -17,6 +17,8 @@ set sram_clock_advance 1.0
 set hold_margin 0.1
 set routed_hold_margin 0.05
 set setup_margin 0.1
+# Sign-off's 150 ps at clock pins, typical corner, read at the slow corner
+set clock_slew_limit 0.17
 
 # The scan inputs' paths into the first flops of their chains are repaired
 # in shift alone, before routing, so they keep more in hand.

@@ -35,19 +35,6 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 report_corner_slack $build/closure_before.txt {slow fast}
 
-# Wires, pins and places of every net before the edits
-proc net_shapes {} {
-  set shapes {}
-  foreach net [[ord::get_db_block] getNets] {
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lappend pins [$iterm getName] {*}[[$iterm getInst] getLocation]
-    }
-    dict set shapes [$net getName] [lsort $pins]
-  }
-  return $shapes
-}
-
 remove_fillers
 set before [net_shapes]
 global_route -start_incremental
@@ -153,27 +140,15 @@ foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_cou
 }
 puts "FLOW: $swapped delay cells on failing paths made buffers"
 
+upsize_clock_buffers $clock_slew_limit
+
 repair_timing -hold -hold_margin $routed_hold_margin
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $routed_hold_margin
 detailed_placement
 check_placement -verbose
 
-# Wires of the nets whose pins changed or moved are routed again
-set after [net_shapes]
-set touched 0
-foreach net [[ord::get_db_block] getNets] {
-  set name [$net getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr touched
-  }
-}
-puts "FLOW: $touched nets routed again"
-global_route -end_incremental
-detailed_route -output_drc $build/closure_drc.rpt -droute_end_iter 64 -verbose 1
+route_touched_nets $before $build/closure_drc.rpt
 
 filler_placement $fill_cells
 global_connect

@@ -3,3 +3,4 @@
 source flow/mvc_top/setup.tcl
 source flow/mvc_top/clock.tcl
 source flow/lib/route.tcl
+save_stage route
