@@ -156,38 +156,14 @@ module mvc_sched (
   logic [1:0]  window_row [1:3];
   logic [9:0]  window_input_line [1:3];
   logic        line_start;
-  logic        ahead_clk;
-  logic        window_clk;
-
-  // One gate for the registers loaded at capture, one for those loaded
-  // a cycle later with the window
-  mvc_clock_gate u_ahead_gate (
-    .clk         (clk),
-    .enable      (captured_valid || !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (ahead_clk)
-  );
-
-  mvc_clock_gate u_window_gate (
-    .clk         (clk),
-    .enable      (ahead_valid || !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (window_clk)
-  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ahead_valid <= 1'b0;
-    end else begin
-      ahead_valid <= captured_valid;
-    end
-  end
-
-  always_ff @(posedge ahead_clk or negedge rst_n) begin
-    if (!rst_n) begin
+      ahead_valid   <= 1'b0;
       ahead_message <= 12'd0;
     end else begin
-      ahead_message <= captured_line;
+      ahead_valid   <= captured_valid;
+      ahead_message <= captured_valid ? captured_line : ahead_message;
     end
   end
 
@@ -213,25 +189,23 @@ module mvc_sched (
       end
     end
 
-    always_ff @(posedge ahead_clk or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        ahead_line[k] <= 12'd0;
-      end else begin
-        ahead_line[k] <= (sum >= {1'b0, total_lines}) ? 12'(sum - {1'b0, total_lines}) : sum[11:0];
-      end
-    end
-
-    always_ff @(posedge window_clk or negedge rst_n) begin
-      if (!rst_n) begin
+        ahead_line[k]        <= 12'd0;
         window_active[k]     <= 1'b0;
         window_line[k]       <= 12'd0;
         window_row[k]        <= 2'd0;
         window_input_line[k] <= 10'd0;
       end else begin
-        window_active[k]     <= (ahead_line[k] < active_lines);
-        window_line[k]       <= ahead_line[k];
-        window_row[k]        <= row;
-        window_input_line[k] <= 10'(ahead_line[k] - row_start);
+        if (captured_valid) begin
+          ahead_line[k] <= (sum >= {1'b0, total_lines}) ? 12'(sum - {1'b0, total_lines}) : sum[11:0];
+        end
+        if (ahead_valid) begin
+          window_active[k]     <= (ahead_line[k] < active_lines);
+          window_line[k]       <= ahead_line[k];
+          window_row[k]        <= row;
+          window_input_line[k] <= 10'(ahead_line[k] - row_start);
+        end
       end
     end
   end
@@ -245,22 +219,18 @@ module mvc_sched (
   assign vblank_now = ahead_valid
                    && ((ahead_message == active_lines) || ((ahead_message == 12'd0) && !vblank_seen));
 
-  always_ff @(posedge window_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      message_line <= 12'd0;
-    end else begin
-      message_line <= ahead_message;
-    end
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       line_start        <= 1'b0;
+      message_line      <= 12'd0;
       core_vblank_start <= 1'b0;
       vblank_seen       <= 1'b0;
     end else begin
       line_start        <= ahead_valid;
       core_vblank_start <= vblank_now;
+      if (ahead_valid) begin
+        message_line <= ahead_message;
+      end
       if (vblank_now) begin
         vblank_seen <= 1'b1;
       end else if (ahead_valid && (ahead_message == 12'd0)) begin
