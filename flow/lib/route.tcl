@@ -48,11 +48,13 @@ write_guides $build/route.guide
 
 detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 64 -verbose 1
 
-# Extracted wires move hold by some tens of picoseconds either way, and the
-# fast corner's minimum wire capacitance at sign-off takes more. Sign-off's
-# larger wire capacitance at the slow corner costs setup up to 0.1 ns.
+# This repair extracts once for both corners, with the slow corner's
+# rules, because sign-off's larger wire capacitance there cost weak drivers
+# on long wires up to 0.27 ns that the nominal rules did not show. The
+# fast corner reads slow wires here, so hold is repaired again on each
+# corner's own parasitics after it.
 keep_reset_trees 1
 repair_routed_timing -setup_margin $setup_margin -hold_margin $routed_hold_margin \
-  -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
+  -extract_args [list -ext_model_file $platform/rcx_patterns_max.rules] \
   -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin]
 check_antennas -report_file $build/route_antenna.rpt
