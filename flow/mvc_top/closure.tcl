@@ -142,6 +142,32 @@ puts "FLOW: $swapped delay cells on failing paths made buffers"
 
 upsize_clock_buffers $clock_slew_limit
 
+# Useful skew. The scheduler's paths from its window registers into
+# buffer_write miss setup on sign-off's parasitics by up to 0.2 ns, while
+# the paths out of buffer_write have some 6 ns in hand. A register that
+# misses setup, with room after it and for hold before it, takes its clock
+# through a buffer, up to three. Port registers keep their clock.
+set skewed 0
+foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 \
+  -endpoint_path_count 1] {
+  set inst [[$path_end pin] instance]
+  if {$inst eq "NULL" || ![string match sg13g2_sdf* [get_property $inst ref_name]]} continue
+  if {[dict exists $port_registers [get_full_name $inst]]} continue
+  set clock_pin [get_pins -of_objects $inst -filter "name == CLK"]
+  set data [get_pins -of_objects $inst -filter "name == D"]
+  set output [get_pins -of_objects $inst -filter "direction == output"]
+  for {set count 0} {$count < 3} {incr count} {
+    if {[get_property $data slack_max] >= $setup_margin || [get_property $output slack_max] < 1.0 \
+      || [get_property $data slack_min] < 0.1} break
+    set location [[sta::sta_to_db_inst $inst] getLocation]
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $clock_pin \
+      -location [lmap value $location {ord::dbu_to_microns $value}] \
+      -buffer_name useful_skew -net_name useful_skew
+    incr skewed
+  }
+}
+puts "FLOW: $skewed clock buffers for useful skew"
+
 repair_timing -hold -hold_margin $routed_hold_margin
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $routed_hold_margin
