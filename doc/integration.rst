@@ -12,8 +12,8 @@ Revision 1.1 is handed over as one design. Both levels are built from
 synthesis on with the updated kit, which bans the delay cells and the wide
 AOI cells and raises wire capacitance (see :doc:`kit_update`), and sign-off
 judges them on that kit, so the views serve only a chip built with it.
-Sign-off's verdict on this revision is
-@@FIGURE: sign-off verdict of mvc_column and mvc_top in 1.1's make signoff run@@.
+The README gives sign-off's verdict on each level and the run that
+made it.
 
 Both levels keep the outline, the pins and the order of the pins along
 each edge of release 1.0, so the revision drops into a chip floorplan made
@@ -62,10 +62,8 @@ nothing else loaded. Every endpoint must be constrained, and the worst
 setup and hold must agree with the level's sign-off run within 0.075 ns.
 Sign-off counts each port delay from the register nearest the mean of its
 own corner, so a port path can move by the difference in arrival between
-the two registers, at most @@FIGURE: largest arrival difference between the hand-off's and sign-off's reference registers, with its level and clock@@.
-The largest difference in slack measured on this revision's sign-off
-databases was @@FIGURE: largest slack difference between the hand-off STA and sign-off in 1.1's make handoff@@
-(``build/checks/handoff_sta/slack.tsv``). In ``func`` the session lists
+the two registers. The check writes every difference it measured to
+``build/checks/handoff_sta/slack.tsv``, and the README gives the largest. In ``func`` the session lists
 the three reset pins as inputs without an input delay. They are
 asynchronous and bounded by ``set_max_delay -from``.
 
@@ -129,18 +127,18 @@ chains, each from ``scan_in[k]`` to ``scan_out[k]``:
 ===== ============= =============================================== ===================================================
 chain clock         flops                                           flops from
 ===== ============= =============================================== ===================================================
-0-3   ``clk_core``  @@FIGURE: flops in each partition's chain@@     one partition each (``u_column0`` to ``u_column3``)
-4     ``clk_core``  @@FIGURE: flops in chain 4@@                    the top's core domain
-5     ``clk_video`` @@FIGURE: flops in chain 5@@                    the top's video domain
-6     ``clk_apb``   @@FIGURE: flops in chain 6@@                    the top's APB domain
+0-3   ``clk_core``  3,468 each                                      one partition each (``u_column0`` to ``u_column3``)
+4     ``clk_core``  6,239                                           the top's core domain
+5     ``clk_video`` 296                                             the top's video domain
+6     ``clk_apb``   695                                             the top's APB domain
 ===== ============= =============================================== ===================================================
 
 The chains are stitched on the placement of revision 1.1, so their order
 can differ from release 1.0's, and test patterns must be made from this
 revision's chain files. Each chain stays in one clock domain, so the clocks
 may be pulsed together, and no chain inverts. A load takes as many shift
-clocks as the longest chain has flops, @@FIGURE: flops in the longest chain@@
-clocks or @@FIGURE: time of one load, in us@@ at 25 MHz.
+clocks as the longest chain has flops, 6,239 clocks or 249.56 us at
+25 MHz. The lengths are those of 1.0, because gating added no flop.
 ``test_mode`` bypasses the reset synchronizers, so the reset pins control
 the flops directly during capture.
 
