@@ -124,6 +124,9 @@ Records
 - Release runs: make-signoff-2 from a clean checkout on an empty build
   folder, the hash stamp race that its first try found, the rtl row tried
   again on sign-off 1.6d, the release runs and the strict antenna probe.
+- Power before gating: where the ECO design's power goes by unit, which
+  registers load under an enable and how often in the workload run, from
+  ``make check-power-units`` on the ECO layouts.
 
 RTL freeze
 ----------
