@@ -124,6 +124,9 @@ Records
 - Release runs: make-signoff-2 from a clean checkout on an empty build
   folder, the hash stamp race that its first try found, the rtl row tried
   again on sign-off 1.6d, the release runs and the strict antenna probe.
+- Release 1.0.1 run: make-signoff-3 from a clean checkout of the release
+  commit, the rtl row's evidence in the same run, and ``make handoff`` with
+  its plain STA check.
 - Power before gating: where the ECO design's power goes by unit, which
   registers load under an enable and how often in the workload run, from
   ``make check-power-units`` on the ECO layouts.
@@ -188,10 +191,19 @@ release runs      ``signoff run --release``,
 \- mvc_column_eco ECO partition, updated kit   +0.666     +0.010    0.067   0, extra   PASS, with the
                                                                             rules not  kit faults
                                                                             run
+make-signoff-3    clean checkout of 816d84e,
+                  empty build folder, --record
+\- mvc_column     frozen partition             +0.967     +0.079    0.067   0          PASS
+\- mvc_top        frozen top                   +0.151     +0.034    0.677   0          PASS
+\- mvc_column_eco ECO partition, updated kit   +0.666     +0.010    0.067   0          PASS
+\- mvc_top_eco    ECO top, updated kit         +0.086     +0.046    0.695   0          OPEN: rtl (a tool: row)
+\- own checks     both designs, bad inputs                                             pass
 ================= ============================ ========== ========= ======= ========== ==========================
 
 make-signoff-2's runs, the release runs and the probes beside them are
-described in the release record.
+described in the release record, and make-signoff-3 in the record of
+release 1.0.1. make-signoff-3 wrote ``runs/signoff.csv`` unchanged, so its
+figures are make-signoff-2's.
 
 Run times
 ---------

@@ -12,32 +12,35 @@ and the APB registers.
 
 ![The top's floorplan: four partitions above the south band, whose units are coloured west to east (APB registers, compositor, scheduler, AXI4 master, output FIFO, timing generator); pins in black](doc/img/mvc_top_units.png)
 
-**Status: release 1.0** at commit `df90401`, with one open item. Later
-commits prepare release 1.0.1, which changes the hand-off alone: resolved
-SDC files that read no other file, with a plain STA check against sign-off,
-sign-off's own parasitics, the scan chain files, and the rtl row's evidence
-from its own run. The design, flow and constraints are those of 1.0, and
-the figures below are 1.0's. Its design, flow and constraints are those of
-`9d4464d`. One `make signoff` from a clean checkout of `9d4464d`, on an
-empty build folder (run make-signoff-2), built both levels
-of the frozen and the ECO design to GDS and gave SIGNOFF PASS for the frozen
-partition and the frozen top on the kit as installed, and for the ECO
-partition on the updated kit. The ECO top on the updated kit gave SIGNOFF
-OPEN, not PASS, so **the ECO top is not signed off**: every check passed but
-`rtl`, whose report of 17 registers stands in
-[signoff/pending](signoff/pending) as a fault of the check, with the
-project's own proof of those registers standing in. The project's own
-checks and their bad inputs passed on both designs in the same run. The ECO
-design holds no banned cell, keeps 97.83% of the partition's and 96.17% of
-the top's standard cells at their frozen places, and leaves macros, pins and
-outlines as they were. The release runs (`signoff run --release`) gave
-SIGNOFF PASS on the three configurations with nothing pending (frozen
-partition, frozen top, ECO partition); the ECO top has a pending row, so it
-had none. Commits after `9d4464d` change documents and the pending row's
-wording, and extend the register cones check to the registers that the
-rtl check leaves undecided, run on make-signoff-2's databases
-(`git diff --stat 9d4464d`). No `make signoff` has run at the release
-commit itself.
+**Status: release 1.0.1** at commit `816d84e`, with one open item. One
+`make signoff` from a clean checkout of `816d84e` on an empty build folder,
+with the specification's lock beside it (run make-signoff-3, 61 minutes,
+exit 0), built both levels of the frozen and the ECO design to GDS and gave
+SIGNOFF PASS for the frozen partition and the frozen top on the kit as
+installed, and for the ECO partition on the updated kit. The ECO top on the
+updated kit gave SIGNOFF OPEN, not PASS, so **the ECO top is not signed
+off**: every check passed but `rtl`, whose report of 17 registers stands in
+[signoff/pending](signoff/pending) as a fault of the check. In the same run
+its `equiv` check proves the ECO top's final netlist equal to its synthesis,
+and `gatesim` passes 22 of 22 bench runs on that netlist from random starts
+and from all ones, among them the `window` and `input_faults` runs that
+drive the `blank` registers. The project's own checks and their bad inputs
+passed on both designs, and `make handoff` in the same checkout built every
+view, whose plain STA check agreed with sign-off within 2.8 ps in all 24
+sessions ([release 1.0.1 record](runs/release_1_0_1.rst)).
+
+Release 1.0.1 changes the hand-off of release 1.0 and nothing else: each
+mode's SDC is written resolved from the signed-off database and sources no
+other file, the SPEF of each corner is sign-off's own, every database comes
+with its scan chain files, and a plain STA session checks the views against
+sign-off. The rtl row cites its run's own evidence. The design, the flow
+and the constraints are those of 1.0 (`df90401`), and every figure below
+is make-signoff-2's, which make-signoff-3 reproduced in every recorded
+digit. The ECO design holds no banned cell, keeps 97.83% of the partition's
+and 96.17% of the top's standard cells at their frozen places, and leaves
+macros, pins and outlines as they were. The release runs of 1.0
+(`signoff run --release`) gave SIGNOFF PASS on the three configurations
+with nothing pending; they were not repeated for 1.0.1.
 
 ## RTL freeze and kit update
 
@@ -156,11 +159,12 @@ it a bad input and passes only when it fails.
 These stand in [signoff/pending](signoff/pending) with their figures, or
 are listed here because no run has judged them.
 
-- The ECO top is not signed off: make-signoff-2's mvc_top_eco run gives
-  SIGNOFF OPEN. Sign-off's rtl check reports 17 registers
+- The ECO top is not signed off: the mvc_top_eco runs of make-signoff-2
+  and make-signoff-3 give SIGNOFF OPEN. Sign-off's rtl check reports 17 registers
   (`u_sched.blank[*]`, `u_comp.column_blank`) whose next state differs
   from the RTL in the ECO top's final netlist; seen in so-top-eco-1,
-  so-top-eco-2 and again with sign-off 1.6d. The same check proves the
+  so-top-eco-2, and again with sign-off 1.6d in make-signoff-2 and
+  make-signoff-3. The same check proves the
   frozen top's final netlist, and the run's equiv check proves the ECO
   netlist equal to the ECO synthesis. The own check
   `check-register-cones` proves each of the 17 registers, and the 16 that
