@@ -130,6 +130,8 @@ Records
 - Power before gating: where the ECO design's power goes by unit, which
   registers load under an enable and how often in the workload run, from
   ``make check-power-units`` on the ECO layouts.
+- Power recovery of 1.1: the gated registers, and the runs p11-1 to p11-6
+  that took the gated design to sign-off with release 1.0's pins.
 
 RTL freeze
 ----------

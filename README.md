@@ -12,35 +12,14 @@ and the APB registers.
 
 ![The top's floorplan: four partitions above the south band, whose units are coloured west to east (APB registers, compositor, scheduler, AXI4 master, output FIFO, timing generator); pins in black](doc/img/mvc_top_units.png)
 
-**Status: release 1.0.1** at commit `816d84e`, with one open item. One
-`make signoff` from a clean checkout of `816d84e` on an empty build folder,
-with the specification's lock beside it (run make-signoff-3, 61 minutes,
-exit 0), built both levels of the frozen and the ECO design to GDS and gave
-SIGNOFF PASS for the frozen partition and the frozen top on the kit as
-installed, and for the ECO partition on the updated kit. The ECO top on the
-updated kit gave SIGNOFF OPEN, not PASS, so **the ECO top is not signed
-off**: every check passed but `rtl`, whose report of 17 registers stands in
-[signoff/pending](signoff/pending) as a fault of the check. In the same run
-its `equiv` check proves the ECO top's final netlist equal to its synthesis,
-and `gatesim` passes 22 of 22 bench runs on that netlist from random starts
-and from all ones, among them the `window` and `input_faults` runs that
-drive the `blank` registers. The project's own checks and their bad inputs
-passed on both designs, and `make handoff` in the same checkout built every
-view, whose plain STA check agreed with sign-off within 2.8 ps in all 24
-sessions ([release 1.0.1 record](runs/release_1_0_1.rst)).
-
-Release 1.0.1 changes the hand-off of release 1.0 and nothing else: each
-mode's SDC is written resolved from the signed-off database and sources no
-other file, the SPEF of each corner is sign-off's own, every database comes
-with its scan chain files, and a plain STA session checks the views against
-sign-off. The rtl row cites its run's own evidence. The design, the flow
-and the constraints are those of 1.0 (`df90401`), and every figure below
-is make-signoff-2's, which make-signoff-3 reproduced in every recorded
-digit. The ECO design holds no banned cell, keeps 97.83% of the partition's
-and 96.17% of the top's standard cells at their frozen places, and leaves
-macros, pins and outlines as they were. The release runs of 1.0
-(`signoff run --release`) gave SIGNOFF PASS on the three configurations
-with nothing pending; they were not repeated for 1.0.1.
+**Status: revision 1.1 in preparation.** Release 1.0.1 stands at commit
+`816d84e` and is built from there (`git checkout 816d84e`, then `make
+signoff`), because `rtl/`, the flow and the sign-off configurations have
+moved on. Revision 1.1 gates the clocks of registers that load under an
+enable and is built from RTL on the updated kit with release 1.0's pins and
+outline. Its runs so far are in the [power record](runs/power_gating.rst);
+the figures below are still those of 1.0.1 until a clean-checkout run of
+1.1 replaces them.
 
 ## RTL freeze and kit update
 
@@ -58,8 +37,9 @@ empty folders, at `bd32668` and `9d4464d`, gave the same final DEFs to the
 bit. After freeze the kit was updated: it bans the delay cells and the
 AOI cells with more than three inputs, and raises wire capacitance by 10% on
 Metal1 to Metal5 and 6% on the top metals. `make kit-update` applies that to
-the installed kit under `build/`, and `make eco-column eco-top` takes both
-levels through the ECO on copies of the frozen databases. The
+the installed kit under `build/`. Release 1.0 took both levels through an
+ECO on copies of the frozen databases, and 1.1 is built on the updated kit
+from synthesis on. The
 [kit update document](doc/kit_update.rst) and the
 [ECO record](runs/eco_kit_update.rst) describe both.
 
@@ -117,15 +97,14 @@ make test          # CI: unit benches; lock, design, bench, coverage and mutants
                    # both levels; the partition through global placement with its
                    # floorplan check and equivalence; the top's floorplan check;
                    # the early sign-off of both levels
-make gds-top       # the frozen design: both levels from RTL to GDS
+make gds-top       # both levels from RTL to GDS on the updated kit
 make kit-update    # the updated kit under build/kit_update, and its check
-make eco-top       # the ECO of both levels on copies of the frozen databases
-make signoff       # everything above, the four whole sign-off runs, then the
-                   # own checks on both designs and their bad inputs
-make own-checks    # the own checks on the frozen sign-off runs' layouts
-make own-checks-eco   # the same on the ECO runs, and the ECO's own targets
-make handoff       # after make signoff: frozen and ECO views of both levels (resolved SDC,
-                   # sign-off's SPEF, scan chains), their plain STA check, the changed instances
+make signoff       # everything above, both whole sign-off runs, then the own
+                   # checks on both layouts and their bad inputs
+make own-checks    # the own checks on the sign-off runs' layouts
+make handoff       # after make signoff: views of both levels (GDS, netlist, resolved
+                   # SDC, sign-off's SPEF, scan chains, the partition's abstract) and
+                   # their plain STA check
 make raster        # the workload over one whole 3840x2160p60 frame (outside CI)
 make model         # the Murphi models of the read side (outside CI, needs rumur)
 ```
@@ -149,8 +128,6 @@ it a bad input and passes only when it fails.
   [protocol models](doc/models.rst)
 - [Runs](runs/README.rst): the table of runs and a record of each run that
   decided something; [layout flow](flow/README.rst); [tools](tools/README.rst)
-- Changed instances of the ECO: [partition](doc/eco/mvc_column_changes.csv),
-  [top](doc/eco/mvc_top_changes.csv), and their [summary](doc/eco/changes.rst)
 
 ![Routed top](doc/img/mvc_top.png)
 
