@@ -346,13 +346,15 @@ proc read_corner_parasitics {spef} {
   }
 }
 
-# Wires, pins and places of every net, to find the nets an ECO touched
+# Wires, pins, cells and places of every net, to find the nets an ECO
+# touched, resized cells among them
 proc net_shapes {} {
   set shapes {}
   foreach net [[ord::get_db_block] getNets] {
     set pins {}
     foreach iterm [$net getITerms] {
-      lappend pins [$iterm getName] {*}[[$iterm getInst] getLocation]
+      set inst [$iterm getInst]
+      lappend pins [$iterm getName] [[$inst getMaster] getName] {*}[$inst getLocation]
     }
     dict set shapes [$net getName] [lsort $pins]
   }

@@ -79,6 +79,39 @@ close $file
 if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([-0-9.]+)} $view -> inside]} {
   error "the partition's slow view gives no clock insertion"
 }
+
+# A partition whose clock pin the tree left late, behind small buffers on
+# long wires, gets every buffer on its clock path at the largest size. The
+# tree of the rebuilt top left u_column1's pin 0.73 ns behind the others.
+proc clock_path_buffers {pin} {
+  set buffers {}
+  set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+  while {[set net [$iterm getNet]] ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} break
+    lappend buffers $inst
+    set iterm [$inst findITerm A]
+  }
+  return $buffers
+}
+
+set mean [mean_clock_arrival clk_core slow]
+set upsized 0
+foreach instance [get_cells -filter "ref_name == $partition"] {
+  set pin [get_pins [get_full_name $instance]/$partition_clock_pin]
+  if {[clock_arrival $pin clk_core slow] + $inside <= $mean + 0.1} continue
+  foreach inst [clock_path_buffers $pin] {
+    if {[[$inst getMaster] getName] ne "sg13g2_buf_16"} {
+      replace_cell [get_cells [$inst getName]] sg13g2_buf_16
+      incr upsized
+    }
+  }
+  puts "FLOW: [get_full_name $instance] clock pin late, now at [format %.3f [clock_arrival $pin clk_core slow]] ns"
+}
+puts "FLOW: $upsized buffers upsized on late partitions' clock paths"
+
 set mean [mean_clock_arrival clk_core slow]
 set balanced 0
 foreach instance [get_cells -filter "ref_name == $partition"] {
