@@ -372,13 +372,14 @@ The survivors, and why no test of specified behaviour reaches them:
      - It adds an error only where the input already has one or where the
        specification leaves ``INPUT_ERRORS`` open, and the bit is sticky.
 
-On the gated RTL of revision 1.1 the partition's mutants caught 23 of 30
-in the ``column_bench`` run, below the bar of 26. Four survivors are the
-packer mutants that also survived in release 1.0. The three new ones invert
-the clock at the cell of the new slot clock gate ``u_packer2.g_slot[0]``,
-hold ``head_index[3]`` at 1 in ``head_burst_open`` and hold ``!tready`` at
-1 in ``stage_room``. Because the bench is locked, no test was added for
-them, and the shortfall stands in ``signoff/pending``.
+On the gated RTL of revision 1.1 the partition's mutants caught 24 of 30
+in the ``column_bench`` run (p11-3), below the bar of 26. Four survivors
+are of the kinds that also survived on release 1.0's RTL in make-signoff-3.
+The two new ones invert the clock at the cell of the slot clock gate
+``u_packer2.g_slot[0]``, which is new logic, and invert a constant bit in
+the ``take`` decode of the packer's push, which is not. Because the bench
+is locked, no test was added for them, and the shortfall stands in
+``signoff/pending``.
 
 Late first line of a window
 ---------------------------
