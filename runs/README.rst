@@ -130,8 +130,10 @@ Records
 - Power before gating: where the ECO design's power goes by unit, which
   registers load under an enable and how often in the workload run, from
   ``make check-power-units`` on the ECO layouts.
-- Power recovery of 1.1: the gated registers, and the runs p11-1 to p11-6
-  that took the gated design to sign-off with release 1.0's pins.
+- Power recovery of 1.1: the gated registers, the runs p11-1 to p11-7
+  that took the gated design to sign-off with release 1.0's pins, the
+  clean-checkout runs make-signoff-4 and make-signoff-5, and the workload on
+  the full raster on 1.1's RTL (raster-2).
 
 RTL freeze
 ----------
@@ -200,12 +202,27 @@ make-signoff-3    clean checkout of 816d84e,
 \- mvc_column_eco ECO partition, updated kit   +0.666     +0.010    0.067   0          PASS
 \- mvc_top_eco    ECO top, updated kit         +0.086     +0.046    0.695   0          OPEN: rtl (a tool: row)
 \- own checks     both designs, bad inputs                                             pass
+make-signoff-4    clean checkout of 8ce995a
+                  (1.1), --record
+\- mvc_column     gated partition, updated kit +0.328     +0.067    0.051   0          OPEN: mutants
+\- mvc_top        gated top, updated kit       +0.174     +0.057    0.520   0          OPEN: levels
+\- own checks     both levels, bad inputs                                              FAIL: flat check
+                                                                                       (u_column1's clock)
+make-signoff-5    clean checkout of 4e9cca0
+                  (1.1), --record
+\- mvc_column     gated partition, updated kit +0.328     +0.067    0.051   0          OPEN: mutants
+\- mvc_top        gated top, updated kit       +0.193     +0.056    0.540   0          OPEN: levels
+\- own checks     both levels, bad inputs                                              pass
 ================= ============================ ========== ========= ======= ========== ==========================
 
 make-signoff-2's runs, the release runs and the probes beside them are
 described in the release record, and make-signoff-3 in the record of
 release 1.0.1. make-signoff-3 wrote ``runs/signoff.csv`` unchanged, so its
 figures are make-signoff-2's.
+make-signoff-4 and make-signoff-5, and the runs p11-1 to p11-7 that led
+to them, are described in the power record. make-signoff-5 wrote the rows
+of ``mvc_column`` and ``mvc_top`` in ``runs/signoff.csv``; the rows of the
+ECO configurations are make-signoff-3's.
 
 Run times
 ---------

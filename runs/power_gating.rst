@@ -42,29 +42,40 @@ run's activity, each partition counted at its own run and four times in
 the whole design. Timing is sign-off's at the slow (setup) and fast (hold)
 corners.
 
-======= ================================ ============= ============ ========== ==========================
-run     state                            partition     top, own     whole      verdict
-                                         (mW)          (mW)         design
-                                                                    (mW)
-======= ================================ ============= ============ ========== ==========================
-1.0 ECO make-signoff-2                   16.49         33.50        99.47      PASS / OPEN (rtl)
-p11-1   gated RTL of 842bf9d, 1.0's      12.489        26.058       76.01      setup +0.527 / +0.148 ns,
-        flow on the updated kit, pins                                          hold +0.076 / +0.058 ns;
-        placed anew                                                            pins moved, not judged
-p11-2   flow on the updated kit, pins    not run       not run      not run    partition FAIL: gatesim,
-        from 1.0's view (b89949b)                                              slack, clocks
-p11-3   gates open in reset, kit's via   12.308        not run      not run    partition: all pass but
-        resistances, partition closure                                         record, mutants open;
-        (006b5b1)                                                              top closure -0.121 ns
-p11-4   window registers ungated         not run       not run      not run    top closure -0.128 ns
-        (39c1a67)
-p11-5   routed repair on the slow        12.315        not run      not run    partition: all pass but
-        corner's wires (342e150)                                               record, mutants open;
-                                                                               top setup -0.035 ns
-p11-6   useful skew in the top's         12.315        27.109       76.369     top: all pass but levels
-        closure (dc16da3), p11-5's                                             (partition not PASS)
-        partition                                                              and record
-======= ================================ ============= ============ ========== ==========================
+=============== ================================ ============= ============ ========== ==========================
+run             state                            partition     top, own     whole      verdict
+                                                 (mW)          (mW)         design
+                                                                            (mW)
+=============== ================================ ============= ============ ========== ==========================
+1.0 ECO         make-signoff-2                   16.49         33.50        99.47      PASS / OPEN (rtl)
+p11-1           gated RTL of 842bf9d, 1.0's      12.489        26.058       76.01      setup +0.527 / +0.148 ns,
+                flow on the updated kit, pins                                          hold +0.076 / +0.058 ns;
+                placed anew                                                            pins moved, not judged
+p11-2           flow on the updated kit, pins    not run       not run      not run    partition FAIL: gatesim,
+                from 1.0's view (b89949b)                                              slack, clocks
+p11-3           gates open in reset, kit's via   12.308        not run      not run    partition: all pass but
+                resistances, partition closure                                         record, mutants open;
+                (006b5b1)                                                              top closure -0.121 ns
+p11-4           window registers ungated         not run       not run      not run    top closure -0.128 ns
+                (39c1a67)
+p11-5           routed repair on the slow        12.315        not run      not run    partition: all pass but
+                corner's wires (342e150)                                               record, mutants open;
+                                                                                       top setup -0.035 ns
+p11-6           useful skew in the top's         12.315        27.109       76.369     top: all pass but levels
+                closure (dc16da3), p11-5's                                             (partition not PASS)
+                partition                                                              and record
+make-signoff-4  clean checkout of 8ce995a,       12.315        27.109       76.369     partition OPEN (mutants),
+                ``--record``                                                           top OPEN (levels); flat
+                                                                                       check FAIL (u_column1's
+                                                                                       clock +0.575 ns)
+p11-7           late partitions' clock paths     12.315        not run      not run    top setup +0.193 ns, hold
+                upsized, resized cells                                                 +0.056 ns; flat check
+                rerouted (f4de922)                                                     PASS
+make-signoff-5  clean checkout of 4e9cca0,       12.314        26.490       75.748     partition OPEN (mutants),
+                ``--record``                                                           top OPEN (levels); own
+                                                                                       checks and bad inputs
+                                                                                       pass
+=============== ================================ ============= ============ ========== ==========================
 
 p11-1 built the gated RTL with release 1.0's flow, reading the updated kit
 from a copy of the flow's platform. Its power already met the target, at
@@ -129,6 +140,41 @@ three buffers, where its outgoing paths keep 1 ns and its input keeps
 every check but ``record`` and ``levels``, which stays open while the
 partition's run is open on its mutants, with setup +0.174 ns, hold
 +0.057 ns and 76.369 mW for the whole design.
+
+make-signoff-4, the first clean-checkout run of 1.1, reproduced p11-6 to
+the digit and ended OPEN at both levels as expected, but the project's own
+flat check failed. The top's tree had left ``u_column1``'s clock pin 0.73 ns
+behind the other partitions', behind ``sg13g2_buf_4`` cells on long wires:
+
+.. code-block:: text
+
+   func_slow: level u_column1  flops +0.575 ns from the top's mean, limit 0.300: missed
+
+The closure could only delay an early partition, so it now upsizes every
+buffer on the clock path of a late one before balancing the others, and an
+ECO's touched nets now include those of resized cells (f4de922). The
+partition's layout changed slightly with the second part, and the top's
+tree with it: in p11-7 no partition was late, so the new step did not act,
+and the flat check passed with the partitions' flops between -0.146 and
++0.020 ns of the top's mean at the slow corner.
+
+make-signoff-5, from a clean checkout of ``4e9cca0`` on an empty build
+folder, ended with exit 0 in 55 minutes. Both levels give SIGNOFF OPEN, the
+partition on its mutants alone and the top on ``levels`` alone, and every
+own check and bad input passed:
+
+.. code-block:: text
+
+   SIGNOFF OPEN mvc_column (not signed off): 30 passed; open: mutants; not applicable: rebuilt, levels, record
+   SIGNOFF OPEN mvc_top (not signed off): 31 passed; open: levels; not applicable: rebuilt, record
+
+The partition takes 12.314 mW (clock 2.610, sequential 3.331,
+combinational 1.125, SRAM 5.248), the top's own cells 26.490 mW (clock
+8.059, sequential 12.342, combinational 6.089), and the whole design
+75.748 mW, 24% below 1.0's ECO design. The full-raster workload
+(``make raster``, raster-2) ran on the RTL of ``39c1a67``, the last change
+to ``rtl/``, and passed with the figures of raster-1: no underrun or input
+stall, 2160 lines, AXI4 read and write use of 54.1% and 54.0%.
 
 What is left
 ------------

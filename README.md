@@ -12,78 +12,105 @@ and the APB registers.
 
 ![The top's floorplan: four partitions above the south band, whose units are coloured west to east (APB registers, compositor, scheduler, AXI4 master, output FIFO, timing generator); pins in black](doc/img/mvc_top_units.png)
 
-**Status: revision 1.1 in preparation.** Release 1.0.1 stands at commit
-`816d84e` and is built from there (`git checkout 816d84e`, then `make
-signoff`), because `rtl/`, the flow and the sign-off configurations have
-moved on. Revision 1.1 gates the clocks of registers that load under an
-enable and is built from RTL on the updated kit with release 1.0's pins and
-outline. Its runs so far are in the [power record](runs/power_gating.rst);
-the figures below are still those of 1.0.1 until a clean-checkout run of
-1.1 replaces them.
+**Status: release 1.1** at commit `4e9cca0`, with the partition's mutant
+score open. One `make signoff` from a clean checkout of `4e9cca0` on an
+empty build folder, with the specification's lock beside it (run make-signoff-5,
+55 minutes, exit 0), built both levels from RTL to GDS on the updated kit and
+ran both sign-off runs with `--record`. The whole design takes 75.75 mW
+on the workload run, 24% below release 1.0's 99.47 mW and under the limit of
+80 mW. Every check of the partition passed but `mutants`, whose score of
+80% (24 of 30, at least 85) stands in [signoff/pending](signoff/pending),
+because the bench is locked for this revision. The partition's verdict is
+therefore SIGNOFF OPEN, and the top's is SIGNOFF OPEN as well, since its
+`levels` check needs the partition's run to say PASS; every other check of
+the top passed. **Neither level of 1.1 is signed off** until the partition's
+mutant score is met. The project's own checks and their bad inputs passed
+in the same run, `make handoff` built every view and its plain STA check
+agreed with sign-off within 3.2 ps in all 12 sessions, and the
+workload over a whole 3840x2160p60 frame passed on 1.1's RTL (raster-2).
 
-## RTL freeze and kit update
+Release 1.0.1 stands at commit `816d84e` and is built from there (`git
+checkout 816d84e`, then `make signoff`), because `rtl/`, the flow and the
+sign-off configurations have moved on. It holds release 1.0's frozen design
+on the installed kit and its ECO on the updated kit, with the hand-off of
+1.0.1 ([release 1.0.1 record](runs/release_1_0_1.rst)).
 
-The RTL was frozen at commit `27765f2`, the last change to `rtl/`, with
-the bench of `245ee9e` (a later change to `tb/` adds plusargs for the full
-raster and leaves every earlier run as it was). A later change to `rtl/` or
-`tb/` needs a reason from a report, a review or a failing test, written in
-its commit message.
+## What 1.1 changes
 
-The frozen databases are built from a clean checkout by the flow as it
-stands since `ed0966e`, the last change to its layout scripts (`make
-gds-top`; `97b38b4` changed only how make writes its hash stamps): the
-partition as in column-r6 and the top as in top-r11. Two rebuilds from
-empty folders, at `bd32668` and `9d4464d`, gave the same final DEFs to the
-bit. After freeze the kit was updated: it bans the delay cells and the
-AOI cells with more than three inputs, and raises wire capacitance by 10% on
-Metal1 to Metal5 and 6% on the top metals. `make kit-update` applies that to
-the installed kit under `build/`. Release 1.0 took both levels through an
-ECO on copies of the frozen databases, and 1.1 is built on the updated kit
-from synthesis on. The
-[kit update document](doc/kit_update.rst) and the
-[ECO record](runs/eco_kit_update.rst) describe both.
+In 1.0 most registers loaded through a hold multiplexer under an enable and
+took the clock in every cycle, so flip-flops and clock trees took about 68
+of the 99.5 mW. Revision 1.1 clocks 800 flops of each partition through 45
+new clock gates and 1,624 flops of the top through 98, each the kit's gate
+through `mvc_clock_gate`, transparent in shift, and open in exactly the
+cycles in which its registers loaded before, and while the reset is held.
+The [power record](runs/power_gating.rst) lists them by unit and gives every
+run that led here.
+
+Both levels are built from synthesis on with the updated kit, which is now
+the kit in force, and take every signal pin from a view of 1.0's layouts
+(`signoff/pins_1.0`, written by `flow/lib/pin_view.py`), so the revision
+drops into a chip floorplan made for 1.0; sign-off's `frozen` check holds
+their pins, pin order and outline to it. The flow now extracts with the
+kit's via resistances, repairs routed timing on the slow corner's wire
+capacitance, ends the partition's routing with a repair on sign-off's
+parasitics per corner, and upsizes clock buffers against sign-off's clock
+slew limit.
+
+## RTL and kit
+
+The RTL of 1.0 was frozen at `27765f2`. Revision 1.1 changes it for power
+alone, each change with a power or sign-off report as its reason, and the last change
+to `rtl/` is `39c1a67`. The bench is the locked one of 1.0 (`tb/`), and its
+runs and plusargs are as they were. The kit update bans the delay cells and
+the AOI cells with more than three inputs, and raises wire capacitance by
+10% on Metal1 to Metal5 and 6% on the top metals. `make kit-update` applies
+that to the installed kit under `build/`, and every stage reads the result
+([kit update](doc/kit_update.rst)).
 
 ## Targets and results
 
-Figures come from make-signoff-2, the four whole sign-off runs of a clean
-checkout of `9d4464d` (`make signoff`, runs recorded with `--record`):
-mvc_column and mvc_top on the kit as installed, mvc_column_eco and
-mvc_top_eco on the updated kit, and from the project's own checks in the
-same run. The figures of the first three equal those of so-column-3, so-top-4
-and so-column-eco-1 in every digit that `runs/signoff.csv` keeps, and the
-ECO top's slack those of so-top-eco-2, whose figures were not recorded. All are on the frozen RTL. The [runs table](runs/README.rst)
-and the [release record](runs/release.rst) list them. Timing is signed off
-with extracted parasitics, 5% derates and the specification's uncertainty.
+The 1.1 figures come from make-signoff-5, the whole sign-off runs of a clean
+checkout of `4e9cca0`, and from the project's own checks in the same run.
+The 1.0 figures are those of its ECO design on the updated kit
+(make-signoff-2, reproduced by make-signoff-3). Timing is signed off with
+extracted parasitics, 5% derates and the specification's uncertainty.
 
-| target | limit | frozen | ECO, updated kit | runs |
+| target | limit | 1.1 | 1.0, ECO design | runs |
 |---|---|---|---|---|
-| `clk_core`, partition | 8.695 ns, slow and fast | setup +0.967 ns, hold +0.079 ns | setup +0.666 ns, hold +0.010 ns | make-signoff-2 mvc_column, mvc_column_eco |
-| `clk_core`, `clk_video`, `clk_apb`, top | 8.695, 13.468, 20.0 ns | setup +0.151 ns, hold +0.034 ns | setup +0.086 ns, hold +0.046 ns | make-signoff-2 mvc_top, mvc_top_eco |
-| scan shift, both levels | 40 ns | met | met | the same |
-| port registers near the mean clock arrival | 300 ps | 0.184 ns (partition), 0.114 ns (top) | 0.191 ns (partition), 0.116 ns (top) | the same |
-| partition registers against the top's, flat | 300 ps | -0.089 to +0.229 ns | -0.062 to +0.067 ns | flat check, make-signoff-2 |
+| whole-design power, workload run | at most 80 mW | 75.75 mW | 99.47 mW | make-signoff-5 mvc_top (`power_mw`, each partition at its own run) |
+| `clk_core`, partition | 8.695 ns, slow and fast | setup +0.328 ns, hold +0.067 ns | setup +0.666 ns, hold +0.010 ns | make-signoff-5 mvc_column |
+| `clk_core`, `clk_video`, `clk_apb`, top | 8.695, 13.468, 20.0 ns | setup +0.193 ns, hold +0.056 ns | setup +0.086 ns, hold +0.046 ns | make-signoff-5 mvc_top |
+| scan shift, both levels | 40 ns | met (setup +19.69 / +2.53 ns) | met | the same, scan shift check |
+| port registers near the mean clock arrival, func | 300 ps | 0.160 ns (partition), 0.101 ns (top) | 0.191 ns (partition), 0.116 ns (top) | `clocks` |
+| partition registers against the top's, flat | 300 ps | -0.146 to +0.030 ns | -0.062 to +0.067 ns | flat check |
 | flat timing between registers of both levels | no negative slack | met in func and shift, slow and fast | met in func and shift, slow and fast | flat check |
-| banned cells | none in the ECO design | 2,749 (partition), 5,488 (top) | none | ECO check |
-| standard cells at their frozen place | at least 95% | | 97.83% (partition), 96.17% (top) | ECO check |
-| macros, pins, outline | as frozen | | unchanged at both levels | make-signoff-2 `frozen` (both ECO runs), ECO check |
-| die area | 1,660,100 um2 (partition), 8,507,700 um2 (top) | 1,660,067 / 8,504,427 um2 | the same | `goals` in all four runs |
-| channels between the partitions | at most 30 um | 29.76 um | the same | floorplan check |
-| underruns and input stalls in the workload | 0 | 0 and 0 | | bench `workload` |
-| AXI4 use on the full 3840x2160p60 raster, read / write | about 55% | 54.1% / 54.0% over one whole frame, 2160 lines checked | | raster-1 (`make raster`) |
-| AXI4 use on the bench's small raster | | 45% each (56% within active lines) | | bench `workload` |
-| `OUTSTANDING_READS` | 8 to 32 | 32, rides out 7.2 us of read latency | | runs/first_synthesis.rst |
-| cells at synthesis, partition / top | at most 28,000 / 32,000 (planned 10,500 / 22,900) | 10,503 / 24,351 | 10,921 / 25,940 | make-signoff-2 (`synth_cells`) |
-| standard cells placed, partition / top / whole design | about 72,000 in all | 15,597 / 37,505 / 99,893 | 18,931 / 43,894 / 119,618 | make-signoff-2 (`placed_cells`), ECO check |
-| partition outline | about 1:1.9, 52% | core 918.24 x 1746.36 um, 1:1.90, 51.96% at synthesis | the same outline | utilization check |
-| utilization after routing, partition / top | floorplan ranges | 58.6% / 87.6% | 60.0% / 88.0% | utilization check |
-| static IR drop, partition / top | 1.0% / 2.0% | 0.067% / 0.677% | 0.067% / 0.695% | make-signoff-2 |
-| grid current density | the kit's DC limits | worst 0.18 (partition), 0.33 (top) of the limit | worst 0.15 (partition), 0.32 (top) | current-density check |
-| DRC (main and extra rules), LVS, antennas | clean | clean at both levels | clean at both levels | make-signoff-2 |
+| banned cells | none | none: every cell is timed from the updated Liberty, which lacks them | none | make-signoff-5 `corners` |
+| pins, pin order, outline | as release 1.0 | kept at both levels | | make-signoff-5 `frozen` |
+| die area | 1,660,100 um2 (partition), 8,507,700 um2 (top) | 1,660,067 / 8,504,427 um2 | the same | `goals` |
+| underruns and input stalls in the workload | 0 | 0 and 0 | 0 and 0 | bench `workload` |
+| AXI4 use on the full 3840x2160p60 raster, read / write | about 55% | 54.1% / 54.0% over one whole frame, 2160 lines checked | 54.1% / 54.0% | raster-2 / raster-1 (`make raster`) |
+| cells at synthesis, partition / top | at most 28,000 / 32,000 | 10,032 / 25,107 | 10,921 / 25,940 | `synth_cells` |
+| standard cells placed, partition / top / whole design | about 72,000 in all | 16,553 / 41,073 / 107,285 | 18,931 / 43,894 / 119,618 | `placed_cells` |
+| partition outline | about 1:1.9, 52% | core 918.24 x 1746.36 um, 1:1.90, 51.67% at synthesis | the same outline, 51.96% | utilization check |
+| utilization after routing, partition / top | floorplan ranges | 58.6% / 88.0% | 60.0% / 88.0% | utilization check |
+| static IR drop, partition / top | 1.0% / 2.0% | 0.051% / 0.540% | 0.067% / 0.695% | `ir` |
+| grid current density | the kit's DC limits | worst 0.09 (partition), 0.35 (top) of the limit | worst 0.15 (partition), 0.32 (top) | current-density check |
+| DRC (main and extra rules), LVS, antennas | clean | clean at both levels | clean at both levels | `drc`, `lvs`, `antenna` |
 
-The whole design's placed count is the partition's four times and the
-top's own, without fill: the requirements' estimate of about 72,000 counts
-the logic before scan, clock trees, hold buffers and repeaters, and before
-the 2,627 antenna diodes at the partitions' pins.
+Power by component, in mW, on the same workload run and settings:
+
+| component | top's own, 1.0 | top's own, 1.1 | each partition, 1.0 | each partition, 1.1 | whole design, 1.0 | whole design, 1.1 |
+|---|---|---|---|---|---|---|
+| clock | 9.26 | 8.06 | 3.93 | 2.61 | 25.0 | 18.50 |
+| sequential | 18.48 | 12.34 | 6.17 | 3.33 | 43.2 | 25.67 |
+| combinational | 5.75 | 6.09 | 1.14 | 1.13 | 10.3 | 10.59 |
+| SRAM macros | | | 5.25 | 5.25 | 21.0 | 20.99 |
+| all | 33.50 | 26.49 | 16.49 | 12.31 | 99.47 | 75.75 |
+
+The 1.0 figures are the ECO design's, from make-signoff-2; the 1.1
+figures are sign-off's of make-signoff-5. At the top the gates' enable logic adds
+0.34 mW of combinational power, against 6.14 mW saved in sequential power
+and 1.20 mW in the clock tree.
 
 ## Building and testing
 
@@ -113,7 +140,7 @@ make model         # the Murphi models of the read side (outside CI, needs rumur
 which calls `make test`. The project's own checks (scan shift through every
 chain, four-state simulation after reset, flat timing across both levels,
 utilization, current density of the grids, the updated kit's views and the
-ECO's changed instances) are described in the
+scan chain files) are described in the
 [verification document](doc/verification.rst). Each has a target that gives
 it a bad input and passes only when it fails.
 
@@ -136,29 +163,24 @@ it a bad input and passes only when it fails.
 These stand in [signoff/pending](signoff/pending) with their figures, or
 are listed here because no run has judged them.
 
-- The ECO top is not signed off: the mvc_top_eco runs of make-signoff-2
-  and make-signoff-3 give SIGNOFF OPEN. Sign-off's rtl check reports 17 registers
-  (`u_sched.blank[*]`, `u_comp.column_blank`) whose next state differs
-  from the RTL in the ECO top's final netlist; seen in so-top-eco-1,
-  so-top-eco-2, and again with sign-off 1.6d in make-signoff-2 and
-  make-signoff-3. The same check proves the
-  frozen top's final netlist, and the run's equiv check proves the ECO
-  netlist equal to the ECO synthesis. The own check
-  `check-register-cones` proves each of the 17 registers, and the 16 that
-  the check leaves undecided, with its reset, scan and clock sources, equal
-  in the ECO layout to the frozen layout and in the ECO synthesis to the
-  frozen synthesis (33 of 33 in each), where the rtl check leaves no point
-  of the frozen top unproved. The equivalence tool, tried on the whole ECO
-  netlist against the RTL, ended undecided, which is no proof.
-  The row's reason starts with `tool:`. No release run was made of this
-  configuration, since a row is pending.
-- The release runs leave out the kit's extra DRC rules, which sign-off
-  skips at a release of over 10,000 cells; the whole runs of
-  make-signoff-2 ran them and passed at both levels.
-- The partition's ECO meets hold with 0.010 ns at the fast corner, in
-  shift mode, where the frozen partition had 0.079 ns.
+- The partition's mutant score is 80% (24 of 30 caught in make-signoff-5's
+  draw, at least 85). Four survivors are of the kinds that survived on
+  release 1.0's RTL, and two are new: the clock inverted at the cell of the
+  slot clock gate `u_packer2.g_slot[0]`, which is new logic, and a constant
+  bit of the `take` decode in the packer's push. The bench is locked for
+  this revision, so no test was added. The partition's run is therefore
+  SIGNOFF OPEN, and so is the top's, whose `levels` check needs a partition
+  run that says PASS. Neither level of 1.1 is signed off.
+- No release run (`signoff run --release`) was made of 1.1, since both
+  verdicts are open.
+- The top's closure upsizes the clock path of a partition that the tree
+  leaves late. make-signoff-4 needed it (`u_column1` 0.575 ns late in the
+  flat check), but in the released layout no partition was late, so the
+  step has not yet acted on a layout that sign-off judged.
+- `runs/signoff.csv` keeps the rows of 1.0's ECO configurations from
+  make-signoff-3; 1.1 has no such configurations.
 - The GDS files carry their time of writing, so a rebuild differs from
   them in the header alone.
 - The stricter antenna deck that sign-off's notes give for hardened
-  partitions found nothing in either top GDS (runs/release.rst), but it
-  was run once as a probe and is not one of the project's checks.
+  partitions was run once on 1.0's top GDS as a probe (runs/release.rst),
+  not on 1.1's.
