@@ -176,7 +176,10 @@ are listed here because no run has judged them.
 - The top's closure upsizes the clock path of a partition that the tree
   leaves late. make-signoff-4 needed it (`u_column1` 0.575 ns late in the
   flat check), but in the released layout no partition was late, so the
-  step has not yet acted on a layout that sign-off judged.
+  step has not yet acted on a layout that sign-off judged. The same holds
+  for the closures' clock buffer upsizing and the top's useful skew, which
+  found nothing to do in make-signoff-5's layouts (useful skew put in five
+  buffers in p11-6).
 - `runs/signoff.csv` keeps the rows of 1.0's ECO configurations from
   make-signoff-3; 1.1 has no such configurations.
 - The GDS files carry their time of writing, so a rebuild differs from
