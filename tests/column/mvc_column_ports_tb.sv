@@ -1,0 +1,929 @@
+// Port-level testbench of the partition mvc_column with a reference packer and a model of the top
+`timescale 1ns/1ps
+
+module mvc_column_ports_tb;
+
+  localparam logic [15:0] BLACK = 16'h8010;
+  localparam int WATCHDOG_CYCLES = 200000;
+  localparam int MAX_FAILURES = 10;
+
+  typedef struct packed {
+    logic        user;
+    logic        last;
+    logic [15:0] data;
+    logic [2:0]  hold_burst;
+    logic        hold_release;
+    logic [11:0] gap;
+  } item_t;
+
+  typedef struct packed {
+    int            input_number;
+    int            burst;
+    int            line;
+    int            hold_until;
+    logic [15:0]   known;
+    logic [2047:0] words;
+  } job_t;
+
+  // Clock
+  real  period_ns = 8.695;
+  logic clk = 1'b0;
+  int   cycle = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 8.695;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // Partition ports
+  logic         rst_n = 1'b0;
+  logic [15:0]  tdata [4] = '{16'd0, 16'd0, 16'd0, 16'd0};
+  logic [3:0]   tvalid = '0;
+  logic [3:0]   tready;
+  logic [3:0]   tlast = '0;
+  logic [3:0]   tuser = '0;
+  logic [9:0]   cfg_frame_lines = 10'd4;
+  logic         wb_wr_slot = 1'b0;
+  logic [1:0]   wb_wr_input = '0;
+  logic         wb_rd_en = 1'b0;
+  logic [8:0]   wb_rd_addr = '0;
+  logic [127:0] wb_rd_data;
+  logic [3:0]   wb_queue_high;
+  logic [3:0]   wb_burst_done;
+  logic [3:0]   wb_frame_first;
+  logic [3:0]   vin_error;
+  logic         lc_wr_en = 1'b0;
+  logic         lc_rd_en = 1'b0;
+  logic [8:0]   lc_addr = '0;
+  logic [127:0] lc_wr_data = '0;
+  logic [127:0] lc_rd_data;
+  logic         scan_out;
+
+  mvc_column dut (
+    .clk_core        (clk),
+    .rst_core_n      (rst_n),
+    .test_mode       (1'b0),
+    .scan_en         (1'b0),
+    .scan_in         (1'b0),
+    .scan_out        (scan_out),
+    .vin0_tdata      (tdata[0]),
+    .vin0_tvalid     (tvalid[0]),
+    .vin0_tready     (tready[0]),
+    .vin0_tlast      (tlast[0]),
+    .vin0_tuser      (tuser[0]),
+    .vin1_tdata      (tdata[1]),
+    .vin1_tvalid     (tvalid[1]),
+    .vin1_tready     (tready[1]),
+    .vin1_tlast      (tlast[1]),
+    .vin1_tuser      (tuser[1]),
+    .vin2_tdata      (tdata[2]),
+    .vin2_tvalid     (tvalid[2]),
+    .vin2_tready     (tready[2]),
+    .vin2_tlast      (tlast[2]),
+    .vin2_tuser      (tuser[2]),
+    .vin3_tdata      (tdata[3]),
+    .vin3_tvalid     (tvalid[3]),
+    .vin3_tready     (tready[3]),
+    .vin3_tlast      (tlast[3]),
+    .vin3_tuser      (tuser[3]),
+    .cfg_frame_lines (cfg_frame_lines),
+    .wb_wr_slot      (wb_wr_slot),
+    .wb_wr_input     (wb_wr_input),
+    .wb_rd_en        (wb_rd_en),
+    .wb_rd_addr      (wb_rd_addr),
+    .wb_rd_data      (wb_rd_data),
+    .wb_queue_high   (wb_queue_high),
+    .wb_burst_done   (wb_burst_done),
+    .wb_frame_first  (wb_frame_first),
+    .vin_error       (vin_error),
+    .lc_wr_en        (lc_wr_en),
+    .lc_rd_en        (lc_rd_en),
+    .lc_addr         (lc_addr),
+    .lc_wr_data      (lc_wr_data),
+    .lc_rd_data      (lc_rd_data)
+  );
+
+  int failures = 0;
+
+  function automatic void fail(string message);
+    $display("BENCH FAIL cycle %0d: %s", cycle, message);
+    failures++;
+    if (failures >= MAX_FAILURES) begin
+      $display("BENCH FAIL: stopped after %0d failures", failures);
+      $finish;
+    end
+  endfunction
+
+  // Pixel streams
+  item_t stream [4][$];
+  int    directed_items [4] = '{0, 0, 0, 0};
+
+  function automatic void add_pixels(int n, int pixels, bit user, bit last, int hold_burst = 0, bit hold_release = 1'b0);
+    for (int i = 0; i < pixels; i++) begin
+      item_t item;
+      item = '0;
+      item.user = user && i == 0;
+      item.last = last && i == pixels - 1;
+      item.data = 16'($urandom);
+      item.hold_burst = i == 0 ? 3'(hold_burst) : 3'd0;
+      item.hold_release = hold_release && i == 0;
+      stream[n].push_back(item);
+    end
+  endfunction
+
+  function automatic void add_gap(int n, int cycles);
+    item_t item;
+    item = '0;
+    item.gap = 12'(cycles);
+    stream[n].push_back(item);
+  endfunction
+
+  function automatic void add_frame(int n, int lines);
+    for (int l = 0; l < lines; l++)
+      add_pixels(n, 960, l == 0, 1'b1);
+  endfunction
+
+  // Bad lines and frames, and a line cut by tuser at the first word of a
+  // burst whose slot the top has not read out yet
+  function automatic void add_directed(int n, int cut_burst);
+    add_pixels(n, 5 + $urandom_range(10), 1'b0, 1'b1);
+    add_pixels(n, 3, 1'b0, 1'b0);
+    add_frame(n, 4);
+    add_gap(n, 150);
+
+    add_pixels(n, 1, 1'b1, 1'b1);
+    add_pixels(n, 960, 1'b0, 1'b1);
+    add_pixels(n, 960, 1'b0, 1'b1);
+    add_pixels(n, 960, 1'b0, 1'b1);
+
+    add_pixels(n, 960, 1'b1, 1'b1);
+    add_pixels(n, 961 + $urandom_range(100), 1'b0, 1'b1);
+    add_pixels(n, 960, 1'b0, 1'b1, cut_burst);
+    add_pixels(n, 128 * cut_burst, 1'b0, 1'b0);
+
+    add_pixels(n, 33, 1'b1, 1'b1, 0, 1'b1);
+    add_pixels(n, 1000, 1'b0, 1'b1);
+    add_pixels(n, 960, 1'b0, 1'b1);
+    add_pixels(n, 960, 1'b0, 1'b1);
+    add_pixels(n, 960, 1'b0, 1'b1);
+    add_pixels(n, 20, 1'b0, 1'b1);
+    add_gap(n, 300);
+
+    add_pixels(n, 960, 1'b1, 1'b1);
+    add_pixels(n, 1000, 1'b0, 1'b0);
+    add_pixels(n, 1, 1'b0, 1'b1);
+    add_pixels(n, 960, 1'b0, 1'b1);
+    add_pixels(n, 990, 1'b0, 1'b0);
+    add_frame(n, 4);
+    add_gap(n, 100);
+
+    // Short lines and cuts with every number of pixels in the open word
+    for (int r = 1; r < 8; r++)
+      add_pixels(n, 8 * $urandom_range(30) + r, r == 1 || r == 5, 1'b1);
+    add_pixels(n, 960, 1'b0, 1'b1);
+    for (int r = 0; r < 8; r++) begin
+      add_pixels(n, 8 * (1 + $urandom_range(40)) + r, 1'b1, 1'b0);
+      if (r % 3 == 0)
+        add_gap(n, 80);
+    end
+    add_frame(n, 4);
+    add_gap(n, 100);
+  endfunction
+
+  function automatic void add_random(int n, int frames);
+    for (int f = 0; f < frames; f++) begin
+      int lines;
+      int previous_full;
+      lines = 3 + $urandom_range(3);
+      previous_full = -1;
+      for (int l = 0; l < lines; l++) begin
+        int kind;
+        bit user;
+        kind = $urandom_range(99);
+        user = l == 0;
+        if (kind < 40) begin
+          previous_full = stream[n].size();
+          add_pixels(n, 960, user, 1'b1);
+        end else if (kind < 55) begin
+          add_pixels(n, 1 + $urandom_range(958), user, 1'b1);
+          previous_full = -1;
+        end else if (kind < 65) begin
+          add_pixels(n, 961 + $urandom_range(80), user, 1'b1);
+          previous_full = -1;
+        end else if (kind < 72) begin
+          add_pixels(n, 960 + $urandom_range(40), user, 1'b0);
+          add_pixels(n, 1, 1'b0, 1'b1);
+          previous_full = -1;
+        end else if (kind < 80 && !user) begin
+          int burst;
+          burst = 1 + $urandom_range(6);
+          if (previous_full >= 0 && $urandom_range(1) == 0) begin
+            stream[n][previous_full].hold_burst = 3'(burst);
+            add_pixels(n, 128 * burst, 1'b0, 1'b0);
+            add_pixels(n, 8 + $urandom_range(40), 1'b1, 1'b1, 0, 1'b1);
+          end else begin
+            add_pixels(n, $urandom_range(1) == 0 ? 8 * (1 + $urandom_range(118)) : 1 + $urandom_range(958), 1'b0, 1'b0);
+            add_pixels(n, 1 + $urandom_range(20), 1'b1, 1'b1);
+          end
+          break;
+        end else if (kind < 85 && user) begin
+          add_pixels(n, 1, 1'b1, 1'b1);
+          previous_full = -1;
+        end else begin
+          previous_full = stream[n].size();
+          add_pixels(n, 960, user, 1'b1);
+        end
+        if ($urandom_range(5) == 0)
+          add_gap(n, 20 + $urandom_range(200));
+      end
+    end
+    add_frame(n, 1);
+    add_gap(n, 50);
+  endfunction
+
+  // Reference packer, fed with every accepted pixel
+  localparam int MODE_LINE = 0;
+  localparam int MODE_LONG_LINE = 1;
+  localparam int MODE_LONG_FRAME = 2;
+
+  bit           started [4];
+  bit           dropped_before_frame [4];
+  int           mode [4];
+  int           word_index [4];
+  int           position [4];
+  int           line_number [4];
+  int           frame_lines [4];
+  int           line_id [4];
+  int           next_burst [4];
+  int           claimed_to [4];
+  int           busy_accepts [4];
+  logic [15:0]  open_word [4][8];
+  int           expected_errors [4];
+  int           seen_errors [4];
+  int           since_user [4];
+
+  // Write buffer words, the latest two writes of each with the line that wrote it
+  logic [127:0] history_value [4][128][2];
+  int           history_line [4][128][2];
+  bit           history_valid [4][128][2];
+
+  // Bursts to be reported, in order
+  int           pulse_line [4][$];
+  int           pulse_burst [4][$];
+  bit           pulse_first [4][$];
+
+  // Queue contents, one entry per word or marker
+  bit           entry_line_end [4][$];
+  bit           entry_skip [4][$];
+  int           line_end_entries [4];
+  bit           skip_wait [4];
+
+  // Burst slot use: claims by lines, read-outs by the top
+  int           claims [4][8];
+  int           reads [4][8];
+  bit           done_unread [4][8];
+
+  // Read-out held back for one burst
+  int           hold_line [4];
+  int           hold_burst [4];
+  bit           hold_active [4];
+  bit           hold_armed [4];
+  int           hold_release [4];
+
+  function automatic void clear_models();
+    for (int n = 0; n < 4; n++) begin
+      started[n] = 1'b0;
+      dropped_before_frame[n] = 1'b0;
+      mode[n] = MODE_LINE;
+      word_index[n] = 0;
+      position[n] = 0;
+      line_number[n] = 0;
+      frame_lines[n] = 0;
+      next_burst[n] = 0;
+      claimed_to[n] = -1;
+      busy_accepts[n] = 0;
+      expected_errors[n] = 0;
+      seen_errors[n] = 0;
+      since_user[n] = 1000;
+      pulse_line[n].delete();
+      pulse_burst[n].delete();
+      pulse_first[n].delete();
+      entry_line_end[n].delete();
+      entry_skip[n].delete();
+      line_end_entries[n] = 0;
+      skip_wait[n] = 1'b0;
+      hold_active[n] = 1'b0;
+      hold_armed[n] = 1'b0;
+      hold_line[n] = -1;
+      hold_burst[n] = 0;
+      hold_release[n] = 0;
+      for (int b = 0; b < 8; b++) begin
+        claims[n][b] = 0;
+        reads[n][b] = 0;
+        done_unread[n][b] = 1'b0;
+      end
+      for (int w = 0; w < 128; w++) begin
+        history_valid[n][w][0] = 1'b0;
+        history_valid[n][w][1] = 1'b0;
+      end
+    end
+  endfunction
+
+  function automatic void report_bursts(int n, int last_burst);
+    for (int b = next_burst[n]; b <= last_burst; b++) begin
+      pulse_line[n].push_back(line_id[n]);
+      pulse_burst[n].push_back(b);
+      pulse_first[n].push_back(b == 0 && line_number[n] == 0);
+    end
+    next_burst[n] = last_burst + 1;
+  endfunction
+
+  function automatic void push_entry(int n, bit line_end, bit skip);
+    entry_line_end[n].push_back(line_end);
+    entry_skip[n].push_back(skip);
+    if (line_end)
+      line_end_entries[n]++;
+  endfunction
+
+  function automatic void store_word(int n, bit line_end);
+    logic [127:0] value;
+    int w;
+    w = word_index[n];
+    for (int p = 0; p < 8; p++)
+      value[16*p +: 16] = p < position[n] ? open_word[n][p] : BLACK;
+    history_value[n][w][1] = history_value[n][w][0];
+    history_line[n][w][1] = history_line[n][w][0];
+    history_valid[n][w][1] = history_valid[n][w][0];
+    history_value[n][w][0] = value;
+    history_line[n][w][0] = line_id[n];
+    history_valid[n][w][0] = 1'b1;
+    if (w % 16 == 15 || w == 119)
+      report_bursts(n, w / 16);
+    push_entry(n, line_end, line_end && w / 16 != 7);
+  endfunction
+
+  // A line cut by tuser at a word boundary leaves only a marker
+  function automatic void push_marker(int n);
+    int w;
+    bit open;
+    w = word_index[n];
+    open = w % 16 != 0;
+    push_entry(n, 1'b1, w / 16 + int'(open) != 8);
+  endfunction
+
+  function automatic void finish_line(int n);
+    report_bursts(n, 7);
+    for (int b = claimed_to[n] + 1; b < 8; b++)
+      claims[n][b]++;
+    claimed_to[n] = -1;
+    next_burst[n] = 0;
+    line_number[n]++;
+    line_id[n]++;
+    word_index[n] = 0;
+    position[n] = 0;
+  endfunction
+
+  // A pixel may be taken for a burst whose slot still holds an unread burst,
+  // since tready comes from a register, but the pixel after it may not. The
+  // packer learns that a new frame needs slot 0 only from the tuser pixel
+  // itself, so a frame's first burst may take two.
+  function automatic void use_slot(int n, int burst, bit first_pixel);
+    bit occupied;
+    int allowed;
+    if (first_pixel) begin
+      claims[n][burst]++;
+      claimed_to[n] = burst;
+      busy_accepts[n] = 0;
+    end
+    occupied = claims[n][burst] - reads[n][burst] > 1;
+    allowed = burst == 0 && line_number[n] == 0 ? 2 : 1;
+    if (occupied) begin
+      busy_accepts[n]++;
+      if (busy_accepts[n] > allowed)
+        fail($sformatf("input %0d: %0d pixels taken for burst %0d while its slot holds a burst not yet read out",
+                       n, busy_accepts[n], burst));
+    end
+  endfunction
+
+  function automatic void reference_pixel(int n, item_t pixel);
+    bit frame_start;
+    frame_start = 1'b0;
+
+    if (pixel.user) begin
+      since_user[n] = 0;
+      if (started[n] && mode[n] == MODE_LINE && (word_index[n] != 0 || position[n] != 0)) begin
+        if (position[n] != 0)
+          store_word(n, 1'b1);
+        else
+          push_marker(n);
+        finish_line(n);
+        expected_errors[n]++;
+      end
+      if ((started[n] && line_number[n] != frame_lines[n]) || pixel.last)
+        expected_errors[n]++;
+      started[n] = 1'b1;
+      mode[n] = MODE_LINE;
+      line_number[n] = 0;
+      frame_lines[n] = int'(cfg_frame_lines);
+      frame_start = 1'b1;
+    end else begin
+      since_user[n]++;
+      if (!started[n]) begin
+        if (!dropped_before_frame[n])
+          expected_errors[n]++;
+        dropped_before_frame[n] = 1'b1;
+        return;
+      end
+      if (mode[n] == MODE_LONG_LINE) begin
+        if (pixel.last)
+          mode[n] = MODE_LINE;
+        return;
+      end
+      if (mode[n] == MODE_LONG_FRAME)
+        return;
+      if (word_index[n] == 0 && position[n] == 0 && line_number[n] == frame_lines[n]) begin
+        expected_errors[n]++;
+        mode[n] = MODE_LONG_FRAME;
+        return;
+      end
+    end
+
+    // The held burst is read once the line after the cut has ended, so that
+    // the new frame's words pile up in the queue behind the skipped bursts
+    if (pixel.hold_burst != 0) begin
+      hold_line[n] = line_id[n];
+      hold_burst[n] = int'(pixel.hold_burst);
+      hold_active[n] = 1'b1;
+      hold_armed[n] = 1'b0;
+      hold_release[n] = 32'h7fffffff;
+    end
+    if (pixel.hold_release && hold_active[n])
+      hold_armed[n] = 1'b1;
+    if (pixel.last && hold_armed[n] && hold_release[n] > cycle + 200)
+      hold_release[n] = cycle + 200;
+
+    use_slot(n, word_index[n] / 16, position[n] == 0 && word_index[n] % 16 == 0);
+    open_word[n][position[n]] = pixel.data;
+    position[n]++;
+    if (position[n] == 8 || pixel.last) begin
+      bit line_end;
+      line_end = pixel.last || word_index[n] == 119;
+      store_word(n, line_end);
+      if (line_end) begin
+        if (!frame_start && pixel.last != (word_index[n] == 119 && position[n] == 8))
+          expected_errors[n]++;
+        if (!pixel.last)
+          mode[n] = MODE_LONG_LINE;
+        finish_line(n);
+      end else begin
+        word_index[n]++;
+        position[n] = 0;
+      end
+    end
+  endfunction
+
+  // Top model state
+  job_t         jobs [$];
+  job_t         job;
+  bit           job_busy = 1'b0;
+  int           job_word = 0;
+  logic [128:0] wb_expect [int];
+  logic [128:0] lc_expect [int];
+  logic [127:0] lc_mirror [512];
+  bit           lc_known [512];
+  int           last_slot [4] = '{-10, -10, -10, -10};
+  int           slot_waited [4] = '{0, 0, 0, 0};
+  bit           slot_pending [4] = '{0, 0, 0, 0};
+  int           slot_turn = 0;
+  int           jobs_pending [4] = '{0, 0, 0, 0};
+  int           idle_cycles [4] = '{0, 0, 0, 0};
+  logic [8:0]   first_address = '0;
+
+  // Source state
+  item_t        presented [4];
+  bit           accepted [4] = '{0, 0, 0, 0};
+  int           gap_left [4] = '{0, 0, 0, 0};
+  int           duty [4] = '{100, 100, 100, 100};
+  int           consumed [4] = '{0, 0, 0, 0};
+
+  // Run control
+  int           reset_left = 6;
+  bit           release_pending = 1'b0;
+  int           release_cycle = -1;
+  int           core_reset_at = -1;
+  bit           core_reset_done = 1'b0;
+  int           cfg_changes = 0;
+  bit           finished = 1'b0;
+  int           slots_given = 0;
+  int           reads_given = 0;
+  int           stall_cycles = 0;
+  int           quiet_checks = 0;
+
+  function automatic void new_job(int n, int burst, int line);
+    job_t next;
+    int hold;
+    next = '0;
+    next.input_number = n;
+    next.burst = burst;
+    next.line = line;
+    hold = $urandom_range(11) == 0 && !hold_active[n] ? 200 + $urandom_range(1300) : 0;
+    next.hold_until = cycle + hold;
+    // The cut's tuser pixel is taken only if it directly follows the last
+    // pixel of the burst before, so the hold also ends on its own
+    if (hold_active[n] && line == hold_line[n] && burst == hold_burst[n] && hold_release[n] > cycle + 4000)
+      hold_release[n] = cycle + 4000;
+    for (int w = 0; w < 16; w++) begin
+      int index;
+      index = 16 * burst + w;
+      if (history_valid[n][index][0] && history_line[n][index][0] <= line) begin
+        next.known[w] = 1'b1;
+        next.words[128*w +: 128] = history_value[n][index][0];
+      end else if (history_valid[n][index][1] && history_line[n][index][1] <= line) begin
+        next.known[w] = 1'b1;
+        next.words[128*w +: 128] = history_value[n][index][1];
+      end
+    end
+    jobs.push_back(next);
+    jobs_pending[n]++;
+  endfunction
+
+  function automatic bit job_held(job_t candidate);
+    int n;
+    n = candidate.input_number;
+    if (cycle < candidate.hold_until)
+      return 1'b1;
+    return hold_active[n] && candidate.line == hold_line[n] && candidate.burst == hold_burst[n];
+  endfunction
+
+  function automatic void observe_bursts(int n);
+    if (wb_burst_done[n]) begin
+      if (pulse_burst[n].size() == 0) begin
+        fail($sformatf("input %0d: burst done with no burst complete", n));
+      end else begin
+        int line;
+        int burst;
+        bit first;
+        line = pulse_line[n].pop_front();
+        burst = pulse_burst[n].pop_front();
+        first = pulse_first[n].pop_front();
+        if (wb_frame_first[n] != first)
+          fail($sformatf("input %0d line %0d burst %0d: frame_first %0b, expected %0b", n, line, burst, wb_frame_first[n], first));
+        if (done_unread[n][burst])
+          fail($sformatf("input %0d line %0d burst %0d: reported complete while its slot holds a burst not yet read out", n, line, burst));
+        done_unread[n][burst] = 1'b1;
+        if (burst == 7)
+          skip_wait[n] = 1'b0;
+        new_job(n, burst, line);
+      end
+    end else if (wb_frame_first[n]) begin
+      fail($sformatf("input %0d: frame_first without burst done", n));
+    end
+  endfunction
+
+  // A slot takes the queue head unless the input is still reporting the
+  // bursts that its last line skipped
+  function automatic void resolve_slot(int n);
+    if (entry_line_end[n].size() != 0 && !skip_wait[n]) begin
+      bit line_end;
+      bit skip;
+      line_end = entry_line_end[n].pop_front();
+      skip = entry_skip[n].pop_front();
+      if (line_end)
+        line_end_entries[n]--;
+      if (skip)
+        skip_wait[n] = 1'b1;
+    end
+  endfunction
+
+  function automatic void enter_reset();
+    for (int n = 0; n < 4; n++)
+      if (seen_errors[n] > expected_errors[n])
+        fail($sformatf("input %0d: %0d error pulses, at most %0d expected", n, seen_errors[n], expected_errors[n]));
+    clear_models();
+    jobs.delete();
+    job_busy = 1'b0;
+    wb_expect.delete();
+    lc_expect.delete();
+    for (int a = 0; a < 512; a++)
+      lc_known[a] = 1'b0;
+    for (int n = 0; n < 4; n++) begin
+      slot_pending[n] = 1'b0;
+      slot_waited[n] = 0;
+      last_slot[n] = -10;
+      jobs_pending[n] = 0;
+    end
+  endfunction
+
+  initial
+    clear_models();
+
+  always @(posedge clk) begin
+    cycle++;
+    if (release_pending) begin
+      release_pending = 1'b0;
+      release_cycle = cycle;
+      #(period_ns / 8.0);
+      rst_n = 1'b1;
+    end
+  end
+
+  always @(negedge clk) begin
+    bit live;
+    bit entering;
+    live = rst_n;
+    entering = 1'b0;
+
+    // Mid-traffic core reset
+    if (live && cycle == core_reset_at) begin
+      rst_n = 1'b0;
+      live = 1'b0;
+      entering = 1'b1;
+      reset_left = 3 + $urandom_range(6);
+      core_reset_done = 1'b1;
+      enter_reset();
+    end
+
+    if (!live) begin
+      if (cycle >= 2 && !entering) begin
+        if (tready != 4'd0)
+          fail($sformatf("tready %b during reset", tready));
+        if (wb_rd_data != '0 || lc_rd_data != '0)
+          fail("read data during reset");
+      end
+      if (reset_left > 0) begin
+        reset_left--;
+        if (reset_left == 0)
+          release_pending = 1'b1;
+      end
+    end else begin
+      if (cycle == release_cycle && tready != 4'd0)
+        fail($sformatf("tready %b in the first cycle after reset", tready));
+
+      // Pulses
+      for (int n = 0; n < 4; n++) begin
+        if (vin_error[n]) begin
+          seen_errors[n]++;
+          if (seen_errors[n] > expected_errors[n])
+            fail($sformatf("input %0d: error pulse %0d, only %0d expected", n, seen_errors[n], expected_errors[n]));
+        end
+        observe_bursts(n);
+      end
+
+      // Read data
+      if (wb_expect.exists(cycle)) begin
+        if (wb_expect[cycle][128] && wb_rd_data !== wb_expect[cycle][127:0])
+          fail($sformatf("write buffer read %h, expected %h", wb_rd_data, wb_expect[cycle][127:0]));
+        wb_expect.delete(cycle);
+      end else if (wb_rd_data !== '0) begin
+        fail($sformatf("write buffer data %h without a read", wb_rd_data));
+      end
+      if (lc_expect.exists(cycle)) begin
+        if (lc_expect[cycle][128] && lc_rd_data !== lc_expect[cycle][127:0])
+          fail($sformatf("line cache read %h, expected %h", lc_rd_data, lc_expect[cycle][127:0]));
+        lc_expect.delete(cycle);
+      end else if (lc_rd_data !== '0) begin
+        fail($sformatf("line cache data %h without a read", lc_rd_data));
+      end
+
+      // Slots given last cycle
+      for (int n = 0; n < 4; n++) begin
+        if (slot_pending[n]) begin
+          slot_pending[n] = 1'b0;
+          resolve_slot(n);
+        end
+      end
+
+      // Queue flag. The model queues a word when its last pixel is taken,
+      // ahead of the packer, so it may only hold more than the flag shows.
+      for (int n = 0; n < 4; n++) begin
+        if (wb_queue_high[n] && last_slot[n] != cycle - 1 &&
+            entry_line_end[n].size() < 2 && line_end_entries[n] == 0)
+          fail($sformatf("input %0d: wb_queue_high with %0d words queued and no line end", n, entry_line_end[n].size()));
+      end
+
+      // A quiet input has had every pixel packed: its error pulses are all
+      // out, and what the queue still holds is one word short of the flag
+      for (int n = 0; n < 4; n++) begin
+        if (idle_cycles[n] == 64 && pulse_burst[n].size() == 0 && jobs_pending[n] == 0 && !skip_wait[n]) begin
+          quiet_checks++;
+          if (seen_errors[n] != expected_errors[n])
+            fail($sformatf("input %0d: %0d error pulses, expected %0d", n, seen_errors[n], expected_errors[n]));
+          if (entry_line_end[n].size() > 1 || line_end_entries[n] != 0)
+            fail($sformatf("input %0d: %0d words left in the queue without wb_queue_high", n, entry_line_end[n].size()));
+        end
+      end
+
+      // Held read-out
+      for (int n = 0; n < 4; n++)
+        if (hold_active[n] && cycle >= hold_release[n])
+          hold_active[n] = 1'b0;
+
+      // Frame height, changed only while no tuser pixel waits inside a packer
+      if ($urandom_range(799) == 0) begin
+        bit quiet;
+        quiet = 1'b1;
+        for (int n = 0; n < 4; n++)
+          if (since_user[n] < 2)
+            quiet = 1'b0;
+        if (quiet) begin
+          cfg_frame_lines = 10'(4 + (int'(cfg_frame_lines) - 3 + $urandom_range(1)) % 3);
+          cfg_changes++;
+        end
+      end
+    end
+
+    // Sources
+    for (int n = 0; n < 4; n++) begin
+      if (accepted[n]) begin
+        accepted[n] = 1'b0;
+        tvalid[n] = 1'b0;
+      end
+      if (!tvalid[n]) begin
+        if (gap_left[n] > 0) begin
+          gap_left[n]--;
+        end else if (stream[n].size() != 0 && stream[n][0].gap != 0) begin
+          gap_left[n] = int'(stream[n][0].gap);
+          stream[n].pop_front();
+          consumed[n]++;
+          if (consumed[n] > directed_items[n])
+            duty[n] = $urandom_range(3) == 0 ? 30 + $urandom_range(50) : 100;
+        end else if (stream[n].size() != 0 && $urandom_range(99) < duty[n]) begin
+          presented[n] = stream[n].pop_front();
+          consumed[n]++;
+          tvalid[n] = 1'b1;
+        end
+      end
+      if (tvalid[n]) begin
+        tuser[n] = presented[n].user;
+        tlast[n] = presented[n].last;
+        tdata[n] = presented[n].data;
+      end else begin
+        tuser[n] = 1'($urandom);
+        tlast[n] = 1'($urandom);
+        tdata[n] = 16'($urandom);
+      end
+      idle_cycles[n] = tvalid[n] ? 0 : idle_cycles[n] + 1;
+      if (tvalid[n] && tready[n]) begin
+        if (live)
+          reference_pixel(n, presented[n]);
+        accepted[n] = 1'b1;
+      end else if (tvalid[n] && live) begin
+        stall_cycles++;
+      end
+    end
+
+    // Top: write slots first, burst read-out otherwise
+    wb_wr_slot = 1'b0;
+    wb_wr_input = 2'($urandom);
+    wb_rd_en = 1'b0;
+    wb_rd_addr = 9'($urandom);
+    lc_wr_en = 1'b0;
+    lc_rd_en = 1'b0;
+    lc_addr = 9'($urandom);
+    lc_wr_data = {$urandom, $urandom, $urandom, $urandom};
+
+    if (live) begin
+      int pick;
+      int longest;
+      pick = -1;
+      longest = 0;
+      for (int k = 0; k < 4; k++) begin
+        int n;
+        n = (slot_turn + k) % 4;
+        if (wb_queue_high[n] && cycle - last_slot[n] >= 4) begin
+          slot_waited[n]++;
+          if (pick < 0 || slot_waited[n] > longest) begin
+            pick = n;
+            longest = slot_waited[n];
+          end
+        end else begin
+          slot_waited[n] = 0;
+        end
+      end
+      if (pick >= 0 && (longest >= 4 || $urandom_range(3) != 0)) begin
+        wb_wr_slot = 1'b1;
+        wb_wr_input = 2'(pick);
+        last_slot[pick] = cycle;
+        slot_pending[pick] = 1'b1;
+        slot_waited[pick] = 0;
+        slot_turn = (pick + 1) % 4;
+        slots_given++;
+      end else if ($urandom_range(7) != 0) begin
+        if (!job_busy) begin
+          for (int j = 0; j < jobs.size(); j++) begin
+            if (!job_held(jobs[j])) begin
+              job = jobs[j];
+              jobs.delete(j);
+              job_busy = 1'b1;
+              job_word = 0;
+              break;
+            end
+          end
+        end
+        if (job_busy) begin
+          int n;
+          int b;
+          n = job.input_number;
+          b = job.burst;
+          wb_rd_en = 1'b1;
+          wb_rd_addr = {2'(n), 3'(b), 4'(job_word)};
+          wb_expect[cycle + 3] = {job.known[job_word], job.words[128*job_word +: 128]};
+          reads_given++;
+          job_word++;
+          if (job_word == (b == 7 ? 8 : 16)) begin
+            reads[n][b]++;
+            done_unread[n][b] = 1'b0;
+            jobs_pending[n]--;
+            job_busy = 1'b0;
+          end
+        end
+      end
+
+      // Line cache port, written in the first cycle after a reset and read back in the next
+      if (cycle == release_cycle) begin
+        lc_wr_en = 1'b1;
+        lc_mirror[lc_addr] = lc_wr_data;
+        lc_known[lc_addr] = 1'b1;
+        first_address = lc_addr;
+      end else if (cycle == release_cycle + 1) begin
+        lc_rd_en = 1'b1;
+        lc_addr = first_address;
+        lc_expect[cycle + 3] = {lc_known[lc_addr], lc_mirror[lc_addr]};
+      end else if ($urandom_range(9) < 4) begin
+        lc_wr_en = 1'b1;
+        lc_mirror[lc_addr] = lc_wr_data;
+        lc_known[lc_addr] = 1'b1;
+      end else if ($urandom_range(9) < 5) begin
+        lc_rd_en = 1'b1;
+        lc_expect[cycle + 3] = {lc_known[lc_addr], lc_mirror[lc_addr]};
+      end
+    end
+
+    // Reset after the directed cases, while the random tail runs
+    if (live && !core_reset_done && core_reset_at < 0 &&
+        consumed[0] > directed_items[0] && consumed[1] > directed_items[1] &&
+        consumed[2] > directed_items[2] && consumed[3] > directed_items[3]) begin
+      core_reset_at = cycle + 2000 + $urandom_range(4000);
+    end
+
+    if (live && stream[0].size() == 0 && stream[1].size() == 0 && stream[2].size() == 0 && stream[3].size() == 0 &&
+        tvalid == 4'd0 && gap_left[0] == 0 && gap_left[1] == 0 && gap_left[2] == 0 && gap_left[3] == 0 &&
+        jobs.size() == 0 && !job_busy && wb_expect.num() == 0 && core_reset_done)
+      finished = 1'b1;
+
+    if (cycle > WATCHDOG_CYCLES) begin
+      for (int n = 0; n < 4; n++)
+        $display("input %0d: %0d items left, tvalid %0b tready %0b, %0d bursts to report, %0d queued, hold %0b at line %0d burst %0d",
+                 n, stream[n].size(), tvalid[n], tready[n], pulse_burst[n].size(), entry_line_end[n].size(),
+                 hold_active[n], hold_line[n], hold_burst[n]);
+      $display("%0d bursts waiting for read-out, reset done %0b", jobs.size() + int'(job_busy), core_reset_done);
+      fail("watchdog: the run did not finish");
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  initial begin
+    int seed;
+    int cut_burst [4];
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    for (int a = 0; a < 512; a++) begin
+      lc_known[a] = 1'b0;
+      lc_mirror[a] = '0;
+    end
+
+    for (int n = 0; n < 4; n++) begin
+      cut_burst[n] = 1 + $urandom_range(6);
+      add_directed(n, cut_burst[n]);
+      directed_items[n] = stream[n].size();
+      add_random(n, 3);
+      $display("input %0d: cut at burst %0d, %0d stream items", n, cut_burst[n], stream[n].size());
+    end
+
+    wait (finished);
+    repeat (300) @(negedge clk);
+
+    for (int n = 0; n < 4; n++) begin
+      if (pulse_burst[n].size() != 0)
+        fail($sformatf("input %0d: %0d complete bursts never reported", n, pulse_burst[n].size()));
+      if (entry_line_end[n].size() > 1 || line_end_entries[n] != 0)
+        fail($sformatf("input %0d: %0d words never written", n, entry_line_end[n].size()));
+      if (seen_errors[n] != expected_errors[n])
+        fail($sformatf("input %0d: %0d error pulses since reset, expected %0d", n, seen_errors[n], expected_errors[n]));
+    end
+    if (jobs.size() != 0 || job_busy)
+      fail("bursts left unread");
+    $display("%0d cycles, %0d slots, %0d reads, %0d stalled source cycles, %0d frame height changes, %0d quiet checks",
+             cycle, slots_given, reads_given, stall_cycles, cfg_changes, quiet_checks);
+
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d failures", failures);
+    $finish;
+  end
+
+endmodule
