@@ -134,6 +134,10 @@ Records
   that took the gated design to sign-off with release 1.0's pins, the
   clean-checkout runs make-signoff-4 and make-signoff-5, and the workload on
   the full raster on 1.1's RTL (raster-2).
+- Release 1.1 run: the partition's port bench and its runs (ports-1 to
+  ports-3), make-signoff-6 from a clean checkout of the release commit with
+  ``make handoff``, the partition's release run (release-column-1) and the
+  stricter antenna deck on 1.1's GDS (antenna-11).
 
 RTL freeze
 ----------
@@ -213,6 +217,16 @@ make-signoff-5    clean checkout of 4e9cca0
 \- mvc_column     gated partition, updated kit +0.328     +0.067    0.051   0          OPEN: mutants
 \- mvc_top        gated top, updated kit       +0.193     +0.056    0.540   0          OPEN: levels
 \- own checks     both levels, bad inputs                                              pass
+release-column-1  ``signoff run --release``,
+                  f3295b7's configuration
+\- mvc_column     gated partition, updated kit +0.328     +0.067    0.051   0, extra   FAIL: mutants (80%
+                                                                            rules not  by the locked bench)
+                                                                            run
+make-signoff-6    clean checkout of f3295b7
+                  (1.1, port bench), --record
+\- mvc_column     gated partition, updated kit +0.328     +0.067    0.051   0          PASS
+\- mvc_top        gated top, updated kit       +0.193     +0.056    0.540   0          PASS
+\- own checks     both levels, bad inputs                                              pass
 ================= ============================ ========== ========= ======= ========== ==========================
 
 make-signoff-2's runs, the release runs and the probes beside them are
@@ -223,6 +237,9 @@ make-signoff-4 and make-signoff-5, and the runs p11-1 to p11-7 that led
 to them, are described in the power record. make-signoff-5 wrote the rows
 of ``mvc_column`` and ``mvc_top`` in ``runs/signoff.csv``; the rows of the
 ECO configurations are make-signoff-3's.
+make-signoff-6, release-column-1 and the port bench's runs ports-1 to
+ports-3 are described in the record of release 1.1. make-signoff-6 wrote
+``runs/signoff.csv`` unchanged, so its figures are make-signoff-5's.
 
 Run times
 ---------

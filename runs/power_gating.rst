@@ -179,6 +179,8 @@ stall, 2160 lines, AXI4 read and write use of 54.1% and 54.0%.
 What is left
 ------------
 
-The partition's mutant score is 80% (24 of 30), below the 85% limit, with
-two new survivors, and stands in ``signoff/pending``. The bench is locked
-for this revision, so no test was added.
+The partition's mutant score was 80% (24 of 30) with the locked bench,
+below the 85% limit, with two new survivors. It stood in ``signoff/pending``
+until a bench of the partition at its own ports was added beside the
+locked one. make-signoff-6 then signed off both levels on the same
+layouts (see the record of release 1.1).
