@@ -29,5 +29,9 @@ for index in top.called_cells():
 if missing:
     sys.exit("cells without a layout: " + " ".join(sorted(missing)))
 
-layout.write(os.environ["GDS_OUT"])
+# No time stamps, so that a rebuild of the same commit is byte-equal
+save = db.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+layout.write(os.environ["GDS_OUT"], save)
 print(f"wrote {os.environ['GDS_OUT']}: top cell {top.name}, {len(top.called_cells())} cells")

@@ -40,8 +40,7 @@ set before [net_shapes]
 global_route -start_incremental
 
 # Setup repair can take away a port's buffer and hand its loads to the
-# port, so such an input gets a buffer again. Hold repair may have made a
-# port's buffer a delay cell, which serves as well.
+# port, so such an input gets a buffer again.
 set buffered 0
 foreach sta_port [all_inputs -no_clocks] {
   set net [[sta::sta_to_db_port $sta_port] getNet]
@@ -49,7 +48,7 @@ foreach sta_port [all_inputs -no_clocks] {
   set bare 0
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
-    if {[$iterm isInputSignal] && ![regexp {^sg13g2_(buf|dlygate|antennanp)} [$master getName]]} {
+    if {[$iterm isInputSignal] && ![regexp {^sg13g2_(buf|antennanp)} [$master getName]]} {
       set bare 1
     }
   }
@@ -155,23 +154,6 @@ foreach clock {clk_core clk_video clk_apb} {
   }
 }
 puts "FLOW: [dict size $port_registers] port registers, $delayed clock buffers added"
-
-# Hold repair before routing stacked delay cells on some port inputs that
-# the slow corner's wider wires at sign-off leave short of setup. On every
-# path that misses setup here, the delay cells become plain buffers, and
-# hold repair puts back what the fast corner needs where setup has room.
-set swapped 0
-foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 \
-  -endpoint_path_count 1] {
-  foreach pin [[$path_end path] pins] {
-    set inst [$pin instance]
-    if {[$pin is_driver] && [string match sg13g2_dlygate* [get_property $inst ref_name]]} {
-      replace_cell $inst sg13g2_buf_2
-      incr swapped
-    }
-  }
-}
-puts "FLOW: $swapped delay cells on failing paths made buffers"
 
 upsize_clock_buffers $clock_slew_limit
 
