@@ -204,6 +204,13 @@ APB write during a copy to a domain in reset    no wait: a domain in reset takes
                                                 stand when it happens
 R beat and compositor read for one line cache   the compositor wins; the R beat waits with ``m_axi_rready`` 0
 Packer slot and write-burst read-out            the top never grants both in one cycle (see ``wb_wr_slot``)
+Pixel for a burst slot not yet read out         the packer takes at most one such pixel (two at a frame's
+                                                first burst) and holds it; the slot is written only after
+                                                the top reads its last word, so the older burst reads out
+                                                unchanged and the held pixels start the new burst
+Write slot while a short line's skipped bursts  no SRAM access and no word leaves the queue; the skipped
+wait for their slots                            bursts are reported in order as their slots free, then the
+                                                queued words are written in order
 Two inputs with complete bursts                 bursts go round-robin in partition order: inputs 0, 4, 8,
                                                 12, 1, 5, 9, 13 and so on
 Reads and writes on AXI4                        the two channels are independent; the order between a read

@@ -216,7 +216,8 @@ in ``INPUT_ERRORS``. ``cfg_frame_lines`` is sampled at each ``tuser``.
 
 A packer queues up to four words for the write buffer. ``tready`` is 0 when
 the queue is full, when the write-buffer burst slot that the next word needs
-still holds a burst that has not been read out, or during reset.
+still holds a burst that has not been read out (from one cycle late, as
+described below), or during reset.
 ``wb_queue_high`` is a registered flag, set while the queue holds two or more
 words, or holds the last word of a line. Without the second condition a
 line's last word would wait for the next line's pixels, and a short line
@@ -229,6 +230,16 @@ line cut at a word boundary) makes no SRAM access.
 ``tready`` comes from a register and is 0 in the first cycle after a reset
 ends. A burst slot counts as occupied from the first pixel accepted for it.
 
+Since ``tready`` comes from a register, it falls one cycle late when the
+next pixel starts a burst whose slot is still occupied. The packer can then
+take one pixel for that burst, its first, or two at a frame's first burst,
+where only the ``tuser`` pixel itself shows that the frame needs slot 0.
+These pixels wait in the packer's input and hold registers. Nothing is
+written to the slot, and no further pixel is taken, until the top has read
+the last word of the burst that occupies it. The older burst therefore
+reads out unchanged, and the waiting pixels become the first pixels of the
+new burst, in order.
+
 Write buffer
 ~~~~~~~~~~~~
 
@@ -240,6 +251,17 @@ then pulses ``wb_burst_done`` for that input, with ``wb_frame_first`` on the
 first burst of a frame. A burst slot is free again when the top reads its
 last word. The top knows each input's line and burst by counting these
 pulses, and restarts the count at ``wb_frame_first``.
+
+The bursts that a short line skips are reported one at a time and in
+order, each as soon as its slot is free, because the slot may still hold
+the previous line's burst of the same number. Until the last of them is
+reported, the packer's queue does not move. A write slot given to the input
+in that time makes no SRAM access and takes no word, although
+``wb_queue_high`` may be 1. The next line's words wait in the queue
+(``tready`` falls when it is full) and are written in order once the
+skipped bursts are reported. A skipped burst's words keep their older data
+and are read out like any other burst, and no word of the next line is lost
+or written into an occupied slot.
 
 Both SRAM ports are scheduled by the top, one access a cycle, and every read
 returns after exactly three cycles: request register at the partition edge,
