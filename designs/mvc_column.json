@@ -22,39 +22,15 @@
     "sync": false
   },
   "bench": {
-    "top": "mvc_tb",
+    "top": "mvc_column_ports_tb",
     "files": [
-      "rtl/mvc_sync.sv",
-      "rtl/mvc_reset_sync.sv",
-      "rtl/mvc_copy_port.sv",
-      "rtl/mvc_sched.sv",
-      "rtl/mvc_axi.sv",
-      "rtl/mvc_comp.sv",
-      "rtl/mvc_ofifo.sv",
-      "rtl/mvc_timing.sv",
-      "rtl/mvc_regs.sv",
-      "rtl/mvc_top.sv",
-      "tb/mvc_model.sv",
-      "tb/mvc_axi_slave.sv",
-      "tb/mvc_video_source.sv",
-      "tb/mvc_apb_driver.sv",
-      "tb/mvc_output_checker.sv",
-      "tb/mvc_tb.sv"
+      "tests/column/mvc_column_ports_tb.sv"
     ],
     "inc": [],
-    "instance": "dut.u_column0",
     "plusargs": [
-      "+test=workload",
-      "+test=genlock",
-      "+test=reset_core",
-      "+test=reset_video",
-      "+test=reset_apb",
-      "+test=refpulse",
-      "+test=window",
-      "+test=input_faults",
-      "+test=late_burst",
-      "+test=late_line",
-      "+test=late_burst +late_first_line"
+      "+seed=1",
+      "+seed=2",
+      "+seed=3"
     ],
     "seconds": null
   },
