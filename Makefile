@@ -10,6 +10,7 @@ include checks/power_units.mk
 -include model/model.mk
 
 SIGNOFF_JOBS ?= 5
+RELEASE_JOBS ?= 5
 SIGNOFF_OUT := $(BUILD)/signoff
 
 .PHONY: test unit bench-column bench-top early-column early-top signoff signoff-column signoff-top
@@ -59,6 +60,22 @@ signoff-column: $(COLUMN)/final.gds $(COLUMN_VIEWS)
 
 signoff-top: $(TOP)/final.gds $(COLUMN)/final.gds $(COLUMN_VIEWS)
 	signoff run signoff/mvc_top.toml -j $(SIGNOFF_JOBS)
+
+# The release bars on the layouts that make signoff built. They overwrite
+# the sign-off runs' folders, and the top's levels check reads the
+# partition's release run, so the partition goes first.
+.PHONY: release release-column release-top
+release:
+	@status=0; \
+	$(MAKE) release-column || status=1; \
+	$(MAKE) release-top || status=1; \
+	exit $$status
+
+release-column: $(COLUMN)/final.gds $(COLUMN_VIEWS)
+	signoff run signoff/mvc_column.toml -j $(RELEASE_JOBS) --release
+
+release-top: $(TOP)/final.gds $(COLUMN)/final.gds $(COLUMN_VIEWS)
+	signoff run signoff/mvc_top.toml -j $(RELEASE_JOBS) --release
 
 # The project's own checks of both layouts, each with its bad inputs
 .PHONY: own-checks test-own-checks
