@@ -101,10 +101,16 @@ scheme = "qualified"
 from = ["u_timing.line_number"]
 reason = "line number, held while its toggle crosses and taken by the core on the synchronized edge"
 
+# Power over the workload run's measured frame, in which every window shows
+# its input, so the start-up before it does not dilute the figure
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
 # Static IR drop: the chip grid meets every TopMetal2 strap at the west and
 # east edges of the die, 10 um inside it. Written by flow/lib/power_sources.py
 # from build/mvc_top/closure.def.
-[power]
 sources.VDD = [
   ["TopMetal2", 10.00, 48.78], ["TopMetal2", 3842.48, 48.78],
   ["TopMetal2", 10.00, 108.78], ["TopMetal2", 3842.48, 108.78],

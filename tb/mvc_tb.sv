@@ -578,6 +578,8 @@ module mvc_tb;
     int underruns;
     int ids = 0;
     logic [31:0] status;
+    realtime start_ns;
+    realtime end_ns;
     void'($value$plusargs("read_latency_ns=%f", latency_ns));
     void'($value$plusargs("read_spread_ns=%f", spread_ns));
     void'($value$plusargs("frame_lines=%d", geometry.frame_lines));
@@ -587,8 +589,10 @@ module mvc_tb;
     all_inputs(mask);
     start_sources(SOURCE_FULL_RATE, 3407, mask);
     wait_measure();
+    start_ns = $realtime;
     wait_frames(1);
     measure_on = 0;
+    end_ns = $realtime;
     read_underruns(lines, columns);
     expect_reg(REG_STATUS, 32'hFFFF0000, 32'hFFFF0003, "after the workload");
     expect_reg(REG_INPUT_ERRORS, 0, '1, "after the workload");
@@ -613,6 +617,10 @@ module mvc_tb;
     $display("FIGURE reads_outstanding_peak %0d", reads_outstanding_peak);
     $display("FIGURE read_ids_used %0d", ids);
     $display("FIGURE longest_issue_wait %0d", longest_issue_wait);
+
+    // Bounds of the measured frame, the window for power
+    $display("FIGURE workload_start_ns %0d", $rtoi(start_ns));
+    $display("FIGURE workload_end_ns %0d", $rtoi(end_ns));
   endtask
 
   // Genlocked inputs, one pixel a cycle

@@ -4,7 +4,8 @@
 usage: power_sources.py DEF TOML
 
 The chip grid meets each TopMetal2 strap of VDD and VSS at both ends, a set
-distance inside the die. The [power] table at the end of TOML is replaced.
+distance inside the die. The feed points end the [power] table at the end of
+TOML and replace the ones there; the table's other keys stand above them.
 """
 
 import re
@@ -45,7 +46,6 @@ def table(die, found, def_path):
         MARKER + ": the chip grid meets every TopMetal2 strap at the west and",
         f"# east edges of the die, {INSET_UM:g} um inside it. Written by flow/lib/power_sources.py",
         f"# from {def_path}.",
-        "[power]",
     ]
     for net in ("VDD", "VSS"):
         lines.append(f"sources.{net} = [")
@@ -63,7 +63,10 @@ def main():
     text = open(toml_path).read()
     if MARKER not in text:
         sys.exit(f"power_sources.py: no '{MARKER}' section in {toml_path}")
-    text = text[:text.index(MARKER)] + table(die, found, def_path)
+    head = text[:text.index(MARKER)]
+    if "\n[power]\n" not in head or re.search(r"\n\[[^\]]+\]\n", head[head.rindex("\n[power]\n") + 1:]):
+        sys.exit(f"power_sources.py: the last table ahead of '{MARKER}' in {toml_path} must be [power]")
+    text = head + table(die, found, def_path)
     open(toml_path, "w").write(text)
     print(f"power_sources.py: {len(found['VDD'])} VDD and {len(found['VSS'])} VSS straps, die {die[2]:.2f} um wide")
 
