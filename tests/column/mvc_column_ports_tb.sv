@@ -5,7 +5,7 @@ module mvc_column_ports_tb;
 
   localparam logic [15:0] BLACK = 16'h8010;
   localparam int WATCHDOG_CYCLES = 200000;
-  localparam int MAX_FAILURES = 10;
+  localparam int MAX_FAILURES = 20;
 
   typedef struct packed {
     logic        user;
@@ -13,6 +13,8 @@ module mvc_column_ports_tb;
     logic [15:0] data;
     logic [2:0]  hold_burst;
     logic        hold_release;
+    logic        hold_early;
+    logic [2:0]  early_burst;
     logic [11:0] gap;
   } item_t;
 
@@ -21,9 +23,45 @@ module mvc_column_ports_tb;
     int            burst;
     int            line;
     int            hold_until;
+    logic          hold_early;
+    int            hold_deadline;
+    int            release_delay;
+    logic          skipped;
+    logic          older;
+    int            early_cycle;
+    logic          newer;
+    logic [1:0]    held_count;
+    logic [31:0]  held_pixels;
+    logic          after_wait;
     logic [15:0]   known;
     logic [2047:0] words;
   } job_t;
+
+  // One expected write-buffer read, with the burst it belongs to
+  typedef struct packed {
+    logic         known;
+    logic [127:0] value;
+    int           input_number;
+    int           line;
+    int           burst;
+    int           word;
+    logic         last;
+    logic         skipped;
+    logic         older;
+    logic         newer;
+    logic         after_wait;
+    logic [1:0]   held_count;
+    logic [31:0]  held_pixels;
+  } read_t;
+
+  // Pixels taken for a slot that still held an unread burst
+  typedef struct packed {
+    int          old_line;
+    int          new_line;
+    int          cycle;
+    logic [1:0]  count;
+    logic [31:0] pixels;
+  } early_t;
 
   // Clock
   real  period_ns = 8.695;
@@ -119,7 +157,8 @@ module mvc_column_ports_tb;
   item_t stream [4][$];
   int    directed_items [4] = '{0, 0, 0, 0};
 
-  function automatic void add_pixels(int n, int pixels, bit user, bit last, int hold_burst = 0, bit hold_release = 1'b0);
+  function automatic void add_pixels(int n, int pixels, bit user, bit last, int hold_burst = 0, bit hold_release = 1'b0,
+                                     int early_burst = -1);
     for (int i = 0; i < pixels; i++) begin
       item_t item;
       item = '0;
@@ -128,6 +167,8 @@ module mvc_column_ports_tb;
       item.data = 16'($urandom);
       item.hold_burst = i == 0 ? 3'(hold_burst) : 3'd0;
       item.hold_release = hold_release && i == 0;
+      item.hold_early = early_burst >= 0 && i == 0;
+      item.early_burst = 3'(early_burst);
       stream[n].push_back(item);
     end
   endfunction
@@ -187,6 +228,22 @@ module mvc_column_ports_tb;
       if (r % 3 == 0)
         add_gap(n, 80);
     end
+    add_frame(n, 4);
+    add_gap(n, 100);
+
+    // Read-outs held until the next line has taken a pixel early for the
+    // slot: in mid-line, at a line start, and at a frame start after a full
+    // line, a long line, a line without tlast, a cut and a long frame
+    add_pixels(n, 960, 1'b1, 1'b1, 0, 1'b0, 1 + $urandom_range(5));
+    add_pixels(n, 960, 1'b0, 1'b1, 0, 1'b0, 0);
+    add_pixels(n, 960, 1'b0, 1'b1, 0, 1'b0, 7);
+    add_pixels(n, 960, 1'b0, 1'b1, 0, 1'b0, 0);
+    add_pixels(n, 1000 + $urandom_range(50), 1'b1, 1'b1, 0, 1'b0, 0);
+    add_pixels(n, 970 + $urandom_range(30), 1'b1, 1'b0, 0, 1'b0, 0);
+    add_pixels(n, 200 + $urandom_range(500), 1'b1, 1'b0, 0, 1'b0, 0);
+    add_pixels(n, 1, 1'b1, 1'b1);
+    for (int l = 1; l < 9; l++)
+      add_pixels(n, 960, 1'b0, 1'b1, 0, 1'b0, 0);
     add_frame(n, 4);
     add_gap(n, 100);
   endfunction
@@ -257,6 +314,7 @@ module mvc_column_ports_tb;
   int           line_id [4];
   int           next_burst [4];
   int           claimed_to [4];
+  int           written_words [4];
   int           busy_accepts [4];
   logic [15:0]  open_word [4][8];
   int           expected_errors [4];
@@ -272,17 +330,48 @@ module mvc_column_ports_tb;
   int           pulse_line [4][$];
   int           pulse_burst [4][$];
   bit           pulse_first [4][$];
+  bit           pulse_skip [4][$];
 
   // Queue contents, one entry per word or marker
   bit           entry_line_end [4][$];
   bit           entry_skip [4][$];
+  int           entry_line [4][$];
   int           line_end_entries [4];
-  bit           skip_wait [4];
 
-  // Burst slot use: claims by lines, read-outs by the top
-  int           claims [4][8];
-  int           reads [4][8];
+  // A short line's skipped bursts waiting for their slots
+  bit           skip_wait [4];
+  int           wait_line [4];
+  int           wait_slots [4];
+  bit           wait_flag_high [4];
+  bit           wait_flag_low [4];
+  bit           wait_words [4];
+  bit           wait_overflow [4];
+  int           after_wait_line [4];
+
+  // Burst slot use: lines that claimed each slot and are not read out yet
+  int           claim_lines [4][8][$];
   bit           done_unread [4][8];
+
+  // Pixels taken early, and read-outs held until that happens
+  early_t       early_events [4][8][$];
+  bit           early_request [4];
+  int           early_request_line [4];
+  int           early_request_burst [4];
+
+  // Case counts over the whole run
+  int           early_mid = 0;
+  int           early_line_start = 0;
+  int           early_frame = 0;
+  int           early_frame_two = 0;
+  int           checked_older = 0;
+  int           checked_newer = 0;
+  int           waits = 0;
+  int           waits_with_slots = 0;
+  int           waits_flag_high = 0;
+  int           waits_flag_low = 0;
+  int           waits_with_words = 0;
+  int           checked_skipped = 0;
+  int           checked_after_wait = 0;
 
   // Read-out held back for one burst
   int           hold_line [4];
@@ -302,6 +391,7 @@ module mvc_column_ports_tb;
       frame_lines[n] = 0;
       next_burst[n] = 0;
       claimed_to[n] = -1;
+      written_words[n] = 0;
       busy_accepts[n] = 0;
       expected_errors[n] = 0;
       seen_errors[n] = 0;
@@ -309,18 +399,30 @@ module mvc_column_ports_tb;
       pulse_line[n].delete();
       pulse_burst[n].delete();
       pulse_first[n].delete();
+      pulse_skip[n].delete();
       entry_line_end[n].delete();
       entry_skip[n].delete();
+      entry_line[n].delete();
       line_end_entries[n] = 0;
       skip_wait[n] = 1'b0;
+      wait_line[n] = -1;
+      wait_slots[n] = 0;
+      wait_flag_high[n] = 1'b0;
+      wait_flag_low[n] = 1'b0;
+      wait_words[n] = 1'b0;
+      wait_overflow[n] = 1'b0;
+      after_wait_line[n] = -1;
+      early_request[n] = 1'b0;
+      early_request_line[n] = -1;
+      early_request_burst[n] = 0;
       hold_active[n] = 1'b0;
       hold_armed[n] = 1'b0;
       hold_line[n] = -1;
       hold_burst[n] = 0;
       hold_release[n] = 0;
       for (int b = 0; b < 8; b++) begin
-        claims[n][b] = 0;
-        reads[n][b] = 0;
+        claim_lines[n][b].delete();
+        early_events[n][b].delete();
         done_unread[n][b] = 1'b0;
       end
       for (int w = 0; w < 128; w++) begin
@@ -330,11 +432,13 @@ module mvc_column_ports_tb;
     end
   endfunction
 
+  // A burst with none of the line's words in it is a skipped one
   function automatic void report_bursts(int n, int last_burst);
     for (int b = next_burst[n]; b <= last_burst; b++) begin
       pulse_line[n].push_back(line_id[n]);
       pulse_burst[n].push_back(b);
       pulse_first[n].push_back(b == 0 && line_number[n] == 0);
+      pulse_skip[n].push_back(16 * b >= written_words[n]);
     end
     next_burst[n] = last_burst + 1;
   endfunction
@@ -342,6 +446,7 @@ module mvc_column_ports_tb;
   function automatic void push_entry(int n, bit line_end, bit skip);
     entry_line_end[n].push_back(line_end);
     entry_skip[n].push_back(skip);
+    entry_line[n].push_back(line_id[n]);
     if (line_end)
       line_end_entries[n]++;
   endfunction
@@ -350,6 +455,7 @@ module mvc_column_ports_tb;
     logic [127:0] value;
     int w;
     w = word_index[n];
+    written_words[n] = w + 1;
     for (int p = 0; p < 8; p++)
       value[16*p +: 16] = p < position[n] ? open_word[n][p] : BLACK;
     history_value[n][w][1] = history_value[n][w][0];
@@ -368,6 +474,7 @@ module mvc_column_ports_tb;
     int w;
     bit open;
     w = word_index[n];
+    written_words[n] = w;
     open = w % 16 != 0;
     push_entry(n, 1'b1, w / 16 + int'(open) != 8);
   endfunction
@@ -375,8 +482,9 @@ module mvc_column_ports_tb;
   function automatic void finish_line(int n);
     report_bursts(n, 7);
     for (int b = claimed_to[n] + 1; b < 8; b++)
-      claims[n][b]++;
+      claim_lines[n][b].push_back(line_id[n]);
     claimed_to[n] = -1;
+    written_words[n] = 0;
     next_burst[n] = 0;
     line_number[n]++;
     line_id[n]++;
@@ -384,25 +492,57 @@ module mvc_column_ports_tb;
     position[n] = 0;
   endfunction
 
+  // Record a pixel taken early. The burst in the slot must then read out
+  // unchanged, and the new burst must start with these pixels.
+  function automatic void note_early(int n, int burst, int old_line, logic [15:0] data);
+    int last;
+    if (busy_accepts[n] == 1) begin
+      early_t record;
+      record = '0;
+      record.old_line = old_line;
+      record.new_line = line_id[n];
+      record.cycle = cycle;
+      record.count = 2'd1;
+      record.pixels[15:0] = data;
+      early_events[n][burst].push_back(record);
+      if (burst != 0)
+        early_mid++;
+      else if (line_number[n] == 0)
+        early_frame++;
+      else
+        early_line_start++;
+      mark_older(n, burst, old_line);
+    end else begin
+      last = early_events[n][burst].size() - 1;
+      if (last >= 0 && early_events[n][burst][last].new_line == line_id[n]) begin
+        early_events[n][burst][last].count = 2'd2;
+        early_events[n][burst][last].pixels[31:16] = data;
+        early_frame_two++;
+      end
+    end
+  endfunction
+
   // A pixel may be taken for a burst whose slot still holds an unread burst,
   // since tready comes from a register, but the pixel after it may not. The
   // packer learns that a new frame needs slot 0 only from the tuser pixel
   // itself, so a frame's first burst may take two.
-  function automatic void use_slot(int n, int burst, bit first_pixel);
-    bit occupied;
+  function automatic void use_slot(int n, int burst, bit first_pixel, logic [15:0] data);
+    int depth;
     int allowed;
     if (first_pixel) begin
-      claims[n][burst]++;
+      claim_lines[n][burst].push_back(line_id[n]);
       claimed_to[n] = burst;
       busy_accepts[n] = 0;
     end
-    occupied = claims[n][burst] - reads[n][burst] > 1;
+    depth = claim_lines[n][burst].size();
     allowed = burst == 0 && line_number[n] == 0 ? 2 : 1;
-    if (occupied) begin
+    if (depth > 1) begin
       busy_accepts[n]++;
-      if (busy_accepts[n] > allowed)
+      if (busy_accepts[n] == allowed + 1)
         fail($sformatf("input %0d: %0d pixels taken for burst %0d while its slot holds a burst not yet read out",
                        n, busy_accepts[n], burst));
+      else if (busy_accepts[n] <= allowed)
+        note_early(n, burst, claim_lines[n][burst][depth - 2], data);
     end
   endfunction
 
@@ -460,10 +600,15 @@ module mvc_column_ports_tb;
     end
     if (pixel.hold_release && hold_active[n])
       hold_armed[n] = 1'b1;
+    if (pixel.hold_early) begin
+      early_request[n] = 1'b1;
+      early_request_line[n] = line_id[n];
+      early_request_burst[n] = int'(pixel.early_burst);
+    end
     if (pixel.last && hold_armed[n] && hold_release[n] > cycle + 200)
       hold_release[n] = cycle + 200;
 
-    use_slot(n, word_index[n] / 16, position[n] == 0 && word_index[n] % 16 == 0);
+    use_slot(n, word_index[n] / 16, position[n] == 0 && word_index[n] % 16 == 0, pixel.data);
     open_word[n][position[n]] = pixel.data;
     position[n]++;
     if (position[n] == 8 || pixel.last) begin
@@ -484,20 +629,25 @@ module mvc_column_ports_tb;
   endfunction
 
   // Top model state
+  localparam int EARLY_DEADLINE = 3000;
+  localparam int EARLY_STALL_LIMIT = 150;
+
   job_t         jobs [$];
   job_t         job;
   bit           job_busy = 1'b0;
   int           job_word = 0;
-  logic [128:0] wb_expect [int];
+  read_t        wb_expect [int];
   logic [128:0] lc_expect [int];
   logic [127:0] lc_mirror [512];
   bit           lc_known [512];
   int           last_slot [4] = '{-10, -10, -10, -10};
   int           slot_waited [4] = '{0, 0, 0, 0};
   bit           slot_pending [4] = '{0, 0, 0, 0};
+  bit           slot_flag [4] = '{0, 0, 0, 0};
   int           slot_turn = 0;
   int           jobs_pending [4] = '{0, 0, 0, 0};
   int           idle_cycles [4] = '{0, 0, 0, 0};
+  int           stalled [4] = '{0, 0, 0, 0};
   logic [8:0]   first_address = '0;
 
   // Source state
@@ -520,15 +670,67 @@ module mvc_column_ports_tb;
   int           stall_cycles = 0;
   int           quiet_checks = 0;
 
-  function automatic void new_job(int n, int burst, int line);
+  // A pixel was taken early for the slot that this burst occupies
+  function automatic void mark_older(int n, int burst, int line);
+    for (int j = 0; j < jobs.size(); j++) begin
+      if (jobs[j].input_number == n && jobs[j].burst == burst && jobs[j].line == line) begin
+        jobs[j].older = 1'b1;
+        jobs[j].early_cycle = cycle;
+      end
+    end
+    if (job_busy && job.input_number == n && job.burst == burst && job.line == line) begin
+      job.older = 1'b1;
+      job.early_cycle = cycle;
+    end
+  endfunction
+
+  function automatic void new_job(int n, int burst, int line, bit skipped);
     job_t next;
     int hold;
     next = '0;
     next.input_number = n;
     next.burst = burst;
     next.line = line;
-    hold = $urandom_range(11) == 0 && !hold_active[n] ? 200 + $urandom_range(1300) : 0;
+    next.skipped = skipped;
+    next.after_wait = line == after_wait_line[n];
+
+    // Pixels taken early for this slot, by this burst or the next
+    for (int e = 0; e < early_events[n][burst].size(); e++) begin
+      if (early_events[n][burst][e].old_line == line) begin
+        next.older = 1'b1;
+        next.early_cycle = early_events[n][burst][e].cycle;
+      end
+    end
+    for (int e = 0; e < early_events[n][burst].size(); e++) begin
+      if (early_events[n][burst][e].new_line == line) begin
+        next.newer = 1'b1;
+        next.held_count = early_events[n][burst][e].count;
+        next.held_pixels = early_events[n][burst][e].pixels;
+        early_events[n][burst].delete(e);
+        break;
+      end
+    end
+
+    // Read-out held back: until the next line takes a pixel early for the
+    // slot, for a fixed time, or, for a skipped burst, long enough that the
+    // next line reaches the slot
+    hold = 0;
+    next.release_delay = 2 + $urandom_range(60);
+    next.hold_deadline = cycle + EARLY_DEADLINE;
+    if (skipped) begin
+      if ($urandom_range(2) == 0)
+        hold = 150 + $urandom_range(850);
+    end else if (early_request[n] && early_request_line[n] == line && early_request_burst[n] == burst) begin
+      next.hold_early = 1'b1;
+      early_request[n] = 1'b0;
+    end else if (!hold_active[n]) begin
+      if ($urandom_range(burst == 0 ? 3 : 15) == 0)
+        next.hold_early = 1'b1;
+      else if ($urandom_range(11) == 0)
+        hold = 200 + $urandom_range(1300);
+    end
     next.hold_until = cycle + hold;
+
     // The cut's tuser pixel is taken only if it directly follows the last
     // pixel of the burst before, so the hold also ends on its own
     if (hold_active[n] && line == hold_line[n] && burst == hold_burst[n] && hold_release[n] > cycle + 4000)
@@ -548,12 +750,37 @@ module mvc_column_ports_tb;
     jobs_pending[n]++;
   endfunction
 
+  // An early hold ends a few cycles after the early pixel, or when the input
+  // has stalled for a while without one, so that a packer that never takes
+  // an early pixel still finishes the run
   function automatic bit job_held(job_t candidate);
     int n;
     n = candidate.input_number;
     if (cycle < candidate.hold_until)
       return 1'b1;
+    if (candidate.hold_early) begin
+      if (candidate.older) begin
+        if (cycle < candidate.early_cycle + candidate.release_delay)
+          return 1'b1;
+      end else if (cycle < candidate.hold_deadline && stalled[n] < EARLY_STALL_LIMIT) begin
+        return 1'b1;
+      end
+    end
     return hold_active[n] && candidate.line == hold_line[n] && candidate.burst == hold_burst[n];
+  endfunction
+
+  function automatic void end_wait(int n);
+    skip_wait[n] = 1'b0;
+    if (wait_slots[n] != 0) begin
+      waits_with_slots++;
+      after_wait_line[n] = wait_line[n] + 1;
+    end
+    if (wait_flag_high[n])
+      waits_flag_high++;
+    if (wait_flag_low[n])
+      waits_flag_low++;
+    if (wait_words[n])
+      waits_with_words++;
   endfunction
 
   function automatic void observe_bursts(int n);
@@ -564,17 +791,23 @@ module mvc_column_ports_tb;
         int line;
         int burst;
         bit first;
+        bit skipped;
         line = pulse_line[n].pop_front();
         burst = pulse_burst[n].pop_front();
         first = pulse_first[n].pop_front();
+        skipped = pulse_skip[n].pop_front();
         if (wb_frame_first[n] != first)
           fail($sformatf("input %0d line %0d burst %0d: frame_first %0b, expected %0b", n, line, burst, wb_frame_first[n], first));
-        if (done_unread[n][burst])
-          fail($sformatf("input %0d line %0d burst %0d: reported complete while its slot holds a burst not yet read out", n, line, burst));
+        if (done_unread[n][burst]) begin
+          if (skipped)
+            fail($sformatf("input %0d line %0d: skipped burst %0d reported while its slot holds a burst not yet read out", n, line, burst));
+          else
+            fail($sformatf("input %0d line %0d burst %0d: reported complete while its slot holds a burst not yet read out", n, line, burst));
+        end
         done_unread[n][burst] = 1'b1;
-        if (burst == 7)
-          skip_wait[n] = 1'b0;
-        new_job(n, burst, line);
+        if (burst == 7 && skip_wait[n])
+          end_wait(n);
+        new_job(n, burst, line, skipped);
       end
     end else if (wb_frame_first[n]) begin
       fail($sformatf("input %0d: frame_first without burst done", n));
@@ -584,15 +817,96 @@ module mvc_column_ports_tb;
   // A slot takes the queue head unless the input is still reporting the
   // bursts that its last line skipped
   function automatic void resolve_slot(int n);
-    if (entry_line_end[n].size() != 0 && !skip_wait[n]) begin
+    if (skip_wait[n]) begin
+      wait_slots[n]++;
+      if (slot_flag[n])
+        wait_flag_high[n] = 1'b1;
+      else
+        wait_flag_low[n] = 1'b1;
+      if (entry_line_end[n].size() != 0)
+        wait_words[n] = 1'b1;
+    end else if (entry_line_end[n].size() != 0) begin
       bit line_end;
       bit skip;
+      int line;
       line_end = entry_line_end[n].pop_front();
       skip = entry_skip[n].pop_front();
+      line = entry_line[n].pop_front();
       if (line_end)
         line_end_entries[n]--;
-      if (skip)
+      if (skip) begin
         skip_wait[n] = 1'b1;
+        wait_line[n] = line;
+        wait_slots[n] = 0;
+        wait_flag_high[n] = 1'b0;
+        wait_flag_low[n] = 1'b0;
+        wait_words[n] = 1'b0;
+        wait_overflow[n] = 1'b0;
+        waits++;
+      end
+    end
+  endfunction
+
+  // A slot without wb_queue_high is given only while the next skipped burst
+  // still waits for a slot whose last word the top has not asked for. The
+  // skip wait then surely outlasts the slot, which must take nothing.
+  function automatic bit wait_slot_allowed(int n);
+    int burst;
+    if (!skip_wait[n] || pulse_burst[n].size() == 0 || !pulse_skip[n][0])
+      return 1'b0;
+    burst = pulse_burst[n][0];
+    return claim_lines[n][burst].size() > 1 && claim_lines[n][burst][0] != pulse_line[n][0];
+  endfunction
+
+  function automatic void give_slot(int n);
+    wb_wr_slot = 1'b1;
+    wb_wr_input = 2'(n);
+    last_slot[n] = cycle;
+    slot_pending[n] = 1'b1;
+    slot_flag[n] = wb_queue_high[n];
+    slot_waited[n] = 0;
+    slot_turn = (n + 1) % 4;
+    slots_given++;
+  endfunction
+
+  function automatic void check_read(read_t expected);
+    string where;
+    bit held_wrong;
+    where = $sformatf("input %0d line %0d burst %0d word %0d", expected.input_number, expected.line, expected.burst, expected.word);
+    held_wrong = 1'b0;
+
+    // On the line after a skip wait the whole word is judged below, so that
+    // a word lost there is reported as such
+    if (expected.newer && expected.word == 0 && !expected.after_wait) begin
+      for (int p = 0; p < int'(expected.held_count); p++) begin
+        if (wb_rd_data[16*p +: 16] !== expected.held_pixels[16*p +: 16]) begin
+          fail($sformatf("%s: held pixel %0d reads %h, expected %h to start the burst", where, p,
+                         wb_rd_data[16*p +: 16], expected.held_pixels[16*p +: 16]));
+          held_wrong = 1'b1;
+        end
+      end
+    end
+    if (expected.known && wb_rd_data !== expected.value && !held_wrong) begin
+      if (expected.skipped)
+        fail($sformatf("%s: skipped burst reads %h, expected its older data %h", where, wb_rd_data, expected.value));
+      else if (expected.after_wait)
+        fail($sformatf("%s: line after a skip wait reads %h, expected %h", where, wb_rd_data, expected.value));
+      else if (expected.older)
+        fail($sformatf("%s: burst in a slot that took a pixel early reads %h, expected %h unchanged", where, wb_rd_data, expected.value));
+      else if (expected.newer)
+        fail($sformatf("%s: burst begun by held pixels reads %h, expected %h", where, wb_rd_data, expected.value));
+      else
+        fail($sformatf("%s: write buffer read %h, expected %h", where, wb_rd_data, expected.value));
+    end
+    if (expected.last) begin
+      if (expected.older)
+        checked_older++;
+      if (expected.newer)
+        checked_newer++;
+      if (expected.skipped)
+        checked_skipped++;
+      if (expected.after_wait)
+        checked_after_wait++;
     end
   endfunction
 
@@ -672,8 +986,7 @@ module mvc_column_ports_tb;
 
       // Read data
       if (wb_expect.exists(cycle)) begin
-        if (wb_expect[cycle][128] && wb_rd_data !== wb_expect[cycle][127:0])
-          fail($sformatf("write buffer read %h, expected %h", wb_rd_data, wb_expect[cycle][127:0]));
+        check_read(wb_expect[cycle]);
         wb_expect.delete(cycle);
       end else if (wb_rd_data !== '0) begin
         fail($sformatf("write buffer data %h without a read", wb_rd_data));
@@ -691,6 +1004,16 @@ module mvc_column_ports_tb;
         if (slot_pending[n]) begin
           slot_pending[n] = 1'b0;
           resolve_slot(n);
+        end
+      end
+
+      // While skipped bursts wait, the queue does not move, so the source
+      // can fill only the packer's four places and its pixel registers
+      for (int n = 0; n < 4; n++) begin
+        if (skip_wait[n] && !wait_overflow[n] && entry_line_end[n].size() > 6) begin
+          fail($sformatf("input %0d line %0d: %0d words taken in while the skipped bursts wait, so the queue moved",
+                         n, wait_line[n], entry_line_end[n].size()));
+          wait_overflow[n] = 1'b1;
         end
       end
 
@@ -764,6 +1087,7 @@ module mvc_column_ports_tb;
         tdata[n] = 16'($urandom);
       end
       idle_cycles[n] = tvalid[n] ? 0 : idle_cycles[n] + 1;
+      stalled[n] = tvalid[n] && !tready[n] && live ? stalled[n] + 1 : 0;
       if (tvalid[n] && tready[n]) begin
         if (live)
           reference_pixel(n, presented[n]);
@@ -786,8 +1110,10 @@ module mvc_column_ports_tb;
     if (live) begin
       int pick;
       int longest;
+      int waiting;
       pick = -1;
       longest = 0;
+      waiting = -1;
       for (int k = 0; k < 4; k++) begin
         int n;
         n = (slot_turn + k) % 4;
@@ -800,15 +1126,13 @@ module mvc_column_ports_tb;
         end else begin
           slot_waited[n] = 0;
         end
+        if (waiting < 0 && !wb_queue_high[n] && wait_slot_allowed(n))
+          waiting = n;
       end
       if (pick >= 0 && (longest >= 4 || $urandom_range(3) != 0)) begin
-        wb_wr_slot = 1'b1;
-        wb_wr_input = 2'(pick);
-        last_slot[pick] = cycle;
-        slot_pending[pick] = 1'b1;
-        slot_waited[pick] = 0;
-        slot_turn = (pick + 1) % 4;
-        slots_given++;
+        give_slot(pick);
+      end else if (waiting >= 0 && $urandom_range(3) == 0) begin
+        give_slot(waiting);
       end else if ($urandom_range(7) != 0) begin
         if (!job_busy) begin
           for (int j = 0; j < jobs.size(); j++) begin
@@ -824,15 +1148,30 @@ module mvc_column_ports_tb;
         if (job_busy) begin
           int n;
           int b;
+          read_t expected;
           n = job.input_number;
           b = job.burst;
           wb_rd_en = 1'b1;
           wb_rd_addr = {2'(n), 3'(b), 4'(job_word)};
-          wb_expect[cycle + 3] = {job.known[job_word], job.words[128*job_word +: 128]};
+          expected = '0;
+          expected.known = job.known[job_word];
+          expected.value = job.words[128*job_word +: 128];
+          expected.input_number = n;
+          expected.line = job.line;
+          expected.burst = b;
+          expected.word = job_word;
+          expected.last = job_word == (b == 7 ? 7 : 15);
+          expected.skipped = job.skipped;
+          expected.older = job.older;
+          expected.newer = job.newer;
+          expected.after_wait = job.after_wait;
+          expected.held_count = job.held_count;
+          expected.held_pixels = job.held_pixels;
+          wb_expect[cycle + 3] = expected;
           reads_given++;
           job_word++;
           if (job_word == (b == 7 ? 8 : 16)) begin
-            reads[n][b]++;
+            void'(claim_lines[n][b].pop_front());
             done_unread[n][b] = 1'b0;
             jobs_pending[n]--;
             job_busy = 1'b0;
@@ -918,6 +1257,28 @@ module mvc_column_ports_tb;
       fail("bursts left unread");
     $display("%0d cycles, %0d slots, %0d reads, %0d stalled source cycles, %0d frame height changes, %0d quiet checks",
              cycle, slots_given, reads_given, stall_cycles, cfg_changes, quiet_checks);
+    $display("early pixels: %0d in mid-line, %0d at a line start, %0d at a frame start (%0d of them two); read out: %0d older bursts, %0d begun by held pixels",
+             early_mid, early_line_start, early_frame, early_frame_two, checked_older, checked_newer);
+    $display("skip waits: %0d, %0d given slots (%0d with wb_queue_high set, %0d with it clear, %0d with words queued); read out: %0d skipped bursts, %0d bursts of the next line",
+             waits, waits_with_slots, waits_flag_high, waits_flag_low, waits_with_words, checked_skipped, checked_after_wait);
+
+    // Cases that every run must reach
+    if (early_mid == 0)
+      fail("no pixel was taken early for an occupied slot in mid-line");
+    if (early_frame == 0)
+      fail("no pixel was taken early for an occupied slot at a frame's first burst");
+    if (checked_older == 0)
+      fail("no burst in a slot that took a pixel early was read out");
+    if (checked_newer == 0)
+      fail("no burst begun by held pixels was read out");
+    if (waits_flag_high == 0)
+      fail("no write slot was given with wb_queue_high set while skipped bursts waited");
+    if (waits_flag_low == 0)
+      fail("no write slot was given with wb_queue_high clear while skipped bursts waited");
+    if (waits_with_words == 0)
+      fail("no write slot was given while skipped bursts waited with words queued");
+    if (checked_after_wait == 0)
+      fail("no burst of a line after a skip wait with slots was read out");
 
     if (failures == 0)
       $display("BENCH PASS");
