@@ -28,6 +28,7 @@
     ],
     "inc": [],
     "plusargs": [
+      "+test=workload",
       "+seed=1",
       "+seed=2",
       "+seed=3"

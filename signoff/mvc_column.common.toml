@@ -66,3 +66,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "flops are swapped for scan flops and stitched into the chain during layout"
+
+# Power from the steady part of the port-level bench's workload run
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

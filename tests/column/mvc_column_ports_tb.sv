@@ -669,6 +669,7 @@ module mvc_column_ports_tb;
   int           reads_given = 0;
   int           stall_cycles = 0;
   int           quiet_checks = 0;
+  bit           workload = 1'b0;
 
   // A pixel was taken early for the slot that this burst occupies
   function automatic void mark_older(int n, int burst, int line);
@@ -728,6 +729,12 @@ module mvc_column_ports_tb;
         next.hold_early = 1'b1;
       else if ($urandom_range(11) == 0)
         hold = 200 + $urandom_range(1300);
+    end
+
+    // The workload's top reads every burst out soon after it completes
+    if (workload) begin
+      hold = $urandom_range(63);
+      next.hold_early = 1'b0;
     end
     next.hold_until = cycle + hold;
 
@@ -929,6 +936,200 @@ module mvc_column_ports_tb;
     end
   endfunction
 
+  // Workload at the product's rates, run by +test=workload. Each source sends
+  // 960x540p60 as a quarter of 1080p60: 1100 pixel times a line at 37.125 MHz,
+  // paced from the core clock by 297 / 920 (3407.4 cycles a line), in frames
+  // of FRAME_LINES lines and one blank line (148.1 us). An output line is 550
+  // video beats (7407.4 ns, 851.9 cycles). On 16 of every 20, the active ones,
+  // the shared DRAM data bus carries 480 R beats, 120 of them written to this
+  // column's line cache, and the compositor reads this column's 120 words.
+  // Idle buses hold their value as the top's registers do, and idle sources
+  // drive zero as in the full-chip testbench.
+  localparam int    WORKLOAD_BASE = 20;
+  localparam int    WORKLOAD_FRAMES = 5;
+  localparam int    WORKLOAD_COLUMN = 1;
+  localparam int    INPUT_LINE_CYCLES = 3408;
+  localparam int    RATE_STEP = 297;
+  localparam int    RATE_MODULUS = 920;
+  localparam real   VIDEO_BEAT_NS = 13.468;
+
+  typedef struct {
+    int column;
+    int slot;
+    int word;
+    int left;
+  } beat_burst_t;
+
+  int           source_start [4];
+  int           source_phase [4] = '{0, 0, 0, 0};
+  int           source_time [4] = '{0, 0, 0, 0};
+  int           source_line [4] = '{0, 0, 0, 0};
+  int           source_frame [4] = '{0, 0, 0, 0};
+  bit           sources_done = 1'b0;
+  int           window_start = -1;
+  int           window_end = -1;
+  int           window_stalls = 0;
+  real          output_ns = 0.0;
+  int           output_line = 19;
+  int           compositor_slot = 0;
+  int           compositor_word = 120;
+  beat_burst_t  beat_bursts [$];
+  int           beat_current = 0;
+  logic [1:0]   held_wr_input = '0;
+  logic [8:0]   held_rd_addr = '0;
+  logic [8:0]   held_lc_addr = '0;
+  logic [127:0] held_lc_data = '0;
+
+  function automatic void start_workload();
+    for (int n = 0; n < 4; n++)
+      source_start[n] = WORKLOAD_BASE + $urandom_range(INPUT_LINE_CYCLES - 1);
+
+    // One input frame and the latest start before the window, then two frames
+    window_start = WORKLOAD_BASE + 6 * INPUT_LINE_CYCLES;
+    window_end = window_start + 10 * INPUT_LINE_CYCLES;
+
+    // Core reset in mid-frame after the window, then one clean frame
+    core_reset_at = window_end + 500 + $urandom_range(2000);
+  endfunction
+
+  function automatic void pace_sources();
+    sources_done = 1'b1;
+    for (int n = 0; n < 4; n++) begin
+      if (source_frame[n] < WORKLOAD_FRAMES)
+        sources_done = 1'b0;
+      if (cycle < source_start[n] || source_frame[n] == WORKLOAD_FRAMES)
+        continue;
+      source_phase[n] += RATE_STEP;
+      if (source_phase[n] < RATE_MODULUS)
+        continue;
+      source_phase[n] -= RATE_MODULUS;
+      if (source_line[n] < int'(cfg_frame_lines) && source_time[n] < 960)
+        add_pixels(n, 1, source_line[n] == 0 && source_time[n] == 0, source_time[n] == 959);
+      source_time[n]++;
+      if (source_time[n] == 1100) begin
+        source_time[n] = 0;
+        source_line[n]++;
+        if (source_line[n] == int'(cfg_frame_lines) + 1) begin
+          source_line[n] = 0;
+          source_frame[n]++;
+        end
+      end
+    end
+  endfunction
+
+  // Output line of the 20-line raster: compositor reads of line Y and the
+  // R beats that fill line Y + 2, in deadline order (column 0 to 3)
+  function automatic void start_output_line();
+    output_line = (output_line + 1) % 20;
+    if (output_line >= 16)
+      return;
+    compositor_slot = output_line % 4;
+    compositor_word = 0;
+    for (int c = 0; c < 4; c++) begin
+      for (int b = 0; b < 8; b++) begin
+        beat_burst_t burst;
+        burst.column = c;
+        burst.slot = (output_line + 2) % 4;
+        burst.word = 16 * b;
+        burst.left = b == 7 ? 8 : 16;
+        beat_bursts.push_back(burst);
+      end
+    end
+  endfunction
+
+  function automatic void drive_line_cache();
+    // The compositor fills the FIFO twelve beats ahead of its column
+    if (compositor_word < 120 &&
+        output_ns >= VIDEO_BEAT_NS * real'(36 + 120 * WORKLOAD_COLUMN + compositor_word)) begin
+      lc_rd_en = 1'b1;
+      lc_addr = {2'(compositor_slot), 7'(compositor_word)};
+      lc_expect[cycle + 3] = {lc_known[lc_addr], lc_mirror[lc_addr]};
+      compositor_word++;
+    end
+
+    // R beats at up to 5 in 8 cycles, switching bursts with a chance of 25%
+    // a beat. A beat to this column waits while the compositor reads it.
+    if (beat_bursts.size() != 0 && $urandom_range(7) < 5) begin
+      int limit;
+      limit = beat_bursts.size() < 8 ? beat_bursts.size() : 8;
+      if ($urandom_range(3) == 0)
+        beat_current = $urandom_range(limit - 1);
+      if (beat_current >= beat_bursts.size())
+        beat_current = 0;
+      if (beat_bursts[beat_current].column != WORKLOAD_COLUMN || !lc_rd_en) begin
+        held_lc_data = {$urandom, $urandom, $urandom, $urandom};
+        if (beat_bursts[beat_current].column == WORKLOAD_COLUMN) begin
+          lc_wr_en = 1'b1;
+          lc_addr = {2'(beat_bursts[beat_current].slot), 7'(beat_bursts[beat_current].word)};
+          lc_mirror[lc_addr] = held_lc_data;
+          lc_known[lc_addr] = 1'b1;
+        end
+        beat_bursts[beat_current].word++;
+        beat_bursts[beat_current].left--;
+        if (beat_bursts[beat_current].left == 0) begin
+          beat_bursts.delete(beat_current);
+          beat_current = 0;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void drive_workload(bit live);
+    output_ns += period_ns;
+    if (output_ns >= 550.0 * VIDEO_BEAT_NS) begin
+      output_ns -= 550.0 * VIDEO_BEAT_NS;
+      start_output_line();
+    end
+
+    // The top's registers are zero in reset
+    if (!live) begin
+      held_wr_input = '0;
+      held_rd_addr = '0;
+      held_lc_addr = '0;
+      held_lc_data = '0;
+      beat_bursts.delete();
+      compositor_word = 120;
+    end
+
+    // The accesses after a reset come first
+    if (live && !lc_wr_en && !lc_rd_en) begin
+      drive_line_cache();
+    end else if (lc_wr_en) begin
+      held_lc_data = lc_wr_data;
+    end
+
+    if (wb_wr_slot)
+      held_wr_input = wb_wr_input;
+    wb_wr_input = held_wr_input;
+    if (wb_rd_en)
+      held_rd_addr = wb_rd_addr;
+    wb_rd_addr = held_rd_addr;
+    if (lc_wr_en || lc_rd_en)
+      held_lc_addr = lc_addr;
+    lc_addr = held_lc_addr;
+    lc_wr_data = held_lc_data;
+
+    for (int n = 0; n < 4; n++) begin
+      if (!tvalid[n]) begin
+        tdata[n] = '0;
+        tlast[n] = 1'b0;
+        tuser[n] = 1'b0;
+      end
+    end
+    pace_sources();
+
+    // Steady part, in which no input may stall
+    if (cycle == window_start) begin
+      window_stalls = stall_cycles;
+      $display("FIGURE workload_start_ns %0d", longint'($realtime));
+    end
+    if (cycle == window_end) begin
+      $display("FIGURE workload_end_ns %0d", longint'($realtime));
+      if (stall_cycles != window_stalls)
+        fail($sformatf("%0d stalled source cycles at the workload's rates", stall_cycles - window_stalls));
+    end
+  endfunction
+
   initial
     clear_models();
 
@@ -1043,7 +1244,7 @@ module mvc_column_ports_tb;
           hold_active[n] = 1'b0;
 
       // Frame height, changed only while no tuser pixel waits inside a packer
-      if ($urandom_range(799) == 0) begin
+      if (!workload && $urandom_range(799) == 0) begin
         bit quiet;
         quiet = 1'b1;
         for (int n = 0; n < 4; n++)
@@ -1189,15 +1390,18 @@ module mvc_column_ports_tb;
         lc_rd_en = 1'b1;
         lc_addr = first_address;
         lc_expect[cycle + 3] = {lc_known[lc_addr], lc_mirror[lc_addr]};
-      end else if ($urandom_range(9) < 4) begin
+      end else if (!workload && $urandom_range(9) < 4) begin
         lc_wr_en = 1'b1;
         lc_mirror[lc_addr] = lc_wr_data;
         lc_known[lc_addr] = 1'b1;
-      end else if ($urandom_range(9) < 5) begin
+      end else if (!workload && $urandom_range(9) < 5) begin
         lc_rd_en = 1'b1;
         lc_expect[cycle + 3] = {lc_known[lc_addr], lc_mirror[lc_addr]};
       end
     end
+
+    if (workload)
+      drive_workload(live);
 
     // Reset after the directed cases, while the random tail runs
     if (live && !core_reset_done && core_reset_at < 0 &&
@@ -1226,6 +1430,7 @@ module mvc_column_ports_tb;
   initial begin
     int seed;
     int cut_burst [4];
+    string test;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
@@ -1234,7 +1439,8 @@ module mvc_column_ports_tb;
       lc_mirror[a] = '0;
     end
 
-    for (int n = 0; n < 4; n++) begin
+    workload = $value$plusargs("test=%s", test) && test == "workload";
+    for (int n = 0; n < 4 && !workload; n++) begin
       cut_burst[n] = 1 + $urandom_range(6);
       add_directed(n, cut_burst[n]);
       directed_items[n] = stream[n].size();
@@ -1242,6 +1448,11 @@ module mvc_column_ports_tb;
       $display("input %0d: cut at burst %0d, %0d stream items", n, cut_burst[n], stream[n].size());
     end
 
+    if (workload) begin
+      start_workload();
+      wait (sources_done);
+      finished = 1'b0;
+    end
     wait (finished);
     repeat (300) @(negedge clk);
 
@@ -1262,23 +1473,25 @@ module mvc_column_ports_tb;
     $display("skip waits: %0d, %0d given slots (%0d with wb_queue_high set, %0d with it clear, %0d with words queued); read out: %0d skipped bursts, %0d bursts of the next line",
              waits, waits_with_slots, waits_flag_high, waits_flag_low, waits_with_words, checked_skipped, checked_after_wait);
 
-    // Cases that every run must reach
-    if (early_mid == 0)
-      fail("no pixel was taken early for an occupied slot in mid-line");
-    if (early_frame == 0)
-      fail("no pixel was taken early for an occupied slot at a frame's first burst");
-    if (checked_older == 0)
-      fail("no burst in a slot that took a pixel early was read out");
-    if (checked_newer == 0)
-      fail("no burst begun by held pixels was read out");
-    if (waits_flag_high == 0)
-      fail("no write slot was given with wb_queue_high set while skipped bursts waited");
-    if (waits_flag_low == 0)
-      fail("no write slot was given with wb_queue_high clear while skipped bursts waited");
-    if (waits_with_words == 0)
-      fail("no write slot was given while skipped bursts waited with words queued");
-    if (checked_after_wait == 0)
-      fail("no burst of a line after a skip wait with slots was read out");
+    // Cases that every run but the workload must reach
+    if (!workload) begin
+      if (early_mid == 0)
+        fail("no pixel was taken early for an occupied slot in mid-line");
+      if (early_frame == 0)
+        fail("no pixel was taken early for an occupied slot at a frame's first burst");
+      if (checked_older == 0)
+        fail("no burst in a slot that took a pixel early was read out");
+      if (checked_newer == 0)
+        fail("no burst begun by held pixels was read out");
+      if (waits_flag_high == 0)
+        fail("no write slot was given with wb_queue_high set while skipped bursts waited");
+      if (waits_flag_low == 0)
+        fail("no write slot was given with wb_queue_high clear while skipped bursts waited");
+      if (waits_with_words == 0)
+        fail("no write slot was given while skipped bursts waited with words queued");
+      if (checked_after_wait == 0)
+        fail("no burst of a line after a skip wait with slots was read out");
+    end
 
     if (failures == 0)
       $display("BENCH PASS");
