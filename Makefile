@@ -13,15 +13,20 @@ SIGNOFF_JOBS ?= 5
 RELEASE_JOBS ?= 5
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: test unit bench-column bench-top early-column early-top signoff signoff-column signoff-top
+.PHONY: test unit test-port-bench bench-column bench-top early-column early-top signoff signoff-column signoff-top
 
 # The checks that run on every landing (see README). The top's early check
 # reads the top's netlist, which needs only the placed partition's views.
-test: unit bench-column bench-top ci-place test-check-floorplan early-column
+test: unit test-port-bench bench-column bench-top ci-place test-check-floorplan early-column
 	$(MAKE) early-top check-top-floorplan test-check-channel ABSTRACT_FROM=place
 
 unit:
 	tests/unit/run.sh
+
+# The partition's port bench on its deliberate faults, each of which must
+# fail it with the message of the check meant for it
+test-port-bench:
+	tests/cases/port_bench/run.sh
 
 # Lock, design description, bench and mutants of each level. The
 # configurations name the updated kit's Liberty, so the kit comes first.
