@@ -1,18 +1,6 @@
 name,figure,value
-mvc_column,bench_apb_longest_wait,5
-mvc_column,bench_axi_read_use_pct,45
-mvc_column,bench_axi_write_use_pct,45.1
-mvc_column,bench_cycles,38057
-mvc_column,bench_genlock_input_stalls,0
-mvc_column,bench_input_stalls,0
-mvc_column,bench_longest_issue_wait,6
-mvc_column,bench_measured_cycles,17038
-mvc_column,bench_output_lines,16
-mvc_column,bench_read_ids_used,32
-mvc_column,bench_read_latency_ns,7000
-mvc_column,bench_reads_outstanding_at_video_reset,32
-mvc_column,bench_reads_outstanding_peak,32
-mvc_column,bench_underruns,0
+mvc_column,bench_workload_end_ns,474349
+mvc_column,bench_workload_start_ns,177990
 mvc_column,cell_area_um2,339677
 mvc_column,core_area_um2,1.60358e+06
 mvc_column,die_area_um2,1.66007e+06
@@ -20,7 +8,7 @@ mvc_column,excepted_endpoints,0
 mvc_column,exceptions,5
 mvc_column,hold_slack_ns,0.067361
 mvc_column,period_ns,8.695
-mvc_column,power_mw,12.3144
+mvc_column,power_mw,14.9315
 mvc_column,setup_slack_ns,0.328041
 mvc_column,synth_cells,10032
 mvc_column,timed_endpoints,22091
@@ -65,6 +53,8 @@ mvc_top,bench_read_latency_ns,7000
 mvc_top,bench_reads_outstanding_at_video_reset,32
 mvc_top,bench_reads_outstanding_peak,32
 mvc_top,bench_underruns,0
+mvc_top,bench_workload_end_ns,330831
+mvc_top,bench_workload_start_ns,182683
 mvc_top,cell_area_um2,802059
 mvc_top,core_area_um2,8.45418e+06
 mvc_top,die_area_um2,8.50443e+06
@@ -73,7 +63,7 @@ mvc_top,exceptions,14
 mvc_top,hold_slack_ns,0.056023
 mvc_top,max_delays_ns,8
 mvc_top,period_ns,8.695
-mvc_top,power_mw,75.7478
+mvc_top,power_mw,93.7529
 mvc_top,setup_slack_ns,0.19311
 mvc_top,synth_cells,25107
 mvc_top,timed_endpoints,38548
