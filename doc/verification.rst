@@ -10,10 +10,12 @@ must be. The same bench runs on the RTL and on the synthesized netlist, so it
 reads nothing inside ``dut`` and judges no output before the resets have
 acted.
 
-The bench is locked, and revision 1.1 leaves it as release 1.0 had it. Its
-runs judge the gated RTL with the same checks and limits as before. Revision
-1.1 adds a bench of the partition at its own ports (see Partition port
-bench), which sign-off runs beside it.
+Each level has a bench of its own, which is the one that a release run
+counts. The top's is ``mvc_tb``. The partition's is ``mvc_column_ports_tb``,
+which drives one ``mvc_column`` at its own ports (see Partition port bench),
+and sign-off runs ``mvc_tb`` for the partition as well, as an extra bench
+whose runs count for coverage and mutants but not at a release. In ``mvc_tb``
+the four partitions are tested where they stand.
 
 Bench structure
 ---------------
@@ -374,26 +376,41 @@ The survivors, and why no test of specified behaviour reaches them:
      - It adds an error only where the input already has one or where the
        specification leaves ``INPUT_ERRORS`` open, and the bit is sticky.
 
-On the gated RTL of revision 1.1 the locked bench alone catches 24 of 30 of
-the partition's mutants (80%), below the bar of 26. Four survivors are of
-the kinds that also survived on release 1.0's RTL. The two new ones invert
-the clock at the cell of the slot clock gate ``u_packer2.g_slot[0]``, which
-is new logic, and invert a constant bit in the ``take`` decode of the
-packer's push, which is not. Since the locked bench reaches the partition
-only through the top, revision 1.1 adds a bench of the partition at its own
-ports, described below, which sign-off runs beside the locked one. Together
-they catch 28 of 30 (93.3%) and 19 of 20 in control logic (95%) in
-make-signoff-6. The sign-off notes that the locked bench alone, which is
-what binds in a ``--release`` run, still gives 80% and 75%.
+On the gated RTL of revision 1.1, ``mvc_tb`` alone catches 24 of 30 of the
+partition's mutants (80%), below the bar of 26. Four survivors are of the
+kinds that also survived on release 1.0's RTL. The two new ones invert the
+clock at the cell of the slot clock gate ``u_packer2.g_slot[0]``, which is
+new logic, and invert a constant bit in the ``take`` decode of the packer's
+push, which is not.
 
-============ ======= ======================= ======================= ==========
-level        draw    locked bench, 1.1 RTL   with the port bench     bar
-============ ======= ======================= ======================= ==========
-column       all     24 of 30                28 of 30                26 of 30
-column       control 15 of 20                19 of 20                14 of 20
-============ ======= ======================= ======================= ==========
+``mvc_tb`` sees a partition only through the top. Four of its survivors (7,
+18, 31 and 34) are faults at the partition's pins that none of its runs
+turned into a wrong pixel or DRAM word: ``wb_queue_high`` raised a word
+early or with an empty queue, ``wb_frame_first`` lost on a one-pixel first
+line, and a burst reported complete while its slot still holds a burst
+that the top has not read out. The first two only move or waste a write
+slot, which changes no data at all, so no top-level run can catch them.
+The port bench judges these pins directly and catches all four on every
+seed (run ports-2). Release 1.1.1 therefore makes the port bench the
+partition's own bench, and keeps ``mvc_tb`` beside it as the extra bench,
+where it still tests the partition in its real surroundings. The
+scores by bench, from sign-off's mutant check on the same draw:
 
-Three survivors remain, and no test at the ports can reach them:
+============ ======= ================ ================= ============= ==========
+level        draw    ``mvc_tb`` alone port bench alone  both          bar
+============ ======= ================ ================= ============= ==========
+column       all     24 of 30         28 of 30          28 of 30      26 of 30
+column       control 15 of 20         19 of 20          19 of 20      14 of 20
+============ ======= ================ ================= ============= ==========
+
+``mvc_tb`` alone is release-column-1's count, the port bench alone
+bench-swap-1's (1.1's port bench as the partition's own) and both together
+make-signoff-6's. The 1.1.1 port bench, with the outcome checks and the
+workload run of section Partition port bench, gives the same counts in
+make-signoff-7 and in the partition's release run release-column-2.
+
+Three survivors remain against both benches. For each, the reason that no
+run of either bench can see it:
 
 .. list-table::
    :header-rows: 1
@@ -418,32 +435,58 @@ Three survivors remain, and no test at the ports can reach them:
    * - column 110
      - ``read`` stuck at 0 in the write buffer's ``write_taken``
      - It shows only when the top gives a write slot and a read in the same
-       cycle, which the specification forbids and ``mvc_wbuf``'s
-       ``no_port_clash`` assertion rejects.
+       cycle, which the interface forbids (Partition ports). ``mvc_wbuf``'s
+       ``no_port_clash`` assertion stops any run that tries, on the correct
+       design as well, so a bench that drove it would fail everywhere.
+
+Sign-off names them so (partition's mutant check, make-signoff-7):
+
+.. code-block:: text
+
+   survivor 3 (all): rtl/mvc_clock_gate.sv:9: ... inverted at pin CLK of u_packer2.g_slot[0].u_clock_gate.u_cell
+   survivor 8 (all): rtl/mvc_packer.sv:194: bit 2 of a constant inverted in 'take = 1'b1;', in the logic
+                     of u_packer1.push (Yosys's $eq, pin B, bit 2 of 3)
+   survivor 110 (control): rtl/mvc_wbuf.sv:45: u_wbuf.read stuck at 0 in '!read', in the logic of u_wbuf.write_taken
+
+Line 194 of ``mvc_packer.sv`` is the ``PRE_FRAME, LONG_FRAME`` case item,
+and bit 2 of ``LONG_FRAME`` (4) inverted gives ``START`` (0), which the
+case item before it already takes.
 
 Partition port bench
 --------------------
 
 ``tests/column/mvc_column_ports_tb.sv`` drives ``mvc_column`` alone, from
 four pixel sources and a model of the top, and judges it only at its ports.
-A reference packer follows the specification's Packer section, and the top
-model gives a write slot only while ``wb_queue_high`` is set and within
-eight cycles, reads only complete bursts with the last word last, makes one
-access a cycle on each SRAM port and sometimes holds back the read-out of
-one burst. Sign-off runs it as an extra bench with three seeds
-(``+seed=1`` to ``+seed=3``), each about 60,000 cycles and under half a
-second.
+It is the partition's own bench. A reference packer follows the
+specification's Packer and Write buffer sections. The top model gives a
+write slot within eight cycles of ``wb_queue_high``, reads only complete
+bursts with the last word last, makes one access a cycle on each SRAM
+port, and holds back read-outs to provoke the cases below. It has four
+runs: ``+test=workload`` and ``+seed=1`` to ``+seed=3``.
 
-Each run has a directed part and a random tail. The directed part covers
-pixels before the first ``tuser``, a second frame whose line 0 is one pixel
-with ``tuser`` and ``tlast``, long lines that are not a frame's last, lines
-without ``tlast``, lines cut by ``tuser`` at a burst boundary while the
-previous line's burst in that slot is still unread, short lines and cuts
-with every number of pixels in the open word, and idle periods. The random
-tail mixes these, changes ``cfg_frame_lines`` within a frame and resets the
-core in the middle of traffic. Line-cache writes and reads run throughout.
+The seeded runs (about 82,000 cycles, under 0.6 s each) have a directed
+part and a random tail. The directed part covers pixels before the first
+``tuser``, a second frame whose line 0 is one pixel with ``tuser`` and
+``tlast``, long lines that are not a frame's last, lines without ``tlast``,
+lines cut by ``tuser`` at a burst boundary while the previous line's burst
+in that slot is still unread, short lines and cuts with every number of
+pixels in the open word, and idle periods. The random tail mixes these,
+changes ``cfg_frame_lines`` within a frame and resets the core in the
+middle of traffic. Line-cache writes and reads run throughout.
 
-The checks:
+The workload run drives the partition at the product's rates, and its
+activity gives the partition's power. Each input sends 960x540p60 as a
+quarter of 1080p60 (960 active of 1100 pixel times a line at 37.125 MHz,
+paced by 297 of every 920 core cycles) in frames of four lines and one
+blank line. The top model reads every burst out within 64 cycles of its
+completion. On each active output line (16 of 20, 851.9 core cycles each)
+the line cache takes 120 writes and 120 reads, and the DRAM data bus, which
+the four partitions share, changes on every beat of all four columns. Power
+counts two input frames after a warm-up frame, bounded by the FIGURE lines
+``workload_start_ns`` and ``workload_end_ns``, and no input may stall in
+them. The run then resets the core in mid-frame and checks one more frame.
+
+The checks, in every run:
 
 - ``tready`` is 0 during reset and in the first cycle after it.
 - Both SRAM ports return read data exactly three cycles after a read and
@@ -457,24 +500,64 @@ The checks:
   word and no line end.
 - ``vin_error`` pulses once for each bad line or frame, counted exactly at
   idle points and at the end of a run.
+- A pixel taken for a burst whose slot is still occupied (Packer): at most
+  one, or two at a frame's first burst; the older burst reads out
+  unchanged, every word; the held pixels are the first pixels of the new
+  burst, in order, and the rest of that burst follows them.
+- Write slots while a short line's skipped bursts wait (Write buffer): the
+  top model gives them with ``wb_queue_high`` at 1 and at 0. No word leaves
+  the queue, each skipped burst is reported only once its slot is free and
+  reads out its older data, and the next line's words are then written in
+  order to the right addresses.
 
-Two rules of the bench come from the RTL's behaviour where the
-specification says less. Because ``tready`` is registered, the bench lets
-one pixel in (two at the first burst of a new frame) for a burst whose
-slot still holds an unread burst, where the specification says ``tready``
-is 0. While a short line's skipped bursts wait for their slots, the packer
-holds its whole queue, so a write slot given in that time writes nothing.
-The bench accepts both, and the specification should state them.
+To be sure that these two cases are reached, the top model holds back a
+quarter of the burst-0 read-outs and one in sixteen of the others until
+the next line has taken a pixel early, and one in three of the skipped
+bursts' read-outs for 150 to 1,000 cycles. Each seeded run prints how often
+each case happened and fails if one never did. With seed 1 there were 129
+early pixels in mid-line, 88 at a line start and 61 at a frame start (37 of
+them two), and 83 of 98 skip waits got slots.
 
-The bench passed on the unmutated RTL with 100 seeds from random register
-starts (run ports-1). Run against the sign-off's mutated design with seeds
-1 to 3 (ports-2), it catches every drawn
-mutant of the partition but 3, 8 and 110 and those proved equivalent or set
-aside, among them the four older survivors 7, 18, 31 and 34: the extra word
-of a long line's ``tlast`` raises ``wb_queue_high`` a word early, the
-one-pixel first line loses ``wb_frame_first``, ``wb_queue_high`` is set with
-an empty queue, and a cut at a burst boundary reports the burst complete
-before its slot is read out.
+``tests/cases/port_bench/run.sh`` (``make test-port-bench``, part of
+``make test``) runs the bench on eight deliberate faults of the RTL, each a
+patch applied to a copy, and passes only when the unchanged RTL passes and
+every fault fails all three seeds with the message of the check meant for
+it:
+
+=============== ====================================================== =====================================
+patch           fault                                                  caught by
+=============== ====================================================== =====================================
+early_write     a new frame takes slot 0 while it is still occupied    older burst reads out changed
+tready_late     ``tready`` falls a pixel late                          two pixels taken for an occupied slot
+tready_early    ``tready`` falls a pixel early                         no early pixel in mid-line
+held_pixel_lost the waiting pixel is taken but not stored              held pixel reads wrong
+skip_early      skipped bursts reported without waiting for their slot skipped burst reported while held
+skip_no_slot    a skipped burst does not occupy its slot               skipped burst's older data
+wait_write      the queue head is written during the skip wait         words taken in while waiting
+wait_first_lost the first word after a wait is lost                    line after a skip wait reads wrong
+=============== ====================================================== =====================================
+
+Three of them also remove the RTL's ``no_double_slot`` assertion, which
+would otherwise stop the run before the bench judges it. Of the runs'
+reach checks, the mid-line one is seen to fail on ``tready_early``, and the
+one for slots given with ``wb_queue_high`` at 0 failed in a copy of the
+bench that gave none. The other reach checks have no bad input that we
+found: removing every deliberate hold of burst 0 still left 45 early pixels
+at frame starts in each seed.
+
+The seeded runs passed with 100 seeds from random register starts (run
+ports-4), as 1.1's bench did (ports-1). Against sign-off's mutated design
+with seeds 1 to 3 (ports-2, 1.1's bench), the port bench catches every
+drawn mutant of the partition but 3, 8 and 110 and those proved equivalent
+or set aside, among them ``mvc_tb``'s survivors 7, 18, 31 and 34:
+
+.. code-block:: text
+
+   mutant 7:  BENCH FAIL cycle 10432: input 3: wb_queue_high with 1 words queued and no line end
+   mutant 18: BENCH FAIL cycle 4012: input 1 line 4 burst 0: frame_first 0, expected 1
+   mutant 31: BENCH FAIL cycle 8: input 3: wb_queue_high with 0 words queued and no line end
+   mutant 34: BENCH FAIL cycle 12754: input 2 line 11 burst 7: reported complete while its slot
+              holds a burst not yet read out
 
 Late first line of a window
 ---------------------------

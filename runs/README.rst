@@ -227,6 +227,24 @@ make-signoff-6    clean checkout of f3295b7
 \- mvc_column     gated partition, updated kit +0.328     +0.067    0.051   0          PASS
 \- mvc_top        gated top, updated kit       +0.193     +0.056    0.540   0          PASS
 \- own checks     both levels, bad inputs                                              pass
+record-1          1.1.1's configuration on
+                  make-signoff-6's layouts,
+                  --record
+\- mvc_column     port bench as its own bench  +0.328     +0.067    0.052   0          PASS
+\- mvc_top        power over the measured      +0.193     +0.056    0.702   0          PASS
+                  frame
+make-signoff-7    clean checkout of 31113cb
+                  (1.1.1), --record
+\- mvc_column     gated partition, updated kit +0.328     +0.067    0.052   0          PASS
+\- mvc_top        gated top, updated kit       +0.193     +0.056    0.702   0          PASS
+\- own checks     both levels, bad inputs                                              pass
+release-column-2  ``make release`` on
+                  make-signoff-7's layouts
+\- mvc_column     port bench binds             +0.328     +0.067    0.052   0          PASS
+release-top-1     the same
+\- mvc_top        full-chip bench binds,       +0.193     +0.056    0.702   0          PASS
+                  levels reading
+                  release-column-2
 ================= ============================ ========== ========= ======= ========== ==========================
 
 make-signoff-2's runs, the release runs and the probes beside them are
@@ -240,6 +258,10 @@ ECO configurations are make-signoff-3's.
 make-signoff-6, release-column-1 and the port bench's runs ports-1 to
 ports-3 are described in the record of release 1.1. make-signoff-6 wrote
 ``runs/signoff.csv`` unchanged, so its figures are make-signoff-5's.
+record-1, make-signoff-7 and the release runs of 1.1.1, with bench-swap-1,
+release-trial-1, power-window-1, workload-1 and ports-4 before them, are
+described in the record of release 1.1.1. record-1 wrote the rows of
+``mvc_column`` and ``mvc_top`` in ``runs/signoff.csv``.
 
 Run times
 ---------

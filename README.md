@@ -12,28 +12,33 @@ and the APB registers.
 
 ![The top's floorplan: four partitions above the south band, whose units are coloured west to east (APB registers, compositor, scheduler, AXI4 master, output FIFO, timing generator); pins in black](doc/img/mvc_top_units.png)
 
-**Status: release 1.1** at commit `f3295b7`, signed off at both levels.
-One `make signoff` from a clean checkout of `f3295b7` on an empty build
-folder, with the specification's lock beside it (run make-signoff-6, 64
-minutes, exit 0), built both levels from RTL to GDS on the updated kit and
-gave **SIGNOFF PASS** for `mvc_column` (31 checks passed) and `mvc_top` (32
-passed, its `levels` check reading the partition's run), recorded with
-`--record`. The whole design takes 75.75 mW on the workload run, 24% below
-release 1.0's 99.47 mW and under the limit of 80 mW. The project's own checks
-and their bad inputs passed in the same run, `make handoff` built every
-view and its plain STA check agreed with sign-off within 3.2 ps in all 12
-sessions, and the workload over a whole 3840x2160p60 frame passed on 1.1's
-RTL (raster-2). The partition's mutant score of 93% counts a bench of the
-partition at its own ports beside the locked bench; a `--release` run
-counts the locked bench alone, which gives 80% against 85, so the
-partition fails the release bars on its mutants (see Open items).
-The [release 1.1 record](runs/release_1_1.rst) gives these runs. Commit
-`4e9cca0`, declared as 1.1 before with both verdicts open, has the same RTL,
-flow and layouts.
+**Status: release 1.1.1** at commit `31113cb`, signed off at both
+levels and passing sign-off's release bars at both levels. One `make
+signoff` from a clean checkout of the release commit on an empty build
+folder, with the specification's lock beside it (run make-signoff-7),
+built both levels from RTL to GDS on the updated kit and gave **SIGNOFF
+PASS** for `mvc_column` and `mvc_top`, and `make release` then gave
+**SIGNOFF PASS** in `signoff run --release` for the partition
+(release-column-2) and for the top (release-top-1, its `levels` check
+reading the partition's release run). At a release each level is judged
+by its own bench: the partition by its port-level bench
+(`tests/column/mvc_column_ports_tb.sv`), which catches 28 of 30 of its
+mutants (93.3%) and 19 of 20 in control logic (95%), and the top by the
+full-chip bench (`tb/`), which catches 27 of 30 (90%) and 17 of 20 (85%).
+The design, the layouts and every timing figure are those of 1.1: the
+final DEF files of both levels are byte for byte make-signoff-6's, and the
+GDS files differ only in carrying no time stamp. What changed is the
+partition's own bench, two behaviours that the specification now states
+and that bench checks, the flow's dead delay-cell step, and how power is
+measured. Power now counts sustained traffic at both levels, and at
+93.75 mW the whole design is above the 80 mW target that 1.1 met as an
+average over the whole workload run (see Open items). The
+[release 1.1.1 record](runs/release_1_1_1.rst) gives these runs.
 
-Release 1.0.1 stands at commit `816d84e` and is built from there (`git
-checkout 816d84e`, then `make signoff`), because `rtl/`, the flow and the
-sign-off configurations have moved on. It holds release 1.0's frozen design
+Release 1.1 stands at commit `f3295b7` and is built from there (`git
+checkout f3295b7`, then `make signoff`); its record is
+[release 1.1](runs/release_1_1.rst). Release 1.0.1 stands at commit
+`816d84e` and is built the same way. It holds release 1.0's frozen design
 on the installed kit and its ECO on the updated kit, with the hand-off of
 1.0.1 ([release 1.0.1 record](runs/release_1_0_1.rst)).
 
@@ -62,8 +67,10 @@ slew limit.
 
 The RTL of 1.0 was frozen at `27765f2`. Revision 1.1 changes it for power
 alone, each change with a power or sign-off report as its reason, and the last change
-to `rtl/` is `39c1a67`. The bench is the locked one of 1.0 (`tb/`), and its
-runs and plusargs are as they were. The kit update bans the delay cells and
+to `rtl/` is `39c1a67`. The full-chip bench (`tb/`) is 1.0's, with its
+runs and plusargs as they were; 1.1.1 only makes its workload run print the
+bounds of the measured frame, the top's power window. The partition's own
+bench is the port-level bench of `tests/column/`. The kit update bans the delay cells and
 the AOI cells with more than three inputs, and raises wire capacitance by
 10% on Metal1 to Metal5 and 6% on the top metals. `make kit-update` applies
 that to the installed kit under `build/`, and every stage reads the result
@@ -71,26 +78,27 @@ that to the installed kit under `build/`, and every stage reads the result
 
 ## Targets and results
 
-The 1.1 figures come from make-signoff-6, the whole sign-off runs of a clean
-checkout of `f3295b7`, and from the project's own checks in the same run.
-They equal make-signoff-5's (of `4e9cca0`), whose layouts make-signoff-6
-rebuilt unchanged.
-The 1.0 figures are those of its ECO design on the updated kit
-(make-signoff-2, reproduced by make-signoff-3). Timing is signed off with
-extracted parasitics, 5% derates and the specification's uncertainty.
+The 1.1.1 figures come from make-signoff-7, the whole sign-off runs of a
+clean checkout of the release commit, from the project's own checks in the
+same run, and from the release runs on its layouts. The design and layouts
+are 1.1's, so every figure but power, IR drop, current density and the
+partition's mutant score equals make-signoff-6's (of `f3295b7`). The 1.0
+figures are those of its ECO design on the updated kit (make-signoff-2,
+reproduced by make-signoff-3). Timing is signed off with extracted
+parasitics, 5% derates and the specification's uncertainty.
 
-| target | limit | 1.1 | 1.0, ECO design | runs |
+| target | limit | 1.1.1 | 1.0, ECO design | runs |
 |---|---|---|---|---|
-| whole-design power, workload run | at most 80 mW | 75.75 mW | 99.47 mW | make-signoff-6 mvc_top (`power_mw`, each partition at its own run) |
-| `clk_core`, partition | 8.695 ns, slow and fast | setup +0.328 ns, hold +0.067 ns | setup +0.666 ns, hold +0.010 ns | make-signoff-6 mvc_column |
-| `clk_core`, `clk_video`, `clk_apb`, top | 8.695, 13.468, 20.0 ns | setup +0.193 ns, hold +0.056 ns | setup +0.086 ns, hold +0.046 ns | make-signoff-6 mvc_top |
+| whole-design power, workload run | at most 80 mW | **not met**: 93.75 mW over sustained traffic; 75.75 mW averaged over the whole run, as 1.1 measured it | 99.47 mW over the whole run | make-signoff-7 mvc_top (`power_mw`, each partition at its own workload run); make-signoff-6 |
+| `clk_core`, partition | 8.695 ns, slow and fast | setup +0.328 ns, hold +0.067 ns | setup +0.666 ns, hold +0.010 ns | make-signoff-7 mvc_column |
+| `clk_core`, `clk_video`, `clk_apb`, top | 8.695, 13.468, 20.0 ns | setup +0.193 ns, hold +0.056 ns | setup +0.086 ns, hold +0.046 ns | make-signoff-7 mvc_top |
 | scan shift, both levels | 40 ns | met (setup +19.69 / +2.53 ns) | met | the same, scan shift check |
 | port registers near the mean clock arrival, func | 300 ps | 0.160 ns (partition), 0.101 ns (top) | 0.191 ns (partition), 0.116 ns (top) | `clocks` |
 | partition registers against the top's, flat | 300 ps | -0.146 to +0.030 ns | -0.062 to +0.067 ns | flat check |
 | flat timing between registers of both levels | no negative slack | met in func and shift, slow and fast | met in func and shift, slow and fast | flat check |
-| banned cells | none | none: every cell is timed from the updated Liberty, which lacks them | none | make-signoff-6 `corners` |
-| pins, pin order, outline | as release 1.0 | kept at both levels | | make-signoff-6 `frozen` |
-| mutants caught, partition / top | 85% of 30 (70% of 20 in control logic) | 93.3% / 90.0% (95% / 85%); the partition 80% (75%) by the locked bench alone | 86.7% / 90.0% (85% / 90%) | make-signoff-6 `mutants`, release-column-1; 1.0 from make-signoff-3 |
+| banned cells | none | none: every cell is timed from the updated Liberty, which lacks them | none | make-signoff-7 `corners` |
+| pins, pin order, outline | as release 1.0 | kept at both levels | | make-signoff-7 `frozen` |
+| mutants caught by each level's own bench, partition / top | 85% of 30 (70% of 20 in control logic) | 93.3% / 90.0% (95% / 85%), the partition by its port bench, the top by the full-chip bench | 86.7% / 90.0% (85% / 90%), by the full-chip bench | release-column-2, release-top-1; 1.0 from make-signoff-3 |
 | die area | 1,660,100 um2 (partition), 8,507,700 um2 (top) | 1,660,067 / 8,504,427 um2 | the same | `goals` |
 | underruns and input stalls in the workload | 0 | 0 and 0 | 0 and 0 | bench `workload` |
 | AXI4 use on the full 3840x2160p60 raster, read / write | about 55% | 54.1% / 54.0% over one whole frame, 2160 lines checked | 54.1% / 54.0% | raster-2 / raster-1 (`make raster`) |
@@ -98,24 +106,27 @@ extracted parasitics, 5% derates and the specification's uncertainty.
 | standard cells placed, partition / top / whole design | about 72,000 in all | 16,553 / 41,073 / 107,285 | 18,931 / 43,894 / 119,618 | `placed_cells` |
 | partition outline | about 1:1.9, 52% | core 918.24 x 1746.36 um, 1:1.90, 51.67% at synthesis | the same outline, 51.96% | utilization check |
 | utilization after routing, partition / top | floorplan ranges | 58.6% / 88.0% | 60.0% / 88.0% | utilization check |
-| static IR drop, partition / top | 1.0% / 2.0% | 0.051% / 0.540% | 0.067% / 0.695% | `ir` |
-| grid current density | the kit's DC limits | worst 0.09 (partition), 0.35 (top) of the limit | worst 0.15 (partition), 0.32 (top) | current-density check |
+| static IR drop, partition / top | 1.0% / 2.0% | 0.052% / 0.702% | 0.067% / 0.695% | `ir` |
+| grid current density | the kit's DC limits | worst 0.09 (partition), 0.40 (top) of the limit | worst 0.15 (partition), 0.32 (top) | current-density check |
 | DRC (main and extra rules), LVS, antennas | clean | clean at both levels | clean at both levels | `drc`, `lvs`, `antenna` |
 
-Power by component, in mW, on the same workload run and settings:
+Power by component, in mW. The 1.0 and 1.1 figures average the whole
+workload run of the full-chip bench (make-signoff-2 and make-signoff-6).
+The 1.1.1 figures count sustained traffic (make-signoff-7): the top over
+the workload run's measured frame, and each partition over two steady
+frames of its port bench's workload run at the product's rates.
 
-| component | top's own, 1.0 | top's own, 1.1 | each partition, 1.0 | each partition, 1.1 | whole design, 1.0 | whole design, 1.1 |
-|---|---|---|---|---|---|---|
-| clock | 9.26 | 8.06 | 3.93 | 2.61 | 25.0 | 18.50 |
-| sequential | 18.48 | 12.34 | 6.17 | 3.33 | 43.2 | 25.67 |
-| combinational | 5.75 | 6.09 | 1.14 | 1.13 | 10.3 | 10.59 |
-| SRAM macros | | | 5.25 | 5.25 | 21.0 | 20.99 |
-| all | 33.50 | 26.49 | 16.49 | 12.31 | 99.47 | 75.75 |
+| component | top's own, 1.0 | top's own, 1.1 | top's own, 1.1.1 | each partition, 1.0 | each partition, 1.1 | each partition, 1.1.1 | whole design, 1.0 | whole design, 1.1 | whole design, 1.1.1 |
+|---|---|---|---|---|---|---|---|---|---|
+| clock | 9.26 | 8.06 | 8.23 | 3.93 | 2.61 | 2.62 | 25.0 | 18.50 | 18.70 |
+| sequential | 18.48 | 12.34 | 15.31 | 6.17 | 3.33 | 3.60 | 43.2 | 25.67 | 29.70 |
+| combinational | 5.75 | 6.09 | 10.49 | 1.14 | 1.13 | 1.45 | 10.3 | 10.59 | 16.28 |
+| SRAM macros | | | | 5.25 | 5.25 | 7.27 | 21.0 | 20.99 | 29.08 |
+| all | 33.50 | 26.49 | 34.03 | 16.49 | 12.31 | 14.93 | 99.47 | 75.75 | 93.75 |
 
-The 1.0 figures are the ECO design's, from make-signoff-2; the 1.1
-figures are sign-off's of make-signoff-6. At the top the gates' enable logic adds
-0.34 mW of combinational power, against 6.14 mW saved in sequential power
-and 1.20 mW in the clock tree.
+In 1.1 the gates' enable logic at the top added 0.34 mW of combinational
+power, against 6.14 mW saved in sequential power and 1.20 mW in the clock
+tree, on the whole-run average.
 
 ## Building and testing
 
@@ -125,15 +136,17 @@ tools that [tools/README.rst](tools/README.rst) names with their versions.
 The kit is IHP SG13G2 from `$PDK_ROOT`; `$FLOW_HOME` gives its platform files.
 
 ```
-make test          # CI: unit benches; lock, design, bench, coverage and mutants of
-                   # both levels, with the partition's port bench beside the locked
-                   # one; the partition through global placement with its
-                   # floorplan check and equivalence; the top's floorplan check;
-                   # the early sign-off of both levels
+make test          # CI: unit benches; the port bench on its deliberate faults; lock,
+                   # design, bench, coverage and mutants of both levels; the
+                   # partition through global placement with its floorplan check
+                   # and equivalence; the top's floorplan check; the early
+                   # sign-off of both levels
 make gds-top       # both levels from RTL to GDS on the updated kit
 make kit-update    # the updated kit under build/kit_update, and its check
 make signoff       # everything above, both whole sign-off runs, then the own
                    # checks on both layouts and their bad inputs
+make release       # after make signoff: the release bars of the partition, then of
+                   # the top, on the same layouts
 make own-checks    # the own checks on the sign-off runs' layouts
 make handoff       # after make signoff: views of both levels (GDS, netlist, resolved
                    # SDC, sign-off's SPEF, scan chains, the partition's abstract) and
@@ -169,24 +182,26 @@ it a bad input and passes only when it fails.
 Nothing stands in `signoff/pending`. These are open because no run has
 judged them, or because a run outside the whole sign-off missed a bar.
 
-- The partition fails the release bars (`signoff run --release`,
-  release-column-1) on its mutants alone. A release run counts only the
-  design's own bench, the locked full-chip bench, which catches 24 of 30
-  (80%, at least 85) and 15 of 20 in control logic on 1.1's RTL. The port
-  bench that brings the whole run to 28 of 30 does not count there, and the
-  locked bench can't change in this revision. No release run of the top was
-  made for that reason.
+- Whole-design power over sustained traffic is 93.75 mW, above the target
+  of 80 mW. 1.1 met the target as sign-off then measured it, averaged over
+  the whole workload run, 55% of which comes before every window shows an
+  input frame; on the unchanged design that figure is still 75.75 mW. Since
+  1.1.1 both levels count sustained traffic only: the top over the
+  workload's measured frame (34.03 mW of its own) and each partition over
+  two steady frames of its port bench's workload run at the product's
+  rates (14.93 mW, of which 7.27 mW is SRAM access). Meeting 80 mW there
+  needs a design change.
 - Three of the partition's mutants survive both benches: the clock
   inverted at the cell of the slot gate `u_packer2.g_slot[0]` (visible
   only within half a cycle), a constant bit of the `LONG_FRAME` decode in
   the packer's push (equivalent), and the write buffer's port-clash term,
   which only a forbidden slot and read in the same cycle reach
   ([verification](doc/verification.rst), Mutants).
-- Two points of the partition's behaviour that the specification does not
-  state and the port bench accepts: one pixel (two at a new frame's first
-  burst) may be taken for a burst whose slot still holds an unread burst,
-  since `tready` is registered, and a packer's queue is held while a short
-  line's skipped bursts wait for their slots.
+- Three of the port bench's checks that a run reaches its cases (a pixel
+  taken early at a frame's first burst, and write slots given during a skip
+  wait with `wb_queue_high` set or with words queued) have not been seen to
+  fail on a bad input ([verification](doc/verification.rst), Partition port
+  bench).
 - The top's closure upsizes the clock path of a partition that the tree
   leaves late. make-signoff-4 needed it (`u_column1` 0.575 ns late in the
   flat check), but in the released layout no partition was late, so the
@@ -196,8 +211,7 @@ judged them, or because a run outside the whole sign-off missed a bar.
   buffers in p11-6).
 - `runs/signoff.csv` keeps the rows of 1.0's ECO configurations from
   make-signoff-3; 1.1 has no such configurations.
-- The GDS files carry their time of writing, so a rebuild differs from
-  them in the header alone.
 - The stricter antenna deck that sign-off's notes give for hardened
   partitions is not part of `make signoff`. It was run by hand on 1.1's GDS
-  of both levels (antenna-11) and found nothing.
+  of both levels (antenna-11) and found nothing; 1.1.1's layouts are the
+  same.
