@@ -595,6 +595,59 @@ that the partition's views give. Port budgets count from the mean clock
 arrival at the registers, so insertion delay is not part of them, and the
 port registers stay within 300 ps of that mean.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry a pool of spare cells, so that a functional fix can be
+made in metal alone. A spare group is 16 cells:
+
+==================== ===== ==========================================================
+cell                 count use
+==================== ===== ==========================================================
+``sg13g2_sdfrbpq_1`` 2     register with reset, the kind the design's registers use
+``sg13g2_inv_2``     2     inverter
+``sg13g2_nand2_1``   2
+``sg13g2_nor2_1``    2
+``sg13g2_and2_1``    1
+``sg13g2_or2_1``     1
+``sg13g2_xor2_1``    1
+``sg13g2_mux2_1``    1
+``sg13g2_buf_2``     1     buffer for a short net or a hold repair
+``sg13g2_buf_8``     1     buffer for a long net or a large load
+``sg13g2_tiehi``     1     constant 1
+``sg13g2_tielo``     1     constant 0, which also ties the group's inputs
+==================== ===== ==========================================================
+
+Each level gets one group for every 800 standard cells that its layout of
+release 1.1.1 places (2%), rounded up: 21 groups (336 cells) for the
+partition's 16,553 cells and 52 groups (832 cells) for the top's 41,073.
+The groups stand on a regular lattice over the area where a fix is most
+likely, since most fixes touch control logic. In the partition that is
+the input band (packers), with two rows of seven, and the middle band
+(write-buffer control), with one row of seven. In the top it is the south
+band, with four rows of thirteen across its whole width, from the APB
+registers to the timing generator. Each column and row of a band's lattice
+sits at the middle of its share of the band, so no point of these areas
+is more than about 150 um from a group in a straight line.
+
+The pool is placed after global placement, before repair and detailed
+placement, and legalized with the rest. At the top, where the unit
+regions tile the band, each group joins the region under its point, so
+that legalization keeps it in the band. Every input of a spare cell is
+tied to the group's ``sg13g2_tielo``, a flip-flop's clock and reset too,
+every output is left open, and every spare cell and tie net is marked
+don't-touch, so no later step removes, resizes or buffers them. A tie net
+carries no timing, so one tie cell serves the group's 31 inputs. A fix
+that uses a spare flip-flop moves its reset and clock off the tie net, the
+clock onto a leaf net of the clock tree near it.
+
+Spare flip-flops are not in a scan chain. A revision that puts one into
+use lists it in the scan chain description as unscanned, with the faults
+that it leaves untested, rather than stitching it into a chain by metal: a
+metal stitch would reroute chain segments in the densest band and change
+the chain lengths that the tester's patterns are built for, and a fix uses
+few flip-flops.
+
 Timing budgets
 --------------
 
