@@ -281,6 +281,7 @@ while {[llength $nets] > 0} {
 }
 set enables 0
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} continue
   if {[$inst findITerm SCE] ne "NULL"} {
     incr enables
   }

@@ -99,7 +99,7 @@ $(1)/floorplan.odb: $(1)/floorplan.hash
 	$$(call stage,$(1)/floorplan.log,FLOW_BUILD=$(1) FLOW_SDC=$(3) $$(LAYOUT) flow/$(2)/floorplan.tcl)
 
 $(1)/place.hash: $(1)/floorplan.odb $(3) $(KIT_UPDATE_OK) flow/lib/common.tcl flow/lib/place.tcl flow/lib/scan.tcl \
-  flow/lib/buffer_tree.tcl flow/$(2)/setup.tcl flow/$(2)/place.tcl FORCE
+  flow/lib/buffer_tree.tcl flow/lib/spares.tcl flow/$(2)/setup.tcl flow/$(2)/place.tcl FORCE
 	$$(call hash,$$(filter-out FORCE,$$^),$$(TOOL_VERSIONS))
 
 $(1)/place.odb: $(1)/place.hash

@@ -159,7 +159,8 @@ proc check_macros {orientations} {
 
 # check_setup answers 1 when it finds nothing to warn of. Once port delays
 # count from a register's clock pin, it also lists input ports that drive
-# nothing (unused address and data bits), which are no endpoints of ours.
+# nothing (unused address and data bits), which are no endpoints of ours,
+# and it lists the spare flops as unclocked.
 proc check_unconstrained {} {
   with_output_to_variable text {set clean [check_setup -verbose -unconstrained_endpoints -no_clock]}
   puts $text
@@ -174,6 +175,8 @@ proc check_unconstrained {} {
     if {$port ne "NULL" && [$port getIoType] eq "INPUT" &&
         ([$port getNet] eq "NULL" || [llength [[$port getNet] getITerms]] == 0)} continue
     if {[regexp {^Warning: There (are|is) \d+} $line] || $name eq ""} continue
+    # Spare flops have their clock pins tied low on purpose
+    if {[string match spare_*/CLK $name]} continue
     puts "FLOW: unconstrained: $name"
     incr faults
   }

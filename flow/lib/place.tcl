@@ -124,6 +124,13 @@ if {$chained != [llength [scan_flops]]} {
   error "[expr {[llength [scan_flops]] - $chained}] scan flops are on no chain"
 }
 
+# Spare groups go in after the chains are stitched and before any repair
+if {[info exists spare_bands]} {
+  source flow/lib/spares.tcl
+  add_spare_groups [lmap band $spare_bands {macro_band {*}$band $macro_halo}] \
+    $spare_columns $spare_rows $macro_halo
+}
+
 # Every port that switches gets a buffer of its own
 buffer_ports
 buffer_held_inputs

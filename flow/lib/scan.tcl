@@ -94,9 +94,11 @@ proc scan_clock_port {iterm} {
   return ""
 }
 
+# Spare flops (spare_*) stay off the chains, their inputs tied low
 proc scan_flops {} {
   set flops {}
   foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} continue
     if {[[$inst getMaster] getName] in [dict values $::scan_twins]} {
       lappend flops $inst
     }

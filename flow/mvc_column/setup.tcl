@@ -83,6 +83,13 @@ set place_options -timing_driven
 set place_density 0.62
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn* sg13g2_einvn*}
 
+# Spare cells: one group for every 800 cells of the base layout (16,553),
+# so 21 groups in 3 rows of 7 over the input band above the write buffer's
+# SRAMs and the middle band between the two pairs
+set spare_bands {{u_wbuf.* ""} {u_lcache.* u_wbuf.*}}
+set spare_columns 7
+set spare_rows 3
+
 # Fill, without decaps, which break the kit's Metal1 spacing rule
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 

@@ -112,6 +112,13 @@ set place_density 0.70
 # extraction read at half that.
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn* sg13g2_einvn* sg13g2_buf_1}
 
+# Spare cells: one group for every 800 cells of the base layout (41,073),
+# so 52 groups in 4 rows of 13 over the whole south band, below the
+# partitions. Each group joins the unit region under it.
+set spare_bands {{"" u_column*}}
+set spare_columns 13
+set spare_rows 4
+
 # Fill, without decaps, which break the kit's Metal1 spacing rule
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
