@@ -162,14 +162,16 @@ start of vertical blanking in each domain.
 ========= ============== ====== ========== =================================================
 address   name           access reset      description
 ========= ============== ====== ========== =================================================
-0x000     ID             RO     0x4D564301 block identifier
+0x000     ID             RO     0x4D564301 block identifier; 0x4D564302 in the metal revision
 0x004     CTRL           RW     0x00000002 bit 0 ``UPDATE``, bit 1 ``GENLOCK_EN`` (held)
 0x008     BACKGROUND     RW     0x00108080 held: Y in 23:16, Cb in 15:8, Cr in 7:0
 0x00C     FRAME_LINES    RW     0x0000021C held: lines per input frame (540), bits 9:0
 0x010     VBLANK_LINES   RW     0x0000005A held: blank lines per output frame (90), bits 7:0
 0x014     DRAM_BASE      RW     0x00000000 held: bits 31:27 of every DRAM address, bits 4:0
-0x018     STATUS         RO     0          bit 0 ``LOCKED``, bit 1 ``AXI_ERROR``, bits 31:16 ``INPUT_VALID``
-0x01C     INPUT_ERRORS   RO     0          bit ``n``: input ``n`` gave a short or long line or frame
+0x018     STATUS         RO     0          bit 0 ``LOCKED``, bit 1 ``AXI_ERROR``, bits 31:16 ``INPUT_VALID``;
+                                           in the metal revision writing 1 to bit 1 clears ``AXI_ERROR``
+0x01C     INPUT_ERRORS   RO     0          bit ``n``: input ``n`` gave a short or long line or frame;
+                                           in the metal revision writing 1 to bit ``n`` clears it
 0x020     UNDERRUNS      RO     0          bits 15:0 output lines sent as background, bits 31:16 column underruns
 0x100+4n  WINDOW n       RW     0x80EB8080 held, ``n`` 0 to 15: bit 31 enable, 27:24 border width, 23:0 border colour
 ========= ============== ====== ========== =================================================
@@ -183,13 +185,58 @@ and 255. The output frame has ``4 * FRAME_LINES`` active lines and
 ``4 * FRAME_LINES + VBLANK_LINES`` lines in all (2160 and 2250 at reset).
 
 ``LOCKED`` follows the video domain, ``AXI_ERROR``, ``INPUT_VALID`` and
-``INPUT_ERRORS`` the core domain. The sticky bits and ``INPUT_VALID`` clear
-only on a core reset. The two counters of ``UNDERRUNS`` wrap at 65,536 and
+``INPUT_ERRORS`` the core domain. ``INPUT_VALID`` clears only on a core
+reset, and so do the sticky bits in the base; the metal revision also
+clears them by a write. The two counters of ``UNDERRUNS`` wrap at 65,536 and
 clear with the reset of the domain that counts them: bits 31:16 on a core
 reset, bits 15:0 on a video or a core reset, since both clear the FIFO read
 side that counts them. Each status bit is synchronized on its own and each
 counter crosses as a Gray code, so a read can see a bit one APB cycle before
 another, but never a torn count.
+
+Clearing the error bits in the metal revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The metal revision of the top lets software clear the sticky error bits
+without a core reset. ``ID`` reads ``0x4D564302`` in the revision and
+``0x4D564301`` in the base, which has no clear.
+
+Writing 1 to bit ``n`` of ``INPUT_ERRORS`` clears that bit, and writing 0
+leaves it. Writing 1 to bit 1 of ``STATUS`` clears ``AXI_ERROR``; the other
+bits of ``STATUS`` stay read-only and ignore writes. A write with no bit to
+clear completes at once, as in the base.
+
+A write with a bit to clear waits (``apb_pready`` 0) until the core domain
+has cleared the bits and the APB side's copies of them show it, so a read
+after the write returns each cleared bit as 0 unless its error happened
+again. It crosses by a four-phase handshake with held data:
+
+1. The APB side loads the written bits 15:0 and which of the two registers
+   they went to, and raises its request. These held bits do not change
+   until the request has fallen and the acknowledge has returned to 0.
+2. The core side sees the request through a two-stage synchronizer. In the
+   cycle after it rises, the core clears the masked bits, taking the mask
+   as held data, and raises its acknowledge. An error in that same cycle
+   sets its bit, so no error is lost.
+3. The APB side sees the acknowledge through a two-stage synchronizer.
+   One APB cycle later, because each status bit has a synchronizer of its
+   own that may resolve a cycle later, ``apb_pready`` rises and the
+   request falls on the same edge.
+4. The core lowers its acknowledge once the request has gone. A new clear
+   waits until the acknowledge has returned to 0.
+
+The APB side keeps a copy of the core reset, asserted at once with
+``rst_core_n`` and released two APB cycles after it. While that copy is
+asserted a write completes without waiting and clears nothing, since the
+core reset clears every sticky bit anyway; a core reset during a wait ends
+the wait in the same way. An APB reset during a wait drops the request,
+and may leave any bit that the write was to clear either cleared or set. A video reset does not affect a clear.
+
+A write with a bit to clear waits at most 6 APB cycles, and at most 10 if
+it follows a clear whose acknowledge has not yet returned to 0. Each
+crossing takes at most 8.0 ns (the constraints' bound on crossing paths),
+the core clears at most 4 core cycles after the request rises, and each
+synchronizer may take one cycle more to resolve.
 
 Where requests meet
 -------------------
@@ -217,4 +264,17 @@ Reads and writes on AXI4                        the two channels are independent
                                                 and a write to one address is free, because a frame buffer is
                                                 read only after its last write response
 Four partitions on a merged read bus            at most one drives a nonzero word in a cycle
+Clearing write (metal revision)                 ``apb_pready`` 0 until the core has cleared the bits and
+                                                the APB side shows it, at most 6 APB cycles; a read after
+                                                it returns each cleared bit as 0 unless its error came again
+Clearing write after another clear              at most 10 APB cycles, while the first one's acknowledge
+                                                returns to 0
+Clearing write of a bit that is 0               the same wait; the bit stays 0 unless its error comes
+Error in the core cycle of a clear              the bit is set: no error is lost
+Clearing write while the core is in reset       completes without waiting and clears nothing; the reset
+                                                has cleared every sticky bit
+Core reset during a clearing write's wait       the wait ends and the write completes; the bits read 0
+APB reset during a clearing write's wait        the write is dropped; each bit it was to clear is left
+                                                either cleared or set, and the next clear works
+Video reset during a clearing write             no effect on the clear
 =============================================== =========================================================
