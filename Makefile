@@ -7,6 +7,7 @@ include tools/sim.mk
 include checks/gatesim.mk checks/power.mk checks/hierarchy.mk
 include checks/raster.mk
 include checks/power_units.mk
+include eco/error_clear/eco.mk
 -include model/model.mk
 
 SIGNOFF_JOBS ?= 5

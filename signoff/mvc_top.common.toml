@@ -1,5 +1,5 @@
-# Modes, ports, macros and reasons of mvc_top
-design = "design.json"
+# Modes, ports, macros and reasons of mvc_top, shared by the base and the
+# metal revision
 
 [[mode]]
 name = "func"

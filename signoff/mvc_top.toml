@@ -1,4 +1,5 @@
 include = ["signoff/mvc_top.limits.toml", "signoff/mvc_top.common.toml", "signoff/kit_update.toml"]
+design = "design.json"
 
 # The updated kit, as make kit-update writes it
 [vars]
