@@ -571,6 +571,57 @@ for the whole frame with no underrun counted. The first line of a window
 that is assigned in a frame now makes the choice (commit ``27765f2``), and
 the run passes in sign-off's bench check at both levels.
 
+Metal revision bench
+--------------------
+
+The metal revision's bench is ``mvc_tb`` with ``eco/error_clear/tb.patch``
+applied to a copy, run on the revision's RTL (the base with
+``eco/error_clear/rtl.patch``) by ``make bench-eco-clear``. It expects
+``ID`` 0x4D564302 and tests the error clear of the interface's Registers
+section in five of the existing runs and one new one, error_clear, so it
+has twelve runs:
+
+============== ==========================================================================
+run            clears
+============== ==========================================================================
+input_faults   eight clears of ``INPUT_ERRORS`` with varied masks while bad lines keep
+               arriving, a pair back to back, a write with no bit to clear, and
+               ``STATUS`` written with 0 and then 1 in ``AXI_ERROR``'s bit
+reset_core     a core reset inside a clear's wait, two clears while the core is in reset,
+               and a clear in the first APB cycle after the reset ends
+reset_video    a video reset inside a clear of ``AXI_ERROR``, and a clear in the first APB
+               cycle after it ends
+reset_apb      an APB reset that drops a waiting clear, and a clear in the first cycle
+               after it ends
+refpulse       ``STATUS`` written with all ones, which leaves ``LOCKED`` and
+               ``INPUT_VALID`` as they were
+error_clear    sixteen inputs in step whose cut lines give errors at known core cycles,
+               around a clear of input 15 alone, so that errors land in the clear's cycle
+============== ==========================================================================
+
+A cleared bit must read 0 after the write unless its input had an error
+near the clear, every other bit must match the model, a later bad line must
+set a cleared bit again, and every clearing write must wait at least 2 and
+at most 6 APB cycles (10 right after another clear). The RTL patch adds two
+assertions in the core domain, ``no_lost_error`` and ``no_lost_axi_error``,
+that an error in the cycle of a clear keeps its bit, because the ports
+cannot tell a lost error from one that reached its bit a cycle later.
+
+All twelve runs passed under sign-off's bench check (eco-bench-2), and the
+base RTL fails the new checks. Eleven deliberate faults in a copy of the
+revision's RTL failed the bench with the message meant for them
+(``eco/error_clear/tb_notes.txt``): a lost clear of either register, the
+wrong bit cleared, every error lost in the clear's cycle, ``apb_pready``
+early or late, a core reset that does not end the wait, a write of zeros
+that starts a handshake, ``STATUS`` bit 1 inverted, and a video or APB
+reset handled wrongly. A clear that loses the cleared bit's own error in
+its cycle fails the error_clear run on ``no_lost_error``. Two faults are
+not caught: an AXI error lost in the cycle that clears ``AXI_ERROR`` (no
+run puts an error response in that cycle, so ``no_lost_axi_error`` is
+not seen to fail), and a clear that acts for as long as the request is
+seen rather than for one cycle, which at the ports looks like errors
+reaching their bits a little later.
+
 Not covered
 -----------
 
