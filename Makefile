@@ -8,6 +8,7 @@ include checks/gatesim.mk checks/power.mk checks/hierarchy.mk
 include checks/raster.mk
 include checks/power_units.mk
 include eco/error_clear/eco.mk
+include flow/metal_eco.mk
 -include model/model.mk
 
 SIGNOFF_JOBS ?= 5
