@@ -165,7 +165,8 @@ include checks/handoff.mk
 
 # Scan chains of each level in shift order, read from the netlist that was
 # written with its DEF. The top's chains take in the partition's flops.
-SCAN_CHAINS_RUN = python3 flow/lib/scan_chains.py $(foreach model,$(GATESIM_MODELS),--cells $(model))
+SCAN_CHAINS_RUN = python3 flow/lib/scan_chains.py $(foreach model,$(GATESIM_MODELS),--cells $(model)) \
+  $(SCAN_UNSCANNED)
 
 # $(call scan_chains,LEVEL,DEF,NETLIST,SHIFT SDC,PARTITION NETLIST)
 define scan_chains

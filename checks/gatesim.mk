@@ -13,7 +13,10 @@ GATESIM_MODELS := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 GATESIM_ARGS = $(foreach model,$(GATESIM_MODELS),--cells $(model)) --define FUNCTIONAL
 
-SCAN_CHECK = GATE_SIM='$(GATE_SIM)' checks/scan_shift/run.sh $(GATESIM_ARGS)
+# Spare flops stay off the chains until a revision uses them (see the
+# specification's spare cells)
+SCAN_UNSCANNED := --unscanned 'spare_*'
+SCAN_CHECK = GATE_SIM='$(GATE_SIM)' checks/scan_shift/run.sh $(GATESIM_ARGS) $(SCAN_UNSCANNED)
 XSTATE_CHECK = GATE_SIM='$(GATE_SIM)' checks/xstate/run.sh $(GATESIM_ARGS)
 
 .PHONY: check-scan-column check-scan-top check-xstate-column check-xstate-top \

@@ -2,6 +2,7 @@
 """Trace the scan chains of a routed netlist and count their flops."""
 
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -148,10 +149,16 @@ def expand(module, expression):
 
 
 class Tracer:
-    def __init__(self, modules, cells):
+    def __init__(self, modules, cells, unscanned=()):
         self.modules = modules
         self.cells = cells
         self.blocks = {}
+        # Flops that stay off the chains by design (the spare cells), by name
+        self.unscanned = list(unscanned)
+        self.off_chain = {}
+
+    def is_unscanned(self, name):
+        return any(fnmatch.fnmatchcase(name.lstrip("\\"), pattern) for pattern in self.unscanned)
 
     def outputs(self, cell):
         if cell in self.modules:
@@ -177,7 +184,9 @@ class Tracer:
         for cell, name, pins in module.instances:
             outputs = self.outputs(cell)
             connections[name] = (cell, pins)
-            if cell not in self.modules and "SCD" in pins:
+            if cell not in self.modules and "SCD" in pins and self.is_unscanned(name):
+                self.off_chain.setdefault(module.name, []).append(name)
+            elif cell not in self.modules and "SCD" in pins:
                 flops.add(name)
             elif cell not in self.modules and "CLK" in pins and ({"Q", "Q_N"} & outputs):
                 raise SystemExit(f"chains: {module.name}: flop {name} ({cell}) is not a scan flop")
@@ -256,6 +265,8 @@ def main():
     parser.add_argument("--cells", action="append", default=[])
     parser.add_argument("--chains", type=int, required=True)
     parser.add_argument("--plusargs", required=True)
+    parser.add_argument("--unscanned", action="append", default=[],
+                        help="name pattern of flops that stay off the chains by design")
     arguments = parser.parse_args()
 
     modules = {}
@@ -264,7 +275,7 @@ def main():
     top_modules = parse(arguments.netlist)
     modules.update(top_modules)
     top = list(top_modules)[0]
-    tracer = Tracer(modules, cell_pins(arguments.cells))
+    tracer = Tracer(modules, cell_pins(arguments.cells), arguments.unscanned)
     module = modules[top]
     out_ports = [p for p in module.ports if p.startswith("scan_out")]
     in_ports = [p for p in module.ports if p.startswith("scan_in")]
@@ -287,6 +298,9 @@ def main():
         print(f"chains: {top} chain {index}: {in_bit} to {out_bit}, {count} flops")
         lines.append(f"+length{index}={count}")
     print(f"chains: {top} holds {own_flops} scan flops of its own, all on chains")
+    for name, flops in sorted(tracer.off_chain.items()):
+        print(f"chains: {name} holds {len(flops)} flops off the chains by design "
+              f"({', '.join(arguments.unscanned)})")
     with open(arguments.plusargs, "w") as plusargs:
         plusargs.write("\n".join(lines) + "\n")
 

@@ -9,6 +9,7 @@ netlist=""
 blocks=()
 cells=()
 defines=()
+unscanned=()
 
 while (($#)); do
   case "$1" in
@@ -18,6 +19,7 @@ while (($#)); do
     --block) blocks+=("$2"); shift 2 ;;
     --cells) cells+=("$2"); shift 2 ;;
     --define) defines+=(--define "$2"); shift 2 ;;
+    --unscanned) unscanned+=(--unscanned "$2"); shift 2 ;;
     *) echo "scan: unknown argument $1" >&2; exit 2 ;;
   esac
 done
@@ -46,7 +48,7 @@ for cell in "${cells[@]}"; do
   libraries+=(--library "$cell")
 done
 python3 "$here/chains.py" --netlist "$netlist" "${block_args[@]}" "${cell_args[@]}" \
-  --chains "$chains" --plusargs "$out/plusargs" | tee "$out/chains.txt"
+  --chains "$chains" --plusargs "$out/plusargs" "${unscanned[@]}" | tee "$out/chains.txt"
 ((PIPESTATUS[0] == 0)) || fail "chain trace of $netlist"
 
 top=$(sed -n 's/^+top=//p' "$out/plusargs")

@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import fnmatch
 import hashlib
 import io
 import os
@@ -140,12 +141,24 @@ def summary(names, limit=5):
 class Description:
     """Every chain of one module, in shift order, and the faults found on the way."""
 
-    def __init__(self, module, cells, blocks, enable):
+    def __init__(self, module, cells, blocks, enable, unscanned=()):
         self.module = module
         self.errors = []
         self.chains = []
         netlist = Netlist(module, cells, blocks)
-        self.own_flops = [name for cell, name, pins in module.instances if "SCD" in pins]
+        # Flops named by an unscanned pattern (the spare cells) stay off the
+        # chains. Each is unused while its clock, reset and D pins are all
+        # tied, and in use otherwise.
+        off = [name for cell, name, pins in module.instances if "SCD" in pins
+               and any(fnmatch.fnmatchcase(plain(name), pattern) for pattern in unscanned)]
+        self.off_chain = []
+        for name in off:
+            tied = True
+            for pin in ("CLK", "RESET_B", "D"):
+                source, _, _ = netlist.source(netlist.pin_net(name, pin))
+                tied &= source[0] == "const" or (source[0] == "cell" and source[1].startswith("sg13g2_tie"))
+            self.off_chain.append((plain(name), netlist.instances[name][0], "unused" if tied else "in use"))
+        self.own_flops = [name for cell, name, pins in module.instances if "SCD" in pins and name not in off]
 
         # Flops without scan
         unscanned = [name for cell, name, pins in module.instances
@@ -363,6 +376,34 @@ def header(arguments, pins, clocks, chains):
     return lines
 
 
+def partition_instances(description, blocks):
+    return [(name, cell) for cell, name, pins in description.module.instances if cell in blocks]
+
+
+def unscanned_list(description, blocks):
+    """Every flop off the chains: (name, cell, use), the partitions' by instance."""
+    found = list(description.off_chain)
+    for instance, cell in partition_instances(description, blocks):
+        found += [(f"{instance}/{name}", master, use) for name, master, use in blocks[cell].off_chain]
+    return found
+
+
+def unscanned_lines(arguments, description, blocks):
+    if not arguments.unscanned:
+        return []
+    found = unscanned_list(description, blocks)
+    scanned = sum(len(chain.flops) for chain in description.chains)
+    used = [name for name, _, use in found if use == "in use"]
+    lines = [f"Unscanned flops: {len(found)} flops named {' or '.join(arguments.unscanned)} stay off every chain "
+             f"by design, {len(found) - len(used)} unused with their inputs tied and {len(used)} in use."]
+    if used:
+        lines.append(f"Coverage lost: scan neither loads nor observes the {len(used)} flops in use, "
+                     f"{100.0 * len(used) / (scanned + len(used)):.2f}% of the {scanned + len(used)} flops in use "
+                     f"at this level, nor the")
+        lines.append("logic that only they feed or only they observe; that logic is tested by function only.")
+    return lines
+
+
 def table_rows(chains):
     rows = []
     for chain in chains:
@@ -378,7 +419,7 @@ COLUMNS = ["chain", "scan_in", "scan_out", "clock", "length", "own_flops", "part
            "first_flop", "last_flop", "inverting", "inverting_links", "link_buffers"]
 
 
-def write_outputs(arguments, lines, chains):
+def write_outputs(arguments, lines, chains, off_chain=()):
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
     rows = table_rows(chains)
@@ -401,6 +442,10 @@ def write_outputs(arguments, lines, chains):
                    f"{len(chain.flops)} flops, scan-in side first\n")
         for name, _ in chain.flops:
             text.write(name + "\n")
+    if arguments.unscanned:
+        text.write(f"\n# unscanned: {len(off_chain)} flops off every chain, name, cell and use\n")
+        for name, cell, use in off_chain:
+            text.write(f"# {name} {cell} {use}\n")
     files["scan_chains.txt"] = text.getvalue()
 
     # The table for the documents
@@ -436,6 +481,8 @@ def main():
     parser.add_argument("--cells", action="append", default=[])
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--enable", default="scan_en")
+    parser.add_argument("--unscanned", action="append", default=[],
+                        help="name pattern of flops that stay off the chains by design")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -452,12 +499,12 @@ def main():
     errors = []
     for path in arguments.block:
         for name, module in parse(path).items():
-            description = Description(module, cells, {}, arguments.enable)
+            description = Description(module, cells, {}, arguments.enable, arguments.unscanned)
             errors += description.errors
             blocks[name] = description
     modules = parse(arguments.netlist)
     arguments.top = list(modules)[0]
-    description = Description(modules[arguments.top], cells, blocks, arguments.enable)
+    description = Description(modules[arguments.top], cells, blocks, arguments.enable, arguments.unscanned)
     errors += description.errors
     chains = description.chains
 
@@ -475,7 +522,8 @@ def main():
         raise SystemExit(f"scan chains: FAIL: {count(len(errors), 'fault')} in the chains of {arguments.netlist}")
 
     lines = header(arguments, pins, clocks, chains)
-    write_outputs(arguments, lines, chains)
+    lines += unscanned_lines(arguments, description, blocks)
+    write_outputs(arguments, lines, chains, unscanned_list(description, blocks))
     for row in table_rows(chains):
         print(f"scan chains: {arguments.top} chain {row[0]}: {row[1]} to {row[2]} on {row[3]}, "
               f"{row[4]} flops ({row[5]} own, {row[6]} in partitions), {row[7]} to {row[8]}")
