@@ -59,6 +59,8 @@ signoff:
 	$(MAKE) gds-top || status=1; \
 	$(MAKE) signoff-column || status=1; \
 	$(MAKE) signoff-top || status=1; \
+	$(MAKE) metal-eco || status=1; \
+	$(MAKE) signoff-metal-eco || status=1; \
 	$(MAKE) -k own-checks test-own-checks || status=1; \
 	exit $$status
 
@@ -69,13 +71,15 @@ signoff-top: $(TOP)/final.gds $(COLUMN)/final.gds $(COLUMN_VIEWS)
 	signoff run signoff/mvc_top.toml -j $(SIGNOFF_JOBS)
 
 # The release bars on the layouts that make signoff built. They overwrite
-# the sign-off runs' folders, and the top's levels check reads the
-# partition's release run, so the partition goes first.
+# the sign-off runs' folders, and the levels checks of the top and of its
+# metal revision read the partition's release run, so the partition goes
+# first.
 .PHONY: release release-column release-top
 release:
 	@status=0; \
 	$(MAKE) release-column || status=1; \
 	$(MAKE) release-top || status=1; \
+	$(MAKE) release-metal-eco || status=1; \
 	exit $$status
 
 release-column: $(COLUMN)/final.gds $(COLUMN_VIEWS)
@@ -87,10 +91,10 @@ release-top: $(TOP)/final.gds $(COLUMN)/final.gds $(COLUMN_VIEWS)
 # The project's own checks of both layouts, each with its bad inputs
 .PHONY: own-checks test-own-checks
 own-checks: check-gatesim check-flat-timing check-utilization check-current-density-column \
-  check-current-density-top
+  check-current-density-top check-scan-metal-eco layer-diff eco-changes
 
 test-own-checks: test-check-scan test-check-xstate test-check-flat-timing test-check-utilization \
-  test-check-current-density test-check-kit-update
+  test-check-current-density test-check-kit-update test-layer-diff test-eco-changes
 
 # Hand-off views of both levels: GDS, netlist, SPEF of each corner,
 # constraints by mode, the scan chains and the partition's abstract
@@ -109,7 +113,9 @@ $(HANDOFF)/$(1)/$(1)_$(2).spef: $(SIGNOFF_OUT)/$(1)/parasitics/$(filter $(2)_%,$
 	cp $$< $$@
 endef
 
-# $(call handoff_level,LEVEL,GDS,NETLIST,DEF,VIEWS FOLDER,SDC INPUTS)
+# $(call handoff_level,LEVEL,GDS,NETLIST,DEF,VIEWS FOLDER,SDC INPUTS[,DESIGN])
+# DESIGN names the constraints and flow set-up, when they are another
+# level's (the metal revision takes the top's).
 # The SDC of each mode is written from the DEF that sign-off signed, with
 # the port budgets resolved on sign-off's parasitics of all three corners.
 define handoff_level
@@ -124,12 +130,12 @@ $(HANDOFF)/$(1)/$(1).v: $(3)
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef,$(1),$(corner))))
 
 $(HANDOFF)/$(1)/%.sdc: PNR_THREADS = 4
-$(HANDOFF)/$(1)/%.sdc: constraints/$(1)/%.sdc $(wildcard constraints/$(1)/*.tcl) $(4) \
+$(HANDOFF)/$(1)/%.sdc: constraints/$(or $(7),$(1))/%.sdc $(wildcard constraints/$(or $(7),$(1))/*.tcl) $(4) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) \
-  flow/lib/handoff_sdc.tcl flow/lib/common.tcl flow/$(1)/setup.tcl $(6)
+  flow/lib/handoff_sdc.tcl flow/lib/common.tcl flow/$(or $(7),$(1))/setup.tcl $(6)
 	@mkdir -p $$(@D) $(HANDOFF_LOGS)
 	@echo "handoff: $$@"
-	@FLOW_BUILD=$(patsubst %/,%,$(dir $(4))) FLOW_SETUP=flow/$(1)/setup.tcl FLOW_SDC=$$< \
+	@FLOW_BUILD=$(patsubst %/,%,$(dir $(4))) FLOW_SETUP=flow/$(or $(7),$(1))/setup.tcl FLOW_SDC=$$< \
 	  HANDOFF_DEF=$(4) HANDOFF_SPEFS='$$(filter %.spef,$$^)' HANDOFF_OUT=$(HANDOFF_LOGS)/$(1)_$$*.sdc \
 	  $$(LAYOUT) flow/lib/handoff_sdc.tcl > $(HANDOFF_LOGS)/$(1)_$$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_LOGS)/$(1)_$$*.log; echo "handoff: $$@ failed"; exit 1; }
@@ -160,6 +166,19 @@ $(eval $(call handoff_level,mvc_column,$(COLUMN)/final.gds,$(COLUMN)/final.v,$(C
   $(KIT_UPDATE_OK)))
 $(eval $(call handoff_level,mvc_top,$(TOP)/final.gds,$(TOP_LAYOUT).v,$(TOP_LAYOUT).def,,\
   $(KIT_UPDATE_OK) $(COLUMN_VIEWS)))
+$(eval $(call handoff_level,mvc_top_metal_eco,$(METAL_ECO)/final.gds,$(METAL_ECO)/eco.v,$(METAL_ECO)/eco.def,,\
+  $(KIT_UPDATE_OK) $(COLUMN_VIEWS),mvc_top))
+
+# The revision's list of changed instances and nets, and its mask layers
+$(HANDOFF)/mvc_top_metal_eco/%.tsv: $(METAL_ECO)/changes/%.tsv
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/mvc_top_metal_eco/layers.txt: $(METAL_ECO)/layers.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+mvc_top_metal_eco_HANDOFF += $(addprefix $(HANDOFF)/mvc_top_metal_eco/,changed_instances.tsv changed_nets.tsv layers.txt)
 
 include checks/handoff.mk
 
@@ -178,9 +197,11 @@ endef
 
 $(eval $(call scan_chains,mvc_column,$(COLUMN)/final.def,$(COLUMN)/final.v,$(COLUMN_SHIFT_SDC),))
 $(eval $(call scan_chains,mvc_top,$(TOP_LAYOUT).def,$(TOP_LAYOUT).v,$(TOP_SHIFT_SDC),$(COLUMN)/final.v))
+$(eval $(call scan_chains,mvc_top_metal_eco,$(METAL_ECO)/eco.def,$(METAL_ECO)/eco.v,$(TOP_SHIFT_SDC),$(COLUMN)/final.v))
 
 .PHONY: scan-chains test-check-scan-chains
-scan-chains: $(SCAN_CHAINS)/mvc_column/scan_chains.csv $(SCAN_CHAINS)/mvc_top/scan_chains.csv
+scan-chains: $(SCAN_CHAINS)/mvc_column/scan_chains.csv $(SCAN_CHAINS)/mvc_top/scan_chains.csv \
+  $(SCAN_CHAINS)/mvc_top_metal_eco/scan_chains.csv
 
 # $(call scan_chains_must_fail,NAME,MESSAGE,ARGUMENTS): the description must fail and say MESSAGE
 define scan_chains_must_fail
@@ -217,7 +238,8 @@ test-own-checks: test-check-scan-chains
 # flow/lib/pin_view.py wrote from 1.0's layouts. No target rewrites it.
 
 .PHONY: handoff
-handoff: $(mvc_column_HANDOFF) $(mvc_top_HANDOFF) check-handoff-sta test-check-handoff-sta
+handoff: $(mvc_column_HANDOFF) $(mvc_top_HANDOFF) $(mvc_top_metal_eco_HANDOFF) check-handoff-sta \
+  test-check-handoff-sta
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 
 $(COLUMN)/final.v $(COLUMN)/final.spef: $(COLUMN)/final.def ;

@@ -8,11 +8,11 @@ HANDOFF_SRAM_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m
 # Liberty of a session: $(call handoff_sta_libs,LEVEL,CORNER)
 handoff_sta_libs = $(PLATFORM)/lib/sg13g2_stdcell_$(filter $(2)_%,$(KIT_CORNERS)).lib \
   $(PLATFORM)/lib/$(SRAM)_$(patsubst $(2):%,%,$(filter $(2):%,$(HANDOFF_SRAM_CORNERS))).lib \
-  $(if $(filter mvc_top,$(1)),$(HANDOFF)/mvc_column/mvc_column_$(2).lib)
+  $(if $(filter mvc_top mvc_top_metal_eco,$(1)),$(HANDOFF)/mvc_column/mvc_column_$(2).lib)
 handoff_sta_report = $(SIGNOFF_OUT)/$(1)/report.json
 
 # One session: $(call handoff_sta,LEVEL,MODE,CORNER,SDC,OUTPUT FOLDER)
-handoff_sta = HANDOFF_DESIGN=$(1) HANDOFF_MODE=$(2) \
+handoff_sta = HANDOFF_DESIGN=$(1) HANDOFF_TOP=$(patsubst %_metal_eco,%,$(1)) HANDOFF_MODE=$(2) \
   HANDOFF_CORNER=$(filter $(3)_%,$(KIT_CORNERS)) HANDOFF_LIBS='$(strip $(call handoff_sta_libs,$(1),$(3)))' \
   HANDOFF_NETLIST=$(HANDOFF)/$(1)/$(1).v HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef \
   HANDOFF_SDC=$(4) HANDOFF_REPORT=$(call handoff_sta_report,$(1)) HANDOFF_OUT=$(5) \
@@ -33,7 +33,7 @@ $(HANDOFF_STA)/$(1)/$(2)_$(3).ok: $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_$(
 endef
 
 HANDOFF_STA_CASES :=
-$(foreach level,mvc_column mvc_top,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+$(foreach level,mvc_column mvc_top mvc_top_metal_eco,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_sta_case,$(level),$(mode),$(corner)))\
   $(eval HANDOFF_STA_CASES += $(HANDOFF_STA)/$(level)/$(mode)_$(corner)))))
 

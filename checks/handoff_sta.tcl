@@ -81,7 +81,8 @@ foreach lib $libs {
   read_liberty $lib
 }
 read_verilog $netlist
-link_design $design
+# A metal revision links the module of its level (HANDOFF_TOP)
+link_design [expr {[info exists ::env(HANDOFF_TOP)] ? $::env(HANDOFF_TOP) : $design}]
 read_spef $spef
 report_parasitic_annotation -report_unannotated > $out/parasitics.rpt
 

@@ -9,6 +9,7 @@ METAL_ECO := $(BUILD)/mvc_top_metal_eco
 # The patched copy is made afresh by eco-clear-sources, so the netlist is
 # rebuilt every time it is asked for.
 $(METAL_ECO)/synth.v: eco-clear-sources $(TOP)/synth.v tools/synth.tcl $(KIT_UPDATE_OK)
+	@mkdir -p $(METAL_ECO)
 	$(call stage,$(METAL_ECO)/synth.log,$(SYNTH_ENV) SYNTH_RTL="$$(ls $(ECO_CLEAR)/rtl/*.sv | sort)" \
 	  SYNTH_TOP=mvc_top SYNTH_OUT=$(METAL_ECO) \
 	  SYNTH_SDC=$(TOP_SDC) SYNTH_LIBS='$(SLOW_LIBS) $(COLUMN)/mvc_column_slow.lib' \
@@ -17,6 +18,7 @@ $(METAL_ECO)/synth.v: eco-clear-sources $(TOP)/synth.v tools/synth.tcl $(KIT_UPD
 
 $(METAL_ECO)/eco.def: $(TOP_LAYOUT).def $(TOP_SDC) $(KIT_UPDATE_OK) flow/lib/common.tcl flow/lib/spef_corner.py \
   flow/mvc_top/setup.tcl flow/mvc_top/clock.tcl flow/mvc_top/metal_eco.tcl
+	@mkdir -p $(METAL_ECO)
 	$(call stage,$(METAL_ECO)/eco.log,FLOW_BUILD=$(METAL_ECO) FLOW_BASE=$(TOP) FLOW_SDC=$(TOP_SDC) \
 	  $(LAYOUT) flow/mvc_top/metal_eco.tcl)
 
@@ -30,3 +32,68 @@ $(METAL_ECO)/final.gds: $(METAL_ECO)/eco.def flow/lib/gds.py $(KIT_UPDATE_OK) $(
 synth-metal-eco: $(METAL_ECO)/synth.v
 metal-eco: $(METAL_ECO)/eco.def $(METAL_ECO)/synth.v $(METAL_ECO)/final.gds
 gds-metal-eco: $(METAL_ECO)/final.gds
+
+# Which mask layers the revision changes: its GDS against the base's, layer
+# by layer, with every cell and placement of the base required unchanged
+LAYER_DIFF = LAYERS_NAMES=$(PLATFORM)/sg13g2.lyp $(GDS_MERGE) flow/lib/layer_diff.py
+
+$(METAL_ECO)/layers.txt: $(TOP)/final.gds $(METAL_ECO)/final.gds flow/lib/layer_diff.py
+	LAYERS_BASE=$(TOP)/final.gds LAYERS_REVISION=$(METAL_ECO)/final.gds LAYERS_OUT=$@.new \
+	  $(LAYER_DIFF) > $(METAL_ECO)/layers.log 2>&1 || { tail -25 $(METAL_ECO)/layers.log; exit 1; }
+	@grep "^layer diff:" $(METAL_ECO)/layers.log
+	mv $@.new $@
+
+# Instances and nets that the revision changed, from the base's routed
+# database and the revision's; a changed component fails
+$(METAL_ECO)/changes/summary.txt: $(TOP_LAYOUT).def $(METAL_ECO)/eco.def flow/lib/eco_changes.py
+	python3 flow/lib/eco_changes.py --base $(TOP_LAYOUT).def --revision $(METAL_ECO)/eco.def \
+	  --out $(METAL_ECO)/changes
+
+$(METAL_ECO)/changes/changed_instances.tsv $(METAL_ECO)/changes/changed_nets.tsv: \
+  $(METAL_ECO)/changes/summary.txt ;
+
+.PHONY: layer-diff eco-changes test-layer-diff test-eco-changes check-scan-metal-eco \
+  signoff-metal-eco release-metal-eco
+
+layer-diff: $(METAL_ECO)/layers.txt
+eco-changes: $(METAL_ECO)/changes/summary.txt
+
+# $(call metal_eco_must_fail,NAME,MESSAGE,COMMAND): COMMAND must fail and say MESSAGE
+define metal_eco_must_fail
+	@if $(3) > $(METAL_ECO)/test/$(1).log 2>&1; then \
+	  echo "metal revision: $(1) passed, but it must fail"; exit 1; fi
+	@grep -q "$(2)" $(METAL_ECO)/test/$(1).log || \
+	  { tail -5 $(METAL_ECO)/test/$(1).log; echo "metal revision: $(1) failed without '$(2)'"; exit 1; }
+	@echo "metal revision: $(1) fails as it must: $$(grep -m1 "$(2)" $(METAL_ECO)/test/$(1).log)"
+endef
+
+# The layer comparison must reject a revision with one cell moved by a
+# site, and a missing GDS
+test-layer-diff: $(TOP)/final.gds $(METAL_ECO)/final.gds flow/lib/layer_diff.py
+	@mkdir -p $(METAL_ECO)/test
+	MOVE_IN=$(METAL_ECO)/final.gds MOVE_OUT=$(METAL_ECO)/test/moved.gds \
+	  $(GDS_MERGE) tests/cases/layer_diff/move_cell.py
+	$(call metal_eco_must_fail,moved_cell,cell placements differ,LAYERS_BASE=$(TOP)/final.gds \
+	  LAYERS_REVISION=$(METAL_ECO)/test/moved.gds LAYERS_OUT=$(METAL_ECO)/test/moved.txt $(LAYER_DIFF))
+	$(call metal_eco_must_fail,missing_gds,missing file,LAYERS_BASE=$(TOP)/final.gds \
+	  LAYERS_REVISION=$(METAL_ECO)/test/absent.gds LAYERS_OUT=$(METAL_ECO)/test/absent.txt $(LAYER_DIFF))
+
+# The change list must reject a revision DEF with one component moved
+test-eco-changes: $(TOP_LAYOUT).def $(METAL_ECO)/eco.def flow/lib/eco_changes.py
+	@mkdir -p $(METAL_ECO)/test
+	python3 tests/cases/layer_diff/move_component.py $(METAL_ECO)/eco.def $(METAL_ECO)/test/moved.def
+	$(call metal_eco_must_fail,moved_component,changes that are not metal-only,python3 flow/lib/eco_changes.py \
+	  --base $(TOP_LAYOUT).def --revision $(METAL_ECO)/test/moved.def --out $(METAL_ECO)/test/moved_changes)
+
+# Scan shift through the revision's chains, which are the base's
+check-scan-metal-eco: $(METAL_ECO)/eco.def $(COLUMN)/final.def
+	$(SCAN_CHECK) --out $(GATESIM_OUT)/scan_metal_eco --chains 7 --netlist $(METAL_ECO)/eco.v \
+	  --block $(COLUMN_NETLIST)
+
+# The revision's sign-off and release bars. Its levels and macro checks
+# read the partition's run, so the partition's run comes first.
+signoff-metal-eco: metal-eco $(COLUMN)/final.gds $(COLUMN_VIEWS)
+	signoff run signoff/mvc_top_metal_eco.toml -j $(SIGNOFF_JOBS)
+
+release-metal-eco: metal-eco $(COLUMN)/final.gds $(COLUMN_VIEWS)
+	signoff run signoff/mvc_top_metal_eco.toml -j $(RELEASE_JOBS) --release
