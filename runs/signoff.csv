@@ -1,18 +1,18 @@
 name,figure,value
 mvc_column,bench_workload_end_ns,474349
 mvc_column,bench_workload_start_ns,177990
-mvc_column,cell_area_um2,339677
+mvc_column,cell_area_um2,363323
 mvc_column,core_area_um2,1.60358e+06
 mvc_column,die_area_um2,1.66007e+06
 mvc_column,excepted_endpoints,0
 mvc_column,exceptions,5
-mvc_column,hold_slack_ns,0.067361
+mvc_column,hold_slack_ns,0.071844
 mvc_column,period_ns,8.695
-mvc_column,power_mw,14.9315
-mvc_column,setup_slack_ns,0.328041
+mvc_column,power_mw,15.2748
+mvc_column,setup_slack_ns,0.10507
 mvc_column,synth_cells,10032
 mvc_column,timed_endpoints,22091
-mvc_column,wire_length_um,1.6703e+06
+mvc_column,wire_length_um,1.72189e+06
 mvc_column_eco,bench_apb_longest_wait,5
 mvc_column_eco,bench_axi_read_use_pct,45
 mvc_column_eco,bench_axi_write_use_pct,45.1
@@ -55,19 +55,19 @@ mvc_top,bench_reads_outstanding_peak,32
 mvc_top,bench_underruns,0
 mvc_top,bench_workload_end_ns,330831
 mvc_top,bench_workload_start_ns,182683
-mvc_top,cell_area_um2,802059
+mvc_top,cell_area_um2,825657
 mvc_top,core_area_um2,8.45418e+06
 mvc_top,die_area_um2,8.50443e+06
 mvc_top,excepted_endpoints,3402
 mvc_top,exceptions,14
-mvc_top,hold_slack_ns,0.056023
+mvc_top,hold_slack_ns,0.074729
 mvc_top,max_delays_ns,8
 mvc_top,period_ns,8.695
-mvc_top,power_mw,93.7529
-mvc_top,setup_slack_ns,0.19311
-mvc_top,synth_cells,25107
+mvc_top,power_mw,94.9365
+mvc_top,setup_slack_ns,0.195387
+mvc_top,synth_cells,25164
 mvc_top,timed_endpoints,38548
-mvc_top,wire_length_um,5.15897e+06
+mvc_top,wire_length_um,5.23451e+06
 mvc_top_eco,bench_apb_longest_wait,5
 mvc_top_eco,bench_axi_read_use_pct,45
 mvc_top_eco,bench_axi_write_use_pct,45.1
