@@ -245,6 +245,12 @@ release-top-1     the same
 \- mvc_top        full-chip bench binds,       +0.193     +0.056    0.702   0          PASS
                   levels reading
                   release-column-2
+column-spares-2   working tree of 112c1ef
+                  (1.2 in progress)
+\- mvc_column     21 spare groups              +0.105     +0.072    0.056   0          PASS
+top-spares-2      the same, --record
+\- mvc_top        52 spare groups              +0.195     +0.075    0.690   0          FAIL: rtl (17
+                                                                                       registers), levels
 ================= ============================ ========== ========= ======= ========== ==========================
 
 make-signoff-2's runs, the release runs and the probes beside them are

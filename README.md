@@ -35,6 +35,29 @@ measured. Power now counts sustained traffic at both levels, and at
 average over the whole workload run (see Open items). The
 [release 1.1.1 record](runs/release_1_1_1.rst) gives these runs.
 
+**Release 1.2 is in progress on `main` and not declared.** The head of
+`main` builds release 1.1.1's design with a pool of spare cells at both
+levels, and the top's metal-only revision that lets software clear the
+error bits (`mvc_top_metal_eco`, its RTL and bench as patches in
+`eco/error_clear`). `make signoff` there builds and signs off both bases
+and the revision, so its results are 1.2's, not 1.1.1's: build 1.1.1 from
+`31113cb`. What 1.2 has reached, from the runs in the
+[release 1.2 progress record](runs/spares_1_2.rst), made on the working
+tree of `112c1ef` and not from a clean checkout:
+
+| level | spares | cell area (um2) | setup / hold (ns) | power (mW) | sign-off |
+|---|---|---|---|---|---|
+| `mvc_column` | 21 groups, 336 cells | 363,323 (1.1.1: 339,677) | +0.105 / +0.072 | 15.27 (1.1.1: 14.93) | SIGNOFF PASS (column-spares-2) |
+| `mvc_top` | 52 groups, 832 cells | 825,657 (1.1.1: 802,059) | +0.195 / +0.075 | 94.94 whole design (1.1.1: 93.75) | FAIL on rtl and levels (top-spares-2) |
+| `mvc_top_metal_eco` | 110 used (25 flip-flops), 722 left | base's | +0.142 / +0.076 (flow's own) | not run | not run |
+
+A group is 16 cells (two scan flip-flops of the design's kind, inverters,
+NAND, NOR, AND, OR, XOR, a multiplexer, buffers of two strengths, both tie
+cells). The cell areas above include the spares; leakage and placed
+utilization with and without them are not yet taken. The revision keeps
+every cell and placement of the base (layer comparison, change list) and
+changes 13 mask layers, Metal1 to TopMetal2 with their vias.
+
 Release 1.1 stands at commit `f3295b7` and is built from there (`git
 checkout f3295b7`, then `make signoff`); its record is
 [release 1.1](runs/release_1_1.rst). Release 1.0.1 stands at commit
@@ -179,8 +202,26 @@ it a bad input and passes only when it fails.
 
 ## Open items
 
-Nothing stands in `signoff/pending`. These are open because no run has
-judged them, or because a run outside the whole sign-off missed a bar.
+`signoff/pending` holds one report for release 1.2, for the top and its
+revision. The rest are open because no run has judged them, or because a
+run outside the whole sign-off missed a bar.
+
+- Release 1.2 (top-spares-2): sign-off's rtl check reports 17 registers
+  of the top with spares (`u_sched.blank[0]` to `[15]`,
+  `u_comp.column_blank`) whose next state differs from the RTL, where
+  1.1.1's top passed. `equiv` passes; an own equivalence run ended
+  undecided. Unexplained, so the top does not yet sign off.
+- Release 1.2, not yet run: the top again after the partition's passing
+  run (its `levels` failure read the partition's earlier report), the
+  revision's sign-off and release runs, the bases' release runs, `make
+  handoff` with the revision's views, the revision's power beside the
+  base's, the spares' leakage and utilization, and the clean-checkout
+  `make signoff` that would declare 1.2.
+- The revision changes all 13 metal and via masks, because the router
+  took the rerouted nets through every layer; a revision confined to
+  fewer layers would cost fewer masks and has not been tried.
+- The spare flops are left off the scan checks by name (`spare_*`), so a
+  real flop with such a name would be left off too.
 
 - Whole-design power over sustained traffic is 93.75 mW, above the target
   of 80 mW. 1.1 met the target as sign-off then measured it, averaged over
