@@ -62,10 +62,12 @@ set annotation_file [open $out/${name}_annotation.txt w]
 puts $annotation_file $annotation
 close $annotation_file
 # Annotation: every driver of every level. An unread input port has no
-# wire, so sign-off's parasitics hold no net for it.
+# wire, so sign-off's parasitics hold no net for it, nor for an output that
+# drives nothing.
 set unannotated 0
 set partial -1
 set unread 0
+set unloaded 0
 set missing {}
 regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
 if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
@@ -87,6 +89,16 @@ foreach line [split $annotation \n] {
     incr unread
     continue
   }
+  # A driver whose net has no load (a spare cell's open output) has no
+  # wire either
+  set driver [get_pins -quiet $pin]
+  if {[llength $driver] == 1} {
+    set net [get_nets -quiet -of_objects $driver]
+    if {[llength $net] == 0 || [llength [get_pins -quiet -of_objects $net]] == 1} {
+      incr unloaded
+      continue
+    }
+  }
   incr unannotated
   if {[regexp {^(u_column\d+)/} $pin -> instance]} {
     dict incr missing $instance
@@ -101,7 +113,7 @@ if {$unannotated != 0 || $partial != 0} {
 set report [open $out/$name.txt w]
 puts $report "flat $mode $corner"
 puts $report "link leaves $leaves unlinked $unlinked partitions [llength $partitions] ($partitions) srams $srams"
-puts $report "annotation unannotated $unannotated partial $partial by level {$missing}, unread input ports $unread"
+puts $report "annotation unannotated $unannotated partial $partial by level {$missing}, unread input ports $unread, outputs driving nothing $unloaded"
 
 # Slack of each path group, ports included
 set scene [[lindex [sta::scenes] 0] name]
