@@ -64,7 +64,7 @@ test-check-scan: $(COLUMN)/final.def
 	$(call gatesim_must_fail,scan_no_simulator,not on PATH,PATH=/usr/bin:/bin $(SCAN_CHECK) \
 	  --out $(GATESIM_OUT)/test/no_simulator --chains 1 --netlist $(COLUMN_NETLIST))
 	$(call gatesim_must_fail,scan_time_out,timed out,GATE_SIM='$(GATE_SIM) --timeout 0.1' \
-	  checks/scan_shift/run.sh $(GATESIM_ARGS) --out $(GATESIM_OUT)/test/time_out --chains 1 \
+	  checks/scan_shift/run.sh $(GATESIM_ARGS) $(SCAN_UNSCANNED) --out $(GATESIM_OUT)/test/time_out --chains 1 \
 	  --netlist $(COLUMN_NETLIST))
 
 # The four-state check must reject a flop without its reset, and an unknown
