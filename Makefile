@@ -91,10 +91,10 @@ release-top: $(TOP)/final.gds $(COLUMN)/final.gds $(COLUMN_VIEWS)
 # The project's own checks of both layouts, each with its bad inputs
 .PHONY: own-checks test-own-checks
 own-checks: check-gatesim check-flat-timing check-utilization check-current-density-column \
-  check-current-density-top check-scan-metal-eco layer-diff eco-changes
+  check-current-density-top check-scan-metal-eco layer-diff eco-changes spare-cost
 
 test-own-checks: test-check-scan test-check-xstate test-check-flat-timing test-check-utilization \
-  test-check-current-density test-check-kit-update test-layer-diff test-eco-changes
+  test-check-current-density test-check-kit-update test-layer-diff test-eco-changes test-spare-cost
 
 # Hand-off views of both levels: GDS, netlist, SPEF of each corner,
 # constraints by mode, the scan chains and the partition's abstract

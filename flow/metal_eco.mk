@@ -97,3 +97,30 @@ signoff-metal-eco: metal-eco $(COLUMN)/final.gds $(COLUMN_VIEWS)
 
 release-metal-eco: metal-eco $(COLUMN)/final.gds $(COLUMN_VIEWS)
 	signoff run signoff/mvc_top_metal_eco.toml -j $(RELEASE_JOBS) --release
+
+# What the spares cost at each level: mix, area, placed utilization with
+# and without them, leakage at the typical and slow corners. The group
+# counts are those of the specification's rule (Spare cells).
+SPARES := $(BUILD)/checks/spares
+SPARE_COST = python3 flow/lib/spare_cost.py --lef $(PLATFORM)/lef/sg13g2_tech.lef \
+  --lef $(PLATFORM)/lef/sg13g2_stdcell.lef --lef $(PLATFORM)/lef/$(SRAM).lef --lef $(COLUMN)/mvc_column.lef \
+  --lib typ=$(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  --lib slow=$(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --group-size 16
+
+.PHONY: spare-cost test-spare-cost
+spare-cost: $(SPARES)/mvc_column.txt $(SPARES)/mvc_top.txt
+
+$(SPARES)/mvc_column.txt: $(COLUMN)/final.def flow/lib/spare_cost.py $(KIT_UPDATE_OK)
+	@mkdir -p $(SPARES)
+	$(SPARE_COST) --def $< --expect-groups 21 -o $@
+
+$(SPARES)/mvc_top.txt: $(TOP_LAYOUT).def $(COLUMN)/mvc_column.lef flow/lib/spare_cost.py $(KIT_UPDATE_OK)
+	@mkdir -p $(SPARES)
+	$(SPARE_COST) --def $< --expect-groups 52 -o $@
+
+# Bad input: one group more than the top holds
+test-spare-cost: $(TOP_LAYOUT).def $(COLUMN)/mvc_column.lef flow/lib/spare_cost.py
+	@mkdir -p $(SPARES)/test
+	! $(SPARE_COST) --def $< --expect-groups 53 -o $(SPARES)/test/wrong.txt > $(SPARES)/test/wrong.log 2>&1
+	grep -q 'expected 53 groups' $(SPARES)/test/wrong.log
+	@echo "check: spare-cost fails on a wrong group count, as it must"
