@@ -251,6 +251,17 @@ column-spares-2   working tree of 112c1ef
 top-spares-2      the same, --record
 \- mvc_top        52 spare groups              +0.195     +0.075    0.690   0          FAIL: rtl (17
                                                                                        registers), levels
+make-signoff-wt1  working tree of ee7fe23,
+                  empty build folder
+\- mvc_column     21 spare groups              +0.105     +0.072    0.056   0          PASS
+\- mvc_top        52 spare groups              +0.195     +0.075    0.690   0          OPEN: rtl
+\- revision       metal revision of the top    lost       lost      lost    0          FAIL: record; open:
+                                                                                       rtl
+\- own checks     flat timing and the scan                                             fail, both mended
+                  bench's time-out case                                                (8d844dc, 87ace2f)
+top-rtl-1         --only rtl on the top,       not run    not run   not run not run    OPEN: the same 17
+                  working tree of ee7fe23                                              registers
+spare-cost-1      make spare-cost, 02e8520                                             pass
 ================= ============================ ========== ========= ======= ========== ==========================
 
 make-signoff-2's runs, the release runs and the probes beside them are
@@ -268,6 +279,11 @@ record-1, make-signoff-7 and the release runs of 1.1.1, with bench-swap-1,
 release-trial-1, power-window-1, workload-1 and ports-4 before them, are
 described in the record of release 1.1.1. record-1 wrote the rows of
 ``mvc_column`` and ``mvc_top`` in ``runs/signoff.csv``.
+column-spares-2, top-spares-2, make-signoff-wt1, top-rtl-1 and
+spare-cost-1 are described in the release 1.2 progress record. The
+revision's report of make-signoff-wt1 was emptied by a recorded run of the
+revision that was started after it and stopped, so its figures are not
+kept; its verdict line is in the record.
 
 Run times
 ---------

@@ -81,5 +81,94 @@ unscanned: 42 unused in the partition, 272 in the top (104 of its own and
 42 in each partition), and in the revision 25 in use, 0.12% of the top's
 21,127 flops in use, which scan neither loads nor observes.
 
-Not run: the revision's sign-off and release runs, the base's release
-runs, the hand-off, and the clean-checkout ``make signoff``.
+Second round, on a new machine
+------------------------------
+
+``make signoff SIGNOFF_JOBS=6`` on the working tree of ``ee7fe23``, on an
+empty build folder (run make-signoff-wt1), rebuilt every layout and gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS mvc_column: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF OPEN mvc_top (not signed off): 32 passed; open: rtl; not applicable: rebuilt
+   SIGNOFF FAIL mvc_top_metal_eco (not signed off): 31 passed; failed: record; open: rtl; not applicable: rebuilt
+
+The figures of both bases equal column-spares-2's and top-spares-2's. The
+revision failed ``record`` only, since ``runs/signoff.csv`` had no rows for
+it, and stayed open on its rtl row. Two of the project's own checks failed
+on the layouts with spares, and each was mended:
+
+- Flat timing counted the spare cells' open outputs, whose nets have no
+  wire and so no parasitics, as 2,040 unannotated drivers (315 in each
+  partition, 780 in the top). It now counts outputs that drive nothing
+  apart (``8d844dc``), and passed in all four cases (functional and shift
+  modes, slow and fast) with nothing else unannotated; its bad inputs still
+  fail.
+- The scan bench's time-out case failed on the partition's 42 spare flops
+  before the simulator could time out, so the bad input failed for the
+  wrong reason (``87ace2f``); it now times out as it must.
+
+The layer comparison ran again in the same run (layer-diff-2) and named the
+layers from the kit's layer properties: the same 13 mask layers changed,
+Metal1 by 11.7 um2 added and 4.3 um2 removed, Metal5 by 5,489.8 and 606.9
+um2, the top's own wiring of every other layer alike.
+
+What the spares cost (``make spare-cost``, run spare-cost-1, from the same
+layouts; leakage is each cell's Liberty leakage summed over the level's
+standard cells, so it does not follow the tied input state):
+
+.. code-block:: text
+
+   mvc_column  336 cells, 5,639.2 um2, 0.59% of the placed area
+               utilization 60.10% with the spares, 59.75% without
+               leakage typ 0.078 of 4.807 uW (1.61%), slow 0.349 of 21.863 uW (1.60%)
+   mvc_top     832 cells, 13,963.6 um2, 0.19% of the placed area (partitions included)
+               utilization 88.31% with the spares, 88.15% without
+               leakage typ 0.192 of 11.313 uW (1.70%), slow 0.865 of 52.068 uW (1.66%)
+
+The rtl report
+--------------
+
+``signoff run signoff/mvc_top.toml --only rtl`` on the same top (run
+top-rtl-1, 212 s) reported the same 17 registers as differing and 16 more
+as undecided (``u_comp.column_border``, ``u_comp.line``, the output FIFO's
+read-side Gray counters, ``read_index[0]`` and ``dropping``,
+``u_regs.apb_prdata[16]``, ``u_sched.running``, ``u_sched.issued[24]``),
+which do not fail. The prover's counterexample file in the check's folder
+was empty. The clocks, resets, outputs and macro inputs items
+passed.
+
+The synthesis of 1.1.1 (a clean checkout of ``31113cb``) and this one
+differ (25,107 against 25,164 cells), though the RTL and the synthesis
+script are the same: the top's synthesis reads the partition's slow timing
+view, which the spare cells changed. Both name the 17 registers alike and
+clock each ``u_sched.blank[i]`` from slot i's line gate.
+
+Three proofs were tried, none of them a check of the project:
+
+- Yosys (``equiv_make``, ``equiv_simple``) on the two syntheses, every
+  flip-flop paired by name and every other net's name hidden: the next
+  states of all 51 flip-flops whose names hold ``blank`` (the 17 among
+  them) were proved equal to 1.1.1's, assuming the other paired registers
+  equal (476 s). 1.1.1's final netlist passed sign-off's rtl check.
+- The equivalence tool on the top's final netlist against the RTL (three
+  clocks, scan_en at 0, partitions at their pins, spare cells taken off a
+  copy): with registers paired by name it ended undecided on registers it
+  could not pair (the scheduler's ``frame_lines`` bits, which synthesis
+  joined with the compositor's ``active_lines``); in its replacing mode,
+  with the three resets named and held for four cycles, it ended undecided
+  when its budget ran out (2,326 s).
+- Yosys on the top's final netlist against the RTL as the synthesis tool
+  writes it for equivalence checks (word-level, registers named as in the
+  RTL): 32 of the 153 points asked for (``u_regs.apb_prdata``) were proved,
+  the 17 and ``u_sched.running`` not, though the cones of both sides reach
+  the same paired registers. The cause was not found, and the script was
+  not committed.
+
+Noticed on the way: read_slang, by which Yosys reads SystemVerilog, numbers
+the bits of the one-bit unpacked array ``blank [16]`` in reverse (element 0
+becomes bit 15 of ``u_sched.blank``), while synthesis names element 0
+``u_sched.blank[0]``. Whether sign-off's check pairs these registers by
+such bit names is not known. The row stays open in ``signoff/pending``, not
+as a 'tool:' row, since nothing in the project proves the 17 registers.
+

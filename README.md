@@ -43,20 +43,28 @@ error bits (`mvc_top_metal_eco`, its RTL and bench as patches in
 and the revision, so its results are 1.2's, not 1.1.1's: build 1.1.1 from
 `31113cb`. What 1.2 has reached, from the runs in the
 [release 1.2 progress record](runs/spares_1_2.rst), made on the working
-tree of `112c1ef` and not from a clean checkout:
+tree of `ee7fe23` on an empty build folder (make-signoff-wt1,
+spare-cost-1), not from a clean checkout:
 
 | level | spares | cell area (um2) | setup / hold (ns) | power (mW) | sign-off |
 |---|---|---|---|---|---|
-| `mvc_column` | 21 groups, 336 cells | 363,323 (1.1.1: 339,677) | +0.105 / +0.072 | 15.27 (1.1.1: 14.93) | SIGNOFF PASS (column-spares-2) |
-| `mvc_top` | 52 groups, 832 cells | 825,657 (1.1.1: 802,059) | +0.195 / +0.075 | 94.94 whole design (1.1.1: 93.75) | FAIL on rtl and levels (top-spares-2) |
-| `mvc_top_metal_eco` | 110 used (25 flip-flops), 722 left | base's | +0.142 / +0.076 (flow's own) | not run | not run |
+| `mvc_column` | 21 groups, 336 cells | 363,323 (1.1.1: 339,677) | +0.105 / +0.072 | 15.27 (1.1.1: 14.93) | SIGNOFF PASS |
+| `mvc_top` | 52 groups, 832 cells | 825,657 (1.1.1: 802,059) | +0.195 / +0.075 | 94.94 whole design (1.1.1: 93.75) | SIGNOFF OPEN on its rtl row |
+| `mvc_top_metal_eco` | 110 used (25 flip-flops), 722 left | base's | +0.142 / +0.076 (flow's own) | not recorded | FAIL on record (no rows yet), open on rtl |
 
 A group is 16 cells (two scan flip-flops of the design's kind, inverters,
 NAND, NOR, AND, OR, XOR, a multiplexer, buffers of two strengths, both tie
-cells). The cell areas above include the spares; leakage and placed
-utilization with and without them are not yet taken. The revision keeps
-every cell and placement of the base (layer comparison, change list) and
-changes 13 mask layers, Metal1 to TopMetal2 with their vias.
+cells). The cell areas above include the spares. What the spares cost
+(`make spare-cost`, spare-cost-1):
+
+| level | spare area (um2) | placed utilization with / without | leakage of the spares, typical / slow (uW) |
+|---|---|---|---|
+| `mvc_column` | 5,639 (0.59% of the placed area) | 60.10% / 59.75% | 0.078 of 4.807 / 0.349 of 21.863 |
+| `mvc_top` | 13,964 (0.19%, partitions included) | 88.31% / 88.15% | 0.192 of 11.313 / 0.865 of 52.068 |
+
+The revision keeps every cell and placement of the base (layer comparison,
+change list) and changes 13 mask layers, Metal1 to TopMetal2 with their
+vias.
 
 Release 1.1 stands at commit `f3295b7` and is built from there (`git
 checkout f3295b7`, then `make signoff`); its record is
@@ -206,17 +214,20 @@ it a bad input and passes only when it fails.
 revision. The rest are open because no run has judged them, or because a
 run outside the whole sign-off missed a bar.
 
-- Release 1.2 (top-spares-2): sign-off's rtl check reports 17 registers
-  of the top with spares (`u_sched.blank[0]` to `[15]`,
-  `u_comp.column_blank`) whose next state differs from the RTL, where
-  1.1.1's top passed. `equiv` passes; an own equivalence run ended
-  undecided. Unexplained, so the top does not yet sign off.
-- Release 1.2, not yet run: the top again after the partition's passing
-  run (its `levels` failure read the partition's earlier report), the
-  revision's sign-off and release runs, the bases' release runs, `make
-  handoff` with the revision's views, the revision's power beside the
-  base's, the spares' leakage and utilization, and the clean-checkout
-  `make signoff` that would declare 1.2.
+- Release 1.2 (top-spares-2, top-rtl-1, make-signoff-wt1): sign-off's
+  rtl check reports 17 registers of the top with spares
+  (`u_sched.blank[0]` to `[15]`, `u_comp.column_blank`) whose next state
+  differs from the RTL, where 1.1.1's top passed. The synthesis differs
+  from 1.1.1's because it reads the partition's timing view, which the
+  spares changed; an exploratory run proved these registers' next states
+  equal to those of 1.1.1's synthesis, and `equiv` passes, but the
+  equivalence tool and an own proof against the RTL both ended undecided.
+  Unexplained, so neither the top nor the revision signs off, and their
+  release runs cannot pass.
+- Release 1.2, not yet run: the revision's recorded sign-off run, the
+  release runs of all three, `make handoff` with the revision's views, the
+  revision's power beside the base's, and the clean-checkout `make
+  signoff` of the release commit.
 - The revision changes all 13 metal and via masks, because the router
   took the rerouted nets through every layer; a revision confined to
   fewer layers would cost fewer masks and has not been tried.
