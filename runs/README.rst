@@ -262,6 +262,19 @@ make-signoff-wt1  working tree of ee7fe23,
 top-rtl-1         --only rtl on the top,       not run    not run   not run not run    OPEN: the same 17
                   working tree of ee7fe23                                              registers
 spare-cost-1      make spare-cost, 02e8520                                             pass
+make-signoff-8    clean checkout of 02e8520,
+                  empty build folder, --record
+\- mvc_column     21 spare groups              +0.105     +0.072    0.056   0          PASS
+\- mvc_top        52 spare groups              +0.195     +0.075    0.690   0          OPEN: rtl
+\- revision       metal revision of the top    +0.194     +0.075    0.691   0          OPEN: rtl
+release-column-3  ``make release``, clean
+                  checkout of 02e8520
+\- mvc_column     port bench binds             +0.105     +0.072    0.056   0          PASS
+release-top-2     the same
+\- mvc_top        full-chip bench binds        +0.195     +0.075    0.690   0          FAIL: rtl
+release-eco-1     the same
+\- revision       patched bench binds          +0.194     +0.075    0.691   0          FAIL: rtl, record (no
+                                                                                       rows there)
 ================= ============================ ========== ========= ======= ========== ==========================
 
 make-signoff-2's runs, the release runs and the probes beside them are
@@ -279,11 +292,12 @@ record-1, make-signoff-7 and the release runs of 1.1.1, with bench-swap-1,
 release-trial-1, power-window-1, workload-1 and ports-4 before them, are
 described in the record of release 1.1.1. record-1 wrote the rows of
 ``mvc_column`` and ``mvc_top`` in ``runs/signoff.csv``.
-column-spares-2, top-spares-2, make-signoff-wt1, top-rtl-1 and
-spare-cost-1 are described in the release 1.2 progress record. The
+column-spares-2, top-spares-2, make-signoff-wt1, top-rtl-1,
+spare-cost-1, make-signoff-8 and the release runs of 02e8520 are described in the release 1.2 progress record. The
 revision's report of make-signoff-wt1 was emptied by a recorded run of the
 revision that was started after it and stopped, so its figures are not
-kept; its verdict line is in the record.
+kept; its verdict line is in the record. make-signoff-8 wrote the rows of
+``mvc_top_metal_eco`` in ``runs/signoff.csv`` and left the others unchanged.
 
 Run times
 ---------

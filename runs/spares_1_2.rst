@@ -161,9 +161,11 @@ Three proofs were tried, none of them a check of the project:
 - Yosys on the top's final netlist against the RTL as the synthesis tool
   writes it for equivalence checks (word-level, registers named as in the
   RTL): 32 of the 153 points asked for (``u_regs.apb_prdata``) were proved,
-  the 17 and ``u_sched.running`` not, though the cones of both sides reach
-  the same paired registers. The cause was not found, and the script was
-  not committed.
+  the 17 and ``u_sched.running`` not, both before and after the nets into
+  the partitions were kept from pairing by the partitions' pin names,
+  though the cones of both sides reach the same paired registers. A SAT
+  trace of ``u_sched.running`` could not be explained in the time there
+  was. The cause was not found, and the script was not committed.
 
 Noticed on the way: read_slang, by which Yosys reads SystemVerilog, numbers
 the bits of the one-bit unpacked array ``blank [16]`` in reverse (element 0
@@ -172,3 +174,48 @@ becomes bit 15 of ``u_sched.blank``), while synthesis names element 0
 such bit names is not known. The row stays open in ``signoff/pending``, not
 as a 'tool:' row, since nothing in the project proves the 17 registers.
 
+Clean checkout of ``02e8520``
+-----------------------------
+
+``make signoff SIGNOFF_JOBS="8 --record"`` in a clean checkout of
+``02e8520`` on an empty build folder, with the specification's lock beside
+it (run make-signoff-8), built both bases and the revision from RTL to GDS
+and ran the three sign-offs and the own checks:
+
+.. code-block:: text
+
+   SIGNOFF PASS mvc_column: 31 passed; not applicable: rebuilt, levels, record
+   SIGNOFF OPEN mvc_top (not signed off): 31 passed; open: rtl; not applicable: rebuilt, record
+   SIGNOFF OPEN mvc_top_metal_eco (not signed off): 31 passed; open: rtl; not applicable: rebuilt, record
+
+``--record`` left the rows of both bases in ``runs/signoff.csv``
+unchanged, so their figures equal make-signoff-wt1's, and wrote the
+revision's rows, committed after the run. The own checks of that run are given below once it ended.
+
+In a second clean checkout of ``02e8520``, on the build folder that the
+CI run (``.ci/run``, empty HOME, exit 0) had left, ``make release-column
+RELEASE_JOBS=6`` gave the partition's release bars (release-column-3):
+
+.. code-block:: text
+
+   SIGNOFF PASS mvc_column: 32 passed; not applicable: rebuilt, levels
+
+with its port bench catching 93.3% of the mutants and 95% of those in
+control logic. ``make release-top`` (release-top-2) and ``make
+release-metal-eco`` (release-eco-1) then failed on the rtl row, which a
+release run does not allow open, and passed every other check; the
+revision's full-chip bench with the patched RTL caught 90% of the mutants
+and 85% of those in control logic, as the base's did, and its gatesim ran
+24 runs. release-eco-1 also failed ``record``, since that checkout had no
+rows for the revision:
+
+.. code-block:: text
+
+   SIGNOFF FAIL mvc_top (not signed off): 32 passed; failed: rtl; not applicable: rebuilt
+   SIGNOFF FAIL mvc_top_metal_eco (not signed off): 31 passed; failed: rtl, record; not applicable: rebuilt
+
+The revision beside its base, from release-eco-1 and release-top-2 (layouts
+built from the same commit): setup +0.194 ns against +0.195, hold +0.075 against +0.075,
+power 95.06 mW against 94.94 for the whole design, IR drop 0.691% against
+0.690%, 346 nets rerouted by sign-off's count, and ``frozen`` passing on
+the base's layers, pins, pin order and outline.

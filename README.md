@@ -42,15 +42,24 @@ error bits (`mvc_top_metal_eco`, its RTL and bench as patches in
 `eco/error_clear`). `make signoff` there builds and signs off both bases
 and the revision, so its results are 1.2's, not 1.1.1's: build 1.1.1 from
 `31113cb`. What 1.2 has reached, from the runs in the
-[release 1.2 progress record](runs/spares_1_2.rst), made on the working
-tree of `ee7fe23` on an empty build folder (make-signoff-wt1,
-spare-cost-1), not from a clean checkout:
+[release 1.2 progress record](runs/spares_1_2.rst): one `make signoff`
+from a clean checkout of `02e8520` on an empty build folder, with the
+specification's lock beside it (run make-signoff-8, `--record`), built both
+bases and the revision from RTL to GDS and gave **SIGNOFF PASS** for
+`mvc_column` and **SIGNOFF OPEN** for `mvc_top` and for
+`mvc_top_metal_eco`, each open only on its rtl row (see Open items).
+`make release-column` in a second clean checkout of `02e8520`
+(release-column-3) gave **SIGNOFF PASS** at the release bars for the
+partition; `make release-top` (release-top-2) and `make release-metal-eco`
+(release-eco-1) failed on rtl, since a release run allows nothing open,
+and passed every other check (the revision's also failed `record` there,
+as that checkout had no rows for it yet).
 
-| level | spares | cell area (um2) | setup / hold (ns) | power (mW) | sign-off |
-|---|---|---|---|---|---|
-| `mvc_column` | 21 groups, 336 cells | 363,323 (1.1.1: 339,677) | +0.105 / +0.072 | 15.27 (1.1.1: 14.93) | SIGNOFF PASS |
-| `mvc_top` | 52 groups, 832 cells | 825,657 (1.1.1: 802,059) | +0.195 / +0.075 | 94.94 whole design (1.1.1: 93.75) | SIGNOFF OPEN on its rtl row |
-| `mvc_top_metal_eco` | 110 used (25 flip-flops), 722 left | base's | +0.142 / +0.076 (flow's own) | not recorded | FAIL on record (no rows yet), open on rtl |
+| level | spares | cell area (um2) | setup / hold (ns) | power (mW) | IR drop | sign-off (make-signoff-8) |
+|---|---|---|---|---|---|---|
+| `mvc_column` | 21 groups, 336 cells | 363,323 (1.1.1: 339,677) | +0.105 / +0.072 | 15.27 (1.1.1: 14.93) | 0.056% | SIGNOFF PASS; release PASS |
+| `mvc_top` | 52 groups, 832 cells | 825,657 (1.1.1: 802,059) | +0.195 / +0.075 (1.1.1: +0.193 / +0.056) | 94.94 whole design (1.1.1: 93.75) | 0.690% | SIGNOFF OPEN on rtl |
+| `mvc_top_metal_eco` | 110 used (25 flip-flops), 722 left | base's | +0.194 / +0.075 | 95.06 whole design | 0.691% | SIGNOFF OPEN on rtl |
 
 A group is 16 cells (two scan flip-flops of the design's kind, inverters,
 NAND, NOR, AND, OR, XOR, a multiplexer, buffers of two strengths, both tie
@@ -222,12 +231,11 @@ run outside the whole sign-off missed a bar.
   spares changed; an exploratory run proved these registers' next states
   equal to those of 1.1.1's synthesis, and `equiv` passes, but the
   equivalence tool and an own proof against the RTL both ended undecided.
-  Unexplained, so neither the top nor the revision signs off, and their
-  release runs cannot pass.
-- Release 1.2, not yet run: the revision's recorded sign-off run, the
-  release runs of all three, `make handoff` with the revision's views, the
-  revision's power beside the base's, and the clean-checkout `make
-  signoff` of the release commit.
+  Unexplained, so neither the top nor the revision signs off, their
+  release runs fail on it (release-top-2, release-eco-1), and 1.2 cannot
+  be declared.
+- Release 1.2, not yet run: a release run of the top and of the revision
+  that could pass, which needs the rtl row closed first.
 - The revision changes all 13 metal and via masks, because the router
   took the rerouted nets through every layer; a revision confined to
   fewer layers would cost fewer masks and has not been tried.
