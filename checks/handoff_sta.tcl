@@ -136,6 +136,7 @@ set text [read $file]
 close $file
 set kind ""
 set counts {}
+set tied_clock_pins 0
 set objects {}
 foreach line [split $text \n] {
   if {[string trim $line] eq ""} continue
@@ -163,9 +164,21 @@ dict for {kind count} $counts {
         continue
       }
     }
+    # A clock pin tied to a tie cell is a spare flip-flop's, which no
+    # clock reaches on purpose
+    if {$kind eq "unclocked register/latch pins"} {
+      set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+      set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $drivers] == 1 &&
+          [string match sg13g2_tie* [get_property [get_cells -of_objects $drivers] ref_name]]} {
+        incr tied_clock_pins
+        continue
+      }
+    }
     fail "check_setup: $kind: $name"
   }
 }
+puts "handoff sta: $label: $tied_clock_pins clock pins tied off (spare flip-flops)"
 
 # Worst slack against sign-off's
 set table [open $out/slack.tsv w]
