@@ -275,6 +275,8 @@ release-top-2     the same
 release-eco-1     the same
 \- revision       patched bench binds          +0.194     +0.075    0.691   0          FAIL: rtl, record (no
                                                                                        rows there)
+handoff-1         ``make -j4 handoff``, the                                            pass (18 timing
+                  same checkout, with 1cfca19                                          sessions)
 ================= ============================ ========== ========= ======= ========== ==========================
 
 make-signoff-2's runs, the release runs and the probes beside them are

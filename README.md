@@ -53,7 +53,9 @@ bases and the revision from RTL to GDS and gave **SIGNOFF PASS** for
 partition; `make release-top` (release-top-2) and `make release-metal-eco`
 (release-eco-1) failed on rtl, since a release run allows nothing open,
 and passed every other check (the revision's also failed `record` there,
-as that checkout had no rows for it yet).
+as that checkout had no rows for it yet). `make handoff` then built the views of both bases
+and the revision with their change lists (handoff-1), once its timing
+check passed the spare flip-flops' tied clock pins (`1cfca19`).
 
 | level | spares | cell area (um2) | setup / hold (ns) | power (mW) | IR drop | sign-off (make-signoff-8) |
 |---|---|---|---|---|---|---|
