@@ -243,6 +243,12 @@ run outside the whole sign-off missed a bar.
   fewer layers would cost fewer masks and has not been tried.
 - The spare flops are left off the scan checks by name (`spare_*`), so a
   real flop with such a name would be left off too.
+- The hand-off timing check passes any clock pin that only a tie cell
+  drives (the spares'); a real flip-flop so tied would pass it too, and no
+  bad input of that rule was made.
+- The revision's sign-off counts 10 cells added (release-eco-1) though
+  `frozen` passes on the base's layers and the change list finds every
+  component unchanged; the figure was not looked into.
 
 - Whole-design power over sustained traffic is 93.75 mW, above the target
   of 80 mW. 1.1 met the target as sign-off then measured it, averaged over
