@@ -14,9 +14,12 @@ set base $::env(FLOW_BASE)
 #   tiehi, tielo      the group's own tie cells
 #   clock:CLOCK       the nearest leaf of the clock's tree with room for a sink
 #   reset:INST        the nearest leaf of the reset tree behind INST's reset
+#   select:NAME       a net of the base found by its function (below)
 # The base's decode of word 0 (ID), 6 (STATUS) and 7 (INPUT_ERRORS) and its
-# read enable are taken as they stand: u_regs._0233_, _0224_, _0227_ and
-# _0210_, found by simulating the base's read logic.
+# read enable are taken as they stand. flow/lib/base_nets.py finds them in
+# the base's netlist by their truth tables, because their names change with
+# every synthesis.
+source $::env(FLOW_BASE_NETS)
 set spare_uses {
   {spare_26_nor0    data_none_0             {A port:apb_pwdata[0] B port:apb_pwdata[1] Y data_none_0}}
   {spare_26_nor1    data_none_1             {A port:apb_pwdata[2] B port:apb_pwdata[3] Y data_none_1}}
@@ -34,8 +37,8 @@ set spare_uses {
   {spare_27_nor1    data_none_9             {A data_any_2 B data_any_3 Y data_none_9}}
   {spare_39_nand0   data_any                {A data_none_8 B data_none_9 Y data_any}}
 
-  {spare_39_nand1   errors_write_n          {A net:u_regs._0227_ B data_any Y errors_write_n}}
-  {spare_00_nand0   status_write_n          {A net:u_regs._0224_ B port:apb_pwdata[1] Y status_write_n}}
+  {spare_39_nand1   errors_write_n          {A select:errors_word B data_any Y errors_write_n}}
+  {spare_00_nand0   status_write_n          {A select:status_word B port:apb_pwdata[1] Y status_write_n}}
   {spare_00_nand1   clear_select            {A errors_write_n B status_write_n Y clear_select}}
   {spare_26_and0    clear_write             {A clear_select B port:apb_pwrite X clear_write}}
 
@@ -62,12 +65,12 @@ set spare_uses {
   {spare_13_flop0   clear_acknowledge_seen  {CLK clock:clk_apb RESET_B reset:u_regs.apb_pready$_DFF_PN0_
                                              D clear_acknowledge_sync1 SCD tielo SCE tielo Q clear_acknowledge_seen}}
 
-  {spare_40_nand1   id_read_n               {A net:u_regs._0210_ B net:u_regs._0233_ Y id_read_n}}
+  {spare_40_nand1   id_read_n               {A select:read_access B select:id_word Y id_read_n}}
   {spare_13_inv0    id_read                 {A id_read_n Y id_read}}
   {spare_27_and0    read_next_0             {A pin:u_regs.apb_prdata[0]$_DFFE_PN0P_/D B id_read_n X read_next_0}}
   {spare_13_or0     read_next_1             {A pin:u_regs.apb_prdata[1]$_DFFE_PN0P_/D B id_read X read_next_1}}
 
-  {spare_13_flop1   clear_status            {CLK clock:clk_apb RESET_B tiehi D clear_status SCD net:u_regs._0224_
+  {spare_13_flop1   clear_status            {CLK clock:clk_apb RESET_B tiehi D clear_status SCD select:status_word
                                              SCE clear_start_west Q clear_status}}
   {spare_27_flop0   clear_mask_0            {CLK clock:clk_apb RESET_B tiehi D clear_mask_0 SCD port:apb_pwdata[0]
                                              SCE clear_start_middle Q clear_mask_0}}
@@ -376,6 +379,13 @@ proc resolve {reference inst} {
       set net [$::block findNet [lindex $match 1]]
       if {$net eq "NULL"} {
         error "no net [lindex $match 1] in the base"
+      }
+      return $net
+    }
+    {^select:(.*)$} {
+      set net [$::block findNet [set ::[lindex $match 1]]]
+      if {$net eq "NULL"} {
+        error "no net [set ::[lindex $match 1]] in the base"
       }
       return $net
     }
