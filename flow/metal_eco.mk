@@ -16,11 +16,27 @@ $(METAL_ECO)/synth.v: eco-clear-sources $(TOP)/synth.v tools/synth.tcl $(KIT_UPD
 	  SYNTH_LEFS='$(filter-out %tech.lef,$(KIT_LEFS)) $(COLUMN)/mvc_column.lef' \
 	  SYNTH_BLACKBOXES=mvc_column SYNTH_KEEP='$(TOP_UNITS)' $(SYNTH))
 
-$(METAL_ECO)/eco.def: $(TOP_LAYOUT).def $(TOP_SDC) $(KIT_UPDATE_OK) flow/lib/common.tcl flow/lib/spef_corner.py \
-  flow/mvc_top/setup.tcl flow/mvc_top/clock.tcl flow/mvc_top/metal_eco.tcl
+# The register decodes that the revision taps, found in the base's routed
+# netlist by function: word 0 (ID), 6 (STATUS) and 7 (INPUT_ERRORS) of
+# apb_paddr[11:2], and an access in its setup phase
+REGISTER_ADDRESS := apb_paddr[2],apb_paddr[3],apb_paddr[4],apb_paddr[5],apb_paddr[6],apb_paddr[7],apb_paddr[8],apb_paddr[9],apb_paddr[10],apb_paddr[11]
+
+$(METAL_ECO)/base_nets.tcl: $(TOP_LAYOUT).def flow/lib/base_nets.py $(KIT_UPDATE_OK)
+	@mkdir -p $(METAL_ECO)
+	python3 flow/lib/base_nets.py --netlist $(TOP_LAYOUT).v \
+	  --liberty $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib --prefix u_regs. \
+	  --target id_word '$(REGISTER_ADDRESS)' 'word == 0' \
+	  --target status_word '$(REGISTER_ADDRESS)' 'word == 6' \
+	  --target errors_word '$(REGISTER_ADDRESS)' 'word == 7' \
+	  --target read_access 'apb_psel,u_regs.apb_pready$$_DFF_PN0_/Q' 'v0 and not v1' \
+	  --out $@.new > $(METAL_ECO)/base_nets.log 2>&1 || { cat $(METAL_ECO)/base_nets.log; exit 1; }
+	mv $@.new $@
+
+$(METAL_ECO)/eco.def: $(TOP_LAYOUT).def $(METAL_ECO)/base_nets.tcl $(TOP_SDC) $(KIT_UPDATE_OK) flow/lib/common.tcl \
+  flow/lib/spef_corner.py flow/mvc_top/setup.tcl flow/mvc_top/clock.tcl flow/mvc_top/metal_eco.tcl
 	@mkdir -p $(METAL_ECO)
 	$(call stage,$(METAL_ECO)/eco.log,FLOW_BUILD=$(METAL_ECO) FLOW_BASE=$(TOP) FLOW_SDC=$(TOP_SDC) \
-	  $(LAYOUT) flow/mvc_top/metal_eco.tcl)
+	  FLOW_BASE_NETS=$(METAL_ECO)/base_nets.tcl $(LAYOUT) flow/mvc_top/metal_eco.tcl)
 
 $(METAL_ECO)/eco.v $(METAL_ECO)/eco.spef: $(METAL_ECO)/eco.def ;
 
@@ -30,6 +46,12 @@ $(METAL_ECO)/final.gds: $(METAL_ECO)/eco.def flow/lib/gds.py $(KIT_UPDATE_OK) $(
 	  GDS_DEF=$(METAL_ECO)/eco.def GDS_OUT=$@ $(GDS_MERGE) flow/lib/gds.py)
 
 synth-metal-eco: $(METAL_ECO)/synth.v
+
+# Constraints and taps of the revision on its synthesized netlist
+.PHONY: early-metal-eco
+early-metal-eco: $(METAL_ECO)/synth.v $(COLUMN_VIEWS)
+	signoff run signoff/mvc_top_metal_eco.toml -j $(SIGNOFF_JOBS) --early $(METAL_ECO)/synth.v \
+	  --out $(SIGNOFF_OUT)/top_metal_eco_early
 metal-eco: $(METAL_ECO)/eco.def $(METAL_ECO)/synth.v $(METAL_ECO)/final.gds
 gds-metal-eco: $(METAL_ECO)/final.gds
 
