@@ -163,11 +163,13 @@ read side and the video reset to the core's read-side flush. The SDC bounds
 every path from the three pins at 8.0 ns and drops their hold check, as for
 the crossings below.
 
-In ``shift`` the synchronizers are bypassed and each reset pin drives its
-flops directly, so it is timed as an input of its domain. The core and
-video resets then also reach the flops of the other domain that they clear.
-The tester holds both steady while shifting, so the sign-off configuration
-lists those paths with the scheme ``other``.
+In ``shift`` the synchronizers are bypassed, so each reset pin would drive
+its flops directly, and the core and video resets would also reach the
+flops of the other domain that they clear. The tester holds the three pins
+high while it shifts, so the ``shift`` SDC sets them to 1 by case analysis
+and no path from them is timed in that mode. The top's sign-off
+configuration lists the three pins with the scheme ``reset`` for ``func``
+alone.
 
 Inside the partition ``rst_core_n`` is already synchronous to ``clk_core``
 and is timed with the budget above, recovery and removal included.

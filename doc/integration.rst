@@ -78,7 +78,10 @@ bounded in the block's SDC.
 
 Each reset pin may be driven at any time, asynchronously. A domain is held
 for as long as its pin is low, and leaves reset two clock edges after the
-pin rises.
+pin rises. ``rst_apb_n`` must stay low over at least two rising edges of
+``clk_apb``. A shorter pulse lets the APB port accept a read before the
+holding registers have cleared, and the read returns the value from before
+the reset.
 
 The DRAM controller's AXI4 port must be reset together with
 ``rst_core_n``. The block abandons its outstanding bursts in a core reset,
@@ -93,7 +96,9 @@ inputs start, software sets ``DRAM_BASE`` to the 128 MiB region that holds
 the frame buffers (48 buffers of 2 MiB, 96 MiB in all), then writes 1 to
 ``UPDATE``. The copies land at the next start of vertical blanking of each
 domain, which takes up to one frame (16.7 ms). Poll ``UPDATE`` until it
-reads 0 before relying on the new values.
+reads 0 before relying on the new values. ``DRAM_BASE`` may change only
+while the inputs are stopped, because a frame written across the change is
+split between two regions.
 
 A window whose input has not delivered a whole frame shows the background
 colour, and ``STATUS.INPUT_VALID`` shows which inputs have.
@@ -139,8 +144,8 @@ revision's chain files. Each chain stays in one clock domain, so the clocks
 may be pulsed together, and no chain inverts. A load takes as many shift
 clocks as the longest chain has flops, 6,239 clocks or 249.56 us at
 25 MHz. The lengths are those of 1.0, because gating added no flop.
-``test_mode`` bypasses the reset synchronizers, so the reset pins control
-the flops directly during capture.
+``test_mode`` bypasses the reset synchronizers. The reset pins must be held
+high while ``test_mode`` is 1, and their paths are not timed in that mode.
 
 Each hand-off folder holds its level's chains, written by
 ``flow/lib/scan_chains.py`` from the netlist that was written with the

@@ -136,7 +136,8 @@ wb_rd_data      out   128    read word, three cycles after the request; zero oth
 wb_queue_high   out   4      packer ``R`` holds two or more words, or a line's last word: give it a slot within eight cycles
 wb_burst_done   out   4      a burst of input ``R`` is complete in the write buffer (one-cycle pulse)
 wb_frame_first  out   4      with ``wb_burst_done``: the burst is burst 0 of line 0 of a new frame
-vin_error       out   4      pulse: input ``R`` gave a short or long line or frame
+vin_error       out   4      pulse: input ``R`` gave a short or long line or frame, or
+                             pixels before its first ``tuser`` after reset
 lc_wr_en        in    1      write ``lc_wr_data`` at ``lc_addr``
 lc_rd_en        in    1      read the word at ``lc_addr``
 lc_addr         in    9      ``{slot, word}``: slot 2 bits, word 7 bits
@@ -151,8 +152,10 @@ port.
 Registers
 ---------
 
-Registers are 32 bits wide. Addresses not listed read 0, and writes to them
-are ignored. ``apb_pslverr`` is always 0.
+Registers are 32 bits wide. Addresses and bits not listed read 0, and
+writes to them are ignored. ``apb_pslverr`` is always 0. A read never
+waits, and a write waits (``apb_pready`` 0) only in the cases of the table
+in `Where requests meet`_.
 
 Registers marked "held" are holding registers. A write changes what APB reads
 back at once, but the logic uses its own copies (the core copy and the video
@@ -170,7 +173,8 @@ address   name           access reset      description
 0x014     DRAM_BASE      RW     0x00000000 held: bits 31:27 of every DRAM address, bits 4:0
 0x018     STATUS         RO     0          bit 0 ``LOCKED``, bit 1 ``AXI_ERROR``, bits 31:16 ``INPUT_VALID``;
                                            in the metal revision writing 1 to bit 1 clears ``AXI_ERROR``
-0x01C     INPUT_ERRORS   RO     0          bit ``n``: input ``n`` gave a short or long line or frame;
+0x01C     INPUT_ERRORS   RO     0          bit ``n``: input ``n`` gave a short or long line or frame,
+                                           or pixels before its first ``tuser`` after reset;
                                            in the metal revision writing 1 to bit ``n`` clears it
 0x020     UNDERRUNS      RO     0          bits 15:0 output lines sent as background, bits 31:16 column underruns
 0x100+4n  WINDOW n       RW     0x80EB8080 held, ``n`` 0 to 15: bit 31 enable, 27:24 border width, 23:0 border colour

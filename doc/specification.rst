@@ -132,7 +132,9 @@ Core reset alone
   abandon bursts in flight. The reset is carried into the video domain by a
   reset synchronizer and clears the FIFO read side too. The raster timing
   keeps running and active lines carry the background colour until the
-  compositor restarts at the next frame. Each window shows background until
+  compositor restarts at the next frame. The receiver of the line-start
+  message restarts with the core, so the core may take the line in progress
+  as its first line-start message. Each window shows background until
   its input has delivered a whole frame again. The core copy of the
   registers returns to its reset values and takes the holding registers
   again at the next start of vertical blanking.
@@ -211,8 +213,9 @@ write buffer, so one bad line damages only itself:
   ``tuser`` (a long frame, which is shown with its first ``FRAME_LINES``
   lines).
 
-Each of these cases pulses ``vin_error`` once and sets the input's sticky bit
-in ``INPUT_ERRORS``. ``cfg_frame_lines`` is sampled at each ``tuser``.
+Each of these cases, the pixels before the first ``tuser`` included, pulses
+``vin_error`` once and sets the input's sticky bit in ``INPUT_ERRORS``.
+``cfg_frame_lines`` is sampled at each ``tuser``.
 
 A packer queues up to four words for the write buffer. ``tready`` is 0 when
 the queue is full, when the write-buffer burst slot that the next word needs
@@ -325,6 +328,11 @@ LATE     the compositor reads it past its deadline; no more bursts are issued
 DRAIN    left with bursts outstanding; takes no new line until they return
 ======== ======================================================================
 
+Reads issued before a LATE slot's deadline still go out. The AR pin slice
+holds a second read behind one that waits for ``m_axi_arready``, and that
+read is sent once the first is accepted, possibly after its line's
+deadline. Its slot drains its beats.
+
 A FREE slot of column ``c`` takes line ``L`` as soon as it is free and the
 compositor has left column ``c`` of line ``L - 4``. Without the second
 condition a slot that drains can free while the compositor, a line behind
@@ -346,8 +354,9 @@ its slots in that frame are blank: no read is issued and the compositor
 draws background, with no underrun counted.
 
 The prefetch lead is short when the next read to issue belongs to the line
-being shown or the next one. A frame is published only if its line count
-equals the core copy's ``FRAME_LINES``. Each input counts at most 31 write
+being shown or the next one. In vertical blanking, lines 0 and 1 of the
+next frame count as the line being shown and the next. A frame is published
+only if its line count equals the core copy's ``FRAME_LINES``. Each input counts at most 31 write
 bursts awaiting their B response and issues no more beyond that. R beats
 with an ID that has no busy tracker entry are dropped (an assertion reports
 them). W beats can reach the pins before their AW is accepted, as AXI4
@@ -455,8 +464,9 @@ With ``GENLOCK_EN`` set, the generator follows ``ref_line``, whose rising
 edge marks beat 0 of a line:
 
 - The reference is in step when the clock edge that first samples
-  ``ref_line`` high lies 48 edges before the edge at which ``vout_tvalid``
-  rises for that line's first active beat. That edge is beat 0.
+  ``ref_line`` high lies 48 edges before the first edge that samples
+  ``vout_tvalid`` high for that line's first active beat. That edge is
+  beat 0.
 - A rising edge within four beats of beat 0 (beats 546 to 549 or 1 to 4)
   moves beat 0 to that edge. An early edge starts the next line, a late one
   restarts the current line from beat 0. Only blanking is shortened or
@@ -465,10 +475,13 @@ edge marks beat 0 of a line:
   row, each 550 beats after the one before, at a phase outside that window,
   the generator re-locks: the third edge starts a new line at beat 0. A line
   cut short by a re-lock is not completed, and the FIFO realigns at the next
-  active line.
+  active line. The output stages still carry the cut line's last five
+  beats, so they go out on beats 0 to 4 of the line that the re-lock
+  starts, with ``vout_tvalid`` 1 where the cut line was active.
 - A missing edge leaves the generator running on its own count.
-- ``LOCKED`` is set by an edge on time or a re-lock, and cleared after eight
-  lines in a row without an edge within the window.
+- ``LOCKED`` is set by an edge within the window or a re-lock. It is
+  cleared at the end of the window of the eighth line start in a row
+  without an edge within it.
 
 With ``GENLOCK_EN`` clear the generator runs free and ``LOCKED`` is 0.
 
@@ -502,7 +515,10 @@ grant falls and the copy stays pending. A write therefore never waits for a
 domain in reset. The holding registers reset
 synchronously, two APB cycles after ``rst_apb_n`` falls, while the grant
 resets at once, so a domain that is sampling under a grant stops before the
-data changes. A domain ignores a grant while it sees no pending copy.
+data changes. A copy that an APB reset meets (one under grant, or a domain's
+own copy after its reset) takes the holding registers either as they stood
+before the APB reset or at their reset values, never a mix. A domain
+ignores a grant while it sees no pending copy.
 
 Data paths and their cycles
 ---------------------------
@@ -549,12 +565,12 @@ on Metal1 to TopMetal1, and the partition's supply pins are its TopMetal1
 straps.
 
 The top places the four partitions in a row, west to east by column, with
-30 um channels that hold only repeaters and straps. A 30 um strip on the
-north holds the stream port buffers, and a band on the south holds the
+channels of 29.76 um that hold only repeaters and straps. A 30 um strip on
+the north holds the stream port buffers, and a band on the south holds the
 top's logic. The plan's 230 um band overflowed global routing by a fifth of
 the die, because the top came out at 22,900 cells instead of 16,000, and
-the band is now 400.68 um high. The die is 3853.92 x 2207.52 um (runs
-record, top band). The band's horizontal
+the band is now 400.68 um high. The die is 3852.48 x 2207.52 um (runs
+record, top channels and port registers). The band's horizontal
 tracks on Metal3 and Metal5 (about 1,090) carry the three 128-bit buses and
 their control, about 430 wires. The band holds the units in regions, west
 to east: APB registers, compositor, scheduler, AXI4 master, output FIFO,

@@ -108,6 +108,9 @@ column count in ``UNDERRUNS``, and any other column must be exact.
 
 ``INPUT_ERRORS`` is compared with the model at set times. A bit that the
 model changed within the last 2 us may still be crossing and is not judged.
+Pixels taken before the first ``tuser`` after a reset set the input's bit.
+The model accepts the bit either way after such pixels, and the partition
+port bench counts their ``vin_error`` pulse exactly.
 
 The checker also holds each port to the reset rule: no ``vinN_tready``,
 AXI4 valid or ready, ``apb_pready`` or ``vout_tvalid`` from the second clock
@@ -253,8 +256,6 @@ The specification leaves a few points open. The bench takes these readings.
   one line after it may have sampled either value.
 - The bursts of a dropped frame may or may not be written. The bench skips
   them when the next frame starts.
-- Pixels taken before the first ``tuser`` after a reset may or may not set
-  the input's ``INPUT_ERRORS`` bit. The bench does not judge those bits.
 - A late column 0 is read right after its deadline, so its line-start word
   normally reaches the FIFO before beat 48 and the line is sent with the
   held burst's words stale. The bench also accepts the whole line as
@@ -373,8 +374,8 @@ The survivors, and why no test of specified behaviour reaches them:
        doubled, so the packer's input register seems to absorb it.
    * - column 104
      - ``state == ACTIVE`` stuck true in ``bad_input``
-     - It adds an error only where the input already has one or where the
-       specification leaves ``INPUT_ERRORS`` open, and the bit is sticky.
+     - It adds an error only where the input already has one, and the bit
+       is sticky.
 
 On the gated RTL of revision 1.1, ``mvc_tb`` alone catches 24 of 30 of the
 partition's mutants (80%), below the bar of 26. Four survivors are of the
