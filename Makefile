@@ -17,10 +17,12 @@ SIGNOFF_OUT := $(BUILD)/signoff
 
 .PHONY: test unit test-port-bench bench-column bench-top early-column early-top signoff signoff-column signoff-top
 
-# The checks that run on every landing (see README). The top's early check
-# reads the top's netlist, which needs only the placed partition's views.
-test: unit test-port-bench bench-column bench-top ci-place test-check-floorplan early-column
-	$(MAKE) early-top check-top-floorplan test-check-channel ABSTRACT_FROM=place
+# The checks that run on every landing (see README). The early checks of
+# the top and of its metal revision read their synthesized netlists, which
+# need only the placed partition's views.
+test: unit test-port-bench bench-column bench-top bench-eco-clear ci-place test-check-floorplan \
+  early-column
+	$(MAKE) early-top early-metal-eco check-top-floorplan test-check-channel ABSTRACT_FROM=place
 
 unit:
 	tests/unit/run.sh

@@ -179,10 +179,11 @@ The kit is IHP SG13G2 from `$PDK_ROOT`; `$FLOW_HOME` gives its platform files.
 
 ```
 make test          # CI: unit benches; the port bench on its deliberate faults; lock,
-                   # design, bench, coverage and mutants of both levels; the
-                   # partition through global placement with its floorplan check
-                   # and equivalence; the top's floorplan check; the early
-                   # sign-off of both levels
+                   # design, bench, coverage and mutants of both levels; lock,
+                   # design and bench of the metal revision on its patched RTL
+                   # and bench; the partition through global placement with its
+                   # floorplan check and equivalence; the top's floorplan check;
+                   # the early sign-off of both levels and of the revision
 make gds-top       # both levels from RTL to GDS on the updated kit
 make kit-update    # the updated kit under build/kit_update, and its check
 make signoff       # everything above, both whole sign-off runs, then the own
