@@ -73,7 +73,8 @@
       "+test=input_faults",
       "+test=late_burst",
       "+test=late_line",
-      "+test=late_burst +late_first_line"
+      "+test=late_burst +late_first_line",
+      "+test=corners"
     ],
     "seconds": null
   },

@@ -72,7 +72,7 @@
       "+test=window",
       "+test=input_faults",
       "+test=late_burst",
-      "+test=late_line",
+      "+test=late_line,corners",
       "+test=late_burst +late_first_line",
       "+test=error_clear"
     ],

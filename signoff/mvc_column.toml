@@ -31,5 +31,5 @@ files = [
 plusargs = [
   "+test=workload", "+test=genlock", "+test=reset_core", "+test=reset_video", "+test=reset_apb",
   "+test=refpulse", "+test=window", "+test=input_faults", "+test=late_burst", "+test=late_line",
-  "+test=late_burst +late_first_line",
+  "+test=late_burst +late_first_line", "+test=corners",
 ]

@@ -127,6 +127,9 @@ package mvc_model;
     bit dropped;
     bit optional;
     int buffer;
+    int moves_allowed;
+    int lines_kept;
+    bit published;
     realtime completed_at;
     logic [127:0] words [];
     bit known [];
@@ -141,6 +144,9 @@ package mvc_model;
       complete = 0;
       dropped = 0;
       buffer = -1;
+      moves_allowed = 0;
+      lines_kept = frame_lines;
+      published = 0;
       completed_at = 0;
     endfunction
 
@@ -179,9 +185,10 @@ package mvc_model;
   bit pending_landed = 0;
 
   // Frame height the packers sample at tuser. After a core reset the core
-  // copy holds its reset value until the next start of vertical blanking, so
-  // the packer finds a frame started then short. The scheduler may still
-  // publish it by the copy in force at its end, so such frames are optional.
+  // copy holds its reset value until the copy that the core asks for on
+  // leaving reset lands, so the packer finds a frame started then short. The
+  // scheduler may still publish it by the copy in force at its end, so such
+  // frames are optional.
   int core_frame_lines = FRAME_LINES_RESET;
   bit core_frame_lines_uncertain = 0;
 
@@ -353,6 +360,35 @@ package mvc_model;
     end
   endfunction
 
+  // Everything a run leaves behind, for the next part of a run
+  function automatic void clear_run_state();
+    holds.delete();
+    late_targets.delete();
+    reads_issued.delete();
+    measure_request = 0;
+    measure_on = 0;
+    count_stalls = 0;
+    input_stalls = 0;
+    underrun_lines = 0;
+    late_columns = 0;
+    underrun_allowed_from = 0;
+    underrun_allowed_until = 0;
+    raster_tolerance = 0;
+    raster_free_until = 0;
+    bad_rresp_once = 0;
+    bad_bresp_once = 0;
+    w_ready_percent = ready_percent;
+    holding = new();
+    shown = new();
+    pending = null;
+    pending_landed = 0;
+    core_frame_lines = FRAME_LINES_RESET;
+    core_frame_lines_uncertain = 0;
+    source_frame_lines = 4;
+    source_blank_lines = 1;
+    source_blank_quarters = 0;
+  endfunction
+
   function automatic void initialize();
     clear_inputs();
     for (int n = 0; n < INPUTS; n++) begin
@@ -504,11 +540,12 @@ package mvc_model;
     end
     if (addr[31:27] != shown.dram_base && (pending == null || addr[31:27] != pending.dram_base))
       fail($sformatf("AW: address 0x%08h outside DRAM_BASE 0x%02h", addr, shown.dram_base));
-    // A dropped frame's remaining bursts may be skipped
+    // A dropped frame's remaining bursts may be skipped, and so may those
+    // of lines that the frame need not keep
     while (bursts_taken[n].size() > 0) begin
       b = bursts_taken[n][0];
       if (b.line == line && 16 * b.burst == word) break;
-      if (!b.frame.dropped) break;
+      if (!b.frame.dropped && b.line < b.frame.lines_kept) break;
       void'(bursts_taken[n].pop_front());
     end
     if (bursts_taken[n].size() == 0) begin
@@ -533,8 +570,15 @@ package mvc_model;
       buffer_uncertain[n] = 0;
       b.frame.buffer = buffer;
       write_buffer[n] = buffer;
+    end else if (b.frame.buffer >= 0 && buffer != b.frame.buffer && b.frame.moves_allowed > 0) begin
+      note($sformatf("AW: input %0d frame %0d moved from buffer %0d to %0d at line %0d burst %0d", n, b.frame.number,
+                     b.frame.buffer, buffer, line, word / 16));
+      b.frame.moves_allowed--;
+      b.frame.buffer = buffer;
+      write_buffer[n] = buffer;
     end else if (b.frame.buffer >= 0 && buffer != b.frame.buffer) begin
-      fail($sformatf("AW: input %0d frame moved from buffer %0d to %0d", n, b.frame.buffer, buffer));
+      fail($sformatf("AW: input %0d frame moved from buffer %0d to %0d at line %0d burst %0d", n, b.frame.buffer,
+                     buffer, line, word / 16));
     end else if (b.frame.buffer < 0) begin
       b.frame.buffer = buffer;
     end
@@ -568,8 +612,12 @@ package mvc_model;
     frame_record f;
     if (id >= INPUTS || bursts_written[id].size() == 0) return;
     b = bursts_written[id].pop_front();
-    if (!b.last) return;
     f = b.frame;
+
+    // A frame publishes once, at the end of its last line or at the first
+    // response of a line that it need not keep
+    if (f.published || !(b.last || b.line >= f.lines_kept)) return;
+    f.published = 1;
     f.completed_at = $realtime;
     frames_completed[id]++;
     complete_frames[id].push_back(f);

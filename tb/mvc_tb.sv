@@ -695,25 +695,24 @@ module mvc_tb;
     @(posedge clk_core);
     #(core_period * 0.25);
     frames_before = frame_count[0];
+    core_frame_lines_uncertain = 1;
     rst_core_n = 1;
     released = $realtime;
     gen_source[0].source.restart();
     #1000;
+    core_frame_lines = shown.frame_lines;
+    core_frame_lines_uncertain = 0;
     if (frame_count[0] != frames_before + 1) fail("pixel offered in the first cycle after the core reset not taken");
     expect_reg(REG_STATUS, 0, 32'hFFFF0002, "after core reset");
     expect_reg(REG_INPUT_ERRORS, 0, 1, "after core reset");
     apb.read(REG_UNDERRUNS, data);
     if (data[31:16] != 0) fail($sformatf("column underruns %0d after core reset", data[31:16]));
 
-    // Frames started before the next line 0, where the core takes its copy
-    // again, sample the reset value of FRAME_LINES
+    // The core copy is back in force within 1 us, but the compositor
+    // restarts only at the next frame
     wait_line(4 * shown.frame_lines - 1);
-    core_frame_lines_uncertain = 1;
     wait_frames(1);
     underrun_allowed_until = last_frame_start - 1.0;
-    wait_lines(1);
-    core_frame_lines = shown.frame_lines;
-    core_frame_lines_uncertain = 0;
     note("output frames from here on must be whole");
     all_inputs(mask);
     wait_all_shown(mask);
@@ -1072,6 +1071,273 @@ module mvc_tb;
       fail($sformatf("line underruns rose by %0d, %0d background lines seen", lines1 - lines0, underrun_lines - seen0));
   endtask
 
+  // Short cases around resets, copies and re-locks, each part from its own
+  // bring-up on a small raster. +part=NAME runs one part alone.
+  task automatic fresh_start();
+    rst_core_n = 0;
+    rst_video_n = 0;
+    rst_apb_n = 0;
+    output_check_on = 0;
+    ref_on = 0;
+    ref_pulsing = 0;
+    ref_extra_at = -1;
+    ref_next_period = LINE_BEATS;
+    ref_high = 0;
+    ref_line = 0;
+    foreach (source_mode[n]) source_mode[n] = SOURCE_OFF;
+    repeat (4) @(posedge clk_core);
+    initialize();
+    clear_run_state();
+  endtask
+
+  task automatic wait_until(realtime t);
+    if (t > $realtime) #(t - $realtime);
+  endtask
+
+  function automatic void only_inputs(output bit mask [INPUTS], input bit [15:0] chosen);
+    foreach (mask[n]) begin
+      mask[n] = chosen[n];
+      measure_inputs[n] = chosen[n];
+    end
+  endfunction
+
+  // Core reset alone with DRAM_BASE 0x0B in force. Four inputs start a frame
+  // in the first cycle after it, and no write may leave region 0x0B.
+  task automatic part_core_reset_base();
+    bit mask [INPUTS];
+    int frames_before [INPUTS];
+    int low_cycles = $urandom_range(500, 10);
+    realtime limit;
+    bit waiting;
+    only_inputs(mask, 16'h8421);
+    start_sources(SOURCE_FAST, 1100, mask);
+    wait_lines(6);
+    underrun_allowed_from = last_line_start - 1.0;
+    underrun_allowed_until = 1.0e15;
+    note($sformatf("core reset for %0d cycles in traffic", low_cycles));
+    rst_core_n = 0;
+    core_reset();
+    core_frame_lines_uncertain = 1;
+    repeat (low_cycles) @(posedge clk_core);
+    #(core_period * 0.25);
+    rst_core_n = 1;
+    gen_source[0].source.restart();
+    gen_source[5].source.restart();
+    gen_source[10].source.restart();
+    gen_source[15].source.restart();
+    foreach (frames_before[n]) frames_before[n] = frames_completed[n];
+    limit = $realtime + 150000.0;
+    do begin
+      wait_lines(1);
+      waiting = 0;
+      for (int n = 0; n < INPUTS; n++)
+        if (mask[n] && frames_completed[n] == frames_before[n]) waiting = 1;
+    end while (waiting && $realtime < limit);
+    for (int n = 0; n < INPUTS; n++)
+      if (mask[n] && frames_completed[n] == frames_before[n])
+        fail($sformatf("input %0d published no frame within 150 us of the core reset", n));
+  endtask
+
+  // Video reset with a new background and window 0's border written while
+  // it is held. The first output frame after it shows one set of values.
+  task automatic part_video_reset_copy();
+    int checked;
+    wait_line(2);
+    note("video reset, new values written while it is held");
+    rst_video_n = 0;
+    reg_write(REG_BACKGROUND, 32'h00F8DA94);
+    reg_write(REG_WINDOW, 32'h853C8AE0);
+    request_update();
+    repeat ($urandom_range(20, 4)) @(posedge clk_video);
+    #(video_period * 0.3);
+    rst_video_n = 1;
+    wait_frames(1);
+    checked = lines_checked;
+    wait_update(200000.0, "copy after the video reset");
+    wait_frames(1);
+    if (lines_checked - checked < 4 * shown.frame_lines)
+      fail($sformatf("only %0d lines checked in the first frame after the video reset", lines_checked - checked));
+
+    // The next frame shows the new values
+    wait_checked(1);
+  endtask
+
+  // FRAME_LINES cut from 6 to 4 while input 0 writes its line 4. The frame
+  // is published at most once and no burst of it lands in another frame's
+  // buffer.
+  task automatic part_frame_lines_mid_line();
+    bit mask [INPUTS];
+    frame_record f;
+    only_inputs(mask, 16'h0001);
+
+    // The core copy lands at the line-start message of output line 24, and
+    // input 0's line 4 starts 4400 cycles after its tuser
+    wait_line(18);
+    output_check_on = 0;
+    wait_until(last_line_start + 6 * LINE_BEATS * video_period - (4 * 1100 + 200) * core_period);
+    source_mode[0] = SOURCE_FAST;
+    count_stalls = 1;
+    gen_source[0].source.restart();
+    source_frame_lines = 4;
+    reg_write(REG_FRAME_LINES, 4);
+    request_update();
+    repeat (4) @(posedge clk_core);
+    f = packer_frame[0];
+    if (f == null) begin
+      fail("input 0 took no tuser");
+      return;
+    end
+    f.moves_allowed = 1;
+    f.lines_kept = 4;
+    f.optional = 1;
+    buffer_uncertain[0] = 1;
+    wait_update(100000.0, "copy of FRAME_LINES 4");
+    shown = pending;
+    pending = null;
+    pending_landed = 0;
+    core_frame_lines = 4;
+    note($sformatf("FRAME_LINES 4 in force, input 0 at line %0d of its frame", f.lines));
+
+    // From the next frame the output is checked again. Input 0's second
+    // frame is complete in time for the one after, which must show it.
+    output_check_on = 1;
+    wait_frames(2);
+    wait_checked(4);
+    expect_reg(REG_STATUS, 32'h00010000, 32'hFFFF0000, "INPUT_VALID after FRAME_LINES 4");
+  endtask
+
+  // Window 2 disabled with a 5-pixel border. Window 1's lines 0 and 1 are
+  // answered about 7,000 cycles late, so that output lines 8 and 9 find
+  // their slots still draining and are read late; they must be background.
+  task automatic part_disabled_drain();
+    bit mask [INPUTS];
+    read_hold first;
+    read_hold second;
+    only_inputs(mask, 16'h0002);
+    start_sources(SOURCE_FAST, 0, mask);
+    wait_measure();
+    first = hold_read(1, 0, 0);
+    second = hold_read(1, 1, 0);
+    expect_late(4, 0, 0, 15, 1);
+    expect_late(5, 0, 0, 15, 1);
+    release_hold(first, 10, 0);
+    second.released = 1;
+    if (!second.taken) fail("no read of input 1 line 1 burst 0 was issued");
+    wait_line(12);
+  endtask
+
+  // A re-lock at beat 277 of line 5, after far edges at the same beat of
+  // lines 3 and 4. Line 6 may be lost, line 7 must be whole.
+  task automatic part_relock_cut();
+    bit mask [INPUTS];
+    int lines0;
+    int columns0;
+    int lines1;
+    int columns1;
+    int seen0;
+    realtime line3;
+    only_inputs(mask, 16'h0002);
+    start_sources(SOURCE_FAST, 0, mask);
+    wait_measure();
+    ref_align();
+    ref_pulsing = 1;
+    wait_line(2);
+    expect_reg(REG_STATUS, 1, 1, "LOCKED with edges on time");
+    read_underruns(lines0, columns0);
+    seen0 = underrun_lines;
+    wait_line(3);
+    line3 = last_line_start;
+    wait_until(line3 + (ACTIVE_FIRST_BEAT + 1) * video_period);
+    ref_count = LINE_BEATS - (277 - ACTIVE_FIRST_BEAT - 1);
+    ref_next_period = LINE_BEATS;
+    raster_free_until = line3 + (3 * LINE_BEATS + 100) * video_period;
+    underrun_allowed_from = line3;
+    underrun_allowed_until = line3 + (2 * LINE_BEATS + 277 + 100) * video_period;
+    note("edges moved to beat 277 from line 3");
+    wait_line(8);
+    expect_reg(REG_STATUS, 1, 1, "LOCKED after the re-lock");
+    read_underruns(lines1, columns1);
+    if (lines1 - lines0 > 1) fail($sformatf("line underruns rose by %0d after a re-lock that cut one line", lines1 - lines0));
+    if (lines1 - lines0 != underrun_lines - seen0)
+      fail($sformatf("line underruns rose by %0d, %0d background lines seen", lines1 - lines0, underrun_lines - seen0));
+  endtask
+
+  task automatic part_core_reset_count();
+    realtime start;
+    int end_beat = $urandom_range(500, 60);
+    int reset_line [2] = '{5, 9};
+    int reset_from [2] = '{200, 100};
+    int reset_to [2] = '{LINE_BEATS + end_beat, 300};
+    int read_line [2] = '{2, 1};
+    int expected [2];
+    string what;
+    logic [31:0] data;
+
+    // From beat 200 of line 5 to a beat past 48 of line 6, then from beat
+    // 100 to beat 300 of line 9 of a frame that the compositor sends. The
+    // next line is counted at its beat 48 and no line before it.
+    for (int phase = 0; phase < 2; phase++) begin
+      if (phase == 1) wait_frames(1);
+      wait_line(reset_line[phase]);
+      start = last_line_start;
+      what = $sformatf("core reset from beat %0d of line %0d to beat %0d of line %0d", reset_from[phase],
+                       reset_line[phase], reset_to[phase] % LINE_BEATS, reset_line[phase] + reset_to[phase] / LINE_BEATS);
+      note(what);
+      wait_until(start + reset_from[phase] * video_period);
+      rst_core_n = 0;
+      core_reset();
+      wait_until(start + reset_to[phase] * video_period);
+      rst_core_n = 1;
+      expected = '{0, 1};
+      for (int k = 0; k < 2; k++) begin
+        int beat = k == 0 ? 28 : 120;
+        wait_until(start + (read_line[phase] * LINE_BEATS + beat) * video_period);
+        apb.read(REG_UNDERRUNS, data);
+        if (data[15:0] != 16'(expected[k]))
+          fail($sformatf("after a %s: UNDERRUNS bits 15:0 read %0d from beat %0d of line %0d, expected %0d", what,
+                         data[15:0], beat, reset_line[phase] + read_line[phase], expected[k]));
+      end
+    end
+  endtask
+
+  function automatic settings corner_settings(string part);
+    settings s = small_raster(part == "frame_lines_mid_line" ? 6 : 4, 0);
+    if (part == "core_reset_base") s.dram_base = 5'h0B;
+    if (part == "frame_lines_mid_line") s.dram_base = 5'h05;
+    if (part == "video_reset_copy") s.background = 24'h36FD56;
+    if (part == "disabled_drain") begin
+      s.background = 24'h44F0DA;
+      s.window[2] = 32'h05BBD7FA;
+    end
+    return s;
+  endfunction
+
+  task automatic run_corners();
+    string parts [6] = '{"core_reset_base", "video_reset_copy", "frame_lines_mid_line", "disabled_drain",
+                         "relock_cut", "core_reset_count"};
+    string only = "";
+    int started = 0;
+    void'($value$plusargs("part=%s", only));
+    foreach (parts[i]) begin
+      if (only != "" && only != parts[i]) continue;
+      if (started > 0) fresh_start();
+      started++;
+      note($sformatf("part %s", parts[i]));
+      set_latency(1000.0, 200.0);
+      bring_up(corner_settings(parts[i]));
+      case (parts[i])
+        "core_reset_base": part_core_reset_base();
+        "video_reset_copy": part_video_reset_copy();
+        "frame_lines_mid_line": part_frame_lines_mid_line();
+        "disabled_drain": part_disabled_drain();
+        "relock_cut": part_relock_cut();
+        "core_reset_count": part_core_reset_count();
+        default: ;
+      endcase
+    end
+    if (started == 0) fail($sformatf("unknown part %s", only));
+  endtask
+
   initial begin
     real watchdog_us;
     watchdog_us = 4000.0;
@@ -1111,19 +1377,33 @@ module mvc_tb;
     join_none
     note($sformatf("run %s, seed %0d, core clock %0.3f ns", test_name, seed, core_period));
 
-    case (test_name)
-      "workload": run_workload();
-      "genlock": run_genlock();
-      "reset_core": run_reset_core();
-      "reset_video": run_reset_video();
-      "reset_apb": run_reset_apb();
-      "refpulse": run_refpulse();
-      "window": run_window();
-      "input_faults": run_input_faults();
-      "late_burst": run_late_burst();
-      "late_line": run_late_line();
-      default: fail($sformatf("unknown run %s", test_name));
-    endcase
+    // Runs named in a comma-separated list go one after another
+    begin
+      string names [$];
+      int from = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          names.push_back(test_name.substr(from, i - 1));
+          from = i + 1;
+        end
+      foreach (names[i]) begin
+        if (i > 0) fresh_start();
+        case (names[i])
+          "workload": run_workload();
+          "genlock": run_genlock();
+          "reset_core": run_reset_core();
+          "reset_video": run_reset_video();
+          "reset_apb": run_reset_apb();
+          "refpulse": run_refpulse();
+          "window": run_window();
+          "input_faults": run_input_faults();
+          "late_burst": run_late_burst();
+          "late_line": run_late_line();
+          "corners": run_corners();
+          default: fail($sformatf("unknown run %s", names[i]));
+        endcase
+      end
+    end
 
     report_counts();
     $display("FIGURE cycles %0d", core_cycles);

@@ -170,6 +170,9 @@ module mvc_video_source #(
     if (source_mode[INDEX] == SOURCE_OFF) begin
       running = 0;
       countdown = -1;
+      stopped = 0;
+      blank_quarters = 0;
+      backlog.delete();
     end else if (!running) begin
       if (countdown < 0) countdown = source_delay[INDEX];
       if (countdown == 0) begin

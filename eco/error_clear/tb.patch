@@ -62,7 +62,7 @@ diff -ruN a/tb/mvc_model.sv b/tb/mvc_model.sv
    localparam logic [31:0] CTRL_RESET = 32'h00000002;
    localparam logic [31:0] BACKGROUND_RESET = 32'h00108080;
    localparam logic [31:0] FRAME_LINES_RESET = 32'h0000021C;
-@@ -201,6 +201,31 @@
+@@ -208,6 +208,31 @@
    int error_expected [INPUTS];
    realtime error_time [INPUTS];
  
@@ -94,7 +94,7 @@ diff -ruN a/tb/mvc_model.sv b/tb/mvc_model.sv
    // Frames that the packer closed whole, which must all be published
    int frames_expected [INPUTS];
  
-@@ -350,7 +375,12 @@
+@@ -357,7 +382,12 @@
        complete_frames[n].delete();
        error_expected[n] = 0;
        error_time[n] = 0;
@@ -106,8 +106,8 @@ diff -ruN a/tb/mvc_model.sv b/tb/mvc_model.sv
 +    clears_open.delete();
    endfunction
  
-   function automatic void initialize();
-@@ -419,20 +449,59 @@
+   // Everything a run leaves behind, for the next part of a run
+@@ -455,20 +485,59 @@
      packer_bursts[n] = 0;
    endfunction
  
@@ -168,7 +168,7 @@ diff -ruN a/tb/mvc_model.sv b/tb/mvc_model.sv
        if (packer_started[n]) begin
          f = packer_frame[n];
          if (packer_pixels[n] > 0) begin
-@@ -461,9 +530,13 @@
+@@ -497,9 +566,13 @@
        return;
      end
      f = packer_frame[n];
@@ -184,7 +184,7 @@ diff -ruN a/tb/mvc_model.sv b/tb/mvc_model.sv
        if (last) packer_drop_line[n] = 0;
        return;
      end
-@@ -488,6 +561,7 @@
+@@ -524,6 +597,7 @@
      end else if (packer_pixels[n] == LINE_PIXELS) begin
        close_line(n, 0);
        packer_drop_line[n] = 1;
@@ -265,7 +265,7 @@ diff -ruN a/tb/mvc_tb.sv b/tb/mvc_tb.sv
    task automatic write_settings(settings s);
      reg_write(REG_FRAME_LINES, 32'(s.frame_lines));
      reg_write(REG_VBLANK_LINES, 32'(s.vblank_lines));
-@@ -676,28 +739,65 @@
+@@ -676,22 +739,58 @@
    task automatic run_reset_core();
      bit mask [INPUTS];
      realtime released;
@@ -328,14 +328,15 @@ diff -ruN a/tb/mvc_tb.sv b/tb/mvc_tb.sv
      @(posedge clk_core);
      #(core_period * 0.25);
      frames_before = frame_count[0];
+@@ -699,6 +798,7 @@
      rst_core_n = 1;
      released = $realtime;
      gen_source[0].source.restart();
 +    clear_input_errors(16'hFFFF, "clear in the first APB cycle after the core reset");
      #1000;
-     if (frame_count[0] != frames_before + 1) fail("pixel offered in the first cycle after the core reset not taken");
-     expect_reg(REG_STATUS, 0, 32'hFFFF0002, "after core reset");
-@@ -722,26 +822,50 @@
+     core_frame_lines = shown.frame_lines;
+     core_frame_lines_uncertain = 0;
+@@ -721,26 +821,50 @@
    endtask
  
    // Video reset in mid-line
@@ -394,7 +395,7 @@ diff -ruN a/tb/mvc_tb.sv b/tb/mvc_tb.sv
    endtask
  
    // APB reset in traffic and in a copy
-@@ -761,8 +885,11 @@
+@@ -760,8 +884,11 @@
      bit done;
      bit caught = 0;
      bit writer_done;
@@ -406,7 +407,7 @@ diff -ruN a/tb/mvc_tb.sv b/tb/mvc_tb.sv
  
      // In mid-traffic
      fork
-@@ -829,6 +956,33 @@
+@@ -828,6 +955,33 @@
      wait_update(200000.0, "copy after APB reset");
      wait_frames(1);
      wait_checked(shown.frame_lines);
@@ -440,7 +441,7 @@ diff -ruN a/tb/mvc_tb.sv b/tb/mvc_tb.sv
    endtask
  
  
-@@ -846,6 +1000,10 @@
+@@ -845,6 +999,10 @@
      int lines1;
      int columns1;
      int seen0;
@@ -451,7 +452,7 @@ diff -ruN a/tb/mvc_tb.sv b/tb/mvc_tb.sv
      read_hold hold;
      standard_start(1000.0, 200.0);
      raster_tolerance = 4;
-@@ -858,6 +1016,11 @@
+@@ -857,6 +1015,11 @@
      ref_pulsing = 1;
      wait_lines(4);
      expect_reg(REG_STATUS, 1, 1, "LOCKED with pulses on time");
@@ -463,7 +464,7 @@ diff -ruN a/tb/mvc_tb.sv b/tb/mvc_tb.sv
      locked = ref_phase();
      note($sformatf("locked, line start %0.1f beats after the reference edge", locked));
  
-@@ -965,22 +1128,53 @@
+@@ -964,22 +1127,53 @@
    // last 2 us and are still crossing
    task automatic check_errors_now();
      logic [31:0] data;
@@ -519,7 +520,7 @@ diff -ruN a/tb/mvc_tb.sv b/tb/mvc_tb.sv
      set_latency(1500.0, 300.0);
      bring_up(small_raster(4, 0));
      all_inputs(mask);
-@@ -990,12 +1184,36 @@
+@@ -989,12 +1183,36 @@
      expect_reg(REG_STATUS, 0, 32'h2, "AXI_ERROR before any error response");
      start_sources(SOURCE_FAST, 1100, mask);
      bad_bresp_once = 1;
@@ -559,7 +560,7 @@ diff -ruN a/tb/mvc_tb.sv b/tb/mvc_tb.sv
  
      // Every frame that the packers closed whole is written and published,
      // the last one after a short line that ends in burst 0 and no more pixels
-@@ -1015,6 +1233,12 @@
+@@ -1014,6 +1232,12 @@
      check_errors_now();
      for (int n = 0; n < INPUTS; n++)
        if (error_expected[n] != mask[n]) fail($sformatf("the model expects INPUT_ERRORS bit %0d as %0d", n, error_expected[n]));
@@ -572,7 +573,7 @@ diff -ruN a/tb/mvc_tb.sv b/tb/mvc_tb.sv
      expect_reg(REG_STATUS, 32'hFFBF0002, 32'hFFFF0002, "after input faults");
      if (bad_rresp_once) fail("no read beat carried the error response");
      read_underruns(lines, columns);
-@@ -1023,6 +1247,91 @@
+@@ -1022,6 +1246,91 @@
      if (window_frames_blank[6] == 0) fail("the unplugged input's window was never checked");
    endtask
  
@@ -664,13 +665,15 @@ diff -ruN a/tb/mvc_tb.sv b/tb/mvc_tb.sv
    // Late bursts. One holds a column past its deadline into the next line,
    // so its slot drains. The other holds past the line start of the slot's
    // next line, which is then read as it stands, and the slot's line after
-@@ -1122,10 +1431,14 @@
-       "input_faults": run_input_faults();
-       "late_burst": run_late_burst();
-       "late_line": run_late_line();
-+      "error_clear": run_error_clear();
-       default: fail($sformatf("unknown run %s", test_name));
-     endcase
+@@ -1400,12 +1709,16 @@
+           "late_burst": run_late_burst();
+           "late_line": run_late_line();
+           "corners": run_corners();
++          "error_clear": run_error_clear();
+           default: fail($sformatf("unknown run %s", names[i]));
+         endcase
+       end
+     end
  
      report_counts();
 +    if (clear_waits_longest >= 0 || clear_waits_longest_following >= 0)

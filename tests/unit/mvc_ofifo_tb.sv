@@ -216,6 +216,10 @@ module mvc_ofifo_tb;
     rd_rst_n = 1'b0;
     reset_done = 1'b1;
     lines_with_background = 0;
+
+    // The line in which the reset ends had its beat 48 before it, so the
+    // rest of it is background but not counted
+    counted[RESET_LINE] = 1'b1;
     repeat (2) @(posedge clk_video);
     fork
       begin

@@ -33,14 +33,34 @@ module mvc_regs_tb;
   logic [15:0]  core_underrun_gray = '0;
   logic         video_locked = 1'b0;
   logic [15:0]  video_underrun_gray = '0;
+  logic [1:0]   core_rst_stages = '0;
+  logic [1:0]   video_rst_stages = '0;
+  logic         core_rst_apb_n;
+  logic         video_rst_apb_n;
 
   always #10.0 clk_apb = ~clk_apb;
   always #4.3475 clk_core = ~clk_core;
   always #6.734 clk_video = ~clk_video;
 
+  // Core and video resets carried into the APB domain, as in the top
+  always @(posedge clk_apb or negedge core_rst_n) begin
+    if (!core_rst_n) core_rst_stages <= 2'b00;
+    else core_rst_stages <= {core_rst_stages[0], 1'b1};
+  end
+
+  always @(posedge clk_apb or negedge video_rst_n) begin
+    if (!video_rst_n) video_rst_stages <= 2'b00;
+    else video_rst_stages <= {video_rst_stages[0], 1'b1};
+  end
+
+  assign core_rst_apb_n = core_rst_stages[1];
+  assign video_rst_apb_n = video_rst_stages[1];
+
   mvc_regs dut (
     .clk_apb             (clk_apb),
     .apb_rst_n           (apb_rst_n),
+    .core_rst_apb_n      (core_rst_apb_n),
+    .video_rst_apb_n     (video_rst_apb_n),
     .apb_paddr           (apb_paddr),
     .apb_psel            (apb_psel),
     .apb_penable         (apb_penable),
@@ -224,6 +244,8 @@ module mvc_regs_tb;
   endfunction
 
   logic [31:0] data;
+  logic [11:0] address;
+  logic [31:0] expected;
   logic [511:0] table_written;
   int waits;
 
@@ -373,7 +395,8 @@ module mvc_regs_tb;
     expect_equal("core copy in reset", core_background, 24'h108080);
     release_core();
     settle();
-    expect_read(12'h004, 32'h00000003);
+    expect_read(12'h004, 32'h00000002);
+    expect_equal("core copy as the core leaves reset", core_background, 24'hABCDEF);
     vblank_both();
     settle();
     expect_read(12'h004, 32'h00000002);
@@ -383,11 +406,13 @@ module mvc_regs_tb;
     expect_equal("video blank lines without UPDATE", video_vblank_lines, 8'd4);
 
     // Video reset alone: the copy returns to reset values, then takes the
-    // holding registers at the next start of vertical blanking
+    // holding registers as the domain leaves reset
     video_rst_n = 1'b0;
     repeat (3) @(posedge clk_video);
     expect_equal("video copy in reset", video_frame_lines, 10'd540);
     release_video();
+    settle();
+    expect_equal("video copy as the domain leaves reset", video_frame_lines, 10'd16);
     vblank_both();
     settle();
     expect_equal("video copy after its reset", video_frame_lines, 10'd16);
@@ -442,6 +467,74 @@ module mvc_regs_tb;
     expect_read(12'h018, 32'hA5C30003);
     expect_read(12'h01C, 32'h00000F0F);
     expect_read(12'h020, {16'd1234, 16'd65535});
+
+    // An APB reset over one to four edges leaves every status bit and count,
+    // so a read set up as the reset ends returns them
+    core_input_valid = 16'hFFFF;
+    core_input_errors = 16'h0020;
+    core_underrun_gray = binary_to_gray(16'h005A);
+    video_underrun_gray = 16'd0;
+    settle();
+    for (int edges = 1; edges <= 4; edges++) begin
+      address = edges == 2 ? 12'h01C : edges == 3 ? 12'h020 : 12'h018;
+      expected = edges == 2 ? 32'h00000020 : edges == 3 ? 32'h005A0000 : 32'hFFFF0003;
+      @(negedge clk_apb);
+      #($urandom_range(1, 8) * 1ns);
+      apb_rst_n = 1'b0;
+      repeat (edges) @(posedge clk_apb);
+      fork
+        begin
+          @(negedge clk_apb);
+          apb_rst_n = 1'b1;
+        end
+        apb_read(address, data);
+      join
+      if (data !== expected) begin
+        $error("read 0x%03h set up as an APB reset over %0d edges ends: 0x%08h, expected 0x%08h",
+               address, edges, data, expected);
+        errors++;
+      end
+    end
+
+    // A count's stages clear with the count. The Gray input is held torn
+    // while its domain is in reset (5 is 0111, and 0100 is what an APB edge
+    // can see while the bits clear at different times), so UNDERRUNS must
+    // read 0 for that count, never 7.
+    core_underrun_gray = binary_to_gray(16'd5);
+    video_underrun_gray = binary_to_gray(16'd5);
+    settle();
+    expect_read(12'h020, {16'd5, 16'd5});
+    #($urandom_range(1, 19) * 1ns);
+    core_rst_n = 1'b0;
+    core_underrun_gray = 16'b0100;
+    video_underrun_gray = 16'b0100;
+    repeat (3) @(posedge clk_apb);
+    apb_read(12'h020, data);
+    if (data !== 32'd0) begin
+      $error("UNDERRUNS reads 0x%08h during a core reset with its counts torn, expected 0", data);
+      errors++;
+    end
+    core_underrun_gray = 16'd0;
+    video_underrun_gray = 16'd0;
+    release_core();
+    settle();
+    expect_read(12'h020, 32'd0);
+    video_underrun_gray = binary_to_gray(16'd5);
+    settle();
+    expect_read(12'h020, {16'd0, 16'd5});
+    #($urandom_range(1, 19) * 1ns);
+    video_rst_n = 1'b0;
+    video_underrun_gray = 16'b0100;
+    repeat (3) @(posedge clk_apb);
+    apb_read(12'h020, data);
+    if (data !== 32'd0) begin
+      $error("UNDERRUNS reads 0x%08h during a video reset with its count torn, expected 0", data);
+      errors++;
+    end
+    video_underrun_gray = 16'd0;
+    release_video();
+    settle();
+    expect_read(12'h020, 32'd0);
 
     $display("longest write wait %0d APB cycles", longest_wait);
     if (longest_wait > 8) begin
