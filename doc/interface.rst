@@ -190,13 +190,17 @@ and 255. The output frame has ``4 * FRAME_LINES`` active lines and
 
 ``LOCKED`` follows the video domain, ``AXI_ERROR``, ``INPUT_VALID`` and
 ``INPUT_ERRORS`` the core domain. ``INPUT_VALID`` clears only on a core
-reset, and so do the sticky bits in the base; the metal revision also
-clears them by a write. The two counters of ``UNDERRUNS`` wrap at 65,536 and
-clear with the reset of the domain that counts them: bits 31:16 on a core
-reset, bits 15:0 on a video or a core reset, since both clear the FIFO read
-side that counts them. Each status bit is synchronized on its own and each
+reset, and so do the sticky bits in the base; the metal revision also clears
+them by a write. The two counters of ``UNDERRUNS`` wrap at 65,536 and clear
+with the reset of the domain that counts them: bits 31:16 on a core reset,
+bits 15:0 on a video or a core reset, since both clear the FIFO read side
+that counts them. Each status bit is synchronized on its own and each
 counter crosses as a Gray code, so a read can see a bit one APB cycle before
-another, but never a torn count.
+another, but never a torn count. The synchronizers in the APB domain are
+reset with the logic they watch, by the core reset or the video reset
+carried into the APB domain, and not by ``rst_apb_n``. A read in the first
+cycle after an APB reset therefore returns the true status and counts, and a
+counter's synchronizer clears in the same event as the counter.
 
 Clearing the error bits in the metal revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

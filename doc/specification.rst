@@ -127,17 +127,19 @@ While a domain is in reset, none of its ports accepts a transfer:
 
 Core reset alone
   Clears the partitions, the scheduler, the AXI4 master, the compositor and
-  the FIFO write side, with the triple-buffer state and every ``INPUT_VALID``
-  bit. The DRAM controller's port must be reset with it, because AXI4 can't
-  abandon bursts in flight. The reset is carried into the video domain by a
-  reset synchronizer and clears the FIFO read side too. The raster timing
-  keeps running and active lines carry the background colour until the
-  compositor restarts at the next frame. The receiver of the line-start
-  message restarts with the core, so the core may take the line in progress
-  as its first line-start message. Each window shows background until
-  its input has delivered a whole frame again. The core copy of the
-  registers returns to its reset values and takes the holding registers
-  again at the next start of vertical blanking.
+  the FIFO write side, with the triple-buffer state and every
+  ``INPUT_VALID`` bit. The DRAM controller's port must be reset with it,
+  because AXI4 can't abandon bursts in flight. The reset is carried into the
+  video domain by a reset synchronizer and clears the FIFO read side too.
+  The raster timing keeps running and active lines carry the background
+  colour until the compositor restarts at the next frame. The receiver of
+  the line-start message restarts with the core, so the core may take the
+  line in progress as its first line-start message. Each window shows
+  background until its input has delivered a whole frame again. The core
+  copy of the registers returns to its reset values and takes the holding
+  registers again as soon as the core leaves reset, a few APB cycles later.
+  No DRAM write is issued before that copy is in force, so no burst goes to
+  the reset value of ``DRAM_BASE``.
 
 Video reset alone
   Clears the timing generator and the FIFO read side, and ``vout_tvalid``
@@ -151,11 +153,14 @@ Video reset alone
   generator starts at the first blank line, and prefetch and the compositor
   restart for the first line of the next frame. DRAM writes go on. The video
   copy of the registers returns to its reset values and takes the holding
-  registers again at the next start of vertical blanking.
+  registers again as soon as the video domain leaves reset, while the first
+  blank line runs.
 
 APB reset alone
   Returns the registers to their reset values. The core and video copies
-  keep their last values until the next update.
+  keep their last values until the next update. The status bits and counts
+  are not cleared by it, so a read in the first cycle after it returns their
+  true values.
 
 Units
 -----
@@ -302,8 +307,15 @@ shown). W differs from L and from R at all times.
   bursts.
 - The first burst of a frame is issued only once every B response of the
   previous frame has arrived.
-- When the last B response of a complete frame arrives, L becomes W,
-  ``INPUT_VALID`` is set, and W becomes the buffer that is neither L nor R.
+- A frame is complete once the bursts of its first ``FRAME_LINES`` lines
+  (the core copy) have been issued. When the last B response of a complete
+  frame arrives, L becomes W, ``INPUT_VALID`` is set, and W becomes the
+  buffer that is neither L nor R. This happens once a frame.
+- A copy that lowers ``FRAME_LINES`` inside a frame can leave the frame with
+  more lines than the copy. The frame is then published as above and shown
+  with its first ``FRAME_LINES`` lines. The bursts of its later lines are
+  written at their own line addresses into the buffer that is W when they
+  are issued, are never read, and publish nothing.
 - A frame that ends short is dropped: W stays, and L does not change.
 
 Write data is credit-based. The scheduler reads a burst's words from the
@@ -354,14 +366,15 @@ its slots in that frame are blank: no read is issued and the compositor
 draws background, with no underrun counted.
 
 The prefetch lead is short when the next read to issue belongs to the line
-being shown or the next one. In vertical blanking, lines 0 and 1 of the
-next frame count as the line being shown and the next. A frame is published
-only if its line count equals the core copy's ``FRAME_LINES``. Each input counts at most 31 write
-bursts awaiting their B response and issues no more beyond that. R beats
-with an ID that has no busy tracker entry are dropped (an assertion reports
-them). W beats can reach the pins before their AW is accepted, as AXI4
-allows. A packer that was given a slot gets no other for three cycles,
-because its flag takes four cycles to come back.
+being shown or the next one. In vertical blanking, lines 0 and 1 of the next
+frame count as the line being shown and the next. A frame is published only
+if it has at least the core copy's ``FRAME_LINES`` lines, and at most once.
+Each input counts at most 31 write bursts awaiting their B response and
+issues no more beyond that. R beats with an ID that has no busy tracker
+entry are dropped (an assertion reports them). W beats can reach the pins
+before their AW is accepted, as AXI4 allows. A packer that was given a slot
+gets no other for three cycles, because its flag takes four cycles to come
+back.
 
 The read pipeline runs in three steps. At issue, one cycle reads the slot
 table and the free tracker entries and writes both, and loads the AR pin
@@ -383,13 +396,22 @@ Compositor
 
 The compositor takes output lines in order, and each line column by column,
 120 words a column. It takes a column of line ``Y`` only once the latest
-line-start message is for line ``Y - 1``, ``Y`` or ``Y + 1``, and the
-120th read of a column waits for the message of line ``Y``, so a slot is
-never freed while its line is still in the prefetch window. At a column's start, a READY slot becomes READ. A slot
-that is not READY is waited for until the line-start message of its line has
-arrived (its deadline), then read as it stands (LATE), and one underrun is
-counted. At a column's end the slot becomes FREE, or DRAIN if bursts are
-still outstanding.
+line-start message is for line ``Y - 1``, ``Y`` or ``Y + 1``, and the 120th
+read of a column waits for the message of line ``Y``, so a slot is never
+freed while its line is still in the prefetch window. At a column's start, a
+READY slot becomes READ. A slot that is not READY is waited for until the
+line-start message of its line has arrived (its deadline), then read as it
+stands (LATE), and one underrun is counted. A LATE slot that holds no line,
+because it was still draining or was never assigned, is drawn as background
+like a blank slot, and no word of it is read. At a column's end the slot
+becomes FREE, or DRAIN if bursts are still outstanding.
+
+Once the line-start message of line ``Y + 1`` has arrived, the display has
+passed line ``Y``. The compositor then reads no more words of line ``Y`` and
+writes none into the FIFO: the rest of the current column is skipped in one
+cycle, and each later column of the line is taken (READ or LATE) and freed
+at once. This happens only when the display has moved on without the
+compositor, as after a re-lock that cuts a line short.
 
 Every word passes through one register that replaces pixels by the border
 colour or the background colour, then into the FIFO. Pixel ``x`` (0 to 959)
@@ -409,9 +431,13 @@ caps the round trip at 10 cycles. The compositor reserves a
 FIFO entry when it issues a read, and issues only while an entry is free.
 
 In the core, the start of vertical blanking is the line-start message of
-line ``4 * FRAME_LINES``. After a core reset with a raster smaller than the
-reset value that line may not come before line 0, so a line-0 message with
-no start of blanking since the last one also counts as one.
+line ``4 * FRAME_LINES``. While the core and video copies differ, as after a
+reset of either domain, that line may not come before line 0. While prefetch
+and the compositor are stopped, a line-0 message with no start of blanking
+since the last one therefore also counts as one. Once they run it does not,
+so a copy never lands inside a frame that they have started, and the read
+buffers chosen in that frame hold for all of it. A copy pending then waits
+for the next frame's line ``4 * FRAME_LINES``.
 
 After any reset or flush, the compositor and the prefetcher restart at a
 line-start message of a blank line at least three lines before the next
@@ -443,8 +469,11 @@ line, and a slip never carries into the next line. At most one underrun is
 counted per line.
 
 The read side is cleared by a video reset and by a core reset, so during a
-core reset active lines carry background, are not counted, and the count
-in ``UNDERRUNS`` bits 15:0 restarts from 0.
+core reset active lines carry background, are not counted, and the count in
+``UNDERRUNS`` bits 15:0 restarts from 0. A reset leaves the read side
+dropping, so a line whose beat 48 lay in the reset is not counted either,
+even when the reset ends before the line does. The first line counted is the
+first whose beat 48 comes after the reset.
 
 Timing generator
 ~~~~~~~~~~~~~~~~
@@ -471,13 +500,16 @@ edge marks beat 0 of a line:
   moves beat 0 to that edge. An early edge starts the next line, a late one
   restarts the current line from beat 0. Only blanking is shortened or
   lengthened.
-- An edge further away is ignored for the phase. After three edges in a
-  row, each 550 beats after the one before, at a phase outside that window,
-  the generator re-locks: the third edge starts a new line at beat 0. A line
-  cut short by a re-lock is not completed, and the FIFO realigns at the next
-  active line. The output stages still carry the cut line's last five
-  beats, so they go out on beats 0 to 4 of the line that the re-lock
-  starts, with ``vout_tvalid`` 1 where the cut line was active.
+- An edge further away is ignored for the phase. After three edges in a row,
+  each 550 beats after the one before, at a phase outside that window, the
+  generator re-locks: the third edge starts a new line at beat 0. A line cut
+  short by a re-lock is not completed. The compositor writes no more of its
+  words (see Compositor), so only the words of the cut line that the FIFO
+  already holds stand in the way. They cost at most the next active line,
+  which is then background and counted once, and the line after it is sent
+  from the FIFO. The output stages still carry the cut line's last five
+  beats, so they go out on beats 0 to 4 of the line that the re-lock starts,
+  with ``vout_tvalid`` 1 where the cut line was active.
 - A missing edge leaves the generator running on its own count.
 - ``LOCKED`` is set by an edge within the window or a re-lock. It is
   cleared at the end of the window of the eighth line start in a row
@@ -508,17 +540,23 @@ vertical blanking by a four-phase handshake:
 
 ``UPDATE`` reads 1 while either copy is pending. A write held by a copy
 waits at most eight APB cycles. A domain that leaves reset asks for a copy
-at its next start of vertical blanking on its own, without ``UPDATE``, so its
-copy takes the holding registers as they stand then. If a domain's request
-falls for two APB cycles with no acknowledge, the domain was reset: the
-grant falls and the copy stays pending. A write therefore never waits for a
-domain in reset. The holding registers reset
-synchronously, two APB cycles after ``rst_apb_n`` falls, while the grant
-resets at once, so a domain that is sampling under a grant stops before the
-data changes. A copy that an APB reset meets (one under grant, or a domain's
-own copy after its reset) takes the holding registers either as they stood
-before the APB reset or at their reset values, never a mix. A domain
-ignores a grant while it sees no pending copy.
+at once on its own, without ``UPDATE``, so its copy takes the holding
+registers as they stand a few APB cycles after the reset ends. A grant can
+outlast a domain reset by a few APB cycles, so the domain's grant
+synchronizer resets to 1 and the domain raises its request only once that
+synchronizer shows no grant. The domain's reset, carried into the APB
+domain, also clears the APB side's copy of the request at once, so no
+request from before the reset is granted after it. A copy is therefore never
+loaded under a grant that is about to fall. If a domain's request falls for
+two APB cycles with no acknowledge, the domain was reset: the grant falls
+and the copy stays pending. A write therefore never waits for a domain in
+reset. The holding registers reset synchronously, two APB cycles after
+``rst_apb_n`` falls, while the grant resets at once, so a domain that is
+sampling under a grant stops before the data changes. A copy that an APB
+reset meets (one under grant, or a domain's own copy after its reset) takes
+the holding registers either as they stood before the APB reset or at their
+reset values, never a mix. A domain ignores a grant while it sees no pending
+copy.
 
 Data paths and their cycles
 ---------------------------

@@ -242,18 +242,17 @@ Assumptions
 
 The specification leaves a few points open. The bench takes these readings.
 
-- The generator's first line after a video reset (the first blank line) is
-  a start of vertical blanking, so a copy pending at that time is taken at
+- The generator's first line after a video reset (the first blank line) is a
+  start of vertical blanking, so a copy pending at that time is taken at
   once and the generator goes on in the new geometry. The bench relies on
   this to set up its short frames before the first output frame.
-- After a core reset the core copy holds the reset value of
-  ``FRAME_LINES`` until the next line 0, which counts as the core's start of
-  vertical blanking. A frame whose ``tuser`` comes before that samples 540,
-  so the packer finds it short and sets the input's ``INPUT_ERRORS`` bit.
-  The scheduler publishes by the copy in force when the frame's last burst
-  completes, which is the new one by then, so such a frame may be shown or
-  not. A frame started between the last active line before that line 0 and
-  one line after it may have sampled either value.
+- After a core reset the core copy holds the reset values for a few APB
+  cycles, until the copy that the core asks for on leaving reset lands, and
+  no DRAM write is issued before then. A frame whose ``tuser`` comes in
+  those cycles samples 540, so the packer finds it short and sets the
+  input's ``INPUT_ERRORS`` bit. The scheduler publishes a frame once its
+  first ``FRAME_LINES`` lines by the copy in force are written, so such a
+  frame may be shown or not.
 - The bursts of a dropped frame may or may not be written. The bench skips
   them when the next frame starts.
 - A late column 0 is read right after its deadline, so its line-start word
@@ -261,17 +260,16 @@ The specification leaves a few points open. The bench takes these readings.
   held burst's words stale. The bench also accepts the whole line as
   background. Either way ``UNDERRUNS`` must rise by one column, and by one
   line exactly when the bench saw the line lost.
-- A slot that is read as it stands after draining, with no line assigned,
-  may show words of any line. The bench only requires the column to be
-  counted once.
+- A slot that is read late with no line assigned, after draining or because
+  it was never assigned, shows background. The bench requires the column to
+  be background and counted once.
 - The specification gives no delay from a freed tracker entry to the next
   AR. The bench allows 16 core cycles, where the design takes up to 7.
 - A write may wait at most eight APB cycles, the cycles after an APB reset
   included.
-- After a re-lock cuts a line, the read side drops the rest of that line at
-  one entry a beat, so realigning may take more than one line. The bench
-  allows background lines for eight lines after a re-lock and requires
-  whole lines after that.
+- After a re-lock cuts a line, the FIFO words of the cut line may cost the
+  next active line. The bench allows that one line to be background and
+  requires whole lines from the line after it.
 
 Run lengths
 -----------

@@ -89,13 +89,15 @@ module mvc_comp (
   logic [11:0] previous_line;
   logic        near;
   logic        due;
+  logic        passed;
 
   // The compositor acts on a line only from the line start before it, and
   // its deadline is its own line start
   assign active_lines  = {frame_lines, 2'b0};
   assign previous_line = (line == 12'd0) ? total_lines - 12'd1 : line - 12'd1;
   assign near          = (message_line == previous_line);
-  assign due           = (message_line == line) || (message_line == line + 12'd1);
+  assign passed        = (message_line == line + 12'd1);
+  assign due           = (message_line == line) || passed;
 
   assign slot_column = column;
   assign slot_index  = line[1:0];
@@ -108,13 +110,18 @@ module mvc_comp (
   // Reads, one FIFO entry reserved for each. The last read of a column
   // waits for the line start, so the slot can't free while its line is
   // still in the prefetch window.
+  // Once the next line has started, the display is past this line, as after
+  // a re-lock that cuts it short. Its remaining words are skipped in one step
+  // and never enter the FIFO, so the read side can realign at the next line.
   logic [3:0] reserved;
   logic       column_blank;
   logic       issue;
   logic       last_word;
+  logic       write_word;
 
   assign last_word    = (word == 7'd119);
-  assign issue        = running && reading && (reserved < wr_free) && (!last_word || due);
+  assign issue        = running && reading && (passed || (reserved < wr_free)) && (!last_word || due);
+  assign write_word   = issue && !passed;
   assign release_slot = issue && last_word;
 
   // Request register. The compositor sits at the east end of the band, so
@@ -126,7 +133,7 @@ module mvc_comp (
       read_column  <= 2'd0;
       read_address <= 9'd0;
     end else begin
-      read_valid   <= issue && !column_blank;
+      read_valid   <= write_word && !column_blank;
       read_column  <= column;
       read_address <= {line[1:0], word};
     end
@@ -167,12 +174,12 @@ module mvc_comp (
     end else if (take || late) begin
       reading       <= 1'b1;
       word          <= 7'd0;
-      column_blank  <= take && slot_blank;
+      column_blank  <= slot_blank;
       column_border <= (input_line < 10'(border_width)) || (border_sum > {1'b0, frame_lines} - 11'd1);
       column_width  <= border_width;
       column_window <= window;
     end else if (issue) begin
-      word <= word + 7'd1;
+      word <= passed ? 7'd119 : word + 7'd1;
       if (last_word) begin
         reading <= 1'b0;
         column  <= column + 2'd1;
@@ -236,8 +243,8 @@ module mvc_comp (
         tag_mask[t]   <= 8'd0;
       end
     end else begin
-      tag_valid     <= {tag_valid[4:0], issue};
-      tag_first     <= {tag_first[4:0], issue && (column == 2'd0) && (word == 7'd0)};
+      tag_valid     <= {tag_valid[4:0], write_word};
+      tag_first     <= {tag_first[4:0], write_word && (column == 2'd0) && (word == 7'd0)};
       tag_blank     <= {tag_blank[4:0], column_blank};
       tag_line[0]   <= line[3:0];
       tag_window[0] <= column_window;
@@ -280,7 +287,7 @@ module mvc_comp (
       wr_data       <= composed;
       wr_line_start <= tag_first[5];
       wr_line_tag   <= tag_line[5];
-      reserved      <= reserved + 4'(issue) - 4'(wr_en);
+      reserved      <= reserved + 4'(write_word) - 4'(wr_en);
     end
   end
 

@@ -1,12 +1,13 @@
 // Copy of the holding registers into one clock domain by four-phase handshake.
 // At its start of vertical blanking the domain raises a request if it sees a
-// pending copy, or if it has been reset since its last copy. The APB side
-// grants and holds register writes, the domain loads its copy in the cycle it
-// sees the grant and trades its request for an acknowledge, and the APB side
-// then clears the pending copy and drops the grant.
+// pending copy, and after a reset it raises one at once. The APB side grants
+// and holds register writes, the domain loads its copy in the cycle it sees
+// the grant and trades its request for an acknowledge, and the APB side then
+// clears the pending copy and drops the grant.
 module mvc_copy_port (
   input  logic clk_apb,
   input  logic apb_rst_n,
+  input  logic domain_rst_apb_n,
   input  logic update,
   output logic pending,
   output logic grant,
@@ -26,11 +27,16 @@ module mvc_copy_port (
   logic request_seen;
   logic acknowledge_seen;
   logic request_lost;
+  logic request_rst_n;
 
   // APB side
+  // The domain's reset, carried into this domain, clears the request at
+  // once, so that no request from before the reset is granted after it
+  assign request_rst_n = apb_rst_n & domain_rst_apb_n;
+
   mvc_sync u_request_sync (
     .clk   (clk_apb),
-    .rst_n (apb_rst_n),
+    .rst_n (request_rst_n),
     .d     (request),
     .q     (request_seen)
   );
@@ -84,7 +90,10 @@ module mvc_copy_port (
     .q     (pending_seen)
   );
 
-  mvc_sync u_grant_sync (
+  // A grant may outlast a domain reset by a few APB cycles. The synchronizer
+  // resets to 1 and a new request waits until it shows no grant, so a copy
+  // is never loaded under a grant that is about to fall.
+  mvc_sync #(.RESET_VALUE(1'b1)) u_grant_sync (
     .clk   (clk_domain),
     .rst_n (domain_rst_n),
     .d     (grant),
@@ -106,7 +115,7 @@ module mvc_copy_port (
     end else if (request) begin
       request <= copy_wanted;
     end else begin
-      request <= ~acknowledge & vblank_start & copy_wanted;
+      request <= ~acknowledge & ~grant_seen & (vblank_start | renew) & copy_wanted;
     end
   end
 

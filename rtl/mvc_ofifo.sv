@@ -183,10 +183,13 @@ module mvc_ofifo (
                   | (rd_beat & ~rd_line_begin & ~dropping & empty);
   assign advance = send_beat | drop_word;
 
+  // A reset leaves the read side dropping, so the rest of a line whose
+  // beat 48 it missed is neither sent nor counted. The FIFO is empty then,
+  // and tag 15 makes the compositor's first start word, tag 0, a newer one.
   always_ff @(posedge clk_video or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
-      dropping <= 1'b0;
-      line_tag <= 4'd0;
+      dropping <= 1'b1;
+      line_tag <= 4'd15;
     end else if (rd_line_begin) begin
       dropping <= ~line_found;
       line_tag <= rd_line_tag;

@@ -6,6 +6,8 @@
 module mvc_regs (
   input  logic         clk_apb,
   input  logic         apb_rst_n,
+  input  logic         core_rst_apb_n,
+  input  logic         video_rst_apb_n,
   input  logic [11:0]  apb_paddr,
   input  logic         apb_psel,
   input  logic         apb_penable,
@@ -64,6 +66,7 @@ module mvc_regs (
   logic [15:0] video_underrun_seen;
   logic [15:0] core_underruns;
   logic [15:0] video_underruns;
+  logic        read_side_rst_apb_n;
 
   // Address decode
   assign word = apb_paddr[11:2];
@@ -222,57 +225,66 @@ module mvc_regs (
 
   // Copies to the core and video domains
   mvc_copy_port u_core_copy (
-    .clk_apb       (clk_apb),
-    .apb_rst_n     (apb_rst_n),
-    .update        (update_write),
-    .pending       (core_pending),
-    .grant         (core_grant),
-    .grant_next    (core_grant_next),
-    .clk_domain    (clk_core),
-    .domain_rst_n  (core_rst_n),
-    .vblank_start  (core_vblank_start),
-    .copy_load     (core_copy_load)
+    .clk_apb          (clk_apb),
+    .apb_rst_n        (apb_rst_n),
+    .domain_rst_apb_n (core_rst_apb_n),
+    .update           (update_write),
+    .pending          (core_pending),
+    .grant            (core_grant),
+    .grant_next       (core_grant_next),
+    .clk_domain       (clk_core),
+    .domain_rst_n     (core_rst_n),
+    .vblank_start     (core_vblank_start),
+    .copy_load        (core_copy_load)
   );
 
   mvc_copy_port u_video_copy (
-    .clk_apb       (clk_apb),
-    .apb_rst_n     (apb_rst_n),
-    .update        (update_write),
-    .pending       (video_pending),
-    .grant         (video_grant),
-    .grant_next    (video_grant_next),
-    .clk_domain    (clk_video),
-    .domain_rst_n  (video_rst_n),
-    .vblank_start  (video_vblank_start),
-    .copy_load     (video_copy_load)
+    .clk_apb          (clk_apb),
+    .apb_rst_n        (apb_rst_n),
+    .domain_rst_apb_n (video_rst_apb_n),
+    .update           (update_write),
+    .pending          (video_pending),
+    .grant            (video_grant),
+    .grant_next       (video_grant_next),
+    .clk_domain       (clk_video),
+    .domain_rst_n     (video_rst_n),
+    .vblank_start     (video_vblank_start),
+    .copy_load        (video_copy_load)
   );
 
   // Status from the core and video domains
+  // Each synchronizer is reset with the logic that it watches, by that
+  // domain's reset carried into this one, and not by the APB reset. A read
+  // just after an APB reset then shows the true status, and a count's
+  // stages clear at once with the count instead of sampling it as it clears.
+  // The FIFO read side counts lines and is cleared by a video or core reset.
+  assign read_side_rst_apb_n = video_rst_apb_n & core_rst_apb_n;
+
   for (genvar i = 0; i < 16; i++) begin : g_status
     mvc_sync u_valid_sync (
       .clk   (clk_apb),
-      .rst_n (apb_rst_n),
+      .rst_n (core_rst_apb_n),
       .d     (core_input_valid[i]),
       .q     (input_valid[i])
     );
 
     mvc_sync u_error_sync (
       .clk   (clk_apb),
-      .rst_n (apb_rst_n),
+      .rst_n (core_rst_apb_n),
       .d     (core_input_errors[i]),
       .q     (input_errors[i])
     );
 
     mvc_sync u_core_underrun_sync (
       .clk   (clk_apb),
-      .rst_n (apb_rst_n),
+      .rst_n (core_rst_apb_n),
       .d     (core_underrun_gray[i]),
       .q     (core_underrun_seen[i])
     );
 
     mvc_sync u_video_underrun_sync (
       .clk   (clk_apb),
-      .rst_n (apb_rst_n),
+      .rst_n (read_side_rst_apb_n),
       .d     (video_underrun_gray[i]),
       .q     (video_underrun_seen[i])
     );
@@ -280,14 +292,14 @@ module mvc_regs (
 
   mvc_sync u_axi_error_sync (
     .clk   (clk_apb),
-    .rst_n (apb_rst_n),
+    .rst_n (core_rst_apb_n),
     .d     (core_axi_error),
     .q     (axi_error)
   );
 
   mvc_sync u_locked_sync (
     .clk   (clk_apb),
-    .rst_n (apb_rst_n),
+    .rst_n (video_rst_apb_n),
     .d     (video_locked),
     .q     (locked)
   );

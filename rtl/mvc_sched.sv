@@ -93,6 +93,7 @@ module mvc_sched (
   logic [11:0] frame_lines_2;
   logic [11:0] frame_lines_3;
   logic [11:0] active_lines;
+  logic        copy_in_force;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -102,6 +103,7 @@ module mvc_sched (
       active_lines  <= 12'd2160;
       total_lines   <= 12'd2250;
       dram_base     <= 5'd0;
+      copy_in_force <= 1'b0;
     end else if (core_copy_load) begin
       frame_lines   <= hold_frame_lines;
       frame_lines_2 <= {1'b0, hold_frame_lines, 1'b0};
@@ -109,6 +111,7 @@ module mvc_sched (
       active_lines  <= {hold_frame_lines, 2'b0};
       total_lines   <= {hold_frame_lines, 2'b0} + {4'd0, hold_vblank_lines};
       dram_base     <= hold_dram_base;
+      copy_in_force <= 1'b1;
     end
   end
 
@@ -210,14 +213,18 @@ module mvc_sched (
     end
   end
 
-  // After a core reset alone the copy is back at 540 lines, and a raster
-  // of fewer lines never reaches line 2160. A frame whose line 0 comes
-  // without a start of blanking before it therefore starts the copy there.
+  // While the core and video copies differ, as after a reset of either
+  // domain, the core may never see line 4 * FRAME_LINES. A frame whose line 0
+  // comes without a start of blanking before it then starts the copy there,
+  // but only while prefetch is stopped, since a copy taken once it runs
+  // would land inside the frame it has started on.
   logic vblank_seen;
   logic vblank_now;
+  logic running;
 
   assign vblank_now = ahead_valid
-                   && ((ahead_message == active_lines) || ((ahead_message == 12'd0) && !vblank_seen));
+                   && ((ahead_message == active_lines)
+                       || ((ahead_message == 12'd0) && !vblank_seen && !running));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -240,8 +247,6 @@ module mvc_sched (
   end
 
   // Prefetch runs from a blank line at least three lines before line 0
-  logic running;
-
   assign restart = line_start && !running && !flush
                 && (message_line >= active_lines)
                 && ({1'b0, message_line} + 13'd3 <= {1'b0, total_lines});
@@ -313,6 +318,7 @@ module mvc_sched (
   logic [1:0]  buffer_latest [16];
   logic [1:0]  buffer_read [16];
   logic [15:0] show;
+  logic [15:0] published;
 
   // IS candidate from the cycle before, checked again against the table
   logic       candidate_valid;
@@ -336,9 +342,11 @@ module mvc_sched (
   // Compositor's slot
   logic [3:0] comp_index;
 
+  // A slot that holds no line when the compositor reads it late, because it
+  // was still draining or was never assigned, shows background
   assign comp_index      = {comp_column, comp_slot};
   assign comp_slot_ready = (state[comp_index] == FILL) && (returned[comp_index] == 4'd8);
-  assign comp_slot_blank = blank[comp_index];
+  assign comp_slot_blank = blank[comp_index] || (state[comp_index] != FILL);
 
   // The first line of a window assigned in a frame chooses what the input
   // shows in that frame. That is normally the window's first line, but a
@@ -609,7 +617,10 @@ module mvc_sched (
   logic       issue_first;
   logic [9:0] issue_line;
 
-  assign write_issue   = !engine_busy && select_valid && writable[select_input] && write_issue_ready;
+  // After a reset no write leaves before the core copy is in force, so no
+  // burst goes to the reset value of DRAM_BASE
+  assign write_issue   = !engine_busy && select_valid && writable[select_input] && write_issue_ready
+                      && copy_in_force;
   assign write_input   = select_input;
   assign issue_first   = first_pending[select_input] && (burst_issue[select_input] == 3'd0);
   assign issue_line    = issue_first ? 10'd0 : line_issue[select_input];
@@ -667,8 +678,12 @@ module mvc_sched (
     logic [1:0] read_next;
     logic count_clk;
 
+    // A frame publishes once, when its first FRAME_LINES lines are written.
+    // Bursts of later lines, left when a copy lowers FRAME_LINES inside the
+    // frame, are written at their own line addresses and publish nothing.
     assign issue_here = write_issue && (select_input == 4'(n));
-    assign publish    = b_valid && b_last && (b_input == 4'(n)) && (line_issue[n] == frame_lines);
+    assign publish    = b_valid && b_last && (b_input == 4'(n)) && (line_issue[n] >= frame_lines)
+                     && !published[n];
     assign read_next  = take_read_buffer[n] ? buffer_latest[n] : buffer_read[n];
 
     // Counters move only on a complete burst or an issue
@@ -709,12 +724,16 @@ module mvc_sched (
         buffer_read[n]   <= 2'd2;
         input_valid[n]   <= 1'b0;
         show[n]          <= 1'b0;
+        published[n]     <= 1'b0;
       end else begin
         buffer_read[n] <= read_next;
         if (publish) begin
           buffer_latest[n] <= buffer_write[n];
           buffer_write[n]  <= 2'd3 - buffer_write[n] - read_next;
           input_valid[n]   <= 1'b1;
+          published[n]     <= 1'b1;
+        end else if (issue_here && issue_first) begin
+          published[n]     <= 1'b0;
         end
         if (first_assign[n]) begin
           show[n] <= take_read_buffer[n];

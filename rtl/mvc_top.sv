@@ -160,6 +160,8 @@ module mvc_top #(
   logic video_rst_n;
   logic video_flush_n;
   logic core_rst_video_n;
+  logic core_rst_apb_n;
+  logic video_rst_apb_n;
   logic core_read_rst_n;
   logic fifo_rd_rst_n;
 
@@ -196,6 +198,20 @@ module mvc_top #(
     .rst_n      (rst_core_n),
     .test_mode  (test_mode),
     .rst_n_sync (core_rst_video_n)
+  );
+
+  mvc_reset_sync u_reset_sync_core_apb (
+    .clk        (clk_apb),
+    .rst_n      (rst_core_n),
+    .test_mode  (test_mode),
+    .rst_n_sync (core_rst_apb_n)
+  );
+
+  mvc_reset_sync u_reset_sync_video_apb (
+    .clk        (clk_apb),
+    .rst_n      (rst_video_n),
+    .test_mode  (test_mode),
+    .rst_n_sync (video_rst_apb_n)
   );
 
   // The read side of the core resets on a clock edge, because the tracker
@@ -736,6 +752,8 @@ module mvc_top #(
   mvc_regs u_regs (
     .clk_apb             (clk_apb),
     .apb_rst_n           (apb_rst_n),
+    .core_rst_apb_n      (core_rst_apb_n),
+    .video_rst_apb_n     (video_rst_apb_n),
     .apb_paddr           (apb_paddr),
     .apb_psel            (apb_psel),
     .apb_penable         (apb_penable),

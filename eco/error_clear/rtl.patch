@@ -30,7 +30,7 @@ diff -ru a/rtl/mvc_axi.sv b/rtl/mvc_axi.sv
 diff -ru a/rtl/mvc_regs.sv b/rtl/mvc_regs.sv
 --- a/rtl/mvc_regs.sv
 +++ b/rtl/mvc_regs.sv
-@@ -1,11 +1,14 @@
+@@ -1,8 +1,10 @@
  // APB registers, window table holding registers and their copies to the core
  // and video domains. A transfer takes no wait state unless it writes a held
 -// register while either copy is granted; apb_prdata and apb_pready come from
@@ -44,11 +44,7 @@ diff -ru a/rtl/mvc_regs.sv b/rtl/mvc_regs.sv
  module mvc_regs (
    input  logic         clk_apb,
    input  logic         apb_rst_n,
-+  input  logic         core_rst_apb_n,
-   input  logic [11:0]  apb_paddr,
-   input  logic         apb_psel,
-   input  logic         apb_penable,
-@@ -31,6 +34,8 @@
+@@ -33,6 +35,8 @@
    input  logic [15:0]  core_input_valid,
    input  logic [15:0]  core_input_errors,
    input  logic         core_axi_error,
@@ -57,7 +53,7 @@ diff -ru a/rtl/mvc_regs.sv b/rtl/mvc_regs.sv
    input  logic [15:0]  core_underrun_gray,
    input  logic         video_locked,
    input  logic [15:0]  video_underrun_gray,
-@@ -44,6 +49,8 @@
+@@ -46,6 +50,8 @@
    logic        select_vblank_lines;
    logic        select_dram_base;
    logic        select_window;
@@ -66,10 +62,10 @@ diff -ru a/rtl/mvc_regs.sv b/rtl/mvc_regs.sv
    logic        held_write;
    logic        write_landing;
    logic        update_write;
-@@ -64,6 +71,17 @@
-   logic [15:0] video_underrun_seen;
+@@ -67,6 +73,17 @@
    logic [15:0] core_underruns;
    logic [15:0] video_underruns;
+   logic        read_side_rst_apb_n;
 +  logic        clear_write;
 +  logic        clear_start;
 +  logic        clear_done;
@@ -84,7 +80,7 @@ diff -ru a/rtl/mvc_regs.sv b/rtl/mvc_regs.sv
  
    // Address decode
    assign word = apb_paddr[11:2];
-@@ -73,6 +91,8 @@
+@@ -76,6 +93,8 @@
    assign select_vblank_lines = (word == 10'h004);
    assign select_dram_base = (word == 10'h005);
    assign select_window = (word[9:4] == 6'h04);
@@ -93,7 +89,7 @@ diff -ru a/rtl/mvc_regs.sv b/rtl/mvc_regs.sv
  
    assign held_write = apb_pwrite
                      & (select_ctrl | select_background | select_frame_lines
-@@ -83,7 +103,8 @@
+@@ -86,7 +105,8 @@
    // Ready and read data
    assign ready_next = apb_psel
                      & ~(apb_penable & apb_pready)
@@ -103,7 +99,7 @@ diff -ru a/rtl/mvc_regs.sv b/rtl/mvc_regs.sv
  
    always_ff @(posedge clk_apb or negedge apb_rst_n) begin
      if (!apb_rst_n) begin
-@@ -106,7 +127,7 @@
+@@ -109,7 +129,7 @@
    always_comb begin
      read_data = 32'd0;
      case (word)
@@ -112,7 +108,7 @@ diff -ru a/rtl/mvc_regs.sv b/rtl/mvc_regs.sv
        10'h001: read_data = {30'd0, hold_genlock_en, core_pending | video_pending};
        10'h002: read_data = {8'd0, hold_background};
        10'h003: read_data = {22'd0, hold_frame_lines};
-@@ -298,6 +319,71 @@
+@@ -310,6 +330,71 @@
      assign video_underruns[i] = ^video_underrun_seen[15:i];
    end
  
@@ -197,7 +193,7 @@ diff -ru a/rtl/mvc_sched.sv b/rtl/mvc_sched.sv
  );
  
    localparam logic [2:0] FREE  = 3'd0;
-@@ -532,10 +533,14 @@
+@@ -540,10 +541,14 @@
        burst_done   <= wb_burst_done;
        frame_first  <= wb_frame_first;
        error_pulse  <= vin_error;
@@ -216,29 +212,7 @@ diff -ru a/rtl/mvc_sched.sv b/rtl/mvc_sched.sv
 diff -ru a/rtl/mvc_top.sv b/rtl/mvc_top.sv
 --- a/rtl/mvc_top.sv
 +++ b/rtl/mvc_top.sv
-@@ -160,6 +160,7 @@
-   logic video_rst_n;
-   logic video_flush_n;
-   logic core_rst_video_n;
-+  logic core_rst_apb_n;
-   logic core_read_rst_n;
-   logic fifo_rd_rst_n;
- 
-@@ -198,6 +199,13 @@
-     .rst_n_sync (core_rst_video_n)
-   );
- 
-+  mvc_reset_sync u_reset_sync_core_apb (
-+    .clk        (clk_apb),
-+    .rst_n      (rst_core_n),
-+    .test_mode  (test_mode),
-+    .rst_n_sync (core_rst_apb_n)
-+  );
-+
-   // The read side of the core resets on a clock edge, because the tracker
-   // and the R slice run on through a flush and take its outputs
-   logic flush_n;
-@@ -494,6 +502,8 @@
+@@ -510,6 +510,8 @@
    logic [15:0]  input_valid;
    logic [15:0]  input_errors;
    logic         axi_error;
@@ -247,7 +221,7 @@ diff -ru a/rtl/mvc_top.sv b/rtl/mvc_top.sv
    logic [15:0]  core_underrun_gray;
  
    mvc_sched u_sched (
-@@ -563,7 +573,8 @@
+@@ -579,7 +581,8 @@
      .comp_read_column  (comp_read_column),
      .comp_read_address (comp_read_address),
      .input_valid       (input_valid),
@@ -257,7 +231,7 @@ diff -ru a/rtl/mvc_top.sv b/rtl/mvc_top.sv
    );
  
    // AXI4 master
-@@ -632,7 +643,8 @@
+@@ -648,7 +651,8 @@
      .b_valid           (b_valid),
      .b_input           (b_input),
      .b_last            (b_last),
@@ -267,15 +241,7 @@ diff -ru a/rtl/mvc_top.sv b/rtl/mvc_top.sv
    );
  
    // Compositor
-@@ -736,6 +748,7 @@
-   mvc_regs u_regs (
-     .clk_apb             (clk_apb),
-     .apb_rst_n           (apb_rst_n),
-+    .core_rst_apb_n      (core_rst_apb_n),
-     .apb_paddr           (apb_paddr),
-     .apb_psel            (apb_psel),
-     .apb_penable         (apb_penable),
-@@ -761,6 +774,8 @@
+@@ -779,6 +783,8 @@
      .core_input_valid    (input_valid),
      .core_input_errors   (input_errors),
      .core_axi_error      (axi_error),
