@@ -311,7 +311,7 @@ module mvc_sched (
   logic [3:0] returned      [16];
   logic [1:0] line_row      [16];
   logic [9:0] line_of_input [16];
-  logic       blank         [16];
+  logic [15:0] blank;
 
   // Triple buffers
   logic [1:0]  buffer_write [16];
