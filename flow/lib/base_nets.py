@@ -161,7 +161,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
-    parser.add_argument("--prefix", required=True, help="only nets whose name starts with this")
+    parser.add_argument("--prefix", nargs="+", required=True, help="only nets whose name starts with one of these")
     parser.add_argument("--target", nargs=3, action="append", default=[],
                         metavar=("NAME", "VARIABLES", "EXPRESSION"),
                         help="comma-separated cone inputs and a Python expression on v0, v1, ... "
@@ -174,7 +174,7 @@ def main():
     instances = read_netlist(args.netlist)
     evaluator = Evaluator(cells, instances)
     nets = sorted({net for _, pins in instances.values() for net in pins.values()
-                   if net.startswith(args.prefix) and net in evaluator.driver})
+                   if net.startswith(tuple(args.prefix)) and net in evaluator.driver})
 
     for net in args.show:
         variables = sorted(evaluator.support(net))

@@ -15,8 +15,9 @@ set base $::env(FLOW_BASE)
 #   clock:CLOCK       the nearest leaf of the clock's tree with room for a sink
 #   reset:INST        the nearest leaf of the reset tree behind INST's reset
 #   select:NAME       a net of the base found by its function (below)
-# The base's decode of word 0 (ID), 6 (STATUS) and 7 (INPUT_ERRORS) and its
-# read enable are taken as they stand. flow/lib/base_nets.py finds them in
+# The base's decode of word 0 (ID), 6 (STATUS) and 7 (INPUT_ERRORS), its
+# read enable and its core reset synchronized to clk_apb are taken as they
+# stand. flow/lib/base_nets.py finds them in
 # the base's netlist by their truth tables, because their names change with
 # every synthesis.
 source $::env(FLOW_BASE_NETS)
@@ -52,12 +53,12 @@ set spare_uses {
   {spare_27_driver0 clear_start_middle      {A clear_start_root X clear_start_middle}}
   {spare_15_driver0 clear_start_east        {A clear_start_root X clear_start_east}}
   {spare_14_nand1   handshake_n             {A clear_request B clear_acknowledge_seen Y handshake_n}}
-  {spare_13_and0    clear_busy              {A core_rst_apb_n B handshake_n X clear_busy}}
+  {spare_13_and0    clear_busy              {A select:core_reset B handshake_n X clear_busy}}
   {spare_40_nand0   clear_wait_n            {A clear_write B clear_busy Y clear_wait_n}}
   {spare_39_and0    ready_next              {A pin:u_regs.apb_pready$_DFF_PN0_/D B clear_wait_n X ready_next}}
 
   {spare_26_or0     request_next            {A clear_start_root B clear_request X request_next}}
-  {spare_00_and0    clear_rst_n             {A reset:u_regs.apb_pready$_DFF_PN0_ B core_rst_apb_n X clear_rst_n}}
+  {spare_00_and0    clear_rst_n             {A reset:u_regs.apb_pready$_DFF_PN0_ B select:core_reset X clear_rst_n}}
   {spare_26_flop0   clear_request           {CLK clock:clk_apb RESET_B clear_rst_n D request_next SCD tielo
                                              SCE clear_acknowledge_seen Q clear_request}}
   {spare_26_flop1   clear_acknowledge_sync1 {CLK clock:clk_apb RESET_B reset:u_regs.apb_pready$_DFF_PN0_
@@ -105,11 +106,6 @@ set spare_uses {
   {spare_15_flop1   clear_mask_15           {CLK clock:clk_apb RESET_B tiehi D clear_mask_15 SCD port:apb_pwdata[15]
                                              SCE clear_start_east Q clear_mask_15}}
 
-  {spare_02_flop0   core_apb_sync1          {CLK clock:clk_apb RESET_B port:rst_core_n D tiehi SCD tielo SCE tielo
-                                             Q core_apb_sync1}}
-  {spare_02_flop1   core_apb_sync2          {CLK clock:clk_apb RESET_B port:rst_core_n D core_apb_sync1 SCD tielo
-                                             SCE tielo Q core_apb_sync2}}
-  {spare_15_mux0    core_rst_apb_n          {S port:test_mode A0 core_apb_sync2 A1 port:rst_core_n X core_rst_apb_n}}
 
   {spare_42_flop0   clear_request_sync1     {CLK clock:clk_core RESET_B reset:u_regs.u_core_copy.request$_DFF_PN0_
                                              D clear_request SCD tielo SCE tielo Q clear_request_sync1}}
