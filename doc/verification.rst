@@ -205,6 +205,15 @@ late_burst     two read bursts held: one until the line after its           Sche
 late_line      column 0's first burst held until 5 beats after its line's   Compositor, Output     11, 4
                start; that line may be lost, the next lines whole and       FIFO
                aligned; counters agree with what was seen
+corners        six parts, each from its own bring-up on a small raster      Clocks, modes and
+               (``+part=NAME`` runs one): a core reset alone with           resets, Scheduler,
+               ``DRAM_BASE`` 11 in force, no AW outside region 11; a video  Compositor, Output
+               reset with a copy pending, one background a frame; a         FIFO, Timing
+               ``FRAME_LINES`` copy that lands inside line ``FRAME_LINES``  generator
+               of an input frame, one publication and W never L or R; a
+               disabled window whose slot still drains, background; a
+               re-lock that cuts line 5, only line 6 lost; a core reset
+               ending inside a line, that line not counted
 ============== ============================================================ ====================== ======
 
 The workload run prints ``FIGURE underruns`` (the larger of the ``UNDERRUNS``
@@ -293,7 +302,8 @@ window         99,383          72,015          626
 input_faults   89,169          40,613          353
 late_burst     72,125          32,941          286
 late_line      72,130          27,836          242
-all            764,909         478,490
+corners                        176,800
+all            764,909         655,290
 ============== =============== =============== ============
 
 On the build machine, with other jobs running, the ten runs took
@@ -578,7 +588,9 @@ applied to a copy, run on the revision's RTL (the base with
 ``eco/error_clear/rtl.patch``) by ``make bench-eco-clear``. It expects
 ``ID`` 0x4D564302 and tests the error clear of the interface's Registers
 section in five of the existing runs and one new one, error_clear, so it
-has twelve runs:
+has twelve runs. Sign-off takes at most twelve runs a bench, so its late_line
+run is followed by the corners run from a fresh bring-up
+(``+test=late_line,corners``).
 
 ============== ==========================================================================
 run            clears
