@@ -37,36 +37,48 @@ average over the whole workload run (see Open items). The
 
 **Release 1.2 is in progress on `main` and not declared.** The head of
 `main` builds release 1.1.1's design with a pool of spare cells at both
-levels, and the top's metal-only revision that lets software clear the
-error bits (`mvc_top_metal_eco`, its RTL and bench as patches in
-`eco/error_clear`). `make signoff` there builds and signs off both bases
-and the revision, so its results are 1.2's, not 1.1.1's: build 1.1.1 from
-`31113cb`. What 1.2 has reached, from the runs in the
-[release 1.2 progress record](runs/spares_1_2.rst): one `make signoff`
-from a clean checkout of `02e8520` on an empty build folder, with the
-specification's lock beside it (run make-signoff-8, `--record`), built both
-bases and the revision from RTL to GDS and gave **SIGNOFF PASS** for
-`mvc_column` and **SIGNOFF OPEN** for `mvc_top` and for
-`mvc_top_metal_eco`, each open only on its rtl row (see Open items).
-`make release-column` in a second clean checkout of `02e8520`
-(release-column-3) gave **SIGNOFF PASS** at the release bars for the
-partition; `make release-top` (release-top-2) and `make release-metal-eco`
-(release-eco-1) failed on rtl, since a release run allows nothing open,
-and passed every other check (the revision's also failed `record` there,
-as that checkout had no rows for it yet). `make handoff` then built the views of both bases
-and the revision with their change lists (handoff-1), once its timing
-check passed the spare flip-flops' tied clock pins (`1cfca19`).
+levels, eight defects of the top mended (reset recovery, publication past
+`FRAME_LINES`, re-lock realignment and status reads; `92d2ed0`, with a test
+for each in `6222cec`), and the top's metal-only revision that lets
+software clear the error bits (`mvc_top_metal_eco`, its RTL and bench as
+patches in `eco/error_clear`). `make signoff` there builds and signs off
+both bases and the revision, so its results are 1.2's, not 1.1.1's: build
+1.1.1 from `31113cb`. The top and the revision were laid out again for the
+mend; the partition's layout did not change. From the runs in the
+[record of the mend and the new layout](runs/fixes_1_2.rst), all on the
+working tree of `4336c59` (the revision at `43f401c`) with `--record`,
+none from a clean checkout:
 
-| level | spares | cell area (um2) | setup / hold (ns) | power (mW) | IR drop | sign-off (make-signoff-8) |
+- `mvc_column`: **SIGNOFF PASS** (fixes-column-1).
+- `mvc_top`: **SIGNOFF FAIL** on one item of `clocks` (fixes-top-1): in
+  shift mode one video-clock port register, `u_regs.u_video_copy.renew`,
+  is clocked 1.272 ns from the mean, against 1.2 ns. Every other check
+  passed, `rtl` among them: its 17 registers came from how sign-off's RTL
+  reader names an unpacked one-bit array, and a packed declaration of the
+  scheduler's blank flags closed it (`4336c59`).
+- `mvc_top_metal_eco`: fails (fixes-eco-2, still running its last checks
+  when this was written, so no verdict line) on `frozen` (the
+  router's antenna cure put one diode in place of a filler), `electrical`
+  (two register decodes that the revision taps drive 9 pins, against 8)
+  and `slack` (hold into one spare flop's scan input 26 ps short at the
+  fast corner).
+
+The earlier 1.2 runs, on the design before the mend, are in the
+[release 1.2 progress record](runs/spares_1_2.rst): there a clean
+`make signoff` of `02e8520` (make-signoff-8) passed the partition, and the
+top and the revision were open only on the rtl rows that this round
+closed.
+
+| level | spares | cell area (um2) | setup / hold (ns) | power (mW) | IR drop | sign-off |
 |---|---|---|---|---|---|---|
-| `mvc_column` | 21 groups, 336 cells | 363,323 (1.1.1: 339,677) | +0.105 / +0.072 | 15.27 (1.1.1: 14.93) | 0.056% | SIGNOFF PASS; release PASS |
-| `mvc_top` | 52 groups, 832 cells | 825,657 (1.1.1: 802,059) | +0.195 / +0.075 (1.1.1: +0.193 / +0.056) | 94.94 whole design (1.1.1: 93.75) | 0.690% | SIGNOFF OPEN on rtl |
-| `mvc_top_metal_eco` | 110 used (25 flip-flops), 722 left | base's | +0.194 / +0.075 | 95.06 whole design | 0.691% | SIGNOFF OPEN on rtl |
+| `mvc_column` | 21 groups, 336 cells | 363,323 (1.1.1: 339,677) | +0.105 / +0.072 | 15.27 (1.1.1: 14.93) | 0.056% | SIGNOFF PASS (fixes-column-1) |
+| `mvc_top` | 52 groups, 832 cells | 840,410 (1.1.1: 802,059) | +0.056 / +0.042 (1.1.1: +0.193 / +0.056) | 95.85 whole design (1.1.1: 93.75) | not read | SIGNOFF FAIL on one port skew (fixes-top-1) |
+| `mvc_top_metal_eco` | 107 used, 725 left | base's | hold -0.026 (run not ended at landing) | not read | not read | SIGNOFF FAIL on frozen, electrical, slack (fixes-eco-2) |
 
 A group is 16 cells (two scan flip-flops of the design's kind, inverters,
 NAND, NOR, AND, OR, XOR, a multiplexer, buffers of two strengths, both tie
 cells). The cell areas above include the spares. What the spares cost
-(`make spare-cost`, spare-cost-1):
+(`make spare-cost`, spare-cost-1, on the layouts before the mend):
 
 | level | spare area (um2) | placed utilization with / without | leakage of the spares, typical / slow (uW) |
 |---|---|---|---|
@@ -108,10 +120,13 @@ slew limit.
 ## RTL and kit
 
 The RTL of 1.0 was frozen at `27765f2`. Revision 1.1 changes it for power
-alone, each change with a power or sign-off report as its reason, and the last change
-to `rtl/` is `39c1a67`. The full-chip bench (`tb/`) is 1.0's, with its
-runs and plusargs as they were; 1.1.1 only makes its workload run print the
-bounds of the measured frame, the top's power window. The partition's own
+alone, each change with a power or sign-off report as its reason, up to
+`39c1a67`. Release 1.2 changes the top's RTL to mend eight defects
+(`92d2ed0`) and declares the scheduler's blank flags as a packed vector
+(`4336c59`). The full-chip bench (`tb/`) is 1.0's, with its
+runs and plusargs as they were; 1.1.1 makes its workload run print the
+bounds of the measured frame, the top's power window, and 1.2 adds the
+corners run, which tests the eight mended defects. The partition's own
 bench is the port-level bench of `tests/column/`. The kit update bans the delay cells and
 the AOI cells with more than three inputs, and raises wire capacitance by
 10% on Metal1 to Metal5 and 6% on the top metals. `make kit-update` applies
@@ -222,23 +237,39 @@ it a bad input and passes only when it fails.
 
 ## Open items
 
-`signoff/pending` holds one report for release 1.2, for the top and its
-revision. The rest are open because no run has judged them, or because a
-run outside the whole sign-off missed a bar.
+`signoff/pending` is empty. The items below are open because a sign-off
+run failed on them, because no run has judged them, or because a run
+outside the whole sign-off missed a bar.
 
-- Release 1.2 (top-spares-2, top-rtl-1, make-signoff-wt1): sign-off's
-  rtl check reports 17 registers of the top with spares
-  (`u_sched.blank[0]` to `[15]`, `u_comp.column_blank`) whose next state
-  differs from the RTL, where 1.1.1's top passed. The synthesis differs
-  from 1.1.1's because it reads the partition's timing view, which the
-  spares changed; an exploratory run proved these registers' next states
-  equal to those of 1.1.1's synthesis, and `equiv` passes, but the
-  equivalence tool and an own proof against the RTL both ended undecided.
-  Unexplained, so neither the top nor the revision signs off, their
-  release runs fail on it (release-top-2, release-eco-1), and 1.2 cannot
-  be declared.
-- Release 1.2, not yet run: a release run of the top and of the revision
-  that could pass, which needs the rtl row closed first.
+- Release 1.2, the top (fixes-top-1): the port skew of
+  `u_regs.u_video_copy.renew` in shift mode at the slow corner, 1.272 ns
+  against 1.2 ns. The flop lies in the APB registers' region at the west
+  end of the band, away from the video clock's other port registers; the
+  top's closure does not balance it. No fix has been tried.
+- Release 1.2, the revision (fixes-eco-2): one antenna diode that the
+  router's cure puts in place of a filler on a clock leaf of `clk_apb`
+  (`frozen`, base_layers); the decodes of words 6 and 7 that it taps drive
+  9 pins where 8 are allowed (`electrical`, fanout); and hold from
+  `apb_pwdata[7]` into `spare_39_flop1/SCD` misses by 26 ps at the fast
+  corner (`slack`). Curing the antenna with metal bridges alone, or keeping
+  the revision's wires below TopMetal1, left the antenna violation
+  (cumulative ratio 269.66 against 200) and were not kept.
+- Release 1.2, not yet run: a clean-checkout `make signoff` of the mended
+  design, the release runs of all three configurations, the hand-off, and
+  the project's own checks (scan, four-state, flat timing, utilization,
+  current density, layer comparison, change list, spare cost) on the new
+  layouts.
+- The bench's runs take 44 s in the top's sign-off, over its 40 s
+  guideline, since the corners run added 8.7 s; CI took 22 minutes
+  (ci-fixes-1), over its 20-minute aim.
+- Two forms of the mended defects have no test: a read buffer chosen twice
+  after a video reset (the report's second input of that defect), and a
+  frame of `FRAME_LINES + 1` lines after a core reset released inside an
+  active line. The torn-count defect is tested at `mvc_regs`' ports, not by
+  a check of the structure.
+- The full-chip bench's model accepts either value of an `INPUT_ERRORS`
+  bit after pixels before an input's first `tuser`, which the design sets;
+  only the partition's port bench counts that pulse.
 - The revision changes all 13 metal and via masks, because the router
   took the rerouted nets through every layer; a revision confined to
   fewer layers would cost fewer masks and has not been tried.
