@@ -123,8 +123,19 @@ The second sign-off run of the revision (fixes-eco-2, on the restored
 layout) failed ``frozen`` as above, ``electrical`` (fanout 9 against 8 at
 ``u_regs._2065_/Y`` and ``u_regs._2068_/Y``, the decodes that it taps) and
 ``slack`` (hold -0.026 ns from ``apb_pwdata[7]`` to
-``spare_39_flop1/SCD`` at the fast corner, 2 endpoints); its drc and
-mutants had not ended when these records landed.
+``spare_39_flop1/SCD`` at the fast corner, 2 endpoints) and ``clocks``
+(18 of 22: the base's port skew of ``renew``, ``spare_27_flop0/CLK`` 0.612
+ns off the mean against 0.6 in func, and three spare clock pins over the
+150 ps slew limit at the typical corner, worst 178.52 ps at
+``spare_39_flop1/CLK``):
+
+.. code-block:: text
+
+   SIGNOFF FAIL mvc_top_metal_eco (not signed off): 28 passed; failed: frozen, slack, clocks,
+   electrical; not applicable: rebuilt, record
+
+Its figures: setup +0.055 ns, hold -0.026 ns, whole-design power
+95.98 mW.
 
 The top's figures (fixes-top-1): 25,368 cells at synthesis, cell area
 840,410 um2, setup +0.056 ns, hold +0.042 ns, whole-design power 95.85 mW,
@@ -133,6 +144,6 @@ bench runs 51 s in all, DRC 4,481 s of the run.
 CI
 --
 
-A clean clone of ``4336c59`` with an empty HOME passed ``.ci/run`` (run
-ci-fixes-1) in 22 minutes, with the revision's bench (17 items, 197 s) and
+A clean clone of ``53fc346`` with an empty HOME passed ``.ci/run`` (run
+ci-fixes-2) in 16 minutes, as had one of ``4336c59`` (ci-fixes-1) in 22 minutes, with the revision's bench (17 items, 197 s) and
 its early check. The top's mutants took 938 s of it.

@@ -98,9 +98,9 @@ mvc_top_eco,wire_length_um,5.14015e+06
 mvc_top_metal_eco,bench_apb_longest_wait,5
 mvc_top_metal_eco,bench_axi_read_use_pct,45
 mvc_top_metal_eco,bench_axi_write_use_pct,45.1
-mvc_top_metal_eco,bench_clears_judged,30
+mvc_top_metal_eco,bench_clears_judged,24
 mvc_top_metal_eco,bench_cycles,38057
-mvc_top_metal_eco,bench_errors_after_clear,34
+mvc_top_metal_eco,bench_errors_after_clear,32
 mvc_top_metal_eco,bench_genlock_input_stalls,0
 mvc_top_metal_eco,bench_input_stalls,0
 mvc_top_metal_eco,bench_longest_issue_wait,6
@@ -113,16 +113,16 @@ mvc_top_metal_eco,bench_reads_outstanding_peak,32
 mvc_top_metal_eco,bench_underruns,0
 mvc_top_metal_eco,bench_workload_end_ns,330831
 mvc_top_metal_eco,bench_workload_start_ns,182683
-mvc_top_metal_eco,cell_area_um2,825657
+mvc_top_metal_eco,cell_area_um2,840417
 mvc_top_metal_eco,core_area_um2,8.45418e+06
 mvc_top_metal_eco,die_area_um2,8.50443e+06
-mvc_top_metal_eco,excepted_endpoints,3484
+mvc_top_metal_eco,excepted_endpoints,3490
 mvc_top_metal_eco,exceptions,14
-mvc_top_metal_eco,hold_slack_ns,0.074729
+mvc_top_metal_eco,hold_slack_ns,-0.026419
 mvc_top_metal_eco,max_delays_ns,8
 mvc_top_metal_eco,period_ns,8.695
-mvc_top_metal_eco,power_mw,95.0606
-mvc_top_metal_eco,setup_slack_ns,0.19388
-mvc_top_metal_eco,synth_cells,25236
-mvc_top_metal_eco,timed_endpoints,38675
-mvc_top_metal_eco,wire_length_um,5.28495e+06
+mvc_top_metal_eco,power_mw,95.9844
+mvc_top_metal_eco,setup_slack_ns,0.055391
+mvc_top_metal_eco,synth_cells,25644
+mvc_top_metal_eco,timed_endpoints,38773
+mvc_top_metal_eco,wire_length_um,5.36366e+06

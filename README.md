@@ -56,8 +56,9 @@ none from a clean checkout:
   passed, `rtl` among them: its 17 registers came from how sign-off's RTL
   reader names an unpacked one-bit array, and a packed declaration of the
   scheduler's blank flags closed it (`4336c59`).
-- `mvc_top_metal_eco`: fails (fixes-eco-2, still running its last checks
-  when this was written, so no verdict line) on `frozen` (the
+- `mvc_top_metal_eco`: **SIGNOFF FAIL** (fixes-eco-2) on `clocks` (the
+  base's port skew of `renew`, a spare flop's clock pin off the mean and
+  three spare clock pins over the slew limit), on `frozen` (the
   router's antenna cure put one diode in place of a filler), `electrical`
   (two register decodes that the revision taps drive 9 pins, against 8)
   and `slack` (hold into one spare flop's scan input 26 ps short at the
@@ -73,7 +74,7 @@ closed.
 |---|---|---|---|---|---|---|
 | `mvc_column` | 21 groups, 336 cells | 363,323 (1.1.1: 339,677) | +0.105 / +0.072 | 15.27 (1.1.1: 14.93) | 0.056% | SIGNOFF PASS (fixes-column-1) |
 | `mvc_top` | 52 groups, 832 cells | 840,410 (1.1.1: 802,059) | +0.056 / +0.042 (1.1.1: +0.193 / +0.056) | 95.85 whole design (1.1.1: 93.75) | not read | SIGNOFF FAIL on one port skew (fixes-top-1) |
-| `mvc_top_metal_eco` | 107 used, 725 left | base's | hold -0.026 (run not ended at landing) | not read | not read | SIGNOFF FAIL on frozen, electrical, slack (fixes-eco-2) |
+| `mvc_top_metal_eco` | 107 used, 725 left | base's | +0.055 / -0.026 | 95.98 whole design | not read | SIGNOFF FAIL on clocks, frozen, electrical, slack (fixes-eco-2) |
 
 A group is 16 cells (two scan flip-flops of the design's kind, inverters,
 NAND, NOR, AND, OR, XOR, a multiplexer, buffers of two strengths, both tie
@@ -261,7 +262,8 @@ outside the whole sign-off missed a bar.
   layouts.
 - The bench's runs take 44 s in the top's sign-off, over its 40 s
   guideline, since the corners run added 8.7 s; CI took 22 minutes
-  (ci-fixes-1), over its 20-minute aim.
+  at `4336c59` (ci-fixes-1), over its 20-minute aim, and 16 at `53fc346`
+  (ci-fixes-2) on a less loaded machine.
 - Two forms of the mended defects have no test: a read buffer chosen twice
   after a video reset (the report's second input of that defect), and a
   frame of `FRAME_LINES + 1` lines after a core reset released inside an
