@@ -125,12 +125,21 @@ proc attach_far_clocks {detached corner} {
     set arrival [clock_rise_arrival [sta::db_to_sta_pin $pin] $clock $corner]
     set tap_arrival [clock_rise_arrival [sta::db_to_sta_pin $input] $clock $corner]
     set wanted [expr {$tap_arrival + $target - $arrival}]
+    # Only taps within one trunk spacing of the trunk's first buffer: a tap
+    # chosen by arrival alone may lie across the die and add a long wire
+    # that the placement estimate reads far too fast.
+    set first_box [$input getBBox]
     set best ""
     foreach tap [clock_taps $clock $corner] {
+      lassign $tap net tap_arrival_here tap_x tap_y
+      if {abs($tap_x - [$first_box xCenter]) + abs($tap_y - [$first_box yCenter]) > $spacing} continue
       set error [expr {abs([lindex $tap 1] - $wanted)}]
       if {$best eq "" || $error < [lindex $best 0]} {
         set best [list $error [lindex $tap 0]]
       }
+    }
+    if {$best eq ""} {
+      error "no tree net of $clock within [ord::dbu_to_microns $spacing] um of [$first getName]"
     }
     $input disconnect
     $input connect [lindex $best 1]

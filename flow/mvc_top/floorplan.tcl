@@ -68,6 +68,8 @@ foreach inst [$block getInsts] {
   set unit [lindex [split [$inst getName] .] 0]
   if {$unit in $band_units} {
     dict set unit_of $inst $unit
+  } elseif {[dict exists $glue_units $unit]} {
+    dict set unit_of $inst [dict get $glue_units $unit]
   } else {
     lappend glue $inst
   }

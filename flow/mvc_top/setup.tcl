@@ -42,6 +42,18 @@ set core_height [expr {$south_band + $partition_height + $north_strip}]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 set band_units {u_regs u_comp u_sched u_axi u_ofifo u_timing}
+# Each reset synchronizer joins a unit of its own clock: the APB clock's
+# the APB registers at the west end, the video clock's the timing
+# generator at the east end beside the video clock's pin, and the core
+# clock's the scheduler. Left to vote by their nets, they followed one
+# another, since the synchronizers of one reset share its net, and all
+# went to one end of the band. The tree builder then rooted the tree of
+# the other end's clock there, 3.5 mm from its pin.
+set glue_units {
+  u_reset_sync_apb u_regs u_reset_sync_core_apb u_regs u_reset_sync_video_apb u_regs
+  u_reset_sync_video u_timing u_reset_sync_core_video u_timing
+  u_reset_sync_core u_sched u_reset_sync_flush u_sched
+}
 set macro_orientations {R0}
 set macro_count 4
 set macro_pairs {}
