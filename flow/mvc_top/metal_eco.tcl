@@ -13,6 +13,8 @@ set base $::env(FLOW_BASE)
 #   net:NAME          a net of the base, by name
 #   tiehi, tielo      the group's own tie cells
 #   clock:CLOCK       the nearest leaf of the clock's tree with room for a sink
+#   branch:CLOCK      the nearest net of the clock's tree one level above its
+#                     leaves with room for a sink, for a local clock buffer
 #   reset:INST        the nearest leaf of the reset tree behind INST's reset
 #   select:NAME       a net of the base found by its function (below)
 # The base's decode of word 0 (ID), 6 (STATUS) and 7 (INPUT_ERRORS), its
@@ -59,11 +61,17 @@ set spare_uses {
 
   {spare_26_or0     request_next            {A clear_start_root B clear_request X request_next}}
   {spare_00_and0    clear_rst_n             {A reset:u_regs.apb_pready$_DFF_PN0_ B select:core_reset X clear_rst_n}}
-  {spare_26_flop0   clear_request           {CLK clock:clk_apb RESET_B clear_rst_n D request_next SCD tielo
+  {spare_26_driver0 clock_apb_0             {A branch:clk_apb X clock_apb_0}}
+  {spare_00_driver0 clock_apb_1             {A branch:clk_apb X clock_apb_1}}
+  {spare_39_driver0 clock_apb_2             {A branch:clk_apb X clock_apb_2}}
+  {spare_40_driver0 clock_apb_3             {A branch:clk_apb X clock_apb_3}}
+  {spare_01_buf0    clock_apb_4             {A branch:clk_apb X clock_apb_4}}
+  {spare_41_driver0 clock_apb_5             {A branch:clk_apb X clock_apb_5}}
+  {spare_26_flop0   clear_request           {CLK clock_apb_0 RESET_B clear_rst_n D request_next SCD tielo
                                              SCE clear_acknowledge_seen Q clear_request}}
-  {spare_26_flop1   clear_acknowledge_sync1 {CLK clock:clk_apb RESET_B reset:u_regs.apb_pready$_DFF_PN0_
+  {spare_26_flop1   clear_acknowledge_sync1 {CLK clock_apb_0 RESET_B reset:u_regs.apb_pready$_DFF_PN0_
                                              D clear_acknowledge SCD tielo SCE tielo Q clear_acknowledge_sync1}}
-  {spare_13_flop0   clear_acknowledge_seen  {CLK clock:clk_apb RESET_B reset:u_regs.apb_pready$_DFF_PN0_
+  {spare_13_flop0   clear_acknowledge_seen  {CLK clock_apb_0 RESET_B reset:u_regs.apb_pready$_DFF_PN0_
                                              D clear_acknowledge_sync1 SCD tielo SCE tielo Q clear_acknowledge_seen}}
 
   {spare_40_nand1   id_read_n               {A select:read_access B select:id_word Y id_read_n}}
@@ -71,39 +79,39 @@ set spare_uses {
   {spare_27_and0    read_next_0             {A pin:u_regs.apb_prdata[0]$_DFFE_PN0P_/D B id_read_n X read_next_0}}
   {spare_13_or0     read_next_1             {A pin:u_regs.apb_prdata[1]$_DFFE_PN0P_/D B id_read X read_next_1}}
 
-  {spare_13_flop1   clear_status            {CLK clock:clk_apb RESET_B tiehi D clear_status SCD select:status_word
+  {spare_13_flop1   clear_status            {CLK clock_apb_0 RESET_B tiehi D clear_status SCD select:status_word
                                              SCE clear_start_west Q clear_status}}
-  {spare_27_flop0   clear_mask_0            {CLK clock:clk_apb RESET_B tiehi D clear_mask_0 SCD port:apb_pwdata[0]
+  {spare_27_flop0   clear_mask_0            {CLK clock_apb_3 RESET_B tiehi D clear_mask_0 SCD port:apb_pwdata[0]
                                              SCE clear_start_middle Q clear_mask_0}}
-  {spare_27_flop1   clear_mask_1            {CLK clock:clk_apb RESET_B tiehi D clear_mask_1 SCD port:apb_pwdata[1]
+  {spare_27_flop1   clear_mask_1            {CLK clock_apb_3 RESET_B tiehi D clear_mask_1 SCD port:apb_pwdata[1]
                                              SCE clear_start_middle Q clear_mask_1}}
-  {spare_14_flop0   clear_mask_2            {CLK clock:clk_apb RESET_B tiehi D clear_mask_2 SCD port:apb_pwdata[2]
+  {spare_14_flop0   clear_mask_2            {CLK clock_apb_4 RESET_B tiehi D clear_mask_2 SCD port:apb_pwdata[2]
                                              SCE clear_start_middle Q clear_mask_2}}
-  {spare_14_flop1   clear_mask_3            {CLK clock:clk_apb RESET_B tiehi D clear_mask_3 SCD port:apb_pwdata[3]
+  {spare_14_flop1   clear_mask_3            {CLK clock_apb_4 RESET_B tiehi D clear_mask_3 SCD port:apb_pwdata[3]
                                              SCE clear_start_middle Q clear_mask_3}}
-  {spare_40_flop0   clear_mask_4            {CLK clock:clk_apb RESET_B tiehi D clear_mask_4 SCD port:apb_pwdata[4]
+  {spare_40_flop0   clear_mask_4            {CLK clock_apb_3 RESET_B tiehi D clear_mask_4 SCD port:apb_pwdata[4]
                                              SCE clear_start_middle Q clear_mask_4}}
-  {spare_40_flop1   clear_mask_5            {CLK clock:clk_apb RESET_B tiehi D clear_mask_5 SCD port:apb_pwdata[5]
+  {spare_40_flop1   clear_mask_5            {CLK clock_apb_3 RESET_B tiehi D clear_mask_5 SCD port:apb_pwdata[5]
                                              SCE clear_start_middle Q clear_mask_5}}
-  {spare_39_flop0   clear_mask_6            {CLK clock:clk_apb RESET_B tiehi D clear_mask_6 SCD port:apb_pwdata[6]
+  {spare_39_flop0   clear_mask_6            {CLK clock_apb_2 RESET_B tiehi D clear_mask_6 SCD port:apb_pwdata[6]
                                              SCE clear_start_west Q clear_mask_6}}
-  {spare_39_flop1   clear_mask_7            {CLK clock:clk_apb RESET_B tiehi D clear_mask_7 SCD port:apb_pwdata[7]
+  {spare_39_flop1   clear_mask_7            {CLK clock_apb_2 RESET_B tiehi D clear_mask_7 SCD port:apb_pwdata[7]
                                              SCE clear_start_west Q clear_mask_7}}
-  {spare_01_flop0   clear_mask_8            {CLK clock:clk_apb RESET_B tiehi D clear_mask_8 SCD port:apb_pwdata[8]
+  {spare_01_flop0   clear_mask_8            {CLK clock_apb_4 RESET_B tiehi D clear_mask_8 SCD port:apb_pwdata[8]
                                              SCE clear_start_west Q clear_mask_8}}
-  {spare_01_flop1   clear_mask_9            {CLK clock:clk_apb RESET_B tiehi D clear_mask_9 SCD port:apb_pwdata[9]
+  {spare_01_flop1   clear_mask_9            {CLK clock_apb_4 RESET_B tiehi D clear_mask_9 SCD port:apb_pwdata[9]
                                              SCE clear_start_west Q clear_mask_9}}
-  {spare_00_flop0   clear_mask_10           {CLK clock:clk_apb RESET_B tiehi D clear_mask_10 SCD port:apb_pwdata[10]
+  {spare_00_flop0   clear_mask_10           {CLK clock_apb_1 RESET_B tiehi D clear_mask_10 SCD port:apb_pwdata[10]
                                              SCE clear_start_west Q clear_mask_10}}
-  {spare_00_flop1   clear_mask_11           {CLK clock:clk_apb RESET_B tiehi D clear_mask_11 SCD port:apb_pwdata[11]
+  {spare_00_flop1   clear_mask_11           {CLK clock_apb_1 RESET_B tiehi D clear_mask_11 SCD port:apb_pwdata[11]
                                              SCE clear_start_west Q clear_mask_11}}
-  {spare_28_flop0   clear_mask_12           {CLK clock:clk_apb RESET_B tiehi D clear_mask_12 SCD port:apb_pwdata[12]
+  {spare_28_flop0   clear_mask_12           {CLK clock_apb_5 RESET_B tiehi D clear_mask_12 SCD port:apb_pwdata[12]
                                              SCE clear_start_east Q clear_mask_12}}
-  {spare_28_flop1   clear_mask_13           {CLK clock:clk_apb RESET_B tiehi D clear_mask_13 SCD port:apb_pwdata[13]
+  {spare_28_flop1   clear_mask_13           {CLK clock_apb_5 RESET_B tiehi D clear_mask_13 SCD port:apb_pwdata[13]
                                              SCE clear_start_east Q clear_mask_13}}
-  {spare_15_flop0   clear_mask_14           {CLK clock:clk_apb RESET_B tiehi D clear_mask_14 SCD port:apb_pwdata[14]
+  {spare_15_flop0   clear_mask_14           {CLK clock_apb_5 RESET_B tiehi D clear_mask_14 SCD port:apb_pwdata[14]
                                              SCE clear_start_east Q clear_mask_14}}
-  {spare_15_flop1   clear_mask_15           {CLK clock:clk_apb RESET_B tiehi D clear_mask_15 SCD port:apb_pwdata[15]
+  {spare_15_flop1   clear_mask_15           {CLK clock_apb_5 RESET_B tiehi D clear_mask_15 SCD port:apb_pwdata[15]
                                              SCE clear_start_east Q clear_mask_15}}
 
 
@@ -158,7 +166,8 @@ set spare_uses {
   {spare_17_nand0   keep_error_15_n         {A clear_mask_15 B clear_errors_east Y keep_error_15_n}}
   {spare_17_and0    kept_error_15           {A pin:u_sched.input_errors[15]$_DFF_PN0_/Q B keep_error_15_n X kept_error_15}}
   {spare_14_driver0 clear_mask_1_far        {A clear_mask_1 X clear_mask_1_far}}
-  {spare_06_nand0   keep_axi_error_n        {A clear_mask_1_far B clear_axi_error_buffered Y keep_axi_error_n}}
+  {spare_06_driver0 clear_axi_error_far     {A clear_axi_error_buffered X clear_axi_error_far}}
+  {spare_06_nand0   keep_axi_error_n        {A clear_mask_1_far B clear_axi_error_far Y keep_axi_error_n}}
   {spare_06_and0    kept_axi_error          {A pin:u_axi.axi_error$_DFFE_PN0P_/Q B keep_axi_error_n X kept_axi_error}}
 }
 
@@ -232,8 +241,9 @@ proc input_count {net} {
 }
 
 # Nets of a buffer tree below a root net, each with the number of loads
-# that are not buffers of the tree
-proc tree_leaves {root} {
+# that are not buffers of the tree. With inner set, the nets that drive
+# only buffers of the tree come too, with no such loads.
+proc tree_leaves {root {inner 0}} {
   set leaves {}
   set queue [list $root]
   while {[llength $queue] > 0} {
@@ -249,7 +259,7 @@ proc tree_leaves {root} {
         incr sinks
       }
     }
-    if {$sinks > 0} {
+    if {$sinks > 0 || $inner} {
       dict set leaves $net $sinks
     }
   }
@@ -337,21 +347,38 @@ proc register_leaf {net} {
     if {[[$iterm getInst] isBlock] || [[$iterm getMTerm] getName] ne "CLK"} {
       return 0
     }
+    # A leaf of clock gates arrives a gate and a subtree early
+    if {![regexp {^sg13g2_(sdf|df)} [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
   }
   return 1
 }
 foreach clock {clk_apb clk_core} {
   set clock_leaves($clock) {}
-  dict for {net sinks} [tree_leaves [[$block findBTerm $clock] getNet]] {
-    if {[register_leaf $net]} {
-      dict set clock_leaves($clock) $net $sinks
+  set clock_branches($clock) {}
+  dict for {net sinks} [tree_leaves [[$block findBTerm $clock] getNet] 1] {
+    if {$sinks > 0} {
+      if {[register_leaf $net]} {
+        dict set clock_leaves($clock) $net $sinks
+      }
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[register_leaf [[find_iterm [$iterm getInst] X] getNet]]} {
+        dict set clock_branches($clock) $net 0
+        break
+      }
     }
   }
 }
+# A reset can come from any net of its tree, since its leaves may all
+# have their 8 loads.
 proc reset_leaves {inst_name} {
   set root [tree_root [[find_iterm [find_inst $inst_name] RESET_B] getNet]]
   if {![info exists ::reset_trees($root)]} {
-    set ::reset_trees($root) [tree_leaves $root]
+    set ::reset_trees($root) [tree_leaves $root 1]
   }
   return $::reset_trees($root)
 }
@@ -395,6 +422,9 @@ proc resolve {reference inst} {
     }
     {^clock:(.*)$} {
       return [nearest_leaf [lindex $match 1] $::clock_leaves([lindex $match 1]) $inst]
+    }
+    {^branch:(.*)$} {
+      return [nearest_leaf [lindex $match 1] $::clock_branches([lindex $match 1]) $inst]
     }
     {^reset:(.*)$} {
       return [nearest_leaf "the reset of [lindex $match 1]" [reset_leaves [lindex $match 1]] $inst]
@@ -440,6 +470,11 @@ foreach use $spare_uses {
   }
 }
 puts "FLOW: [dict size $used] spare cells used"
+foreach net [$block getNets] {
+  if {[string match eco_clock_* [$net getName]]} {
+    $net setSigType CLOCK
+  }
+}
 
 # Base pins onto the revision's nets
 foreach rewire $base_rewires {
