@@ -205,15 +205,22 @@ late_burst     two read bursts held: one until the line after its           Sche
 late_line      column 0's first burst held until 5 beats after its line's   Compositor, Output     11, 4
                start; that line may be lost, the next lines whole and       FIFO
                aligned; counters agree with what was seen
-corners        six parts, each from its own bring-up on a small raster      Clocks, modes and
+corners        eight parts, each from its own bring-up on a small raster    Clocks, modes and
                (``+part=NAME`` runs one): a core reset alone with           resets, Scheduler,
                ``DRAM_BASE`` 11 in force, no AW outside region 11; a video  Compositor, Output
                reset with a copy pending, one background a frame; a         FIFO, Timing
-               ``FRAME_LINES`` copy that lands inside line ``FRAME_LINES``  generator
-               of an input frame, one publication and W never L or R; a
-               disabled window whose slot still drains, background; a
+               ``FRAME_LINES`` copy that lands inside line ``FRAME_LINES``  generator, Packer,
+               of an input frame, one publication and W never L or R; a     Registers and their
+               disabled window whose slot still drains, background; a       copies
                re-lock that cuts line 5, only line 6 lost; a core reset
-               ending inside a line, that line not counted
+               ending inside a line, that line not counted; a video reset
+               after which input 0 publishes a frame between the reads of
+               window 0's lines 0 and 4, every line of the window read
+               from one buffer (AR); a core reset ending inside a line of
+               input 0, whose next frame of 5 lines the packer takes whole
+               under the reset value of ``FRAME_LINES`` while 4 is in
+               force, one publication and line 4's bursts in one buffer
+               that is neither L nor R (AW)
 ============== ============================================================ ====================== ======
 
 The workload run prints ``FIGURE underruns`` (the larger of the ``UNDERRUNS``
@@ -302,8 +309,8 @@ window         99,383          72,015          626
 input_faults   89,169          40,613          353
 late_burst     72,125          32,941          286
 late_line      72,130          27,836          242
-corners                        176,800
-all            764,909         655,290
+corners                        213,926         1,860
+all            764,909         692,916
 ============== =============== =============== ============
 
 On the build machine, with other jobs running, the ten runs took

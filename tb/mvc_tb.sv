@@ -284,6 +284,80 @@ module mvc_tb;
 
   always @(posedge clk_core) core_cycles++;
 
+  // Buffers of one input on AR and AW, for the corners parts. A window's
+  // reads come in line and burst order, so a key that does not rise starts
+  // the reads of the next output frame, and so does a reset.
+  int watch_input = -1;
+  int read_key = -1;
+  int read_buffer = -1;
+  int read_first_line = -1;
+  bit [15:0] read_lines = '0;
+  bit read_split = 0;
+  int read_published [16];
+
+  bit watch_writes = 0;
+  int watch_frame_lines = 0;
+  int write_frame_buffer = -1;
+  int write_later_buffer = -1;
+  int later_bursts = 0;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n || !rst_video_n) begin
+      read_key = -1;
+      if (!rst_core_n) read_buffer = -1;
+    end else if (watch_input >= 0 && m_axi_arvalid && m_axi_arready && int'(m_axi_araddr[26:23]) == watch_input) begin
+      automatic int buffer = int'(m_axi_araddr[22:21]);
+      automatic int line = int'(m_axi_araddr[20:11]);
+      automatic int burst = int'(m_axi_araddr[10:8]);
+      automatic int key = 8 * line + burst;
+      if (key <= read_key || read_key < 0) begin
+        read_buffer = buffer;
+        read_first_line = line;
+        read_lines = '0;
+        read_split = 0;
+      end else if (buffer != read_buffer && !read_split) begin
+        read_split = 1;
+        fail($sformatf("AR: input %0d line %0d burst %0d from buffer %0d, line %0d of that output frame from %0d",
+                       watch_input, line, burst, buffer, read_first_line, read_buffer));
+      end
+      if (burst == 0 && line < 16) begin
+        read_lines[line] = 1;
+        read_published[line] = frames_completed[watch_input];
+      end
+      read_key = key;
+    end
+  end
+
+  // Bursts of lines at or past FRAME_LINES: the frame's own buffer until it
+  // is published, then the one buffer that W moved to
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      write_frame_buffer = -1;
+      write_later_buffer = -1;
+    end else if (watch_writes && m_axi_awvalid && m_axi_awready && int'(m_axi_awaddr[26:23]) == watch_input) begin
+      automatic int buffer = int'(m_axi_awaddr[22:21]);
+      automatic int line = int'(m_axi_awaddr[20:11]);
+      automatic int burst = int'(m_axi_awaddr[10:8]);
+      if (line == 0 && burst == 0) begin
+        write_frame_buffer = buffer;
+        write_later_buffer = -1;
+      end else if (write_frame_buffer >= 0 && line >= watch_frame_lines) begin
+        later_bursts++;
+        if (write_later_buffer >= 0 && buffer == write_frame_buffer)
+          fail($sformatf("AW: input %0d line %0d burst %0d back in buffer %0d after %0d, %s", watch_input, line, burst,
+                         buffer, write_later_buffer, "which holds the published frame (W is L)"));
+        else if (write_later_buffer >= 0 && buffer != write_later_buffer)
+          fail($sformatf("AW: input %0d line %0d burst %0d moved from buffer %0d to %0d, a second publication",
+                         watch_input, line, burst, write_later_buffer, buffer));
+        else if (buffer != write_frame_buffer)
+          write_later_buffer = buffer;
+        if (read_buffer >= 0 && buffer == read_buffer)
+          fail($sformatf("AW: input %0d line %0d burst %0d written to buffer %0d, which its window reads (W is R)",
+                         watch_input, line, burst, buffer));
+      end
+    end
+  end
+
   // Reference line pulses, counted on the video clock. When pulses are off
   // the count goes on, so the phase can still be measured against it.
   bit ref_on = 0;
@@ -1085,6 +1159,8 @@ module mvc_tb;
     ref_high = 0;
     ref_line = 0;
     foreach (source_mode[n]) source_mode[n] = SOURCE_OFF;
+    watch_input = -1;
+    watch_writes = 0;
     repeat (4) @(posedge clk_core);
     initialize();
     clear_run_state();
@@ -1300,10 +1376,108 @@ module mvc_tb;
     end
   endtask
 
+  // Output frame position of time t, in lines from the latest line 0
+  function automatic real frame_position(realtime t);
+    real frame_ns = (4 * shown.frame_lines + shown.vblank_lines) * line_ns;
+    real offset = t - last_frame_start;
+    while (offset >= frame_ns) offset -= frame_ns;
+    return offset / line_ns;
+  endfunction
+
+  // Video reset in active lines, released 3 lines before input 0 (a fast
+  // source, 5-line frames every 6,600 cycles) publishes a frame. The next
+  // output frame prefetches window 0's line 0 a line after the release and
+  // its line 4 five lines after it, so the publication falls between them.
+  // All five lines must be read from one buffer.
+  task automatic part_video_reset_buffer();
+    bit mask [INPUTS];
+    int low_cycles = $urandom_range(40, 1);
+    real source_frame_ns = 6600 * core_period;
+    realtime release_at;
+    real position;
+    int published;
+    only_inputs(mask, 16'h0001);
+    start_sources(SOURCE_FAST, 0, mask);
+    watch_input = 0;
+    do begin
+      published = frames_completed[0];
+      while (frames_completed[0] == published) @(posedge clk_core);
+      release_at = $realtime + source_frame_ns - 3 * line_ns;
+      position = frames_seen == 0 ? -1.0 : frame_position(release_at - (low_cycles + 1) * video_period);
+    end while (position < 0.5 || position > 4 * shown.frame_lines - 2);
+    wait_until(release_at - (low_cycles + 1) * video_period);
+    note($sformatf("video reset for %0d cycles at line %0.1f, input 0 publishes 3 lines after it", low_cycles,
+                   position));
+    rst_video_n = 0;
+    repeat (low_cycles) @(posedge clk_video);
+    #(video_period * 0.3);
+    rst_video_n = 1;
+    wait_frames(1);
+    wait_line(2);
+    if (read_first_line != 0 || read_lines != 16'((1 << shown.frame_lines) - 1))
+      fail($sformatf("window 0 read lines 0x%02h from line %0d after the video reset", read_lines, read_first_line));
+    else if (read_published[shown.frame_lines - 1] == read_published[0])
+      fail("input 0 published no frame between the reads of window 0's first and last lines");
+    else
+      note($sformatf("window 0 read from buffer %0d with a frame published during its reads", read_buffer));
+  endtask
+
+  // Core reset ending inside line 2 of input 0, which sends 5-line frames
+  // against FRAME_LINES 4. Input 0 starts a frame in the first cycle after
+  // the reset, so its packer samples the reset value of FRAME_LINES and
+  // writes line 4 too, across the first output line 0 after the reset. The
+  // frame must publish once, with the bursts of line 4 in one buffer that
+  // is neither L nor R.
+  task automatic part_core_reset_frame_lines();
+    bit mask [INPUTS];
+    int low_cycles = $urandom_range(200, 10);
+    realtime release_at;
+    realtime end_at;
+    frame_record f;
+    int published;
+    only_inputs(mask, 16'h0001);
+    source_frame_lines = 5;
+    watch_input = 0;
+    watch_writes = 1;
+    watch_frame_lines = shown.frame_lines;
+    wait_line(1);
+    release_at = last_frame_start + (4 * shown.frame_lines + shown.vblank_lines) * line_ns - 4800 * core_period;
+    wait_until(release_at - (6600 + 2 * 1100 + 500) * core_period);
+    start_sources(SOURCE_FAST, 0, mask);
+    wait_until(release_at - low_cycles * core_period);
+    underrun_allowed_from = last_line_start - 1.0;
+    underrun_allowed_until = 1.0e15;
+    note($sformatf("core reset for %0d cycles inside line 2 of input 0", low_cycles));
+    rst_core_n = 0;
+    core_reset();
+    wait_until(release_at);
+    rst_core_n = 1;
+    gen_source[0].source.restart();
+    published = frames_completed[0];
+    end_at = $realtime + 5800 * core_period;
+    while (packer_frame[0] == null) @(posedge clk_core);
+
+    // The packer keeps every line up to 540, and the scheduler publishes
+    // the frame by the copy of 4 with its later bursts in the next buffer
+    f = packer_frame[0];
+    f.frame_lines = FRAME_LINES_RESET;
+    f.lines_kept = shown.frame_lines;
+    f.moves_allowed = 1;
+    f.optional = 1;
+    buffer_uncertain[0] = 1;
+    later_bursts = 0;
+    #1000;
+    core_frame_lines = shown.frame_lines;
+    wait_until(end_at);
+    if (later_bursts != 8) fail($sformatf("%0d bursts of input 0 line 4 written, expected 8", later_bursts));
+    if (frames_completed[0] == published) fail("input 0 published no frame after the core reset");
+  endtask
+
   function automatic settings corner_settings(string part);
-    settings s = small_raster(part == "frame_lines_mid_line" ? 6 : 4, 0);
+    settings s = small_raster(part == "frame_lines_mid_line" ? 6 : part == "video_reset_buffer" ? 5 : 4, 0);
     if (part == "core_reset_base") s.dram_base = 5'h0B;
     if (part == "frame_lines_mid_line") s.dram_base = 5'h05;
+    if (part == "video_reset_buffer") s.dram_base = 5'h0E;
     if (part == "video_reset_copy") s.background = 24'h36FD56;
     if (part == "disabled_drain") begin
       s.background = 24'h44F0DA;
@@ -1313,8 +1487,8 @@ module mvc_tb;
   endfunction
 
   task automatic run_corners();
-    string parts [6] = '{"core_reset_base", "video_reset_copy", "frame_lines_mid_line", "disabled_drain",
-                         "relock_cut", "core_reset_count"};
+    string parts [8] = '{"core_reset_base", "video_reset_copy", "frame_lines_mid_line", "disabled_drain",
+                         "relock_cut", "core_reset_count", "video_reset_buffer", "core_reset_frame_lines"};
     string only = "";
     int started = 0;
     void'($value$plusargs("part=%s", only));
@@ -1332,6 +1506,8 @@ module mvc_tb;
         "disabled_drain": part_disabled_drain();
         "relock_cut": part_relock_cut();
         "core_reset_count": part_core_reset_count();
+        "video_reset_buffer": part_video_reset_buffer();
+        "core_reset_frame_lines": part_core_reset_frame_lines();
         default: ;
       endcase
     end
