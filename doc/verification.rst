@@ -29,8 +29,8 @@ file (module or package)          job
                                   short, long, cut and missing lines and frames from a
                                   per-input fault list, a line cut on request, or silence
 ``mvc_axi_slave.sv``              DRAM behind an AXI4 slave with latency, reordering,
-                                  interleaving, backpressure (W on its own) and read bursts
-                                  held back on request, and the AXI4 rules
+                                  interleaving, backpressure (W on its own), read bursts
+                                  held back and AR stalled on request, and the AXI4 rules
 ``mvc_apb_driver.sv``             APB requester, checks wait states and ``apb_pready``
 ``mvc_output_checker.sv``         checks the output raster line by line and pixel by pixel
 ``mvc_tb.sv`` (``mvc_tb``)        clocks, resets, reference pulses and the runs
@@ -197,10 +197,11 @@ input_faults   fifteen fast inputs through one program each: a first line   Pack
                response and a read beat with SLVERR; ``INPUT_ERRORS``
                every 2 us for the first 80 us and at the end,
                ``INPUT_VALID``, ``AXI_ERROR``, no underrun
-late_burst     two read bursts held: one until the line after its           Scheduler (DRAIN),     15
-               deadline, so that its slot drains, and one past the line     Compositor
+late_burst     three read bursts held: two until the line after their       Scheduler (DRAIN),     15
+               deadlines, so that their slots drain (column 2 of line 6,    Compositor
+               and column 3 of line 7 in slot 15), and one past the line
                start of its slot's next line, which is then read as it
-               stands; each late column counted once; the slot's line
+               stands; each late column counted once; each slot's line
                after that exact
 late_line      column 0's first burst held until 5 beats after its line's   Compositor, Output     11, 4
                start; that line may be lost, the next lines whole and       FIFO
@@ -212,15 +213,19 @@ corners        eight parts, each from its own bring-up on a small raster    Cloc
                ``FRAME_LINES`` copy that lands inside line ``FRAME_LINES``  generator, Packer,
                of an input frame, one publication and W never L or R; a     Registers and their
                disabled window whose slot still drains, background; a       copies
-               re-lock that cuts line 5, only line 6 lost; a core reset
-               ending inside a line, that line not counted; a video reset
-               after which input 0 publishes a frame between the reads of
-               window 0's lines 0 and 4, every line of the window read
-               from one buffer (AR); a core reset ending inside a line of
-               input 0, whose next frame of 5 lines the packer takes whole
-               under the reset value of ``FRAME_LINES`` while 4 is in
-               force, one publication and line 4's bursts in one buffer
-               that is neither L nor R (AW)
+               re-lock that cuts line 5, only line 6 lost, then AR stalled
+               across the deadline of line 12's column 3 (slot 12), which
+               is read late, and no read of that line after the stall but
+               the two in the AR pin slice, then a re-lock inside column 0
+               of the next line 0, only line 1 lost; a core reset ending
+               inside a line, that line not counted; a video reset after
+               which input 0 publishes a frame between the reads of window
+               0's lines 0 and 4, every line of the window read from one
+               buffer (AR); a core reset ending inside a line of input 0,
+               whose next frame of 5 lines the packer takes whole under the
+               reset value of ``FRAME_LINES`` while 4 is in force, one
+               publication and line 4's bursts in one buffer that is
+               neither L nor R (AW)
 ============== ============================================================ ====================== ======
 
 The workload run prints ``FIGURE underruns`` (the larger of the ``UNDERRUNS``
@@ -286,6 +291,9 @@ The specification leaves a few points open. The bench takes these readings.
 - After a re-lock cuts a line, the FIFO words of the cut line may cost the
   next active line. The bench allows that one line to be background and
   requires whole lines from the line after it.
+- The AR pin slice holds at most two reads, so after AR has been stalled
+  across a slot's deadline at most two reads of that slot's line may still
+  go out once the slot is LATE.
 
 Run lengths
 -----------
@@ -309,8 +317,8 @@ window         99,383          72,015          626
 input_faults   89,169          40,613          353
 late_burst     72,125          32,941          286
 late_line      72,130          27,836          242
-corners                        213,926         1,860
-all            764,909         692,916
+corners                        226,035         1,966
+all            764,909         705,025
 ============== =============== =============== ============
 
 On the build machine, with other jobs running, the ten runs took
@@ -391,6 +399,21 @@ The survivors, and why no test of specified behaviour reaches them:
      - ``state == ACTIVE`` stuck true in ``bad_input``
      - It adds an error only where the input already has one, and the bit
        is sticky.
+
+On the current RTL, the top's check also left mutants 8, 91 and 107, which
+the bench now catches. Mutant 8 marks every word of column 0 as a line
+start. After a re-lock that cuts line 0 inside column 0, the FIFO's
+remaining words of line 0 then carry a start flag with tag 0, so the read
+side stops dropping at each of them and loses line 2 and later lines as
+well. The second re-lock of the corners run's relock_cut part finds
+this with a background line 2. Mutant 91 keeps slot 12 in FILL when it is
+read late, so its remaining bursts are still issued. The AR stall of the
+same part sees six reads of the late line after the stall where two are
+allowed. Mutant 107 keeps slot 15 in DRAIN once it has drained, so its next
+line is read late. The third hold of the late_burst run drains slot 15, and
+line 11 then shows background in column 3. Each mutant was applied by hand
+to a copy of the RTL, and its run failed with seed 1, while the unchanged
+RTL passed every run.
 
 On the gated RTL of revision 1.1, ``mvc_tb`` alone catches 24 of 30 of the
 partition's mutants (80%), below the bar of 26. Four survivors are of the

@@ -321,6 +321,13 @@ module mvc_axi_slave (
                          holds[rb.hold].line, holds[rb.hold].burst, arid));
         end
         reads.push_back(rb);
+        if (ar_stall_input >= 0 && int'(araddr[26:23]) == ar_stall_input && int'(araddr[20:11]) == ar_stall_line
+            && int'(araddr[10:8]) == ar_stall_burst) begin
+          ar_stalled = 1;
+          ar_stall_input = -1;
+          note($sformatf("AR stalled after input %0d line %0d burst %0d", araddr[26:23], ar_stall_line,
+                         ar_stall_burst));
+        end
       end
 
       // R
@@ -362,7 +369,7 @@ module mvc_axi_slave (
       // Backpressure
       awready <= chance(ready_percent);
       wready <= w_data.size() < W_BUFFER_BEATS && chance(w_ready_percent);
-      arready <= chance(ready_percent);
+      arready <= !ar_stalled && chance(ready_percent);
     end
   end
 

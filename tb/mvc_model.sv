@@ -293,6 +293,13 @@ package mvc_model;
   endclass
   read_hold holds [$];
 
+  // AR held low from the acceptance of one read burst until the bench
+  // clears ar_stalled
+  int ar_stall_input = -1;
+  int ar_stall_line = 0;
+  int ar_stall_burst = 0;
+  bit ar_stalled = 0;
+
   // Video sources: off, full rate (37.125 MHz pixels), one pixel a cycle in
   // lines of the full-rate length, or one pixel a cycle in lines of 1100 cycles
   localparam int SOURCE_OFF = 0;
@@ -363,6 +370,8 @@ package mvc_model;
   // Everything a run leaves behind, for the next part of a run
   function automatic void clear_run_state();
     holds.delete();
+    ar_stall_input = -1;
+    ar_stalled = 0;
     late_targets.delete();
     reads_issued.delete();
     measure_request = 0;

@@ -295,6 +295,16 @@ module mvc_tb;
   bit read_split = 0;
   int read_published [16];
 
+  // Reads of one input line accepted while counting, for the corners parts
+  int count_input = -1;
+  int count_line = 0;
+  int counted_reads = 0;
+
+  always @(posedge clk_core)
+    if (count_input >= 0 && m_axi_arvalid && m_axi_arready && int'(m_axi_araddr[26:23]) == count_input
+        && int'(m_axi_araddr[20:11]) == count_line)
+      counted_reads++;
+
   bit watch_writes = 0;
   int watch_frame_lines = 0;
   int write_frame_buffer = -1;
@@ -1100,7 +1110,8 @@ module mvc_tb;
   // so its slot drains. The other holds past the line start of the slot's
   // next line, which is then read as it stands, and the slot's line after
   // that must be exact. With +late_first_line the second hold is on a
-  // window's first line.
+  // window's first line. A third hold drains slot 15 as the first does,
+  // with column 3 of line 7, so that line 11 needs the freed slot.
   task automatic run_late_burst();
     int lines0;
     int columns0;
@@ -1108,21 +1119,25 @@ module mvc_tb;
     int columns1;
     int y;
     read_hold short_hold;
+    read_hold last_slot_hold;
     read_hold long_hold;
     standard_start(1000.0, 200.0);
     y = $test$plusargs("late_first_line") ? 4 : 5;
     read_underruns(lines0, columns0);
     short_hold = hold_read(9, 2, 4);
     expect_late(6, 2, 64, 79, 0);
+    last_slot_hold = hold_read(13, 3, 4);
+    expect_late(7, 3, 64, 79, 0);
     long_hold = hold_read(13, y - 4, 0);
     expect_late(y, 3, 0, 15, 0);
     expect_late(y + 4, 3, 0, LINE_WORDS - 1, 0);
     release_hold(short_hold, 7, 0);
+    release_hold(last_slot_hold, 8, 0);
     release_hold(long_hold, y + 5, 0);
     wait_line(y + 9);
     read_underruns(lines1, columns1);
-    if (late_columns != 3) fail($sformatf("%0d late columns seen, expected 3", late_columns));
-    if (columns1 - columns0 != 3) fail($sformatf("column underruns rose by %0d, expected 3", columns1 - columns0));
+    if (late_columns != 4) fail($sformatf("%0d late columns seen, expected 4", late_columns));
+    if (columns1 - columns0 != 4) fail($sformatf("column underruns rose by %0d, expected 4", columns1 - columns0));
     if (lines1 != lines0) fail($sformatf("line underruns rose by %0d, expected 0", lines1 - lines0));
   endtask
 
@@ -1161,6 +1176,7 @@ module mvc_tb;
     foreach (source_mode[n]) source_mode[n] = SOURCE_OFF;
     watch_input = -1;
     watch_writes = 0;
+    count_input = -1;
     repeat (4) @(posedge clk_core);
     initialize();
     clear_run_state();
@@ -1303,7 +1319,18 @@ module mvc_tb;
   endtask
 
   // A re-lock at beat 277 of line 5, after far edges at the same beat of
-  // lines 3 and 4. Line 6 may be lost, line 7 must be whole.
+  // lines 3 and 4. Line 6 may be lost, line 7 must be whole. A second
+  // re-lock then cuts the next frame's line 0 at beat 110, inside column 0,
+  // so the FIFO still holds column-0 words of tag 0 when line 1 starts.
+  // Only line 1 may be lost, and input 0 makes its loss visible.
+  //
+  // The lines between the two re-locks carry a late column with bursts not
+  // yet issued. AR is stalled from the second read of input 15's line 0
+  // until output line 12 is in its column 3, which the compositor then
+  // reads late. The slot is LATE and issues no more bursts, so only the two
+  // reads that the AR pin slice holds may follow the stall. A slot never
+  // written since power-up reads X in a four-state simulation, which the
+  // checker accepts, so the late column is judged by UNDERRUNS.
   task automatic part_relock_cut();
     bit mask [INPUTS];
     int lines0;
@@ -1312,7 +1339,8 @@ module mvc_tb;
     int columns1;
     int seen0;
     realtime line3;
-    only_inputs(mask, 16'h0002);
+    realtime line18;
+    only_inputs(mask, 16'h8003);
     start_sources(SOURCE_FAST, 0, mask);
     wait_measure();
     ref_align();
@@ -1334,6 +1362,47 @@ module mvc_tb;
     expect_reg(REG_STATUS, 1, 1, "LOCKED after the re-lock");
     read_underruns(lines1, columns1);
     if (lines1 - lines0 > 1) fail($sformatf("line underruns rose by %0d after a re-lock that cut one line", lines1 - lines0));
+    if (lines1 - lines0 != underrun_lines - seen0)
+      fail($sformatf("line underruns rose by %0d, %0d background lines seen", lines1 - lines0, underrun_lines - seen0));
+
+    // Late column 3 of line 12
+    lines0 = lines1;
+    columns0 = columns1;
+    ar_stall_input = 15;
+    ar_stall_line = 0;
+    ar_stall_burst = 1;
+    expect_late(12, 3, 32, LINE_WORDS - 1, 0);
+    wait_line(12);
+    wait_until(last_line_start + 440 * video_period);
+    if (!ar_stalled) fail("AR was not stalled by output line 12");
+    count_input = 15;
+    count_line = 0;
+    counted_reads = 0;
+    ar_stalled = 0;
+    note("AR stall ends");
+    wait_line(13);
+    read_underruns(lines1, columns1);
+    note($sformatf("%0d reads of input 15 line 0 after the stall", counted_reads));
+    if (counted_reads > 2) fail($sformatf("%0d reads of input 15 line 0 after its column was read late", counted_reads));
+    if (columns1 - columns0 != 1 || lines1 != lines0)
+      fail($sformatf("underruns rose by %0d columns and %0d lines, expected 1 and 0", columns1 - columns0,
+                     lines1 - lines0));
+
+    // Cut of line 0
+    lines0 = lines1;
+    seen0 = underrun_lines;
+    wait_line(4 * shown.frame_lines - 1);
+    line18 = last_line_start + (shown.vblank_lines - 1) * line_ns;
+    wait_until(line18 + (ACTIVE_FIRST_BEAT + 1) * video_period);
+    ref_count = LINE_BEATS - (110 - ACTIVE_FIRST_BEAT - 1);
+    ref_next_period = LINE_BEATS;
+    raster_free_until = line18 + (3 * LINE_BEATS + 100) * video_period;
+    underrun_allowed_from = line18;
+    underrun_allowed_until = line18 + (2 * LINE_BEATS + 110 + 100) * video_period;
+    note("edges moved to beat 110 from the second blank line before line 0");
+    wait_line(3);
+    read_underruns(lines1, columns1);
+    if (lines1 - lines0 > 1) fail($sformatf("line underruns rose by %0d after a re-lock that cut line 0", lines1 - lines0));
     if (lines1 - lines0 != underrun_lines - seen0)
       fail($sformatf("line underruns rose by %0d, %0d background lines seen", lines1 - lines0, underrun_lines - seen0));
   endtask
