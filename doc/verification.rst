@@ -206,7 +206,7 @@ late_burst     three read bursts held: two until the line after their       Sche
 late_line      column 0's first burst held until 5 beats after its line's   Compositor, Output     11, 4
                start; that line may be lost, the next lines whole and       FIFO
                aligned; counters agree with what was seen
-corners        eight parts, each from its own bring-up on a small raster    Clocks, modes and
+corners        nine parts, each from its own bring-up on a small raster     Clocks, modes and
                (``+part=NAME`` runs one): a core reset alone with           resets, Scheduler,
                ``DRAM_BASE`` 11 in force, no AW outside region 11; a video  Compositor, Output
                reset with a copy pending, one background a frame; a         FIFO, Timing
@@ -225,7 +225,9 @@ corners        eight parts, each from its own bring-up on a small raster    Cloc
                whose next frame of 5 lines the packer takes whole under the
                reset value of ``FRAME_LINES`` while 4 is in force, one
                publication and line 4's bursts in one buffer that is
-               neither L nor R (AW)
+               neither L nor R (AW); core resets released in blank lines
+               18, 17 and 16, the next frame background with all 16 lines
+               counted after the first two and whole after the third
 ============== ============================================================ ====================== ======
 
 The workload run prints ``FIGURE underruns`` (the larger of the ``UNDERRUNS``
@@ -273,7 +275,9 @@ The specification leaves a few points open. The bench takes these readings.
   those cycles samples 540, so the packer finds it short and sets the
   input's ``INPUT_ERRORS`` bit. The scheduler publishes a frame once its
   first ``FRAME_LINES`` lines by the copy in force are written, so such a
-  frame may be shown or not.
+  frame may be shown or not. The line in progress, which the core may take
+  as its first line-start message, meets the reset value of
+  ``FRAME_LINES`` and so never restarts prefetch.
 - The bursts of a dropped frame may or may not be written. The bench skips
   them when the next frame starts.
 - A late column 0 is read right after its deadline, so its line-start word
@@ -317,8 +321,8 @@ window         99,383          72,015          626
 input_faults   89,169          40,613          353
 late_burst     72,125          32,941          286
 late_line      72,130          27,836          242
-corners                        226,035         1,966
-all            764,909         705,025
+corners                        294,269         2,559
+all            764,909         773,259
 ============== =============== =============== ============
 
 On the build machine, with other jobs running, the ten runs took
@@ -368,13 +372,6 @@ The survivors, and why no test of specified behaviour reaches them:
      - The packer's queue never holds four words, because the top gives a
        slot within eight cycles of the flag. Fifteen inputs at one pixel a
        cycle with W saturated did not fill it either.
-   * - top 109
-     - the compositor's restart taken at any blank line
-     - After a video reset the generator starts at the first blank line,
-       four lines before line 0. After a core reset the core copy of
-       ``FRAME_LINES`` is 540 until the next line 0, so the core sees no
-       blank line before then. Neither reset leaves a restart within the
-       last three blank lines.
    * - column 7, 9
      - the push logic's decoding of the long-line state
      - Long lines, lines without ``tlast`` and a ``tuser`` in that state
@@ -413,7 +410,11 @@ allowed. Mutant 107 keeps slot 15 in DRAIN once it has drained, so its next
 line is read late. The third hold of the late_burst run drains slot 15, and
 line 11 then shows background in column 3. Each mutant was applied by hand
 to a copy of the RTL, and its run failed with seed 1, while the unchanged
-RTL passed every run.
+RTL passed every run. Mutant 110 of the current draw (109 in the draw
+above), which lets the compositor restart at any blank line, is caught by
+the corners run's core_reset_late_blank part, because a core reset released
+in blank line 17 or 18 then starts prefetch at line 18 or 19 and
+``UNDERRUNS`` counts none of the next frame's 16 lines.
 
 On the gated RTL of revision 1.1, ``mvc_tb`` alone catches 24 of 30 of the
 partition's mutants (80%), below the bar of 26. Four survivors are of the

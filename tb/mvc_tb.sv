@@ -1542,6 +1542,57 @@ module mvc_tb;
     if (frames_completed[0] == published) fail("input 0 published no frame after the core reset");
   endtask
 
+  // Core resets inside the vertical blanking, released so that the first
+  // line-start message the core takes with its copy in force is blank line
+  // 19, then 18, then 17. A message that the core takes as it leaves reset
+  // meets the reset value of FRAME_LINES, so it is never a blank line.
+  // Prefetch may start at line 17 but not at 18 or 19, so after those two
+  // the next frame is background, each of its lines counted, and after 17
+  // it is whole.
+  task automatic part_core_reset_late_blank();
+    bit mask [INPUTS];
+    int first_message [3] = '{19, 18, 17};
+    int active = 4 * shown.frame_lines;
+    realtime line_last;
+    realtime release_at;
+    int low_cycles;
+    int expected;
+    int lines;
+    int columns;
+    only_inputs(mask, 16'h8421);
+    start_sources(SOURCE_FAST, 1100, mask);
+    wait_line(active - 1);
+    foreach (first_message[i]) begin
+      line_last = last_line_start;
+      low_cycles = $urandom_range(100, 10);
+      expected = first_message[i] + 3 <= active + shown.vblank_lines ? 0 : active;
+      wait_until(line_last + (first_message[i] - active) * line_ns + $urandom_range(200, 30) * video_period);
+      underrun_allowed_from = $realtime;
+      underrun_allowed_until = expected > 0 ? 1.0e15 : $realtime;
+      rst_core_n = 0;
+      core_reset();
+      core_frame_lines_uncertain = 1;
+      repeat (low_cycles) @(posedge clk_core);
+      #(core_period * 0.25);
+      rst_core_n = 1;
+      release_at = $realtime;
+      note($sformatf("core reset for %0d cycles, released at beat %0.0f of blank line %0d", low_cycles,
+                     (release_at - line_last) / video_period - (first_message[i] - active) * LINE_BEATS,
+                     first_message[i] - 1));
+      #1000;
+      core_frame_lines = shown.frame_lines;
+      core_frame_lines_uncertain = 0;
+
+      // Every line of the next frame counted, or none
+      wait_line(active - 1);
+      wait_until(last_line_start + 300 * video_period);
+      read_underruns(lines, columns);
+      if (lines != expected || columns != 0)
+        fail($sformatf("core reset before blank line %0d: UNDERRUNS %0d lines and %0d columns, expected %0d and 0",
+                       first_message[i], lines, columns, expected));
+    end
+  endtask
+
   function automatic settings corner_settings(string part);
     settings s = small_raster(part == "frame_lines_mid_line" ? 6 : part == "video_reset_buffer" ? 5 : 4, 0);
     if (part == "core_reset_base") s.dram_base = 5'h0B;
@@ -1556,8 +1607,9 @@ module mvc_tb;
   endfunction
 
   task automatic run_corners();
-    string parts [8] = '{"core_reset_base", "video_reset_copy", "frame_lines_mid_line", "disabled_drain",
-                         "relock_cut", "core_reset_count", "video_reset_buffer", "core_reset_frame_lines"};
+    string parts [9] = '{"core_reset_base", "video_reset_copy", "frame_lines_mid_line", "disabled_drain",
+                         "relock_cut", "core_reset_count", "video_reset_buffer", "core_reset_frame_lines",
+                         "core_reset_late_blank"};
     string only = "";
     int started = 0;
     void'($value$plusargs("part=%s", only));
@@ -1577,6 +1629,7 @@ module mvc_tb;
         "core_reset_count": part_core_reset_count();
         "video_reset_buffer": part_video_reset_buffer();
         "core_reset_frame_lines": part_core_reset_frame_lines();
+        "core_reset_late_blank": part_core_reset_late_blank();
         default: ;
       endcase
     end
