@@ -302,8 +302,7 @@ The specification leaves a few points open. The bench takes these readings.
 Run lengths
 -----------
 
-The runs were shortened so that the ten of them stay well inside the
-sign-off's 40 s. Each run now acts in the first frame in which every window
+The runs were shortened to keep the bench near the sign-off's 40 s. Each run now acts in the first frame in which every window
 shows an input frame, ends once its last check is done, and measures the
 workload over one frame. The input_faults run gets through its program with
 fast sources. Simulated lengths, in core cycles, are fixed by the seeds:
@@ -325,10 +324,9 @@ corners                        294,269         2,559
 all            764,909         773,259
 ============== =============== =============== ============
 
-On the build machine, with other jobs running, the ten runs took
-21.1 s and 18.5 s one after another, where the earlier bench took 34.4 s and
-29.4 s in the same two rounds. The sign-off's bench check, six runs at a
-time, reports 21.4 s of simulation (``rtl_simulation_s``).
+The sign-off's bench check, six runs at a time, reports 42.3 s of
+simulation (``rtl_simulation_s``, run tb-mut-2, with other jobs on the
+machine), over the 40 s guideline, most of it in the corners run.
 
 Mutants
 -------

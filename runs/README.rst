@@ -138,6 +138,13 @@ Records
   ports-3), make-signoff-6 from a clean checkout of the release commit with
   ``make handoff``, the partition's release run (release-column-1) and the
   stricter antenna deck on 1.1's GDS (antenna-11).
+- Release 1.1.1: the partition's bench swap and the recorded runs.
+- Release 1.2 progress: the spare cells, their cost and the rtl report's
+  17 registers (column-spares-2 to make-signoff-8).
+- Release 1.2, the top's reset and re-lock defects: the tests before and
+  after the mend, the first and second layouts of the top and its
+  revision (fixes-column-1 to fixes-eco-3) and the clean checkout
+  make-signoff-9.
 
 RTL freeze
 ----------
@@ -277,6 +284,42 @@ release-eco-1     the same
                                                                                        rows there)
 handoff-1         ``make -j4 handoff``, the                                            pass (18 timing
                   same checkout, with 1cfca19                                          sessions)
+fixes-column-1    working tree of 4336c59,
+                  --record
+\- mvc_column     layout unchanged             +0.105     +0.072    0.056   0          PASS
+fixes-top-1       the same
+\- mvc_top        first layout of the mend     +0.056     +0.042    not     0          FAIL: clocks (port
+                                                                    read               skew of renew)
+fixes-eco-2       working tree of 43f401c,
+                  --record
+\- revision       107 spares                   +0.055     -0.026    not     0          FAIL: frozen, slack,
+                                                                    read               clocks, electrical
+fixes-column-2    working tree of 0bdaeef
+\- mvc_column     layout unchanged             +0.105     +0.072    0.056   0          PASS
+trial-top-2       --only eight layout and      +0.164     +0.025    not run not run    PARTIAL: all eight
+                  timing checks                                                        passed
+fixes-top-2       working tree of 3591224,
+                  --record
+\- mvc_top        second layout                +0.164     +0.025    0.675   0          PASS
+fixes-eco-3       the same
+\- revision       114 spares                   +0.157     +0.024    0.676   0          PASS
+make-signoff-9    clean checkout of cde4227,
+                  empty build folder
+\- mvc_column     layout unchanged             +0.105     +0.072    0.056   0          PASS
+\- mvc_top        second layout, DEF as        +0.164     +0.025    0.675   0          PASS
+                  fixes-top-2
+\- revision       114 spares, DEF as           +0.157     +0.024    0.676   0          PASS
+                  fixes-eco-3
+\- own checks     gate-level, flat timing,                                             pass, and each fails
+                  EM, layers, changes, spares                                          on its bad inputs
+tb-mut-1          --only bench, coverage and                                           PARTIAL: all passed,
+                  mutants on the top, a1cf955                                          29 of 30 and 18 of 20
+tb-mut-eco-1      the same on the revision                                             PARTIAL: all passed,
+                                                                                       29 of 30 and 18 of 20
+tb-mut-2          the same on the top, e027a9e                                         PARTIAL: all passed,
+                                                                                       29 of 30 and 19 of 20
+tb-mut-eco-2      the same on the revision                                             PARTIAL: all passed,
+                                                                                       29 of 30 and 19 of 20
 ================= ============================ ========== ========= ======= ========== ==========================
 
 make-signoff-2's runs, the release runs and the probes beside them are

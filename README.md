@@ -38,43 +38,41 @@ average over the whole workload run (see Open items). The
 **Release 1.2 is in progress on `main` and not declared.** The head of
 `main` builds release 1.1.1's design with a pool of spare cells at both
 levels, eight defects of the top mended (reset recovery, publication past
-`FRAME_LINES`, re-lock realignment and status reads; `92d2ed0`, with a test
-for each in `6222cec`), and the top's metal-only revision that lets
+`FRAME_LINES`, re-lock realignment and status reads; `92d2ed0`, with tests
+in `6222cec` and `bd375d1`), and the top's metal-only revision that lets
 software clear the error bits (`mvc_top_metal_eco`, its RTL and bench as
 patches in `eco/error_clear`). `make signoff` there builds and signs off
 both bases and the revision, so its results are 1.2's, not 1.1.1's: build
-1.1.1 from `31113cb`. The top and the revision were laid out again for the
-mend; the partition's layout did not change. From the runs in the
-[record of the mend and the new layout](runs/fixes_1_2.rst), all on the
-working tree of `4336c59` (the revision at `43f401c`) with `--record`,
-none from a clean checkout:
+1.1.1 from `31113cb`. For the mend the top and the revision were laid out
+again, twice; the partition's layout did not change. The second layout
+places each reset synchronizer with its own clock's unit and gives the
+revision's spare flip-flops local clock buffers (`0bdaeef`, `3591224`).
+From the [record of the mend and its layouts](runs/fixes_1_2.rst):
 
-- `mvc_column`: **SIGNOFF PASS** (fixes-column-1).
-- `mvc_top`: **SIGNOFF FAIL** on one item of `clocks` (fixes-top-1): in
-  shift mode one video-clock port register, `u_regs.u_video_copy.renew`,
-  is clocked 1.272 ns from the mean, against 1.2 ns. Every other check
-  passed, `rtl` among them: its 17 registers came from how sign-off's RTL
-  reader names an unpacked one-bit array, and a packed declaration of the
-  scheduler's blank flags closed it (`4336c59`).
-- `mvc_top_metal_eco`: **SIGNOFF FAIL** (fixes-eco-2) on `clocks` (the
-  base's port skew of `renew`, a spare flop's clock pin off the mean and
-  three spare clock pins over the slew limit), on `frozen` (the
-  router's antenna cure put one diode in place of a filler), `electrical`
-  (two register decodes that the revision taps drive 9 pins, against 8)
-  and `slack` (hold into one spare flop's scan input 26 ps short at the
-  fast corner).
+- One `make signoff` from a clean checkout of `cde4227` on an empty build
+  folder, with the specification's lock beside it (make-signoff-9), built
+  all three layouts byte for byte as the recorded runs fixes-top-2 and
+  fixes-eco-3 and gave **SIGNOFF PASS** for `mvc_column`, `mvc_top` and
+  `mvc_top_metal_eco`. The project's own checks in the same run passed
+  (gate-level scan shift and four-state runs, flat timing, utilization,
+  current density, the revision's scan check, layer comparison, change
+  list, spare cost), and each was seen to fail on its bad inputs.
+- The bench gained checks for four of the top's mutant survivors after
+  that run (`ddd3e28`, `ec4aece`). On the head's bench, sign-off's bench,
+  coverage and mutant checks pass at the top and the revision (tb-mut-2,
+  tb-mut-eco-2; 29 of 30 and 19 of 20 caught); the rest of sign-off was not
+  run again on that bench, and its layouts are unchanged.
+- CI passed on clean clones of `cde4227` in 14 minutes (ci-fixes-3) and
+  of `e027a9e` in 11 minutes (ci-fixes-4).
 
-The earlier 1.2 runs, on the design before the mend, are in the
-[release 1.2 progress record](runs/spares_1_2.rst): there a clean
-`make signoff` of `02e8520` (make-signoff-8) passed the partition, and the
-top and the revision were open only on the rtl rows that this round
-closed.
-
-| level | spares | cell area (um2) | setup / hold (ns) | power (mW) | IR drop | sign-off |
+| level | spares | cell area (um2) | setup / hold (ns) | power (mW) | IR drop, VDD | sign-off |
 |---|---|---|---|---|---|---|
-| `mvc_column` | 21 groups, 336 cells | 363,323 (1.1.1: 339,677) | +0.105 / +0.072 | 15.27 (1.1.1: 14.93) | 0.056% | SIGNOFF PASS (fixes-column-1) |
-| `mvc_top` | 52 groups, 832 cells | 840,410 (1.1.1: 802,059) | +0.056 / +0.042 (1.1.1: +0.193 / +0.056) | 95.85 whole design (1.1.1: 93.75) | not read | SIGNOFF FAIL on one port skew (fixes-top-1) |
-| `mvc_top_metal_eco` | 107 used, 725 left | base's | +0.055 / -0.026 | 95.98 whole design | not read | SIGNOFF FAIL on clocks, frozen, electrical, slack (fixes-eco-2) |
+| `mvc_column` | 21 groups, 336 cells | 363,323 (1.1.1: 339,677) | +0.105 / +0.072 | 15.27 (1.1.1: 14.93) | 0.056% | SIGNOFF PASS (make-signoff-9) |
+| `mvc_top` | 52 groups, 832 cells | 828,281 (1.1.1: 802,059) | +0.164 / +0.025 (1.1.1: +0.193 / +0.056) | 95.33 whole design (1.1.1: 93.75) | 0.675% | SIGNOFF PASS (make-signoff-9) |
+| `mvc_top_metal_eco` | 114 used, 718 left | base's | +0.157 / +0.024 | 95.46 whole design | 0.676% | SIGNOFF PASS (make-signoff-9) |
+
+The runs on the design before the mend are in the
+[release 1.2 progress record](runs/spares_1_2.rst).
 
 A group is 16 cells (two scan flip-flops of the design's kind, inverters,
 NAND, NOR, AND, OR, XOR, a multiplexer, buffers of two strengths, both tie
@@ -242,33 +240,36 @@ it a bad input and passes only when it fails.
 run failed on them, because no run has judged them, or because a run
 outside the whole sign-off missed a bar.
 
-- Release 1.2, the top (fixes-top-1): the port skew of
-  `u_regs.u_video_copy.renew` in shift mode at the slow corner, 1.272 ns
-  against 1.2 ns. The flop lies in the APB registers' region at the west
-  end of the band, away from the video clock's other port registers; the
-  top's closure does not balance it. No fix has been tried.
-- Release 1.2, the revision (fixes-eco-2): one antenna diode that the
-  router's cure puts in place of a filler on a clock leaf of `clk_apb`
-  (`frozen`, base_layers); the decodes of words 6 and 7 that it taps drive
-  9 pins where 8 are allowed (`electrical`, fanout); and hold from
-  `apb_pwdata[7]` into `spare_39_flop1/SCD` misses by 26 ps at the fast
-  corner (`slack`). Curing the antenna with metal bridges alone, or keeping
-  the revision's wires below TopMetal1, left the antenna violation
-  (cumulative ratio 269.66 against 200) and were not kept.
-- Release 1.2, not yet run: a clean-checkout `make signoff` of the mended
-  design, the release runs of all three configurations, the hand-off, and
-  the project's own checks (scan, four-state, flat timing, utilization,
-  current density, layer comparison, change list, spare cost) on the new
-  layouts.
-- The bench's runs take 44 s in the top's sign-off, over its 40 s
-  guideline, since the corners run added 8.7 s; CI took 22 minutes
-  at `4336c59` (ci-fixes-1), over its 20-minute aim, and 16 at `53fc346`
-  (ci-fixes-2) on a less loaded machine.
-- Two forms of the mended defects have no test: a read buffer chosen twice
-  after a video reset (the report's second input of that defect), and a
-  frame of `FRAME_LINES + 1` lines after a core reset released inside an
-  active line. The torn-count defect is tested at `mvc_regs`' ports, not by
-  a check of the structure.
+- Release 1.2, not yet run on the second layout: the release runs of all
+  three configurations and the hand-off. Release 1.2 is not declared.
+- Two of the top's mutants survive the head's bench (24, a long counter,
+  and 95, the packer's full-queue term), as the verification document
+  explains. The checks that catch 8, 91, 107 and 110 rest on timing
+  windows that a design change could close without a failing run: the
+  second re-lock must cut line 0 inside column 0 (about 50 beats in hand),
+  the AR stall must end between the compositor's take and release of
+  column 3, and the core-reset part assumes that the core judges the line
+  in progress at its release by the reset value of `FRAME_LINES`.
+- The full-chip bench's output checker takes an unknown (X) word as a
+  match, since it compares with a mask. Slot words never written since
+  power-up pass it in simulation.
+- The bench's simulation in the top's sign-off takes 42.3 s
+  (`rtl_simulation_s`, tb-mut-2, with other runs on the machine), over its
+  40 s guideline, since the corners run grew to nine parts and 294,269
+  core cycles.
+- Margins of the second top layout: hold at the fast corner is +0.025 ns
+  (`vin1_tvalid` into `u_column0`), which the flow's closure stage reads
+  as -0.006 ns, and the worst reset slew (`u_timing.background[0]`) is
+  2.404 ns against 2.507 at the slow corner. A second hold round on the
+  extracted wires in the closure stage took the flow's figure to +0.067
+  ns in a trial, and was not kept, since the layout passed as it stood.
+- The torn-count defect is tested at `mvc_regs`' ports, not by a check of
+  the structure. The corners run's test of a read buffer chosen twice uses
+  the bench's fast source (a frame every 57 us, where the defect report
+  used 42 us), and its test of publication after a core reset never
+  reaches W equal to R, since no window shows the input then; W equal to
+  L and the one-move limit catch the defect there. Both parts' monitors
+  of the read buffer and of line 4's bursts run in those parts only.
 - The full-chip bench's model accepts either value of an `INPUT_ERRORS`
   bit after pixels before an input's first `tuser`, which the design sets;
   only the partition's port bench counts that pulse.
@@ -284,7 +285,8 @@ outside the whole sign-off missed a bar.
   `frozen` passes on the base's layers and the change list finds every
   component unchanged; the figure was not looked into.
 
-- Whole-design power over sustained traffic is 93.75 mW, above the target
+- Whole-design power over sustained traffic is 93.75 mW in 1.1.1 and
+  95.33 mW on 1.2's second layout (make-signoff-9), above the target
   of 80 mW. 1.1 met the target as sign-off then measured it, averaged over
   the whole workload run, 55% of which comes before every window shows an
   input frame; on the unchanged design that figure is still 75.75 mW. Since
