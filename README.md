@@ -72,7 +72,10 @@ From the [record of the mend and its layouts](runs/fixes_1_2.rst):
 | `mvc_top_metal_eco` | 114 used, 718 left | base's | +0.157 / +0.024 | 95.46 whole design | 0.676% | SIGNOFF PASS (make-signoff-9) |
 
 The runs on the design before the mend are in the
-[release 1.2 progress record](runs/spares_1_2.rst).
+[release 1.2 progress record](runs/spares_1_2.rst). The revision's mapping
+onto the mend's first layout (107 spare cells, which that layout's
+sign-off failed) runs at `43f401c`; the flow of `main` maps it onto the
+second layout only.
 
 A group is 16 cells (two scan flip-flops of the design's kind, inverters,
 NAND, NOR, AND, OR, XOR, a multiplexer, buffers of two strengths, both tie
