@@ -312,6 +312,8 @@ make-signoff-9    clean checkout of cde4227,
                   fixes-eco-3
 \- own checks     gate-level, flat timing,                                             pass, and each fails
                   EM, layers, changes, spares                                          on its bad inputs
+handoff-2         ``make -j4 handoff``, the                                            pass (18 timing
+                  same checkout                                                        sessions)
 tb-mut-1          --only bench, coverage and                                           PARTIAL: all passed,
                   mutants on the top, a1cf955                                          29 of 30 and 18 of 20
 tb-mut-eco-1      the same on the revision                                             PARTIAL: all passed,

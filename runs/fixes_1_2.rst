@@ -245,7 +245,10 @@ utilization, current density at both levels, the revision's scan check,
 the layer comparison (13 mask layers changed, the base layers unchanged),
 the change list (143 instances with 408 pins rewired, 313 nets changed,
 124,120 components) and the spare cost (13,963.6 um2 at the top, 0.19%),
-and each failed on its bad inputs. ``make signoff`` exited 0.
+and each failed on its bad inputs. ``make signoff`` exited 0. ``make -j4
+handoff`` on the same build then passed (handoff-2): every one of the 18
+timing sessions on the hand-off views agreed with sign-off, the worst
+difference 2.5 ps of hold on the revision in shift at the fast corner.
 
 The bench's survivors
 ---------------------

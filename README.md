@@ -62,6 +62,9 @@ From the [record of the mend and its layouts](runs/fixes_1_2.rst):
   coverage and mutant checks pass at the top and the revision (tb-mut-2,
   tb-mut-eco-2; 29 of 30 and 19 of 20 caught); the rest of sign-off was not
   run again on that bench, and its layouts are unchanged.
+- `make -j4 handoff` on that checkout's build passed (handoff-2): all 18
+  timing sessions of the hand-off views agree with sign-off, and the
+  check fails on its three bad constraint files.
 - CI passed on clean clones of `cde4227` in 14 minutes (ci-fixes-3) and
   of `e027a9e` in 11 minutes (ci-fixes-4).
 
@@ -244,7 +247,7 @@ run failed on them, because no run has judged them, or because a run
 outside the whole sign-off missed a bar.
 
 - Release 1.2, not yet run on the second layout: the release runs of all
-  three configurations and the hand-off. Release 1.2 is not declared.
+  three configurations. Release 1.2 is not declared.
 - Two of the top's mutants survive the head's bench (24, a long counter,
   and 95, the packer's full-queue term), as the verification document
   explains. The checks that catch 8, 91, 107 and 110 rest on timing
