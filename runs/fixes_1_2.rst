@@ -248,7 +248,7 @@ the change list (143 instances with 408 pins rewired, 313 nets changed,
 and each failed on its bad inputs. ``make signoff`` exited 0. ``make -j4
 handoff`` on the same build then passed (handoff-2): every one of the 18
 timing sessions on the hand-off views agreed with sign-off, the worst
-difference 2.5 ps of hold on the revision in shift at the fast corner.
+difference 4.3 ps of setup on the revision in func at the typical corner.
 
 The bench's survivors
 ---------------------
