@@ -207,8 +207,9 @@ the top's sign-off configuration names for each crossing.
      - ``u_regs.hold_*``, ``u_regs.g_window*``
    * - line-start message
      - video to core
-     - toggle through ``mvc_sync``, line number held beside it
-     - ``u_timing.line_toggle``, ``u_timing.line_number``
+     - toggle through ``mvc_sync``, line number and raster size held beside it
+     - ``u_timing.line_toggle``, ``u_timing.line_number``,
+       ``u_timing.line_frame_lines``, ``u_timing.line_total_lines``
    * - status bits
      - core and video to APB
      - ``INPUT_VALID``, ``INPUT_ERRORS``, ``AXI_ERROR``, ``LOCKED``, one ``mvc_sync`` each

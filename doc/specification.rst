@@ -324,7 +324,10 @@ every word in flight. The round trip is request register, partition input
 register, SRAM, partition output register, W FIFO.
 
 Read side. The video domain sends a line-start message at beat 0 of every
-line, active or blank, with the line number. After the message for line
+line, active or blank, with the line number and the raster size
+(``FRAME_LINES`` and the frame's total line count) of the video copy that
+numbered the line. The core judges each message by the raster size that
+came with it, never by its own copy. After the message for line
 ``Y`` the next three active lines after ``Y`` may be prefetched, in deadline
 order (line, then column 0 to 3), 32 bursts a line. A slot goes through
 these states:
@@ -431,17 +434,21 @@ caps the round trip at 10 cycles. The compositor reserves a
 FIFO entry when it issues a read, and issues only while an entry is free.
 
 In the core, the start of vertical blanking is the line-start message of
-line ``4 * FRAME_LINES``. While the core and video copies differ, as after a
-reset of either domain, that line may not come before line 0. While prefetch
-and the compositor are stopped, a line-0 message with no start of blanking
-since the last one therefore also counts as one. Once they run it does not,
-so a copy never lands inside a frame that they have started, and the read
-buffers chosen in that frame hold for all of it. A copy pending then waits
-for the next frame's line ``4 * FRAME_LINES``.
+line ``4 * FRAME_LINES`` by the raster size sent with it, which is the
+message at which the video domain takes its own copy. A copy pending for
+both domains therefore lands in both at the same start of blanking, and the
+raster size that the
+messages carry changes only there, so a copy never lands inside a frame
+that prefetch and the compositor have started, and the read buffers chosen
+in that frame hold for all of it.
 
 After any reset or flush, the compositor and the prefetcher restart at a
 line-start message of a blank line at least three lines before the next
-frame's line 0, and the compositor starts with that frame's line 0.
+frame's line 0, each judged by the raster size sent with its message, and
+the compositor starts with that frame's line 0. The restart thus falls in
+the blanking of the raster being shown, even while the core copy holds
+values that the video copy has yet to take, as after a core reset with an
+``UPDATE`` pending.
 
 Output FIFO
 ~~~~~~~~~~~
@@ -482,10 +489,10 @@ The generator counts beats (0 to 549) and lines (0 to
 ``4 * FRAME_LINES + VBLANK_LINES - 1``). A blank line is numbered
 ``4 * FRAME_LINES`` plus its place in the blanking, from the video copy in
 force. A copy taken at the start of blanking therefore renumbers the rest of
-that blanking, so the core, which takes its own copy at the same message,
-finds the next frame's line 0 three lines ahead as usual. After a video reset it starts at
-beat 0 of the first blank line, whose line-start message and start of
-vertical blanking come at once. ``vout_tvalid`` is 1 on active beats only,
+that blanking, and the messages of those lines carry the new raster size,
+so the core finds the next frame's line 0 three lines ahead as usual. After
+a video reset it starts at beat 0 of the first blank line, whose
+line-start message and start of vertical blanking come at once. ``vout_tvalid`` is 1 on active beats only,
 ``vout_tuser`` on beat 48 of line 0, and ``vout_tlast`` on beat 527 of an
 active line. Active beats carry the FIFO's word or the background colour.
 
@@ -521,10 +528,11 @@ Registers and their copies
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 APB writes go to holding registers in the APB domain. The core keeps a copy
-of the window table, ``BACKGROUND``, ``FRAME_LINES``, ``VBLANK_LINES`` and
-``DRAM_BASE``, and
+of the window table, ``BACKGROUND``, ``FRAME_LINES`` and ``DRAM_BASE``, and
 the video domain a copy of ``BACKGROUND``, ``FRAME_LINES``,
-``VBLANK_LINES`` and ``GENLOCK_EN``. Setting ``UPDATE`` marks a copy pending
+``VBLANK_LINES`` and ``GENLOCK_EN``. The core copy's ``FRAME_LINES``
+sizes the input frames on the write side. The output raster is the video
+copy's, and the line-start messages carry its size to the core. Setting ``UPDATE`` marks a copy pending
 for both domains. A domain takes a pending copy at its next start of
 vertical blanking by a four-phase handshake:
 
@@ -541,7 +549,14 @@ vertical blanking by a four-phase handshake:
 ``UPDATE`` reads 1 while either copy is pending. A write held by a copy
 waits at most eight APB cycles. A domain that leaves reset asks for a copy
 at once on its own, without ``UPDATE``, so its copy takes the holding
-registers as they stand a few APB cycles after the reset ends. A grant can
+registers as they stand a few APB cycles after the reset ends. With an
+``UPDATE`` pending, that copy holds the new values while the other domain's
+holds the old ones until its own next start of vertical blanking. The read
+side follows the raster size of the messages through that interval. Only a
+core reset that ends inside a blanking that began before the ``UPDATE`` was
+written lets prefetch and the compositor restart ahead of the video copy,
+and the next frame is then composed with the core copy's window table,
+``BACKGROUND`` and ``DRAM_BASE`` on the raster of the video copy. A grant can
 outlast a domain reset by a few APB cycles, so the domain's grant
 synchronizer resets to 1 and the domain raises its request only once that
 synchronizer shows no grant. The domain's reset, carried into the APB

@@ -13,14 +13,16 @@ module mvc_sched (
 
   input  logic         line_toggle,
   input  logic [11:0]  line_number,
+  input  logic [9:0]   line_frame_lines,
+  input  logic [11:0]  line_total_lines,
   output logic         core_vblank_start,
 
   input  logic         core_copy_load,
   input  logic [9:0]   hold_frame_lines,
-  input  logic [7:0]   hold_vblank_lines,
   input  logic [4:0]   hold_dram_base,
   output logic [9:0]   frame_lines,
-  output logic [11:0]  total_lines,
+  output logic [9:0]   raster_frame_lines,
+  output logic [11:0]  raster_total_lines,
   input  logic [15:0]  window_enable,
 
   output logic [3:0]   wb_wr_slot,
@@ -88,28 +90,17 @@ module mvc_sched (
   localparam logic [2:0] LATE  = 3'd3;
   localparam logic [2:0] DRAIN = 3'd4;
 
-  // Core copy of the frame geometry and DRAM base
+  // Core copy of FRAME_LINES for the write side, and the DRAM base
   logic [4:0]  dram_base;
-  logic [11:0] frame_lines_2;
-  logic [11:0] frame_lines_3;
-  logic [11:0] active_lines;
   logic        copy_in_force;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_lines   <= 10'd540;
-      frame_lines_2 <= 12'd1080;
-      frame_lines_3 <= 12'd1620;
-      active_lines  <= 12'd2160;
-      total_lines   <= 12'd2250;
       dram_base     <= 5'd0;
       copy_in_force <= 1'b0;
     end else if (core_copy_load) begin
       frame_lines   <= hold_frame_lines;
-      frame_lines_2 <= {1'b0, hold_frame_lines, 1'b0};
-      frame_lines_3 <= {2'b0, hold_frame_lines} + {1'b0, hold_frame_lines, 1'b0};
-      active_lines  <= {hold_frame_lines, 2'b0};
-      total_lines   <= {hold_frame_lines, 2'b0} + {4'd0, hold_vblank_lines};
       dram_base     <= hold_dram_base;
       copy_in_force <= 1'b1;
     end
@@ -120,12 +111,14 @@ module mvc_sched (
 
   assign flush = !flush_n;
 
-  // Line-start receiver: toggle through a synchronizer, number captured
-  // when the synchronized toggle changes
+  // Line-start receiver: toggle through a synchronizer, number and raster
+  // size captured when the synchronized toggle changes
   logic        toggle_sync;
   logic        toggle_seen;
   logic        captured_valid;
   logic [11:0] captured_line;
+  logic [9:0]  captured_frame_lines;
+  logic [11:0] captured_total_lines;
 
   mvc_sync u_line_sync (
     .clk   (clk),
@@ -136,15 +129,43 @@ module mvc_sched (
 
   always_ff @(posedge clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
-      toggle_seen    <= 1'b0;
-      captured_valid <= 1'b0;
-      captured_line  <= 12'd0;
+      toggle_seen          <= 1'b0;
+      captured_valid       <= 1'b0;
+      captured_line        <= 12'd0;
+      captured_frame_lines <= 10'd540;
+      captured_total_lines <= 12'd2250;
     end else begin
       toggle_seen    <= toggle_sync;
       captured_valid <= toggle_sync ^ toggle_seen;
       if (toggle_sync ^ toggle_seen) begin
-        captured_line <= line_number;
+        captured_line        <= line_number;
+        captured_frame_lines <= line_frame_lines;
+        captured_total_lines <= line_total_lines;
       end
+    end
+  end
+
+  // Raster size of each message, from the video copy that numbered it. The
+  // core judges every message by the size that came with it, never by its
+  // own copy, which after a reset of either domain can differ from the
+  // video copy until the video's next start of blanking.
+  logic [9:0]  window_frame_lines;
+  logic [11:0] window_frame_lines_2;
+  logic [11:0] window_frame_lines_3;
+  logic [11:0] window_active_lines;
+  logic [11:0] active_lines;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_frame_lines   <= 10'd540;
+      window_frame_lines_2 <= 12'd1080;
+      window_frame_lines_3 <= 12'd1620;
+      window_active_lines  <= 12'd2160;
+    end else if (captured_valid) begin
+      window_frame_lines   <= captured_frame_lines;
+      window_frame_lines_2 <= {1'b0, captured_frame_lines, 1'b0};
+      window_frame_lines_3 <= {2'b0, captured_frame_lines} + {1'b0, captured_frame_lines, 1'b0};
+      window_active_lines  <= {captured_frame_lines, 2'b0};
     end
   end
 
@@ -153,6 +174,7 @@ module mvc_sched (
   // with its window, two cycles after capture.
   logic        ahead_valid;
   logic [11:0] ahead_message;
+  logic [11:0] ahead_total_lines;
   logic [11:0] ahead_line [1:3];
   logic        window_active [1:3];
   logic [11:0] window_line [1:3];
@@ -162,11 +184,15 @@ module mvc_sched (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ahead_valid   <= 1'b0;
-      ahead_message <= 12'd0;
+      ahead_valid       <= 1'b0;
+      ahead_message     <= 12'd0;
+      ahead_total_lines <= 12'd2250;
     end else begin
-      ahead_valid   <= captured_valid;
-      ahead_message <= captured_valid ? captured_line : ahead_message;
+      ahead_valid <= captured_valid;
+      if (captured_valid) begin
+        ahead_message     <= captured_line;
+        ahead_total_lines <= captured_total_lines;
+      end
     end
   end
 
@@ -180,15 +206,15 @@ module mvc_sched (
     always_comb begin
       row       = 2'd0;
       row_start = 12'd0;
-      if (ahead_line[k] >= frame_lines_3) begin
+      if (ahead_line[k] >= window_frame_lines_3) begin
         row       = 2'd3;
-        row_start = frame_lines_3;
-      end else if (ahead_line[k] >= frame_lines_2) begin
+        row_start = window_frame_lines_3;
+      end else if (ahead_line[k] >= window_frame_lines_2) begin
         row       = 2'd2;
-        row_start = frame_lines_2;
-      end else if (ahead_line[k] >= {2'd0, frame_lines}) begin
+        row_start = window_frame_lines_2;
+      end else if (ahead_line[k] >= {2'd0, window_frame_lines}) begin
         row       = 2'd1;
-        row_start = {2'd0, frame_lines};
+        row_start = {2'd0, window_frame_lines};
       end
     end
 
@@ -201,10 +227,11 @@ module mvc_sched (
         window_input_line[k] <= 10'd0;
       end else begin
         if (captured_valid) begin
-          ahead_line[k] <= (sum >= {1'b0, total_lines}) ? 12'(sum - {1'b0, total_lines}) : sum[11:0];
+          ahead_line[k] <= (sum >= {1'b0, captured_total_lines}) ? 12'(sum - {1'b0, captured_total_lines})
+                                                                   : sum[11:0];
         end
         if (ahead_valid) begin
-          window_active[k]     <= (ahead_line[k] < active_lines);
+          window_active[k]     <= (ahead_line[k] < window_active_lines);
           window_line[k]       <= ahead_line[k];
           window_row[k]        <= row;
           window_input_line[k] <= 10'(ahead_line[k] - row_start);
@@ -213,35 +240,25 @@ module mvc_sched (
     end
   end
 
-  // While the core and video copies differ, as after a reset of either
-  // domain, the core may never see line 4 * FRAME_LINES. A frame whose line 0
-  // comes without a start of blanking before it then starts the copy there,
-  // but only while prefetch is stopped, since a copy taken once it runs
-  // would land inside the frame it has started on.
-  logic vblank_seen;
-  logic vblank_now;
+  // Start of vertical blanking, and the message with its raster size
   logic running;
-
-  assign vblank_now = ahead_valid
-                   && ((ahead_message == active_lines)
-                       || ((ahead_message == 12'd0) && !vblank_seen && !running));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      line_start        <= 1'b0;
-      message_line      <= 12'd0;
-      core_vblank_start <= 1'b0;
-      vblank_seen       <= 1'b0;
+      line_start         <= 1'b0;
+      message_line       <= 12'd0;
+      core_vblank_start  <= 1'b0;
+      raster_frame_lines <= 10'd540;
+      active_lines       <= 12'd2160;
+      raster_total_lines <= 12'd2250;
     end else begin
       line_start        <= ahead_valid;
-      core_vblank_start <= vblank_now;
+      core_vblank_start <= ahead_valid && (ahead_message == window_active_lines);
       if (ahead_valid) begin
-        message_line <= ahead_message;
-      end
-      if (vblank_now) begin
-        vblank_seen <= 1'b1;
-      end else if (ahead_valid && (ahead_message == 12'd0)) begin
-        vblank_seen <= 1'b0;
+        message_line       <= ahead_message;
+        raster_frame_lines <= window_frame_lines;
+        active_lines       <= window_active_lines;
+        raster_total_lines <= ahead_total_lines;
       end
     end
   end
@@ -249,7 +266,7 @@ module mvc_sched (
   // Prefetch runs from a blank line at least three lines before line 0
   assign restart = line_start && !running && !flush
                 && (message_line >= active_lines)
-                && ({1'b0, message_line} + 13'd3 <= {1'b0, total_lines});
+                && ({1'b0, message_line} + 13'd3 <= {1'b0, raster_total_lines});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

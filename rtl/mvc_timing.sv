@@ -15,6 +15,8 @@ module mvc_timing (
   output logic         vblank_start,
   output logic         line_toggle,
   output logic [11:0]  line_number,
+  output logic [9:0]   line_frame_lines,
+  output logic [11:0]  line_total_lines,
   output logic         fifo_line_begin,
   output logic [3:0]   fifo_line_tag,
   output logic         fifo_beat,
@@ -183,6 +185,8 @@ module mvc_timing (
   end
 
   // Line-start message
+  // The raster size goes with the line number, from the copy that numbers
+  // the line, and is held with it until the next message.
   always_ff @(posedge clk_video or negedge rst_n) begin
     if (!rst_n) begin
       line_toggle <= 1'b0;
@@ -190,6 +194,16 @@ module mvc_timing (
     end else begin
       line_toggle <= line_toggle ^ new_line;
       vblank_start <= new_line & active_line & last_active_line;
+    end
+  end
+
+  always_ff @(posedge clk_video or negedge rst_n) begin
+    if (!rst_n) begin
+      line_frame_lines <= 10'd540;
+      line_total_lines <= 12'd2250;
+    end else if (new_line) begin
+      line_frame_lines <= frame_lines;
+      line_total_lines <= {frame_lines, 2'b00} + 12'(vblank_lines);
     end
   end
 

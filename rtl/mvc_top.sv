@@ -460,10 +460,13 @@ module mvc_top #(
   logic [7:0]   hold_vblank_lines;
   logic [4:0]   hold_dram_base;
   logic         hold_genlock_en;
-  logic [11:0]  total_lines;
+  logic [9:0]   raster_frame_lines;
+  logic [11:0]  raster_total_lines;
   logic [15:0]  window_enable;
   logic         line_toggle;
   logic [11:0]  line_number;
+  logic [9:0]   line_frame_lines;
+  logic [11:0]  line_total_lines;
 
   logic         read_entry_free;
   logic         read_issue_ready;
@@ -520,13 +523,15 @@ module mvc_top #(
     .scan_en           (scan_en),
     .line_toggle       (line_toggle),
     .line_number       (line_number),
+    .line_frame_lines  (line_frame_lines),
+    .line_total_lines  (line_total_lines),
     .core_vblank_start (core_vblank_start),
     .core_copy_load    (core_copy_load),
     .hold_frame_lines  (hold_frame_lines),
-    .hold_vblank_lines (hold_vblank_lines),
     .hold_dram_base    (hold_dram_base),
     .frame_lines       (frame_lines),
-    .total_lines       (total_lines),
+    .raster_frame_lines (raster_frame_lines),
+    .raster_total_lines (raster_total_lines),
     .window_enable     (window_enable),
     .wb_wr_slot        (wb_wr_slot),
     .wb_wr_input       (wb_wr_input),
@@ -667,8 +672,8 @@ module mvc_top #(
     .hold_window     (hold_window),
     .hold_background (hold_background),
     .window_enable   (window_enable),
-    .frame_lines     (frame_lines),
-    .total_lines     (total_lines),
+    .frame_lines     (raster_frame_lines),
+    .total_lines     (raster_total_lines),
     .message_line    (message_line),
     .restart         (restart),
     .slot_column     (comp_column),
@@ -735,6 +740,8 @@ module mvc_top #(
     .vblank_start      (video_vblank_start),
     .line_toggle       (line_toggle),
     .line_number       (line_number),
+    .line_frame_lines  (line_frame_lines),
+    .line_total_lines  (line_total_lines),
     .fifo_line_begin   (fifo_line_begin),
     .fifo_line_tag     (fifo_line_tag),
     .fifo_beat         (fifo_beat),

@@ -98,8 +98,8 @@ reason = "holding registers, loaded into the core and video copies under the syn
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_timing.line_number"]
-reason = "line number, held while its toggle crosses and taken by the core on the synchronized edge"
+from = ["u_timing.line_number", "u_timing.line_frame_lines", "u_timing.line_total_lines"]
+reason = "line number and raster size, held while their toggle crosses and taken by the core on the synchronized edge"
 
 # Power over the workload run's measured frame, in which every window shows
 # its input, so the start-up before it does not dilute the figure

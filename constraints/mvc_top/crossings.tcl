@@ -8,7 +8,7 @@
 
 # Into the core domain
 # From video: the FIFO read pointer (Gray), and the line-start toggle with
-# the line number held beside it. From APB: the copy handshake's pending and
+# the line number and raster size held beside it. From APB: the copy handshake's pending and
 # grant bits, and the holding registers loaded under that grant.
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks {clk_video clk_apb}] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks {clk_video clk_apb}] -to [get_clocks clk_core]

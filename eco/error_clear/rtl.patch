@@ -183,7 +183,7 @@ diff -ru a/rtl/mvc_regs.sv b/rtl/mvc_regs.sv
 diff -ru a/rtl/mvc_sched.sv b/rtl/mvc_sched.sv
 --- a/rtl/mvc_sched.sv
 +++ b/rtl/mvc_sched.sv
-@@ -79,7 +79,8 @@
+@@ -81,7 +81,8 @@
    input  logic [8:0]   comp_read_address,
  
    output logic [15:0]  input_valid,
@@ -193,7 +193,7 @@ diff -ru a/rtl/mvc_sched.sv b/rtl/mvc_sched.sv
  );
  
    localparam logic [2:0] FREE  = 3'd0;
-@@ -540,10 +541,14 @@
+@@ -557,10 +558,14 @@
        burst_done   <= wb_burst_done;
        frame_first  <= wb_frame_first;
        error_pulse  <= vin_error;
@@ -212,7 +212,7 @@ diff -ru a/rtl/mvc_sched.sv b/rtl/mvc_sched.sv
 diff -ru a/rtl/mvc_top.sv b/rtl/mvc_top.sv
 --- a/rtl/mvc_top.sv
 +++ b/rtl/mvc_top.sv
-@@ -510,6 +510,8 @@
+@@ -513,6 +513,8 @@
    logic [15:0]  input_valid;
    logic [15:0]  input_errors;
    logic         axi_error;
@@ -221,7 +221,7 @@ diff -ru a/rtl/mvc_top.sv b/rtl/mvc_top.sv
    logic [15:0]  core_underrun_gray;
  
    mvc_sched u_sched (
-@@ -579,7 +581,8 @@
+@@ -584,7 +586,8 @@
      .comp_read_column  (comp_read_column),
      .comp_read_address (comp_read_address),
      .input_valid       (input_valid),
@@ -231,7 +231,7 @@ diff -ru a/rtl/mvc_top.sv b/rtl/mvc_top.sv
    );
  
    // AXI4 master
-@@ -648,7 +651,8 @@
+@@ -653,7 +656,8 @@
      .b_valid           (b_valid),
      .b_input           (b_input),
      .b_last            (b_last),
@@ -241,7 +241,7 @@ diff -ru a/rtl/mvc_top.sv b/rtl/mvc_top.sv
    );
  
    // Compositor
-@@ -779,6 +783,8 @@
+@@ -786,6 +790,8 @@
      .core_input_valid    (input_valid),
      .core_input_errors   (input_errors),
      .core_axi_error      (axi_error),
