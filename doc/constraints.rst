@@ -157,9 +157,11 @@ Resets
 
 ``rst_core_n``, ``rst_video_n`` and ``rst_apb_n`` are asynchronous at the
 top. With ``test_mode`` at 0 each reaches only reset synchronizers
-(``mvc_reset_sync``): its own domain's, and for the core and video resets a
-second one in the other domain, which carries the core reset to the FIFO
-read side and the video reset to the core's read-side flush. The SDC bounds
+(``mvc_reset_sync``). The APB reset reaches its own domain's. The core and
+video resets each reach three: their own domain's, one in the other of the
+two, which carries the core reset to the FIFO read side and the video reset
+to the core's read-side flush, and one in the APB domain, which resets the
+status synchronizers and the copy ports' request stages. The SDC bounds
 every path from the three pins at 8.0 ns and drops their hold check, as for
 the crossings below.
 

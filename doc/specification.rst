@@ -491,7 +491,8 @@ The generator counts beats (0 to 549) and lines (0 to
 force. A copy taken at the start of blanking therefore renumbers the rest of
 that blanking, and the messages of those lines carry the new raster size,
 so the core finds the next frame's line 0 three lines ahead as usual. After
-a video reset it starts at beat 0 of the first blank line, whose
+a video reset it starts at beat 0 of the first blank line on the seventh
+rising edge of ``clk_video`` after ``rst_video_n`` rises, and that line's
 line-start message and start of vertical blanking come at once. ``vout_tvalid`` is 1 on active beats only,
 ``vout_tuser`` on beat 48 of line 0, and ``vout_tlast`` on beat 527 of an
 active line. Active beats carry the FIFO's word or the background colour.

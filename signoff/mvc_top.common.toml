@@ -57,7 +57,7 @@ reason = "flops are swapped for scan flops and stitched into chains during layou
 scheme = "reset"
 from = ["rst_core_n", "rst_video_n", "rst_apb_n"]
 modes = ["func"]
-reason = "asynchronous pins, each released through its own domain's mvc_reset_sync"
+reason = "asynchronous pins that reach only mvc_reset_sync instances: each its own domain's, and the core and video resets also one in the other of those two domains and one in the APB domain"
 
 # Synchronized bits, one mvc_sync each
 [[crossing]]

@@ -67,9 +67,9 @@ set_output_delay {*}$apb -min 0.0 [get_ports {scan_out[6]}]
 
 # Resets
 # The reset pins are asynchronous. While test_mode is 0 each reaches only
-# reset synchronizers, its own domain's and, for the core and video resets,
-# one in the other domain. They are bounded like the crossings below and
-# have no hold check.
+# reset synchronizers: its own domain's, and for the core and video resets
+# also one in the other of those two domains and one in the APB domain. They
+# are bounded like the crossings below and have no hold check.
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_video_n rst_apb_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_video_n rst_apb_n}]
 
