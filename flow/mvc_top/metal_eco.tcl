@@ -114,12 +114,12 @@ set spare_uses {
   {spare_15_flop1   clear_mask_15           {CLK clock_apb_5 RESET_B tiehi D clear_mask_15 SCD port:apb_pwdata[15]
                                              SCE clear_start_east Q clear_mask_15}}
 
-
-  {spare_42_flop0   clear_request_sync1     {CLK clock:clk_core RESET_B reset:u_regs.u_core_copy.request$_DFF_PN0_
+  {spare_29_buf0    clock_core_0            {A branch:clk_core X clock_core_0}}
+  {spare_42_flop0   clear_request_sync1     {CLK clock_core_0 RESET_B reset:u_regs.u_core_copy.request$_DFF_PN0_
                                              D clear_request SCD tielo SCE tielo Q clear_request_sync1}}
-  {spare_42_flop1   clear_request_seen      {CLK clock:clk_core RESET_B reset:u_regs.u_core_copy.request$_DFF_PN0_
+  {spare_42_flop1   clear_request_seen      {CLK clock_core_0 RESET_B reset:u_regs.u_core_copy.request$_DFF_PN0_
                                              D clear_request_sync1 SCD tielo SCE tielo Q clear_request_seen}}
-  {spare_29_flop0   clear_acknowledge       {CLK clock:clk_core RESET_B reset:u_regs.u_core_copy.request$_DFF_PN0_
+  {spare_29_flop0   clear_acknowledge       {CLK clock_core_0 RESET_B reset:u_regs.u_core_copy.request$_DFF_PN0_
                                              D clear_request_seen SCD tielo SCE tielo Q clear_acknowledge}}
   {spare_42_inv0    request_seen_n          {A clear_request_seen Y request_seen_n}}
   {spare_42_or0     clear_now_n             {A request_seen_n B clear_acknowledge X clear_now_n}}
@@ -172,7 +172,7 @@ set spare_uses {
 }
 
 # Pins of the base logic that move to a net of the revision. A sticky
-# bit's own feedback into its next-state gate goes through its clear, and
+# bit's own feedback into its next-state logic goes through its clear, and
 # the ready and ID read data get the new terms.
 set base_rewires {
   {feedback u_sched.input_errors[0]$_DFF_PN0_ kept_error_0}
@@ -484,21 +484,35 @@ foreach rewire $base_rewires {
       set flop [find_inst $flop_name]
       # Repair may have put buffers on the state and hold buffers ahead of D
       set state [dict keys [tree_leaves [[find_iterm $flop Q] getNet]]]
-      set driver [[[find_iterm $flop D] getNet] getFirstOutput]
-      while {[is_buffer [$driver getInst]]} {
-        set driver [[[find_iterm [$driver getInst] A] getNet] getFirstOutput]
-      }
-      set moved 0
-      foreach iterm [[$driver getInst] getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] in $state} {
-          $iterm disconnect
-          $iterm connect [eco_net $signal]
-          incr moved
+
+      # Synthesis may take the state in a gate a few levels ahead of D, so
+      # the next-state cone is searched, and the state must enter it once
+      set taps {}
+      set seen {}
+      set level [list [[[find_iterm $flop D] getNet] getFirstOutput]]
+      for {set depth 0} {$depth < 4 && [llength $level] > 0} {incr depth} {
+        set next {}
+        foreach driver $level {
+          set inst [$driver getInst]
+          if {$inst in $seen || [[$inst getMaster] isSequential]} continue
+          lappend seen $inst
+          foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            if {[$iterm getNet] in $state} {
+              lappend taps $iterm
+            } elseif {[set source [[$iterm getNet] getFirstOutput]] ne "NULL"} {
+              lappend next $source
+            }
+          }
         }
+        set level $next
       }
-      if {$moved != 1} {
-        error "the next-state gate of $flop_name takes its state $moved times"
+      if {[llength $taps] != 1} {
+        error "the next-state logic of $flop_name takes its state [llength $taps] times"
       }
+      set tap [lindex $taps 0]
+      $tap disconnect
+      $tap connect [eco_net $signal]
     }
     pin {
       lassign $rewire -> inst_name pin signal
