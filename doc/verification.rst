@@ -275,9 +275,11 @@ The specification leaves a few points open. The bench takes these readings.
   those cycles samples 540, so the packer finds it short and sets the
   input's ``INPUT_ERRORS`` bit. The scheduler publishes a frame once its
   first ``FRAME_LINES`` lines by the copy in force are written, so such a
-  frame may be shown or not. The line in progress, which the core may take
-  as its first line-start message, meets the reset value of
-  ``FRAME_LINES`` and so never restarts prefetch.
+  frame may be shown or not. The core may take the line in progress as its
+  first line-start message, and it does so exactly when the message's
+  toggle is 1 as the core leaves reset, that is after an odd number of line
+  starts since the video reset. That message is judged by the raster size
+  that came with it, like any other.
 - The bursts of a dropped frame may or may not be written. The bench skips
   them when the next frame starts.
 - A late column 0 is read right after its deadline, so its line-start word

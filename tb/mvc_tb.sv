@@ -305,6 +305,11 @@ module mvc_tb;
         && int'(m_axi_araddr[20:11]) == count_line)
       counted_reads++;
 
+  // Release of the video reset, from which the raster's lines are counted
+  realtime video_released = 0;
+
+  always @(posedge rst_video_n) video_released = $realtime;
+
   bit watch_writes = 0;
   int watch_frame_lines = 0;
   int write_frame_buffer = -1;
@@ -1542,19 +1547,28 @@ module mvc_tb;
     if (frames_completed[0] == published) fail("input 0 published no frame after the core reset");
   endtask
 
-  // Core resets inside the vertical blanking, released so that the first
-  // line-start message the core takes with its copy in force is blank line
-  // 19, then 18, then 17. A message that the core takes as it leaves reset
-  // meets the reset value of FRAME_LINES, so it is never a blank line.
-  // Prefetch may start at line 17 but not at 18 or 19, so after those two
-  // the next frame is background, each of its lines counted, and after 17
-  // it is whole.
+  // Core resets inside the vertical blanking, released in blank lines 18,
+  // 17 and 16. Every message, the line in progress too if the core takes
+  // it, is judged by the raster size that came with it, so prefetch may
+  // restart at 16 or 17 but not at 18 or 19. Without a restart the next
+  // frame is background, each of its lines counted, and after one it is
+  // whole.
+  //
+  // The line-start message is a toggle that the video reset clears and
+  // every line start flips. The core's receiver restarts at 0, so the core
+  // takes the line in progress exactly when an odd number of lines has
+  // started since the video reset. On 20-line frames that holds for lines
+  // 16 and 18 and never for 17.
   task automatic part_core_reset_late_blank();
     bit mask [INPUTS];
-    int first_message [3] = '{19, 18, 17};
+    int release_line [3] = '{18, 17, 16};
     int active = 4 * shown.frame_lines;
     realtime line_last;
+    realtime line_start;
     realtime release_at;
+    int started;
+    bit taken;
+    int judged;
     int low_cycles;
     int expected;
     int lines;
@@ -1562,11 +1576,15 @@ module mvc_tb;
     only_inputs(mask, 16'h8421);
     start_sources(SOURCE_FAST, 1100, mask);
     wait_line(active - 1);
-    foreach (first_message[i]) begin
+    foreach (release_line[i]) begin
       line_last = last_line_start;
+      line_start = line_last + (release_line[i] - active + 1) * line_ns;
+      started = $rtoi((line_start - video_released) / line_ns + 0.5) + 1;
+      taken = started % 2 == 1;
+      judged = taken ? release_line[i] : release_line[i] + 1;
       low_cycles = $urandom_range(100, 10);
-      expected = first_message[i] + 3 <= active + shown.vblank_lines ? 0 : active;
-      wait_until(line_last + (first_message[i] - active) * line_ns + $urandom_range(200, 30) * video_period);
+      expected = judged + 3 <= active + shown.vblank_lines ? 0 : active;
+      wait_until(line_start + $urandom_range(200, 30) * video_period);
       underrun_allowed_from = $realtime;
       underrun_allowed_until = expected > 0 ? 1.0e15 : $realtime;
       rst_core_n = 0;
@@ -1576,9 +1594,9 @@ module mvc_tb;
       #(core_period * 0.25);
       rst_core_n = 1;
       release_at = $realtime;
-      note($sformatf("core reset for %0d cycles, released at beat %0.0f of blank line %0d", low_cycles,
-                     (release_at - line_last) / video_period - (first_message[i] - active) * LINE_BEATS,
-                     first_message[i] - 1));
+      note($sformatf("core reset for %0d cycles, released at beat %0.0f of blank line %0d, which the core %s",
+                     low_cycles, (release_at - line_start) / video_period, release_line[i],
+                     taken ? "takes as its first message" : "does not take"));
       #1000;
       core_frame_lines = shown.frame_lines;
       core_frame_lines_uncertain = 0;
@@ -1588,8 +1606,8 @@ module mvc_tb;
       wait_until(last_line_start + 300 * video_period);
       read_underruns(lines, columns);
       if (lines != expected || columns != 0)
-        fail($sformatf("core reset before blank line %0d: UNDERRUNS %0d lines and %0d columns, expected %0d and 0",
-                       first_message[i], lines, columns, expected));
+        fail($sformatf({"core reset in blank line %0d, line %0d judged first: UNDERRUNS %0d lines and %0d columns, ",
+                        "expected %0d and 0"}, release_line[i], judged, lines, columns, expected));
     end
   endtask
 
