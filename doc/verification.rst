@@ -98,7 +98,8 @@ order, with borders and background as the Compositor section computes them.
 A line that matches up to some beat and is background from there to its
 end is an output underrun. It is allowed only where a run expects one, and
 it is counted. While an ``UPDATE`` is pending the checker accepts either the
-old or the new settings, but one of them for a whole frame.
+old or the new settings, but one of them for a whole frame. The blanking
+before a frame is judged by that frame's ``VBLANK_LINES``.
 
 A run that holds back a read burst names the columns that it makes late.
 Such a column must match outside the held burst's words. Where the slot is
@@ -206,7 +207,7 @@ late_burst     three read bursts held: two until the line after their       Sche
 late_line      column 0's first burst held until 5 beats after its line's   Compositor, Output     11, 4
                start; that line may be lost, the next lines whole and       FIFO
                aligned; counters agree with what was seen
-corners        nine parts, each from its own bring-up on a small raster     Clocks, modes and
+corners        eleven parts, each from its own bring-up on a small raster   Clocks, modes and
                (``+part=NAME`` runs one): a core reset alone with           resets, Scheduler,
                ``DRAM_BASE`` 11 in force, no AW outside region 11; a video  Compositor, Output
                reset with a copy pending, one background a frame; a         FIFO, Timing
@@ -227,7 +228,16 @@ corners        nine parts, each from its own bring-up on a small raster     Cloc
                publication and line 4's bursts in one buffer that is
                neither L nor R (AW); core resets released in blank lines
                18, 17 and 16, the next frame background with all 16 lines
-               counted after the first two and whole after the third
+               counted after the first two and whole after the third; a
+               core reset just after an ``UPDATE`` from ``FRAME_LINES`` 6
+               and ``VBLANK_LINES`` 4 to 4 and 5, so that the core copy
+               runs ahead of the video's for most of a frame, no read of
+               window 0 more than three lines before its output line and
+               the next frame whole; a video reset with ``FRAME_LINES`` 5
+               and ``VBLANK_LINES`` 4 (from 4 and 8) and ``UPDATE`` written
+               under it, the first frame after it composed with the video's
+               values or not at all, and the core copy in force by line 0
+               of that frame
 ============== ============================================================ ====================== ======
 
 The workload run prints ``FIGURE underruns`` (the larger of the ``UNDERRUNS``
@@ -322,8 +332,8 @@ window         99,383          72,015          626
 input_faults   89,169          40,613          353
 late_burst     72,125          32,941          286
 late_line      72,130          27,836          242
-corners                        294,269         2,559
-all            764,909         773,259
+corners                        366,456         3,186
+all            764,909         845,446
 ============== =============== =============== ============
 
 The sign-off's bench check, six runs at a time, reports 42.3 s of

@@ -477,6 +477,7 @@ package mvc_model;
   function automatic void pixel_taken(int n, logic [15:0] data, bit last, bit user);
     frame_record f;
     int sampled;
+    int length;
     if (user) begin
       if (packer_started[n]) begin
         f = packer_frame[n];
@@ -496,7 +497,11 @@ package mvc_model;
       packer_started[n] = 1;
       frame_count[n]++;
       sampled = core_frame_lines_uncertain ? -1 : core_frame_lines;
-      packer_frame[n] = new(n, frame_count[n], shown.frame_lines, sampled, sampled != shown.frame_lines);
+
+      // The core copy can run ahead of the shown settings after a core
+      // reset with a copy pending, and the scheduler follows the core copy
+      length = core_frame_lines_uncertain ? shown.frame_lines : core_frame_lines;
+      packer_frame[n] = new(n, frame_count[n], length, sampled, sampled != length);
       packer_pixels[n] = 0;
       packer_bursts[n] = 0;
       packer_drop_line[n] = 0;

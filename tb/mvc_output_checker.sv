@@ -240,10 +240,13 @@ module mvc_output_checker (
     if (tuser) begin
       if (in_frame && line_index != 4 * shown.frame_lines - 1 && !timing_free)
         fail($sformatf("output frame of %0d active lines", line_index + 1));
-      expected_gap = BLANK_BEATS + LINE_BEATS * shown.vblank_lines;
       if (!in_frame) gap_known = 0;
       close_frame();
       open_frame();
+
+      // The blanking just ended follows the copy that the video took at its
+      // start, which is the new frame's
+      expected_gap = BLANK_BEATS + LINE_BEATS * shown.vblank_lines;
       line_index = 0;
       in_frame = 1;
     end else if (in_frame) begin

@@ -305,6 +305,15 @@ module mvc_tb;
         && int'(m_axi_araddr[20:11]) == count_line)
       counted_reads++;
 
+  // First read of each of lines 0 to 3 of one input, for the prefetch lead
+  int lead_input = -1;
+  realtime lead_read_at [4];
+
+  always @(posedge clk_core)
+    if (lead_input >= 0 && m_axi_arvalid && m_axi_arready && int'(m_axi_araddr[26:23]) == lead_input
+        && int'(m_axi_araddr[20:11]) < 4 && lead_read_at[int'(m_axi_araddr[20:11])] == 0)
+      lead_read_at[int'(m_axi_araddr[20:11])] = $realtime;
+
   // Release of the video reset, from which the raster's lines are counted
   realtime video_released = 0;
 
@@ -553,6 +562,7 @@ module mvc_tb;
     expect_reg(REG_INPUT_ERRORS, 0, '1, "after reset");
     expect_reg(REG_UNDERRUNS, 0, '1, "after reset");
     write_settings(s);
+    holding.genlock = s.genlock;
     request_update();
     expect_reg(REG_CTRL, {30'b0, s.genlock, 1'b1}, '1, "copy pending while the domains are in reset");
     @(posedge clk_core);
@@ -1182,6 +1192,7 @@ module mvc_tb;
     watch_input = -1;
     watch_writes = 0;
     count_input = -1;
+    lead_input = -1;
     repeat (4) @(posedge clk_core);
     initialize();
     clear_run_state();
@@ -1611,6 +1622,155 @@ module mvc_tb;
     end
   endtask
 
+  // UPDATE of a raster with 6-line windows and 4 blank lines to 4 and 5,
+  // then a core reset within 3 us, in line 1 or 2. The core takes the new
+  // copy as it leaves reset, while the video keeps the old one up to its
+  // start of blanking at line 24. Prefetch and the compositor must restart
+  // at a line that is blank on the raster being shown, so no read of
+  // window 0 goes out more than three lines before its output line, and
+  // the next frame is whole.
+  task automatic part_core_reset_pending_update();
+    bit mask [INPUTS];
+    int low_cycles = $urandom_range(500, 10);
+    realtime line1;
+    realtime updated;
+    int beat;
+    real lead;
+    string leads = "";
+    int lines0;
+    int columns0;
+    int lines1;
+    int columns1;
+    only_inputs(mask, 16'h9249);
+
+    // New values and UPDATE in line 1, then the reset
+    wait_line(1);
+    line1 = last_line_start;
+    reg_write(REG_FRAME_LINES, 4);
+    reg_write(REG_VBLANK_LINES, 5);
+    reg_write(REG_BACKGROUND, 32'h00C25A3E);
+    request_update();
+    updated = $realtime;
+    #($urandom_range(2500));
+    underrun_allowed_from = last_line_start - 1.0;
+    underrun_allowed_until = 1.0e15;
+    rst_core_n = 0;
+    core_reset();
+    core_frame_lines_uncertain = 1;
+    repeat (low_cycles) @(posedge clk_core);
+    #(core_period * 0.25);
+    rst_core_n = 1;
+    beat = $rtoi(($realtime - line1) / video_period);
+    note($sformatf("core reset for %0d cycles from %0.0f ns after UPDATE, released at beat %0d of line %0d",
+                   low_cycles, $realtime - updated - low_cycles * core_period, beat % LINE_BEATS,
+                   1 + beat / LINE_BEATS));
+    #1000;
+    core_frame_lines = 4;
+    core_frame_lines_uncertain = 0;
+
+    // Sources start under the new core copy, so their 4-line frames are whole
+    source_frame_lines = 4;
+    start_sources(SOURCE_FAST, 1100, mask);
+    foreach (lead_read_at[l]) lead_read_at[l] = 0;
+    lead_input = 0;
+
+    // The video copy lands at line 24, after the old frame's last count
+    wait_update(250000.0, "copy after the core reset");
+    underrun_allowed_until = $realtime;
+    read_underruns(lines0, columns0);
+    if (frames_completed[0] == 0) fail("input 0 published no frame before the blanking after the core reset");
+
+    // Next frame, its first lines checked
+    wait_frames(1);
+    wait_line(4);
+    read_underruns(lines1, columns1);
+    if (lines1 != lines0 || columns1 != columns0)
+      fail($sformatf("UNDERRUNS rose by %0d lines and %0d columns in the first lines of the frame after the core reset",
+                     lines1 - lines0, columns1 - columns0));
+
+    // Prefetch lead of window 0. The checker's line start lags beat 0 by
+    // the output registers, so 8 beats are allowed past three lines.
+    foreach (lead_read_at[l]) begin
+      if (lead_read_at[l] == 0) begin
+        fail($sformatf("no read of input 0 line %0d before the frame after the core reset", l));
+        continue;
+      end
+      lead = (last_frame_start + l * line_ns - lead_read_at[l]) / video_period;
+      leads = {leads, $sformatf(" %0.2f", lead / LINE_BEATS)};
+      if (lead > 3 * LINE_BEATS + 8)
+        fail($sformatf("input 0 line %0d read %0.2f lines before its output line, more than three", l,
+                       lead / LINE_BEATS));
+    end
+    note({"input 0 lines 0 to 3 first read, in lines before their output lines:", leads});
+  endtask
+
+  // Video reset on a raster of 4-line windows and 8 blank lines, with
+  // FRAME_LINES 5, VBLANK_LINES 4, a new background and UPDATE written
+  // while it is held. The video takes the new copy at once and the core at
+  // its start of blanking. The first frame after the reset must be composed
+  // with the values the video shows, or not at all, and the core copy must
+  // be in force by its line 0.
+  task automatic part_video_reset_pending_update();
+    bit mask [INPUTS];
+    realtime held;
+    int seen;
+    int lines0;
+    int columns0;
+    int lines1;
+    int columns1;
+    logic [31:0] data;
+    only_inputs(mask, 16'h8421);
+
+    // Two frames of each input published, then silence, so that no frame
+    // starts while the two copies differ
+    for (int n = 0; n < INPUTS; n++)
+      if (mask[n]) add_fault(n, 2, 0, FAULT_STOP);
+    start_sources(SOURCE_FAST, 1100, mask);
+    for (int n = 0; n < INPUTS; n++)
+      while (mask[n] && frames_completed[n] < 2) wait_lines(1);
+    read_underruns(lines0, columns0);
+
+    // New values and UPDATE under the reset
+    rst_video_n = 0;
+    held = $realtime;
+    reg_write(REG_FRAME_LINES, 5);
+    reg_write(REG_VBLANK_LINES, 4);
+    reg_write(REG_BACKGROUND, 32'h004BD26E);
+    request_update();
+    wait_until($realtime + $urandom_range(3000, 100));
+    wait_until(held + 30 * video_period);
+    @(posedge clk_video);
+    #(video_period * 0.3);
+    rst_video_n = 1;
+    note($sformatf("video reset for %0.0f cycles with a copy of FRAME_LINES 5 pending",
+                   ($realtime - held) / video_period));
+    shown = pending;
+    pending = null;
+    pending_landed = 0;
+    underrun_allowed_from = $realtime;
+    underrun_allowed_until = 1.0e15;
+    seen = underrun_lines;
+
+    // Core copy in force by line 0
+    wait_frames(1);
+    wait_until(last_frame_start + 1500.0);
+    apb.read(REG_CTRL, data);
+    if (data[0]) fail("UPDATE still 1 at 1.5 us into line 0 of the first frame after the video reset");
+    underrun_allowed_until = last_frame_start + (4 * shown.frame_lines - 0.5) * line_ns;
+
+    // Every line of that frame counted, or none
+    wait_frames(1);
+    seen = underrun_lines - seen;
+    if (seen != 0 && seen != 4 * shown.frame_lines)
+      fail($sformatf("%0d of %0d lines background in the first frame after the video reset", seen,
+                     4 * shown.frame_lines));
+    wait_line(4);
+    read_underruns(lines1, columns1);
+    if (lines1 != seen || columns1 != columns0)
+      fail($sformatf("UNDERRUNS %0d lines and %0d more columns after the video reset, %0d lines seen", lines1,
+                     columns1 - columns0, seen));
+  endtask
+
   function automatic settings corner_settings(string part);
     settings s = small_raster(part == "frame_lines_mid_line" ? 6 : part == "video_reset_buffer" ? 5 : 4, 0);
     if (part == "core_reset_base") s.dram_base = 5'h0B;
@@ -1621,13 +1781,20 @@ module mvc_tb;
       s.background = 24'h44F0DA;
       s.window[2] = 32'h05BBD7FA;
     end
+    if (part == "core_reset_pending_update") begin
+      s = small_raster(6, 0);
+      s.genlock = 0;
+    end
+    if (part == "video_reset_pending_update") s.vblank_lines = 8;
+    if (part == "core_reset_pending_update" || part == "video_reset_pending_update")
+      for (int n = 0; n < INPUTS; n++) s.window[n] = {1'b1, 3'b0, 4'(1 + n % 3), 24'(24'hD03A64 - 24'h0B0507 * n)};
     return s;
   endfunction
 
   task automatic run_corners();
-    string parts [9] = '{"core_reset_base", "video_reset_copy", "frame_lines_mid_line", "disabled_drain",
-                         "relock_cut", "core_reset_count", "video_reset_buffer", "core_reset_frame_lines",
-                         "core_reset_late_blank"};
+    string parts [11] = '{"core_reset_base", "video_reset_copy", "frame_lines_mid_line", "disabled_drain",
+                          "relock_cut", "core_reset_count", "video_reset_buffer", "core_reset_frame_lines",
+                          "core_reset_late_blank", "core_reset_pending_update", "video_reset_pending_update"};
     string only = "";
     int started = 0;
     void'($value$plusargs("part=%s", only));
@@ -1648,6 +1815,8 @@ module mvc_tb;
         "video_reset_buffer": part_video_reset_buffer();
         "core_reset_frame_lines": part_core_reset_frame_lines();
         "core_reset_late_blank": part_core_reset_late_blank();
+        "core_reset_pending_update": part_core_reset_pending_update();
+        "video_reset_pending_update": part_video_reset_pending_update();
         default: ;
       endcase
     end
