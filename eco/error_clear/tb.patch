@@ -94,7 +94,7 @@ diff -ruN a/tb/mvc_model.sv b/tb/mvc_model.sv
    // Frames that the packer closed whole, which must all be published
    int frames_expected [INPUTS];
  
-@@ -357,7 +382,12 @@
+@@ -364,7 +389,12 @@
        complete_frames[n].delete();
        error_expected[n] = 0;
        error_time[n] = 0;
@@ -107,7 +107,7 @@ diff -ruN a/tb/mvc_model.sv b/tb/mvc_model.sv
    endfunction
  
    // Everything a run leaves behind, for the next part of a run
-@@ -455,20 +485,59 @@
+@@ -464,21 +494,60 @@
      packer_bursts[n] = 0;
    endfunction
  
@@ -163,12 +163,13 @@ diff -ruN a/tb/mvc_model.sv b/tb/mvc_model.sv
    function automatic void pixel_taken(int n, logic [15:0] data, bit last, bit user);
      frame_record f;
      int sampled;
+     int length;
      if (user) begin
 +      if (packer_drop_line[n] || packer_drop_frame[n]) error_activity[n] = $realtime;
        if (packer_started[n]) begin
          f = packer_frame[n];
          if (packer_pixels[n] > 0) begin
-@@ -497,9 +566,13 @@
+@@ -511,9 +580,13 @@
        return;
      end
      f = packer_frame[n];
@@ -184,7 +185,7 @@ diff -ruN a/tb/mvc_model.sv b/tb/mvc_model.sv
        if (last) packer_drop_line[n] = 0;
        return;
      end
-@@ -524,6 +597,7 @@
+@@ -538,6 +611,7 @@
      end else if (packer_pixels[n] == LINE_PIXELS) begin
        close_line(n, 0);
        packer_drop_line[n] = 1;
@@ -195,7 +196,7 @@ diff -ruN a/tb/mvc_model.sv b/tb/mvc_model.sv
 diff -ruN a/tb/mvc_tb.sv b/tb/mvc_tb.sv
 --- a/tb/mvc_tb.sv
 +++ b/tb/mvc_tb.sv
-@@ -377,6 +377,69 @@
+@@ -475,6 +475,69 @@
      columns = int'(data[31:16]);
    endtask
  
@@ -265,7 +266,7 @@ diff -ruN a/tb/mvc_tb.sv b/tb/mvc_tb.sv
    task automatic write_settings(settings s);
      reg_write(REG_FRAME_LINES, 32'(s.frame_lines));
      reg_write(REG_VBLANK_LINES, 32'(s.vblank_lines));
-@@ -676,22 +739,58 @@
+@@ -775,22 +838,58 @@
    task automatic run_reset_core();
      bit mask [INPUTS];
      realtime released;
@@ -328,7 +329,7 @@ diff -ruN a/tb/mvc_tb.sv b/tb/mvc_tb.sv
      @(posedge clk_core);
      #(core_period * 0.25);
      frames_before = frame_count[0];
-@@ -699,6 +798,7 @@
+@@ -798,6 +897,7 @@
      rst_core_n = 1;
      released = $realtime;
      gen_source[0].source.restart();
@@ -336,7 +337,7 @@ diff -ruN a/tb/mvc_tb.sv b/tb/mvc_tb.sv
      #1000;
      core_frame_lines = shown.frame_lines;
      core_frame_lines_uncertain = 0;
-@@ -721,26 +821,50 @@
+@@ -820,26 +920,50 @@
    endtask
  
    // Video reset in mid-line
@@ -395,7 +396,7 @@ diff -ruN a/tb/mvc_tb.sv b/tb/mvc_tb.sv
    endtask
  
    // APB reset in traffic and in a copy
-@@ -760,8 +884,11 @@
+@@ -859,8 +983,11 @@
      bit done;
      bit caught = 0;
      bit writer_done;
@@ -407,7 +408,7 @@ diff -ruN a/tb/mvc_tb.sv b/tb/mvc_tb.sv
  
      // In mid-traffic
      fork
-@@ -828,6 +955,33 @@
+@@ -927,6 +1054,33 @@
      wait_update(200000.0, "copy after APB reset");
      wait_frames(1);
      wait_checked(shown.frame_lines);
@@ -441,7 +442,7 @@ diff -ruN a/tb/mvc_tb.sv b/tb/mvc_tb.sv
    endtask
  
  
-@@ -845,6 +999,10 @@
+@@ -944,6 +1098,10 @@
      int lines1;
      int columns1;
      int seen0;
@@ -452,7 +453,7 @@ diff -ruN a/tb/mvc_tb.sv b/tb/mvc_tb.sv
      read_hold hold;
      standard_start(1000.0, 200.0);
      raster_tolerance = 4;
-@@ -857,6 +1015,11 @@
+@@ -956,6 +1114,11 @@
      ref_pulsing = 1;
      wait_lines(4);
      expect_reg(REG_STATUS, 1, 1, "LOCKED with pulses on time");
@@ -464,7 +465,7 @@ diff -ruN a/tb/mvc_tb.sv b/tb/mvc_tb.sv
      locked = ref_phase();
      note($sformatf("locked, line start %0.1f beats after the reference edge", locked));
  
-@@ -964,22 +1127,53 @@
+@@ -1063,22 +1226,53 @@
    // last 2 us and are still crossing
    task automatic check_errors_now();
      logic [31:0] data;
@@ -520,7 +521,7 @@ diff -ruN a/tb/mvc_tb.sv b/tb/mvc_tb.sv
      set_latency(1500.0, 300.0);
      bring_up(small_raster(4, 0));
      all_inputs(mask);
-@@ -989,12 +1183,36 @@
+@@ -1088,12 +1282,36 @@
      expect_reg(REG_STATUS, 0, 32'h2, "AXI_ERROR before any error response");
      start_sources(SOURCE_FAST, 1100, mask);
      bad_bresp_once = 1;
@@ -560,7 +561,7 @@ diff -ruN a/tb/mvc_tb.sv b/tb/mvc_tb.sv
  
      // Every frame that the packers closed whole is written and published,
      // the last one after a short line that ends in burst 0 and no more pixels
-@@ -1014,6 +1232,12 @@
+@@ -1113,6 +1331,12 @@
      check_errors_now();
      for (int n = 0; n < INPUTS; n++)
        if (error_expected[n] != mask[n]) fail($sformatf("the model expects INPUT_ERRORS bit %0d as %0d", n, error_expected[n]));
@@ -573,7 +574,7 @@ diff -ruN a/tb/mvc_tb.sv b/tb/mvc_tb.sv
      expect_reg(REG_STATUS, 32'hFFBF0002, 32'hFFFF0002, "after input faults");
      if (bad_rresp_once) fail("no read beat carried the error response");
      read_underruns(lines, columns);
-@@ -1022,6 +1246,91 @@
+@@ -1121,6 +1345,91 @@
      if (window_frames_blank[6] == 0) fail("the unplugged input's window was never checked");
    endtask
  
@@ -665,7 +666,7 @@ diff -ruN a/tb/mvc_tb.sv b/tb/mvc_tb.sv
    // Late bursts. One holds a column past its deadline into the next line,
    // so its slot drains. The other holds past the line start of the slot's
    // next line, which is then read as it stands, and the slot's line after
-@@ -1400,12 +1709,16 @@
+@@ -1885,12 +2194,16 @@
            "late_burst": run_late_burst();
            "late_line": run_late_line();
            "corners": run_corners();
