@@ -17,18 +17,18 @@ $(METAL_ECO)/synth.v: eco-clear-sources $(TOP)/synth.v tools/synth.tcl $(KIT_UPD
 	  SYNTH_BLACKBOXES=mvc_column SYNTH_KEEP='$(TOP_UNITS)' $(SYNTH))
 
 # The register decodes that the revision taps, found in the base's routed
-# netlist by function: word 0 (ID), 6 (STATUS) and 7 (INPUT_ERRORS) of
-# apb_paddr[11:2], an access in its setup phase, and the core reset as the
-# APB domain sees it
+# netlist by function: word 0 (ID) and 6 (STATUS) of apb_paddr[11:2], any
+# word but 7 (INPUT_ERRORS), an access in its setup phase, and the core
+# reset as the APB domain sees it
 REGISTER_ADDRESS := apb_paddr[2],apb_paddr[3],apb_paddr[4],apb_paddr[5],apb_paddr[6],apb_paddr[7],apb_paddr[8],apb_paddr[9],apb_paddr[10],apb_paddr[11]
 
-$(METAL_ECO)/base_nets.tcl: $(TOP_LAYOUT).def flow/lib/base_nets.py $(KIT_UPDATE_OK)
+$(METAL_ECO)/base_nets.tcl: $(TOP_LAYOUT).def flow/lib/base_nets.py flow/metal_eco.mk $(KIT_UPDATE_OK)
 	@mkdir -p $(METAL_ECO)
 	python3 flow/lib/base_nets.py --netlist $(TOP_LAYOUT).v \
 	  --liberty $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib --prefix u_regs. _ \
 	  --target id_word '$(REGISTER_ADDRESS)' 'word == 0' \
 	  --target status_word '$(REGISTER_ADDRESS)' 'word == 6' \
-	  --target errors_word '$(REGISTER_ADDRESS)' 'word == 7' \
+	  --target errors_word_n '$(REGISTER_ADDRESS)' 'word != 7' \
 	  --target read_access 'apb_psel,u_regs.apb_pready$$_DFF_PN0_/Q' 'v0 and not v1' \
 	  --target core_reset 'test_mode,rst_core_n,u_reset_sync_core_apb.stage2$$_DFF_PN0_/Q' 'v1 if v0 else v2' \
 	  --out $@.new > $(METAL_ECO)/base_nets.log 2>&1 || { cat $(METAL_ECO)/base_nets.log; exit 1; }

@@ -19,7 +19,9 @@ set base $::env(FLOW_BASE)
 #   select:NAME       a net of the base found by its function (below)
 # The base's decode of word 0 (ID), 6 (STATUS) and 7 (INPUT_ERRORS), its
 # read enable and its core reset synchronized to clk_apb are taken as they
-# stand. flow/lib/base_nets.py finds them in
+# stand. The decode of word 7 is taken inverted and that of word 6 through
+# a spare buffer, because their nets already drive 8 and 7 loads, against
+# the kit's fanout limit of 8. flow/lib/base_nets.py finds them in
 # the base's netlist by their truth tables, because their names change with
 # every synthesis.
 source $::env(FLOW_BASE_NETS)
@@ -40,8 +42,10 @@ set spare_uses {
   {spare_27_nor1    data_none_9             {A data_any_2 B data_any_3 Y data_none_9}}
   {spare_39_nand0   data_any                {A data_none_8 B data_none_9 Y data_any}}
 
-  {spare_39_nand1   errors_write_n          {A select:errors_word B data_any Y errors_write_n}}
-  {spare_00_nand0   status_write_n          {A select:status_word B port:apb_pwdata[1] Y status_write_n}}
+  {spare_39_inv0    errors_select           {A select:errors_word_n Y errors_select}}
+  {spare_00_buf0    status_select           {A select:status_word X status_select}}
+  {spare_39_nand1   errors_write_n          {A errors_select B data_any Y errors_write_n}}
+  {spare_00_nand0   status_write_n          {A status_select B port:apb_pwdata[1] Y status_write_n}}
   {spare_00_nand1   clear_select            {A errors_write_n B status_write_n Y clear_select}}
   {spare_26_and0    clear_write             {A clear_select B port:apb_pwrite X clear_write}}
 
@@ -79,7 +83,7 @@ set spare_uses {
   {spare_27_and0    read_next_0             {A pin:u_regs.apb_prdata[0]$_DFFE_PN0P_/D B id_read_n X read_next_0}}
   {spare_13_or0     read_next_1             {A pin:u_regs.apb_prdata[1]$_DFFE_PN0P_/D B id_read X read_next_1}}
 
-  {spare_13_flop1   clear_status            {CLK clock_apb_0 RESET_B tiehi D clear_status SCD select:status_word
+  {spare_13_flop1   clear_status            {CLK clock_apb_0 RESET_B tiehi D clear_status SCD status_select
                                              SCE clear_start_west Q clear_status}}
   {spare_27_flop0   clear_mask_0            {CLK clock_apb_3 RESET_B tiehi D clear_mask_0 SCD port:apb_pwdata[0]
                                              SCE clear_start_middle Q clear_mask_0}}
