@@ -435,12 +435,16 @@ FIFO entry when it issues a read, and issues only while an entry is free.
 
 In the core, the start of vertical blanking is the line-start message of
 line ``4 * FRAME_LINES`` by the raster size sent with it, which is the
-message at which the video domain takes its own copy. A copy pending for
-both domains therefore lands in both at the same start of blanking, and the
-raster size that the
-messages carry changes only there, so a copy never lands inside a frame
+message at which the video domain takes its own copy. The raster size that
+the messages carry changes only there, so a copy never lands inside a frame
 that prefetch and the compositor have started, and the read buffers chosen
-in that frame hold for all of it.
+in that frame hold for all of it. A copy pending for both domains lands in
+both at the same start of blanking, unless ``UPDATE`` is set within about
+40 ns of it. The video domain looks for a pending copy one video cycle
+after the line starts and the core about five core cycles later, so such an
+``UPDATE`` can reach the core copy a frame before the video copy. That
+frame is then composed with the core copy's window table, ``BACKGROUND``
+and ``DRAM_BASE`` on the old raster.
 
 After any reset or flush, the compositor and the prefetcher restart at a
 line-start message of a blank line at least three lines before the next
@@ -552,7 +556,8 @@ waits at most eight APB cycles. A domain that leaves reset asks for a copy
 at once on its own, without ``UPDATE``, so its copy takes the holding
 registers as they stand a few APB cycles after the reset ends. With an
 ``UPDATE`` pending, that copy holds the new values while the other domain's
-holds the old ones until its own next start of vertical blanking. The read
+holds the old ones until its own next start of vertical blanking, or until
+the next ``UPDATE`` if an APB reset clears the pending copy first. The read
 side follows the raster size of the messages through that interval. Only a
 core reset that ends inside a blanking that began before the ``UPDATE`` was
 written lets prefetch and the compositor restart ahead of the video copy,
