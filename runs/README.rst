@@ -145,6 +145,9 @@ Records
   after the mend, the first and second layouts of the top and its
   revision (fixes-column-1 to fixes-eco-3) and the clean checkout
   make-signoff-9.
+- Release 1.2, line-start messages that carry the raster size: the tests
+  before and after the mend, the review's stress bench, the third layout
+  of the top and its revision (size-top-1 to size-eco-1) and CI (ci-size-1).
 
 RTL freeze
 ----------
@@ -322,6 +325,22 @@ tb-mut-2          the same on the top, e027a9e                                  
                                                                                        29 of 30 and 19 of 20
 tb-mut-eco-2      the same on the revision                                             PARTIAL: all passed,
                                                                                        29 of 30 and 19 of 20
+size-trial-top-1  --only slack, electrical,    +0.070     +0.027    not run not run    PARTIAL: both passed
+                  working tree of 5b5875b
+size-trial-eco-1  the same on the revision,    +0.068     +0.028    not run not run    FAIL: electrical
+                  f9894ba                                                              (fanout 9 at two
+                                                                                       decodes)
+size-trial-eco-2  --only slack, electrical,    +0.068     +0.027    not run not run    PARTIAL: all three
+                  frozen, 4317f12                                                      passed
+size-top-1        working tree of a5df4ae,
+                  --record
+\- mvc_top        third layout                 +0.070     +0.027    0.682   0          FAIL: levels (the
+                                                                                       partition's run on
+                                                                                       the older RTL)
+size-column-1     working tree of 4317f12
+\- mvc_column     layout unchanged             +0.105     +0.072    0.056   0          PASS
+size-eco-1        the same, --record
+\- revision       117 spares                   +0.068     +0.027    0.684   0          PASS
 ================= ============================ ========== ========= ======= ========== ==========================
 
 make-signoff-2's runs, the release runs and the probes beside them are

@@ -55,19 +55,19 @@ mvc_top,bench_reads_outstanding_peak,32
 mvc_top,bench_underruns,0
 mvc_top,bench_workload_end_ns,330831
 mvc_top,bench_workload_start_ns,182683
-mvc_top,cell_area_um2,828281
+mvc_top,cell_area_um2,830070
 mvc_top,core_area_um2,8.45418e+06
 mvc_top,die_area_um2,8.50443e+06
-mvc_top,excepted_endpoints,3414
+mvc_top,excepted_endpoints,3326
 mvc_top,exceptions,14
-mvc_top,hold_slack_ns,0.025032
+mvc_top,hold_slack_ns,0.027161
 mvc_top,max_delays_ns,8
 mvc_top,period_ns,8.695
-mvc_top,power_mw,95.3298
-mvc_top,setup_slack_ns,0.164491
-mvc_top,synth_cells,25368
-mvc_top,timed_endpoints,38651
-mvc_top,wire_length_um,5.17102e+06
+mvc_top,power_mw,95.0862
+mvc_top,setup_slack_ns,0.070079
+mvc_top,synth_cells,25618
+mvc_top,timed_endpoints,39086
+mvc_top,wire_length_um,5.27798e+06
 mvc_top_eco,bench_apb_longest_wait,5
 mvc_top_eco,bench_axi_read_use_pct,45
 mvc_top_eco,bench_axi_write_use_pct,45.1
@@ -113,16 +113,16 @@ mvc_top_metal_eco,bench_reads_outstanding_peak,32
 mvc_top_metal_eco,bench_underruns,0
 mvc_top_metal_eco,bench_workload_end_ns,330831
 mvc_top_metal_eco,bench_workload_start_ns,182683
-mvc_top_metal_eco,cell_area_um2,828281
+mvc_top_metal_eco,cell_area_um2,830070
 mvc_top_metal_eco,core_area_um2,8.45418e+06
 mvc_top_metal_eco,die_area_um2,8.50443e+06
-mvc_top_metal_eco,excepted_endpoints,3490
+mvc_top_metal_eco,excepted_endpoints,3402
 mvc_top_metal_eco,exceptions,14
-mvc_top_metal_eco,hold_slack_ns,0.024473
+mvc_top_metal_eco,hold_slack_ns,0.02743
 mvc_top_metal_eco,max_delays_ns,8
 mvc_top_metal_eco,period_ns,8.695
-mvc_top_metal_eco,power_mw,95.4582
-mvc_top_metal_eco,setup_slack_ns,0.156829
-mvc_top_metal_eco,synth_cells,25644
-mvc_top_metal_eco,timed_endpoints,38773
-mvc_top_metal_eco,wire_length_um,5.21992e+06
+mvc_top_metal_eco,power_mw,95.2244
+mvc_top_metal_eco,setup_slack_ns,0.068216
+mvc_top_metal_eco,synth_cells,25734
+mvc_top_metal_eco,timed_endpoints,39208
+mvc_top_metal_eco,wire_length_um,5.32805e+06
