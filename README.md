@@ -39,46 +39,48 @@ average over the whole workload run (see Open items). The
 `main` builds release 1.1.1's design with a pool of spare cells at both
 levels, eight defects of the top mended (reset recovery, publication past
 `FRAME_LINES`, re-lock realignment and status reads; `92d2ed0`, with tests
-in `6222cec` and `bd375d1`), and the top's metal-only revision that lets
+in `6222cec` and `bd375d1`), line-start messages that carry the video
+copy's raster size, so that the core judges each line as the video
+numbered it after a reset of either domain (`668e7d7`, with tests in
+`72565b4`), and the top's metal-only revision that lets
 software clear the error bits (`mvc_top_metal_eco`, its RTL and bench as
 patches in `eco/error_clear`). `make signoff` there builds and signs off
 both bases and the revision, so its results are 1.2's, not 1.1.1's: build
-1.1.1 from `31113cb`. For the mend the top and the revision were laid out
-again, twice; the partition's layout did not change. The second layout
-places each reset synchronizer with its own clock's unit and gives the
-revision's spare flip-flops local clock buffers (`0bdaeef`, `3591224`).
-From the [record of the mend and its layouts](runs/fixes_1_2.rst):
+1.1.1 from `31113cb`. For the mends the top and the revision were laid
+out again three times; the partition's layout did not change. The second
+layout placed each reset synchronizer with its own clock's unit and gave
+the revision's spare flip-flops local clock buffers (`0bdaeef`,
+`3591224`). The third is the layout of the raster-size mend, with the
+revision's script mended for it (`f9894ba`, `4317f12`). From the
+[record of the raster-size mend](runs/raster_size_1_2.rst):
 
-- One `make signoff` from a clean checkout of `cde4227` on an empty build
-  folder, with the specification's lock beside it (make-signoff-9), built
-  all three layouts byte for byte as the recorded runs fixes-top-2 and
-  fixes-eco-3 and gave **SIGNOFF PASS** for `mvc_column`, `mvc_top` and
-  `mvc_top_metal_eco`. The project's own checks in the same run passed
-  (gate-level scan shift and four-state runs, flat timing, utilization,
-  current density, the revision's scan check, layer comparison, change
-  list, spare cost), and each was seen to fail on its bad inputs.
-- The bench gained checks for four of the top's mutant survivors after
-  that run (`ddd3e28`, `ec4aece`). On the head's bench, sign-off's bench,
-  coverage and mutant checks pass at the top and the revision (tb-mut-2,
-  tb-mut-eco-2; 29 of 30 and 19 of 20 caught); the rest of sign-off was not
-  run again on that bench, and its layouts are unchanged.
-- `make -j4 handoff` on that checkout's build passed (handoff-2): all 18
-  timing sessions of the hand-off views agree with sign-off, and the
-  check fails on its three bad constraint files.
-- CI passed on clean clones of `cde4227` in 14 minutes (ci-fixes-3) and
-  of `e027a9e` in 11 minutes (ci-fixes-4).
+- On the third layout, the whole sign-off of the revision with `--record`
+  gave **SIGNOFF PASS** (size-eco-1, working tree of `4317f12`), as did the
+  partition's on the new RTL (size-column-1). The top's own whole run
+  (size-top-1, working tree of `a5df4ae`) passed every check but
+  `levels`, which it ran before the partition's run on the new RTL
+  existed. `runs/signoff.csv` holds the figures of size-top-1 and
+  size-eco-1.
+- Not yet run on the third layout: `make signoff` from a clean checkout,
+  and with it the project's own checks (gate-level scan shift and
+  four-state runs, flat timing, utilization, current density, the
+  revision's scan check, layer comparison, change list, spare cost), and
+  `make handoff`. Their last passing runs, make-signoff-9 and handoff-2,
+  are of the second layout ([record](runs/fixes_1_2.rst)).
+- CI passed on a clean clone of `a5df4ae` in 623 s (ci-size-1).
 
 | level | spares | cell area (um2) | setup / hold (ns) | power (mW) | IR drop, VDD | sign-off |
 |---|---|---|---|---|---|---|
-| `mvc_column` | 21 groups, 336 cells | 363,323 (1.1.1: 339,677) | +0.105 / +0.072 | 15.27 (1.1.1: 14.93) | 0.056% | SIGNOFF PASS (make-signoff-9) |
-| `mvc_top` | 52 groups, 832 cells | 828,281 (1.1.1: 802,059) | +0.164 / +0.025 (1.1.1: +0.193 / +0.056) | 95.33 whole design (1.1.1: 93.75) | 0.675% | SIGNOFF PASS (make-signoff-9) |
-| `mvc_top_metal_eco` | 114 used, 718 left | base's | +0.157 / +0.024 | 95.46 whole design | 0.676% | SIGNOFF PASS (make-signoff-9) |
+| `mvc_column` | 21 groups, 336 cells | 363,323 (1.1.1: 339,677) | +0.105 / +0.072 | 15.27 (1.1.1: 14.93) | 0.056% | SIGNOFF PASS (size-column-1) |
+| `mvc_top` | 52 groups, 832 cells | 830,070 (1.1.1: 802,059) | +0.070 / +0.027 (1.1.1: +0.193 / +0.056) | 95.09 whole design (1.1.1: 93.75) | 0.682% | all but `levels` pass (size-top-1) |
+| `mvc_top_metal_eco` | 117 used, 715 left | base's | +0.068 / +0.027 | 95.22 whole design | 0.684% | SIGNOFF PASS (size-eco-1) |
 
 The runs on the design before the mend are in the
 [release 1.2 progress record](runs/spares_1_2.rst). The revision's mapping
 onto the mend's first layout (107 spare cells, which that layout's
-sign-off failed) runs at `43f401c`; the flow of `main` maps it onto the
-second layout only.
+sign-off failed) runs at `43f401c`, and onto the second layout (114 spare
+cells) at `8ad3859`; the flow of `main` maps it onto the third layout
+only.
 
 A group is 16 cells (two scan flip-flops of the design's kind, inverters,
 NAND, NOR, AND, OR, XOR, a multiplexer, buffers of two strengths, both tie
@@ -127,11 +129,12 @@ slew limit.
 The RTL of 1.0 was frozen at `27765f2`. Revision 1.1 changes it for power
 alone, each change with a power or sign-off report as its reason, up to
 `39c1a67`. Release 1.2 changes the top's RTL to mend eight defects
-(`92d2ed0`) and declares the scheduler's blank flags as a packed vector
-(`4336c59`). The full-chip bench (`tb/`) is 1.0's, with its
+(`92d2ed0`), declares the scheduler's blank flags as a packed vector
+(`4336c59`) and sends the raster size with every line-start message
+(`668e7d7`). The full-chip bench (`tb/`) is 1.0's, with its
 runs and plusargs as they were; 1.1.1 makes its workload run print the
 bounds of the measured frame, the top's power window, and 1.2 adds the
-corners run, which tests the eight mended defects. The partition's own
+corners run, which tests the mended defects. The partition's own
 bench is the port-level bench of `tests/column/`. The kit update bans the delay cells and
 the AOI cells with more than three inputs, and raises wire capacitance by
 10% on Metal1 to Metal5 and 6% on the top metals. `make kit-update` applies
@@ -246,29 +249,45 @@ it a bad input and passes only when it fails.
 run failed on them, because no run has judged them, or because a run
 outside the whole sign-off missed a bar.
 
-- Release 1.2, not yet run on the second layout: the release runs of all
+- Release 1.2, not yet run on the third layout: the release runs of all
   three configurations. Release 1.2 is not declared.
-- Two of the top's mutants survive the head's bench (24, a long counter,
+- Two of the top's mutants survive the head's bench (25, a long counter,
   and 95, the packer's full-queue term), as the verification document
-  explains. The checks that catch 8, 91, 107 and 110 rest on timing
-  windows that a design change could close without a failing run: the
-  second re-lock must cut line 0 inside column 0 (about 50 beats in hand),
-  the AR stall must end between the compositor's take and release of
-  column 3, and the core-reset part assumes that the core judges the line
-  in progress at its release by the reset value of `FRAME_LINES`.
+  explains. The checks that catch the earlier survivors 8, 91, 107 and 110
+  rest on timing windows that a design change could close without a
+  failing run: the second re-lock must cut line 0 inside column 0 (about
+  50 beats in hand), and the AR stall must end between the compositor's
+  take and release of column 3. The corners part with core resets in the
+  last blank lines works out from the ports whether the core takes the
+  line in progress, assuming a free-running raster since the last video
+  reset. On its 20-line frames it never meets the one release (line 17
+  taken as the line in progress) on which the raster-size mend changes
+  the outcome.
+- The two corners parts of the raster-size mend check the prefetch lead
+  for window 0's lines 0 to 3 only, allow 8 beats for the bench's late
+  view of the line start, and read `UPDATE` once, 1.5 us into line 0. The
+  video-reset part never lets a frame start while the copies differ, and
+  never meets a first frame that is not composed.
+- An `UPDATE` set within about 40 ns of the video's start of blanking can
+  reach the core copy a frame before the video copy, and an APB reset
+  between a core reset's own copy and the video's start of blanking leaves
+  the video copy on its old values until the next `UPDATE`. The
+  specification states both. Prefetch and the compositor keep to the
+  raster in both, but that frame is composed with the core copy's window
+  table, `BACKGROUND` and `DRAM_BASE`. The race predates the raster-size
+  mend, and closing it (one decision in the video domain for both copies)
+  was left out.
 - The full-chip bench's output checker takes an unknown (X) word as a
   match, since it compares with a mask. Slot words never written since
   power-up pass it in simulation.
-- The bench's simulation in the top's sign-off takes 42.3 s
-  (`rtl_simulation_s`, tb-mut-2, with other runs on the machine), over its
-  40 s guideline, since the corners run grew to nine parts and 294,269
-  core cycles.
-- Margins of the second top layout: hold at the fast corner is +0.025 ns
-  (`vin1_tvalid` into `u_column0`), which the flow's closure stage reads
-  as -0.006 ns, and the worst reset slew (`u_timing.background[0]`) is
-  2.404 ns against 2.507 at the slow corner. A second hold round on the
-  extracted wires in the closure stage took the flow's figure to +0.067
-  ns in a trial, and was not kept, since the layout passed as it stood.
+- The bench's simulation in the top's sign-off took 38.3 s
+  (`rtl_simulation_s`, size-top-1) with the corners run at eleven parts
+  and 366,456 core cycles, close to its 40 s guideline; with other runs on
+  the machine it has read 42.3 s (tb-mut-2).
+- Margins of the third top layout: setup is +0.070 ns (`m_axi_awready`
+  into `u_axi.u_aw_out_gate`) where the flow's closure stage reads -0.017
+  ns on another path (`u_sched.blank[10]`), and hold at the fast corner is
+  +0.027 ns (`vin10_tdata[12]` into `u_column2`).
 - The torn-count defect is tested at `mvc_regs`' ports, not by a check of
   the structure. The corners run's test of a read buffer chosen twice uses
   the bench's fast source (a frame every 57 us, where the defect report
@@ -292,7 +311,7 @@ outside the whole sign-off missed a bar.
   component unchanged; the figure was not looked into.
 
 - Whole-design power over sustained traffic is 93.75 mW in 1.1.1 and
-  95.33 mW on 1.2's second layout (make-signoff-9), above the target
+  95.09 mW on 1.2's third layout (size-top-1), above the target
   of 80 mW. 1.1 met the target as sign-off then measured it, averaged over
   the whole workload run, 55% of which comes before every window shows an
   input frame; on the unchanged design that figure is still 75.75 mW. Since
