@@ -4,7 +4,10 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in
 it and were given only the requirements and the plan. Each worked concrete
 cases through it and reported only faults it could show. A second reading of
-the plan later added five cases (rows 11 to 15). Every row gives the failing
+the plan later added five cases (rows 11 to 15). Rows 16 to 19 come from
+the change that sends the raster size with the line-start message: the two
+defects that it mends, and two cases that a reviewer of the change found
+with a stress bench of resets at random phases. Every row gives the failing
 case, its severity, the fix that the specification now carries, and the
 testbench run or layout run that covers it. Runs are named as in
 :doc:`verification`.
@@ -142,6 +145,37 @@ testbench run or layout run that covers it. Runs are named as in
      - Every slot that the compositor leaves with bursts outstanding drains
        and takes no new line until they return. The Murphi models cover it.
      - ``late_burst`` run; Murphi read-side model.
+   * - 16
+     - A core reset just after an ``UPDATE`` that lowers ``FRAME_LINES``
+       gives the core the new copy while the video keeps the old raster to
+       its start of blanking. The core takes an active line for a blank one,
+       reads line 0 ten lines ahead, and the FIFO drops it.
+     - high
+     - The video sends its copy's ``FRAME_LINES`` and total line count with
+       every line-start message, and the core judges each message by them.
+     - ``corners`` run, part ``core_reset_pending_update``.
+   * - 17
+     - An ``UPDATE`` that raises ``FRAME_LINES`` under a video reset. The
+       first frame after it is composed with the old window rows, and the
+       core copy lands at an active line.
+     - high
+     - As for row 16.
+     - ``corners`` run, part ``video_reset_pending_update``.
+   * - 18
+     - ``UPDATE`` set within about 40 ns of the video's start of blanking
+       reaches the core copy a frame before the video copy.
+     - low
+     - None. The read side keeps to the raster, and one frame is composed
+       with the core copy's window table, ``BACKGROUND`` and ``DRAM_BASE``.
+       The specification states it.
+     - The reviewer's stress bench; no run of the project's bench.
+   * - 19
+     - An APB reset between a core reset's own copy and the video's start
+       of blanking clears the pending copy, so the video copy keeps its old
+       values until the next ``UPDATE``.
+     - low
+     - None, as for row 18. The specification states it.
+     - The reviewer's stress bench; no run of the project's bench.
 
 No serious fault was found in the change between functional mode and scan
 shift.
