@@ -336,10 +336,10 @@ corners                        366,456         3,186
 all            764,909         845,446
 ============== =============== =============== ============
 
-The sign-off's bench check, six runs at a time, reports 38.3 s of
-simulation (``rtl_simulation_s``, run size-top-1), under the 40 s
-guideline, most of it in the corners run. With other jobs on the machine
-it has read more: 42.3 s in tb-mut-2, on a corners run of nine parts.
+The sign-off's bench check, six runs at a time, reports 46.3 s of
+simulation (``rtl_simulation_s``, run make-signoff-10), over the 40 s
+guideline, most of it in the corners run. The figure varies with the load
+on the machine: size-top-1 read 38.3 s on the same bench.
 
 Mutants
 -------

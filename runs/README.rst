@@ -147,7 +147,8 @@ Records
   make-signoff-9.
 - Release 1.2, line-start messages that carry the raster size: the tests
   before and after the mend, the review's stress bench, the third layout
-  of the top and its revision (size-top-1 to size-eco-1) and CI (ci-size-1).
+  of the top and its revision (size-top-1 to size-eco-1), the clean
+  checkout make-signoff-10 and CI (ci-size-1, ci-size-2).
 
 RTL freeze
 ----------
@@ -341,6 +342,15 @@ size-column-1     working tree of 4317f12
 \- mvc_column     layout unchanged             +0.105     +0.072    0.056   0          PASS
 size-eco-1        the same, --record
 \- revision       117 spares                   +0.068     +0.027    0.684   0          PASS
+make-signoff-10   clean checkout of 5da9f7d,
+                  empty build folder
+\- mvc_column     layout unchanged             +0.105     +0.072    0.056   0          PASS
+\- mvc_top        third layout, DEF as         +0.070     +0.027    0.682   0          PASS
+                  size-top-1
+\- revision       117 spares, DEF as           +0.068     +0.027    0.684   0          PASS
+                  size-eco-1
+\- own checks     gate-level, flat timing,                                             pass, and each fails
+                  EM, layers, changes, spares                                          on its bad inputs
 ================= ============================ ========== ========= ======= ========== ==========================
 
 make-signoff-2's runs, the release runs and the probes beside them are

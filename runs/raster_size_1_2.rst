@@ -137,8 +137,34 @@ are 25 at the top and 26 in the revision (``u_regs.video_underruns[13]``,
 the long counter, 24 in the previous draw) and 95 (the packer's
 full-queue term).
 
+Clean checkout
+--------------
+
+make-signoff-10 ran ``make signoff SIGNOFF_JOBS=8`` on a clean clone of
+``5da9f7d`` with an empty build folder and the specification's lock beside
+it, in 7,046 s. It rebuilt the three layouts byte for byte as those of
+size-top-1 and size-eco-1 (the DEF and GDS files' hashes are equal), and
+gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS mvc_column: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF PASS mvc_top: 33 passed; not applicable: rebuilt
+   SIGNOFF PASS mvc_top_metal_eco: 33 passed; not applicable: rebuilt
+
+Its figures equal size-top-1's and size-eco-1's but for the bench's
+simulation time, which read 46.3 s at the top and 35.9 s in the revision.
+The project's own checks in the same run passed: the gate-level scan shift
+through every chain and the four-state runs at both levels and on the
+revision, flat timing in func and shift at both corners, utilization,
+current density, the layer comparison (13 mask layers changed, the base
+layers unchanged), the change list (146 instances with 414 pins rewired,
+370 nets changed, 124,539 components, each keeping its master and place)
+and the spare cost. Each failed on its bad inputs, and ``make signoff``
+exited 0.
+
 CI
 --
 
-A clean clone of ``a5df4ae`` with an empty HOME passed ``.ci/run`` in 623 s
-(ci-size-1).
+Clean clones with an empty HOME passed ``.ci/run``: ``a5df4ae`` in 623 s
+(ci-size-1) and ``8f7d58d`` in 669 s (ci-size-2).

@@ -54,26 +54,25 @@ the revision's spare flip-flops local clock buffers (`0bdaeef`,
 revision's script mended for it (`f9894ba`, `4317f12`). From the
 [record of the raster-size mend](runs/raster_size_1_2.rst):
 
-- On the third layout, the whole sign-off of the revision with `--record`
-  gave **SIGNOFF PASS** (size-eco-1, working tree of `4317f12`), as did the
-  partition's on the new RTL (size-column-1). The top's own whole run
-  (size-top-1, working tree of `a5df4ae`) passed every check but
-  `levels`, which it ran before the partition's run on the new RTL
-  existed. `runs/signoff.csv` holds the figures of size-top-1 and
-  size-eco-1.
-- Not yet run on the third layout: `make signoff` from a clean checkout,
-  and with it the project's own checks (gate-level scan shift and
-  four-state runs, flat timing, utilization, current density, the
-  revision's scan check, layer comparison, change list, spare cost), and
-  `make handoff`. Their last passing runs, make-signoff-9 and handoff-2,
-  are of the second layout ([record](runs/fixes_1_2.rst)).
-- CI passed on a clean clone of `a5df4ae` in 623 s (ci-size-1).
+- One `make signoff` from a clean checkout of `5da9f7d` on an empty build
+  folder, with the specification's lock beside it (make-signoff-10),
+  built all three layouts byte for byte as the recorded runs size-top-1
+  and size-eco-1 and gave **SIGNOFF PASS** for `mvc_column`, `mvc_top`
+  and `mvc_top_metal_eco`. The project's own checks in the same run passed
+  (gate-level scan shift and four-state runs, flat timing, utilization,
+  current density, the revision's scan check, layer comparison, change
+  list, spare cost), and each was seen to fail on its bad inputs. The
+  later commits change documents only.
+- `make handoff` has not yet run on the third layout; its last passing
+  run, handoff-2, is of the second ([record](runs/fixes_1_2.rst)).
+- CI passed on clean clones of `a5df4ae` in 623 s (ci-size-1) and of
+  `8f7d58d` in 669 s (ci-size-2).
 
 | level | spares | cell area (um2) | setup / hold (ns) | power (mW) | IR drop, VDD | sign-off |
 |---|---|---|---|---|---|---|
-| `mvc_column` | 21 groups, 336 cells | 363,323 (1.1.1: 339,677) | +0.105 / +0.072 | 15.27 (1.1.1: 14.93) | 0.056% | SIGNOFF PASS (size-column-1) |
-| `mvc_top` | 52 groups, 832 cells | 830,070 (1.1.1: 802,059) | +0.070 / +0.027 (1.1.1: +0.193 / +0.056) | 95.09 whole design (1.1.1: 93.75) | 0.682% | all but `levels` pass (size-top-1) |
-| `mvc_top_metal_eco` | 117 used, 715 left | base's | +0.068 / +0.027 | 95.22 whole design | 0.684% | SIGNOFF PASS (size-eco-1) |
+| `mvc_column` | 21 groups, 336 cells | 363,323 (1.1.1: 339,677) | +0.105 / +0.072 | 15.27 (1.1.1: 14.93) | 0.056% | SIGNOFF PASS (make-signoff-10) |
+| `mvc_top` | 52 groups, 832 cells | 830,070 (1.1.1: 802,059) | +0.070 / +0.027 (1.1.1: +0.193 / +0.056) | 95.09 whole design (1.1.1: 93.75) | 0.682% | SIGNOFF PASS (make-signoff-10) |
+| `mvc_top_metal_eco` | 117 used, 715 left | base's | +0.068 / +0.027 | 95.22 whole design | 0.684% | SIGNOFF PASS (make-signoff-10) |
 
 The runs on the design before the mend are in the
 [release 1.2 progress record](runs/spares_1_2.rst). The revision's mapping
@@ -280,10 +279,10 @@ outside the whole sign-off missed a bar.
 - The full-chip bench's output checker takes an unknown (X) word as a
   match, since it compares with a mask. Slot words never written since
   power-up pass it in simulation.
-- The bench's simulation in the top's sign-off took 38.3 s
-  (`rtl_simulation_s`, size-top-1) with the corners run at eleven parts
-  and 366,456 core cycles, close to its 40 s guideline; with other runs on
-  the machine it has read 42.3 s (tb-mut-2).
+- The bench's simulation in the top's sign-off took 46.3 s
+  (`rtl_simulation_s`, make-signoff-10), over its 40 s guideline, with the
+  corners run at eleven parts and 366,456 core cycles; size-top-1 read
+  38.3 s.
 - Margins of the third top layout: setup is +0.070 ns (`m_axi_awready`
   into `u_axi.u_aw_out_gate`) where the flow's closure stage reads -0.017
   ns on another path (`u_sched.blank[10]`), and hold at the fast corner is
@@ -311,7 +310,7 @@ outside the whole sign-off missed a bar.
   component unchanged; the figure was not looked into.
 
 - Whole-design power over sustained traffic is 93.75 mW in 1.1.1 and
-  95.09 mW on 1.2's third layout (size-top-1), above the target
+  95.09 mW on 1.2's third layout (make-signoff-10), above the target
   of 80 mW. 1.1 met the target as sign-off then measured it, averaged over
   the whole workload run, 55% of which comes before every window shows an
   input frame; on the unchanged design that figure is still 75.75 mW. Since
