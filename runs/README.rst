@@ -351,6 +351,8 @@ make-signoff-10   clean checkout of 5da9f7d,
                   size-eco-1
 \- own checks     gate-level, flat timing,                                             pass, and each fails
                   EM, layers, changes, spares                                          on its bad inputs
+handoff-3         ``make -j4 handoff``, the                                            pass (18 timing
+                  same checkout                                                        sessions)
 ================= ============================ ========== ========= ======= ========== ==========================
 
 make-signoff-2's runs, the release runs and the probes beside them are

@@ -161,7 +161,10 @@ current density, the layer comparison (13 mask layers changed, the base
 layers unchanged), the change list (146 instances with 414 pins rewired,
 370 nets changed, 124,539 components, each keeping its master and place)
 and the spare cost. Each failed on its bad inputs, and ``make signoff``
-exited 0.
+exited 0. ``make -j4 handoff`` on the same build then passed (handoff-3):
+every one of the 18 timing sessions on the hand-off views agreed with
+sign-off, the worst difference 3.6 ps of setup on the revision in func at
+the slow corner, and the check failed on its three bad constraint files.
 
 CI
 --

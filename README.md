@@ -63,8 +63,10 @@ revision's script mended for it (`f9894ba`, `4317f12`). From the
   current density, the revision's scan check, layer comparison, change
   list, spare cost), and each was seen to fail on its bad inputs. The
   later commits change documents only.
-- `make handoff` has not yet run on the third layout; its last passing
-  run, handoff-2, is of the second ([record](runs/fixes_1_2.rst)).
+- `make -j4 handoff` on that checkout's build passed (handoff-3): all 18
+  timing sessions of the hand-off views agree with sign-off, the worst
+  difference 3.6 ps of setup on the revision in func at the slow corner,
+  and the check fails on its three bad constraint files.
 - CI passed on clean clones of `a5df4ae` in 623 s (ci-size-1) and of
   `8f7d58d` in 669 s (ci-size-2).
 
