@@ -6,7 +6,7 @@ it and were given only the requirements and the plan. Each worked concrete
 cases through it and reported only faults it could show. A second reading of
 the plan later added five cases (rows 11 to 15). Rows 16 to 19 come from
 the change that sends the raster size with the line-start message: the two
-defects that it mends, and two cases that a reviewer of the change found
+defects that it mends, and two cases that a review of the change found
 with a stress bench of resets at random phases. Every row gives the failing
 case, its severity, the fix that the specification now carries, and the
 testbench run or layout run that covers it. Runs are named as in
@@ -168,14 +168,14 @@ testbench run or layout run that covers it. Runs are named as in
      - None. The read side keeps to the raster, and one frame is composed
        with the core copy's window table, ``BACKGROUND`` and ``DRAM_BASE``.
        The specification states it.
-     - The reviewer's stress bench; no run of the project's bench.
+     - The review's stress bench; no run of the project's bench.
    * - 19
      - An APB reset between a core reset's own copy and the video's start
        of blanking clears the pending copy, so the video copy keeps its old
        values until the next ``UPDATE``.
      - low
      - None, as for row 18. The specification states it.
-     - The reviewer's stress bench; no run of the project's bench.
+     - The review's stress bench; no run of the project's bench.
 
 No serious fault was found in the change between functional mode and scan
 shift.
