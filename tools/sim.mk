@@ -15,4 +15,11 @@ BENCH_SIM_TIMEOUT ?= 10800
 
 BENCH_SIM = tools/simulate.sh --threads $(BENCH_SIM_THREADS) --timeout $(BENCH_SIM_TIMEOUT)
 
+# The testbench's short runs in four states from X, one thread each, for
+# tests/four_state/run.sh. A run takes 5 to 20 s.
+FOUR_STATE_SIM_THREADS ?= 1
+FOUR_STATE_SIM_TIMEOUT ?= 300
+
+FOUR_STATE_SIM = tools/simulate.sh --threads $(FOUR_STATE_SIM_THREADS) --timeout $(FOUR_STATE_SIM_TIMEOUT)
+
 endif
