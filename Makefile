@@ -9,6 +9,7 @@ include checks/raster.mk
 include checks/power_units.mk
 include eco/error_clear/eco.mk
 include flow/metal_eco.mk
+include tests/four_state/four_state.mk
 -include model/model.mk
 
 SIGNOFF_JOBS ?= 5
@@ -20,8 +21,8 @@ SIGNOFF_OUT := $(BUILD)/signoff
 # The checks that run on every landing (see README). The early checks of
 # the top and of its metal revision read their synthesized netlists, which
 # need only the placed partition's views.
-test: unit test-port-bench bench-column bench-top bench-eco-clear ci-place test-check-floorplan \
-  early-column
+test: unit test-port-bench bench-column bench-top bench-eco-clear bench-four-state test-bench-four-state \
+  ci-place test-check-floorplan early-column
 	$(MAKE) early-top early-metal-eco check-top-floorplan test-check-channel ABSTRACT_FROM=place
 
 unit:
