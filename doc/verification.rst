@@ -675,6 +675,48 @@ not seen to fail), and a clear that acts for as long as the request is
 seen rather than for one cycle, which at the ports looks like errors
 reaching their bits a little later.
 
+Four-state runs
+---------------
+
+Sign-off's bench check runs the twelve runs in two states, with every
+register and memory at 0 before the resets. A register that has lost a
+reset to 0 therefore starts at its reset value there, and the bench sees
+the fault only where a later reset should have cleared it and the stale
+value reaches an output. The output FIFO's write index is such a register.
+Without its reset, a core or video reset leaves the index where it was and
+the read side drops the stale entries ahead of the first line-start word,
+one a video cycle, long before beat 48 of the first line. In the twelve
+runs every output of ``mvc_top`` then took the same value in every cycle
+as with the reset (fifo-ports-1).
+
+``make bench-four-state``, in CI, runs the same twelve runs, and the
+twelve of the metal revision's bench on its RTL, in the simulator's four
+states, where every register and memory starts from X. The kit's cell and
+SRAM models are read as for the gate-level checks. ``tests/four_state/run.sh``
+takes the runs, the sources and the first clock's period from the design
+description, runs four at a time with one thread each, and judges each log
+as sign-off's bench check does: the simulator exits 0, no line holds
+``BENCH FAIL`` or an error, and the bench's last line is ``BENCH PASS``. A
+time-out (300 s), a crash or a run without a verdict fails. All 24 runs
+passed, each in 1 to 13 s (four-state-1).
+
+``make test-bench-four-state``, also in CI, applies
+``tests/cases/four_state/lost_write_index_reset.patch`` (the write index
+without its reset) to a copy of ``rtl/``. The workload and reset_core runs
+must fail with a wrong output line, and they do: from X the index never
+becomes known, and whole lines leave ``vout`` as background
+(``BENCH FAIL at 226255 ns: output underrun: line 5 background from beat
+0`` in the workload run, four-state-bad-1). The target also sees the runs
+fail without the simulator, on a time-out and on an unknown run name.
+
+Limits: in the RTL an unknown ``if`` condition takes the ``else`` branch,
+so a four-state RTL run can hide an X that a netlist would show; the
+gate-level four-state check of each netlist covers that. The output
+checker compares words under a mask and takes an X word as a match, so an
+X reaches a verdict only where it changes a line's timing, a count or a
+register read, as the write index's does. The partition's port bench and
+the unit benches run in two states only.
+
 Not covered
 -----------
 

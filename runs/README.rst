@@ -149,6 +149,9 @@ Records
   before and after the mend, the review's stress bench, the third layout
   of the top and its revision (size-top-1 to size-eco-1), the clean
   checkout make-signoff-10 and CI (ci-size-1, ci-size-2).
+- Release 1.2, the testbench's runs in four states: the FIFO fault that
+  the two-state bench cannot see (fifo-ports-1), and the runs that see it
+  (four-state-1, four-state-bad-1).
 
 RTL freeze
 ----------

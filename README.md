@@ -62,13 +62,24 @@ revision's script mended for it (`f9894ba`, `4317f12`). From the
   (gate-level scan shift and four-state runs, flat timing, utilization,
   current density, the revision's scan check, layer comparison, change
   list, spare cost), and each was seen to fail on its bad inputs. The
-  later commits change documents only.
+  later commits add the four-state runs below to `make test` and change
+  documents; the RTL, the bench, the constraints and the flow are those
+  of `5da9f7d`.
 - `make -j4 handoff` on that checkout's build passed (handoff-3): all 18
   timing sessions of the hand-off views agree with sign-off, the worst
   difference 3.6 ps of setup on the revision in func at the slow corner,
   and the check fails on its three bad constraint files.
 - CI passed on clean clones of `a5df4ae` in 623 s (ci-size-1) and of
   `8f7d58d` in 669 s (ci-size-2).
+- The testbench's twelve runs of the top and the twelve of the revision
+  now also run in four states from X on the RTL (`make bench-four-state`,
+  in CI, `90410fb`), where all 24 pass (four-state-1). They see a
+  register that loses a reset to 0, which sign-off's two-state bench from
+  zeros does not: with the output FIFO's write index left without its
+  reset, every output took the same value as without the fault in all
+  twelve two-state runs (fifo-ports-1), and the four-state runs fail on
+  whole lines of background (four-state-bad-1,
+  [record](runs/four_state_1_2.rst)).
 
 | level | spares | cell area (um2) | setup / hold (ns) | power (mW) | IR drop, VDD | sign-off |
 |---|---|---|---|---|---|---|
@@ -205,7 +216,9 @@ The kit is IHP SG13G2 from `$PDK_ROOT`; `$FLOW_HOME` gives its platform files.
 make test          # CI: unit benches; the port bench on its deliberate faults; lock,
                    # design, bench, coverage and mutants of both levels; lock,
                    # design and bench of the metal revision on its patched RTL
-                   # and bench; the partition through global placement with its
+                   # and bench; the bench's runs of the top and the revision in
+                   # four states from X, and on a FIFO fault that they must
+                   # fail; the partition through global placement with its
                    # floorplan check and equivalence; the top's floorplan check;
                    # the early sign-off of both levels and of the revision
 make gds-top       # both levels from RTL to GDS on the updated kit
@@ -281,6 +294,12 @@ outside the whole sign-off missed a bar.
 - The full-chip bench's output checker takes an unknown (X) word as a
   match, since it compares with a mask. Slot words never written since
   power-up pass it in simulation.
+- The four-state runs are of the RTL, where an unknown `if` condition
+  takes the `else` branch, so they can miss an X that a netlist would
+  show; the gate-level four-state check covers the netlists. The
+  partition's port bench and the unit benches run in two states only, so
+  a register of `mvc_column` that loses a reset to 0 is seen only where
+  the top's runs or the gate-level check reach it.
 - The bench's simulation in the top's sign-off took 46.3 s
   (`rtl_simulation_s`, make-signoff-10), over its 40 s guideline, with the
   corners run at eleven parts and 366,456 core cycles; size-top-1 read
