@@ -151,7 +151,7 @@ Records
   checkout make-signoff-10 and CI (ci-size-1, ci-size-2).
 - Release 1.2, the testbench's runs in four states: the FIFO fault that
   the two-state bench cannot see (fifo-ports-1), and the runs that see it
-  (four-state-1, four-state-bad-1).
+  (four-state-1, four-state-bad-1), and CI (ci-four-state-1).
 
 RTL freeze
 ----------

@@ -27,6 +27,8 @@ four-state-bad-1 ``make test-bench-four-state``, the same tree    the fault fail
                                                                   529945 ns in reset_core), as do the runs
                                                                   without the simulator, with a 1 s time-out and
                                                                   with an unknown run name
+ci-four-state-1  ``.ci/run`` with an empty HOME on a clean clone  pass in 554 s, the four-state runs and their
+                 of ``90410fb``                                   bad inputs among them
 ================ ================================================ ===============================================
 
 In fifo-ports-1 the write index kept its value through each later reset,

@@ -79,7 +79,8 @@ revision's script mended for it (`f9894ba`, `4317f12`). From the
   reset, every output took the same value as without the fault in all
   twelve two-state runs (fifo-ports-1), and the four-state runs fail on
   whole lines of background (four-state-bad-1,
-  [record](runs/four_state_1_2.rst)).
+  [record](runs/four_state_1_2.rst)). CI passed on a clean clone of
+  `90410fb` in 554 s (ci-four-state-1).
 
 | level | spares | cell area (um2) | setup / hold (ns) | power (mW) | IR drop, VDD | sign-off |
 |---|---|---|---|---|---|---|
