@@ -323,14 +323,19 @@ write buffer only while the W FIFO at the pins (8 entries) has room for
 every word in flight. The round trip is request register, partition input
 register, SRAM, partition output register, W FIFO.
 
-Read side. The video domain sends a line-start message at beat 0 of every
-line, active or blank, with the line number and the raster size
-(``FRAME_LINES`` and the frame's total line count) of the video copy that
-numbered the line. The core judges each message by the raster size that
-came with it, never by its own copy. After the message for line
-``Y`` the next three active lines after ``Y`` may be prefetched, in deadline
-order (line, then column 0 to 3), 32 bursts a line. A slot goes through
-these states:
+Read side. The video domain sends a line-start message for every line,
+active or blank, four ``clk_video`` edges before the line's beat 0 (on beat
+546 of the line before), where the generator's count starts the line. The
+message carries the line number and the raster size (``FRAME_LINES`` and the
+frame's total line count) of the video copy that numbered the line. A
+reference edge that moves beat 0 leaves the message where it was, and a
+re-lock sends it one edge after the new beat 0. A video reset in the last
+four beats of a line can therefore leave the next line's message with the
+core, which may issue reads for it until the flush takes effect. The core
+judges each message by the raster size that came with it, never by its own
+copy. After the message for line ``Y`` the next three active lines after
+``Y`` may be prefetched, in deadline order (line, then column 0 to 3), 32
+bursts a line. A slot goes through these states:
 
 ======== ======================================================================
 state    meaning
@@ -440,11 +445,11 @@ the messages carry changes only there, so a copy never lands inside a frame
 that prefetch and the compositor have started, and the read buffers chosen
 in that frame hold for all of it. A copy pending for both domains lands in
 both at the same start of blanking, unless ``UPDATE`` is set within about
-40 ns of it. The video domain looks for a pending copy one video cycle
-after the line starts and the core about five core cycles later, so such an
-``UPDATE`` can reach the core copy a frame before the video copy. That
-frame is then composed with the core copy's window table, ``BACKGROUND``
-and ``DRAM_BASE`` on the old raster.
+40 ns of it. The video domain looks for a pending copy on beat 547 of the
+last active line, one video cycle after its start of blanking, and the core
+about five core cycles later, so such an ``UPDATE`` can reach the core copy
+a frame before the video copy. That frame is then composed with the core
+copy's window table, ``BACKGROUND`` and ``DRAM_BASE`` on the old raster.
 
 After any reset or flush, the compositor and the prefetcher restart at a
 line-start message of a blank line at least three lines before the next
@@ -459,8 +464,8 @@ Output FIFO
 
 The FIFO carries 128 data bits, a line-start flag on the first word of each
 line and the four low bits of the line number with it. It has 12 entries
-and Gray-coded pointers. At beat 48 of each active line ``Y``, the read side
-looks at the head:
+and Gray-coded pointers. On beat 46 of each active line ``Y``, for the word
+of its first active beat, the read side looks at the head:
 
 - If the head is the line-start word of line ``Y``, the line is sent from the
   FIFO. Should the FIFO run empty inside the line, the rest of the line is
@@ -482,9 +487,9 @@ counted per line.
 The read side is cleared by a video reset and by a core reset, so during a
 core reset active lines carry background, are not counted, and the count in
 ``UNDERRUNS`` bits 15:0 restarts from 0. A reset leaves the read side
-dropping, so a line whose beat 48 lay in the reset is not counted either,
+dropping, so a line whose beat 46 lay in the reset is not counted either,
 even when the reset ends before the line does. The first line counted is the
-first whose beat 48 comes after the reset.
+first whose beat 46 comes after the reset.
 
 Timing generator
 ~~~~~~~~~~~~~~~~
@@ -495,11 +500,12 @@ The generator counts beats (0 to 549) and lines (0 to
 force. A copy taken at the start of blanking therefore renumbers the rest of
 that blanking, and the messages of those lines carry the new raster size,
 so the core finds the next frame's line 0 three lines ahead as usual. After
-a video reset it starts at beat 0 of the first blank line on the seventh
-rising edge of ``clk_video`` after ``rst_video_n`` rises, and that line's
-line-start message and start of vertical blanking come at once. ``vout_tvalid`` is 1 on active beats only,
-``vout_tuser`` on beat 48 of line 0, and ``vout_tlast`` on beat 527 of an
-active line. Active beats carry the FIFO's word or the background colour.
+a video reset the first blank line's line-start message and the start of
+vertical blanking leave on the third rising edge of ``clk_video`` after
+``rst_video_n`` rises, and that line's beat 0 is the seventh edge.
+``vout_tvalid`` is 1 on active beats only, ``vout_tuser`` on beat 48 of line
+0, and ``vout_tlast`` on beat 527 of an active line. Active beats carry the
+FIFO's word or the background colour.
 
 With ``GENLOCK_EN`` set, the generator follows ``ref_line``, whose rising
 edge marks beat 0 of a line:
@@ -524,8 +530,8 @@ edge marks beat 0 of a line:
   with ``vout_tvalid`` 1 where the cut line was active.
 - A missing edge leaves the generator running on its own count.
 - ``LOCKED`` is set by an edge within the window or a re-lock. It is
-  cleared at the end of the window of the eighth line start in a row
-  without an edge within it.
+  cleared on beat 6, just past the window, of the eighth line in a row
+  without an edge within the window.
 
 With ``GENLOCK_EN`` clear the generator runs free and ``LOCKED`` is 0.
 

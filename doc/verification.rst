@@ -293,10 +293,10 @@ The specification leaves a few points open. The bench takes these readings.
 - The bursts of a dropped frame may or may not be written. The bench skips
   them when the next frame starts.
 - A late column 0 is read right after its deadline, so its line-start word
-  normally reaches the FIFO before beat 48 and the line is sent with the
-  held burst's words stale. The bench also accepts the whole line as
-  background. Either way ``UNDERRUNS`` must rise by one column, and by one
-  line exactly when the bench saw the line lost.
+  normally reaches the FIFO before the read side looks for it on beat 46,
+  and the line is sent with the held burst's words stale. The bench also
+  accepts the whole line as background. Either way ``UNDERRUNS`` must rise
+  by one column, and by one line exactly when the bench saw the line lost.
 - A slot that is read late with no line assigned, after draining or because
   it was never assigned, shows background. The bench requires the column to
   be background and counted once.

@@ -152,6 +152,8 @@ Records
 - Release 1.2, the testbench's runs in four states: the FIFO fault that
   the two-state bench cannot see (fifo-ports-1), and the runs that see it
   (four-state-1, four-state-bad-1), and CI (ci-four-state-1).
+- Line-start message and the generator's events, counted at the ports:
+  the probe that gives the specification's beats (beats-1).
 
 RTL freeze
 ----------

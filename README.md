@@ -279,10 +279,10 @@ outside the whole sign-off missed a bar.
   taken as the line in progress) on which the raster-size mend changes
   the outcome.
 - The two corners parts of the raster-size mend check the prefetch lead
-  for window 0's lines 0 to 3 only, allow 8 beats for the bench's late
-  view of the line start, and read `UPDATE` once, 1.5 us into line 0. The
-  video-reset part never lets a frame start while the copies differ, and
-  never meets a first frame that is not composed.
+  for window 0's lines 0 to 3 only, allow 8 beats beyond three lines for
+  the message's lead over beat 0, and read `UPDATE` once, 1.5 us into
+  line 0. The video-reset part never lets a frame start while the copies
+  differ, and never meets a first frame that is not composed.
 - An `UPDATE` set within about 40 ns of the video's start of blanking can
   reach the core copy a frame before the video copy, and an APB reset
   between a core reset's own copy and the video's start of blanking leaves
