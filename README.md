@@ -292,6 +292,11 @@ outside the whole sign-off missed a bar.
   table, `BACKGROUND` and `DRAM_BASE`. The race predates the raster-size
   mend, and closing it (one decision in the video domain for both copies)
   was left out.
+- No bench run places a video reset in the last four beats of a line,
+  where the core already holds the next line's message and may issue
+  reads three lines ahead of it until the flush takes effect. The
+  specification states the case from the RTL and a probe of the timing
+  generator (beats-1); the top was not simulated there.
 - The full-chip bench's output checker takes an unknown (X) word as a
   match, since it compares with a mask. Slot words never written since
   power-up pass it in simulation.
