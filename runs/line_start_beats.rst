@@ -57,3 +57,6 @@ where the core already holds the next line's message and may issue reads
 three lines ahead of it until the flush takes effect. The specification
 states the case from the RTL; no bench run places a reset there, and none
 was added.
+
+CI passed with an empty HOME on a clean clone of ``88dda0a``, the commit
+of these documents, in 715 s (ci-beats-1).
